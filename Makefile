@@ -6,7 +6,7 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
-ADDER_MAP ?= 0
+ADDER_MAP ?= 1
 SETUP_REPAIR_PERCENT ?= 100
 SETUP_REPAIR_PASSES ?= 50
 
@@ -54,7 +54,7 @@ abstract-carrier: $(CARRIER)/abstract/ifc_carrier.lef \
 	$(CARRIER)/abstract/ifc_carrier_ss.lib $(CARRIER)/abstract/ifc_carrier_ff.lib
 
 $(CARRIER)/logs $(CARRIER)/abstract:
-	mkdir -p $@
+	@mkdir -p $@
 
 # Synthesis
 $(CARRIER)/1_synth.stamp: $(CARRIER_RTL) flow/synth.tcl flow/config.tcl FORCE | $(CARRIER)/logs
@@ -89,12 +89,12 @@ $(CARRIER_STAGES:%=$(CARRIER)/%.odb): $(CARRIER)/%.odb: $(CARRIER)/%.stamp
 	  > $(CARRIER)/logs/$*.log 2>&1 || { tail -n 20 $(CARRIER)/logs/$*.log; exit 1; }
 
 # Picture of the placed partition
-$(CARRIER)/6_place.png: $(CARRIER)/6_place.odb flow/carrier/image.py
+$(CARRIER)/6_place.png: $(CARRIER)/6_place.odb flow/image.py
 	@echo "ifc_carrier: picture"
 	@echo 'read_db $(CARRIER)/6_place.odb; write_def $(CARRIER)/6_place.def' \
 	  | openroad -no_init -exit > $(CARRIER)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(CARRIER)/logs/picture.log; exit 1; }
-	@klayout -b -r flow/carrier/image.py -rd def_file=$(CARRIER)/6_place.def \
+	@klayout -b -r flow/image.py -rd level=ifc_carrier -rd def_file=$(CARRIER)/6_place.def \
 	  -rd image_file=$@ >> $(CARRIER)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(CARRIER)/logs/picture.log; exit 1; }
 

@@ -23,17 +23,22 @@ if {[info exists ::env(THREADS)]} {
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list \
   $platform/lef/fakeram_256x128.lef \
   $platform/lef/fakeram7_256x34.lef]
 set site asap7sc7p5t
 
 # Timing views
-# RVT is the default flavour and LVT is there for timing repair. SLVT stays out
-# of the libraries until a path is found that LVT cannot close.
-set synthesis_flavours {RVT}
-set repair_flavours {RVT LVT}
+# LVT is the mapped flavour. With RVT the partition's pipeline stages came out
+# 25 to 30% too slow at SS, about what LVT gains, and its leakage at SS is
+# still small beside full-load switching. Repair may take SLVT for the paths
+# that LVT cannot close, within the specification's 35% of cells. RVT is read
+# only for the port driver that the constraints name.
+set flavour L
+set synthesis_flavours {LVT}
+set repair_flavours {RVT LVT SLVT}
 
 # ABC refuses a merged library whose first file has only buffers and
 # inverters, so SIMPLE leads the list.
@@ -74,23 +79,27 @@ set dont_use_cells {
 }
 # Scan flops and clock gates are placed by name, never by the mapper.
 set synthesis_dont_use [concat $dont_use_cells {SDF*_ASAP7* ICG*_ASAP7*}]
+set repair_dont_use [concat $dont_use_cells {*_ASAP7_75t_R}]
 
-set tie_low {TIELOx1_ASAP7_75t_R L}
-set tie_high {TIEHIx1_ASAP7_75t_R H}
-set clock_gate_cell ICGx1_ASAP7_75t_R
+set tie_low [list TIELOx1_ASAP7_75t_$flavour L]
+set tie_high [list TIEHIx1_ASAP7_75t_$flavour H]
+set clock_gate_cell ICGx1_ASAP7_75t_$flavour
+set buffer_cell BUFx4_ASAP7_75t_$flavour
 
 # Scan
 # Every DFFHQN becomes the SDFH of the same drive. Both have only QN, so the
 # data keeps its polarity.
-set scan_swap {
-  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
-  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
-  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+set scan_swap {}
+foreach name {R L SL} {
+  foreach drive {1 2 3} {
+    lappend scan_swap DFFHQNx${drive}_ASAP7_75t_$name SDFHx${drive}_ASAP7_75t_$name
+  }
 }
 
 # Floorplan
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set macro_halo 2.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -101,7 +110,12 @@ set max_routing_layer [dict get {ifc_carrier M6 fortepiano_ifc M7} $level]
 set routing_adjustment 0.25
 
 # Placement
+# The resizer splits nets of more than max_fanout loads into buffered groups
+# before it sizes them. Without the limit, repair inside the timing-driven
+# placement spent over 20 minutes in Steiner trees of the wide enable and
+# select nets (up to about 800 loads) and had not finished.
 set place_density 0.62
+set max_fanout 24
 
 # OpenROAD sessions
 proc read_kit_libraries {corner} {
@@ -111,6 +125,22 @@ proc read_kit_libraries {corner} {
   }
   foreach file $::macro_libraries {
     read_liberty $file
+  }
+}
+
+# Both corners in one session, for hold repair at FF after the clock tree.
+# Clock-to-output views of a partition are written one corner a session
+# (abstract.tcl), never from here.
+proc read_corner_libraries {{extra {}}} {
+  source $::platform/liberty_suppressions.tcl
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach file [concat [cell_libraries $corner $::repair_flavours] $::macro_libraries] {
+      read_liberty -corner $corner $file
+    }
+    if {[dict exists $extra $corner]} {
+      read_liberty -corner $corner [dict get $extra $corner]
+    }
   }
 }
 
@@ -154,7 +184,16 @@ proc load_stage {database {corner SS}} {
   set_thread_count $::threads
   read_kit_libraries $corner
   read_db $::build_dir/$database
-  set_dont_use $::dont_use_cells
+  set_dont_use $::repair_dont_use
+  read_constraints sdc/$::level.sdc
+  set_parasitic_model
+}
+
+proc load_stage_corners {database} {
+  set_thread_count $::threads
+  read_corner_libraries
+  read_db $::build_dir/$database
+  set_dont_use $::repair_dont_use
   read_constraints sdc/$::level.sdc
   set_parasitic_model
 }

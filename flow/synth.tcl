@@ -12,6 +12,8 @@ set liberty_files [cell_libraries SS $synthesis_flavours]
 foreach file [concat $liberty_files $macro_libraries] {
   read_liberty -lib $file
 }
+# The clock-gate wrapper names the RVT gate, so its view is read as well.
+read_liberty -lib [lindex [cell_libraries SS RVT] end]
 set dont_use_arguments {}
 foreach pattern $synthesis_dont_use {
   lappend dont_use_arguments -dont_use $pattern
@@ -34,8 +36,10 @@ hierarchy -check -top $design
 
 # Generic synthesis
 # Booth multipliers and no ABC pass here, so the delay script below sees the
-# whole of each datapath.
-synth -top $design -flatten -booth -noabc
+# whole of each datapath. FSM recoding stays off, because it replaces state
+# registers by new ones without their RTL names, which the equivalence check
+# needs.
+synth -top $design -flatten -booth -noabc -nofsm
 opt_clean -purge
 
 # Register clock gates
@@ -48,11 +52,12 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # Adders
-# The kit's full-adder map (FAx1, HAxp5) was slower than plain gates for the
-# delay script, so it stays off unless asked for.
-if {[info exists ::env(ADDER_MAP)] && $::env(ADDER_MAP)} {
+# The kit's full-adder map (FAx1, HAxp5) is on unless ADDER_MAP=0. On the
+# partition it gave the same worst slack as plain gates before placement
+# (-798 against -806 ps), 59% less negative slack and 13% less area.
+if {![info exists ::env(ADDER_MAP)] || $::env(ADDER_MAP)} {
   extract_fa
-  techmap -map $platform/yoSys/cells_adders_R.v
+  techmap -map $platform/yoSys/cells_adders_$flavour.v
   techmap
   opt -fast -purge
 }
@@ -76,7 +81,7 @@ close $handle
 
 set constraints $build_dir/abc.constr
 set handle [open $constraints w]
-puts $handle "set_driving_cell BUFx2_ASAP7_75t_R"
+puts $handle "set_driving_cell BUFx2_ASAP7_75t_$flavour"
 puts $handle "set_load 3.9"
 close $handle
 
@@ -94,7 +99,7 @@ abc -script $abc_script {*}$liberty_arguments {*}$dont_use_arguments \
 splitnets
 opt_clean -purge
 hilomap -singleton -locell {*}$tie_low -hicell {*}$tie_high
-insbuf -buf BUFx2_ASAP7_75t_R A Y
+insbuf -buf BUFx2_ASAP7_75t_$flavour A Y
 check -assert -mapped
 
 # The partition's column count comes along on each black-box instance as a

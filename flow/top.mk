@@ -73,11 +73,15 @@ $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/place.tcl \
 	  > $(TOP)/logs/place.log 2>&1 || { tail -n 20 $(TOP)/logs/place.log; exit 1; }
 
-# With the GUI, place.tcl only takes the picture of the saved stage.
-$(TOP)/3_place.png: $(TOP)/3_place.odb
+# Picture of the placed top
+$(TOP)/3_place.png: $(TOP)/3_place.odb flow/image.py
 	@echo "fortepiano_ifc: picture"
-	@$(TOP_ENV) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/top/place.tcl \
-	  > $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
+	@echo 'read_db $(TOP)/3_place.odb; write_def $(TOP)/3_place.def' \
+	  | openroad -no_init -exit > $(TOP)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
+	@klayout -b -r flow/image.py -rd level=fortepiano_ifc -rd def_file=$(TOP)/3_place.def \
+	  -rd abstract_lef=$(CARRIER)/abstract/ifc_carrier.lef -rd image_file=$@ \
+	  >> $(TOP)/logs/picture.log 2>&1 || { tail -n 20 $(TOP)/logs/picture.log; exit 1; }
 
 clean-top:
 	rm -rf $(TOP)

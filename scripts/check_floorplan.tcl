@@ -13,8 +13,10 @@ if {[info exists ::env(DATABASE)]} {
 }
 
 # Targets
-# The channels are between the macros' edges. The east column is the free
-# width between the easternmost SRAM and the core's east edge, halo included.
+# The halo is the least keep-out around every macro. The channels are between
+# the macros' edges, and the east column is the free width between the
+# easternmost SRAM and the core's east edge, halo included. At the top a
+# partition may stand off the core's west edge by a buffer column.
 set targets {
   ifc_carrier {
     utilization {45.0 60.0}
@@ -33,7 +35,7 @@ set targets {
     utilization {45.0 60.0}
     aspect {0.4 0.7}
     macros {ifc_carrier {4 {R0 MX}} fakeram7_256x34 {8 {R0 MX}}}
-    halo 2.0
+    halo 1.0
     sides {
       west {cc*}
       east {clk rst_n lu_*}
@@ -44,6 +46,7 @@ set targets {
     supply_layer {}
     max_layer M7
     partition_channel_max 12.0
+    partition_west_max 4.0
   }
 }
 if {![dict exists $targets $level]} {
@@ -81,7 +84,10 @@ foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
 }
 
 # Utilization and shape
+# Cells, taps and SRAMs over the core. At the top the partitions leave both
+# sides, so the figure is that of the strip around them.
 set cell_area 0.0
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -89,12 +95,15 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $inst
   }
+  if {[$master getName] eq "ifc_carrier"} {
+    set core_area [expr {$core_area - $area}]
+    continue
+  }
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match *DECAP* [$master getName]]} {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 lassign [dict get $target utilization] low high
 if {$utilization < $low || $utilization > $high} {
@@ -201,8 +210,9 @@ if {[dict exists $target partition_channel_max]} {
   set previous {}
   foreach entry $column {
     set inst [lindex $entry 1]
-    if {[[$inst getBBox] xMin] - [$core xMin] > $halo} {
-      problem "[$inst getName] is not on the west edge of the core"
+    set offset [um [expr {[[$inst getBBox] xMin] - [$core xMin]}]]
+    if {$offset > [dict get $target partition_west_max]} {
+      problem [format "[$inst getName] is %.2f um from the west edge of the core" $offset]
     }
     if {$previous ne ""} {
       set gap [um [expr {[[$previous getBBox] yMin] - [[$inst getBBox] yMax]}]]

@@ -6,17 +6,17 @@ read_kit_lefs
 read_kit_libraries SS
 read_verilog $build_dir/1_synth.v
 link_design ifc_carrier
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 read_constraints sdc/ifc_carrier.sdc
 
 # Core size
-# The first complete synthesis gave 14,043 um2 of cells, 12,862 of them flops.
-# Each flop grows by 0.0729 um2 when it becomes a scan flop, repair and
-# buffering add about 10%, and taps take about 2% of the rows. The three SRAMs
-# add 3 x 16.72 x 84 um2. All of it at 53% of the core, with the core twice as
-# wide as it is tall, gives about 278 x 143 um.
-set cell_area 14043.0
-set flop_count 12862
+# The first complete synthesis with the adder map gave 11,735 um2 of cells,
+# 13,427 of them flops. Each flop grows by 0.0729 um2 when it becomes a scan
+# flop, repair and buffering add about 10%, and taps take about 2% of the
+# rows. The three SRAMs add 3 x 16.72 x 84 um2. All of it at 53% of the core,
+# with the core twice as wide as it is tall, gives about 260 x 134 um.
+set cell_area 11735.0
+set flop_count 13427
 set placed_area [expr {($cell_area + $flop_count * 0.0729) * 1.10 * 1.02}]
 set macro_area [expr {3 * 16.72 * 84.0}]
 set core_area [expr {($placed_area + $macro_area) / 0.53}]
@@ -45,24 +45,20 @@ puts [format "core %.3f x %.3f um, die %.3f x %.3f um" \
 # edge, and a 12 um column east of the row holds the port registers and the
 # clock entry.
 set block [ord::get_db_block]
-set macros {}
+set macro_names {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
+    lappend macro_names [$inst getName]
+    set macro_width [expr {[[$inst getMaster] getWidth] / double([$block getDbUnitsPerMicron])}]
   }
 }
-set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
 
-set halo 2.0
-set channel [expr {14.0 + 2 * $halo}]
+set channel [expr {14.0 + 2 * $macro_halo}]
 set east_column 12.0
-set macro_width 16.72
-set x [expr {$margin_x + $core_width - $east_column - $halo - $macro_width}]
-foreach inst [lreverse $macros] {
-  set column [expr {floor(($x - $margin_x) / 0.054)}]
-  set snapped [expr {$margin_x + $column * 0.054}]
-  place_macro -macro_name [$inst getName] -location [list $snapped $margin_y] \
-    -orientation R0 -exact
+set x [expr {$margin_x + $core_width - $east_column - $macro_halo - $macro_width}]
+foreach name [lsort -decreasing $macro_names] {
+  set snapped [expr {$margin_x + floor(($x - $margin_x) / 0.054) * 0.054}]
+  place_macro -macro_name $name -location [list $snapped $margin_y] -orientation R0 -exact
   set x [expr {$snapped - $channel - $macro_width}]
 }
 
@@ -70,7 +66,7 @@ foreach inst [lreverse $macros] {
 # Every row piece gets a tap at both ends, so the short rows in the channels
 # and the east column are covered as well as the long ones.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
 # Streams enter on the west edge, the residual above the channel estimate, so
@@ -89,29 +85,30 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $names]
 }
 
-proc place_edge_pins {names side low high} {
-  set die [[ord::get_db_block] getDieArea]
-  set x [expr {$side eq "west" ? 0.0 : [$die xMax] / 1000.0}]
+# Pins sit on M4 tracks (offset 0.012 um, pitch 0.048 um), spread evenly
+# from the top of the span downwards.
+proc on_m4_track {y} {
+  return [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
+}
+
+proc place_edge_pins {names x low high} {
   set step [expr {($high - $low) / [llength $names]}]
-  set position [expr {$high - $step / 2}]
+  set y [expr {$high - $step / 2}]
   foreach name $names {
-    set track [expr {round(($position - 0.012) / 0.048)}]
     place_pin -pin_name $name -layer $::pin_layer_horizontal \
-      -location [list $x [expr {0.012 + $track * 0.048}]] \
-      -pin_size {0.192 0.024} -force_to_die_boundary
-    set position [expr {$position - $step}]
+      -location [list $x [on_m4_track $y]] -pin_size {0.192 0.024} -force_to_die_boundary
+    set y [expr {$y - $step}]
   }
 }
 
 set middle [expr {$die_height / 2}]
 set top [expr {$die_height - $margin_y}]
-place_edge_pins [ports_matching {res_*}] west $middle $top
-place_edge_pins [ports_matching {chn_*}] west $margin_y $middle
+place_edge_pins [ports_matching {res_*}] 0 $middle $top
+place_edge_pins [ports_matching {chn_*}] 0 $margin_y $middle
 place_pin -pin_name clk -layer $pin_layer_horizontal \
-  -location [list $die_width [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}]] \
-  -pin_size {0.192 0.024} -force_to_die_boundary
-place_edge_pins [ports_matching {mom_*}] east [expr {$middle + 1.0}] $top
-place_edge_pins [ports_matching {cfg_* sts_* pwr_* rst_n scan_*}] east \
+  -location [list $die_width [on_m4_track $middle]] -pin_size {0.192 0.024} -force_to_die_boundary
+place_edge_pins [ports_matching {mom_*}] $die_width [expr {$middle + 1.0}] $top
+place_edge_pins [ports_matching {cfg_* sts_* pwr_* rst_n scan_*}] $die_width \
   $margin_y [expr {$middle - 1.0}]
 
 foreach bterm [$block getBTerms] {

@@ -5,10 +5,7 @@ load_stage 4_pdn.odb
 
 set block [ord::get_db_block]
 
-# scan_en reaches every scan flop and clock gate, about 12,800 pins. Without a
-# fanout limit the resizer sizes that net by Steiner trees of all its pins,
-# which takes hours, so it is split into buffered groups first.
-set_max_fanout 24 [current_design]
+set_max_fanout $max_fanout [current_design]
 
 # Constraints
 if {![check_setup -verbose]} {
@@ -21,7 +18,7 @@ if {![check_setup -verbose]} {
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -70,6 +67,7 @@ foreach inst $macros {
 # itself.
 remove_buffers
 global_placement -timing_driven -routability_driven -density $place_density
+
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

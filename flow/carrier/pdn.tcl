@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The macros bring VDD and VSS as M4 bars across their width. The core's M5
 # straps pass over them and drop vias onto the bars.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -orient {R0} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0} -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

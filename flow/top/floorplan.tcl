@@ -15,7 +15,7 @@ read_kit_libraries SS
 read_liberty $abstract_dir/ifc_carrier_ss.lib
 read_verilog $build_dir/1_synth.v
 link_design fortepiano_ifc
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 
 set block [ord::get_db_block]
 set db [ord::get_db]

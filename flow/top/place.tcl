@@ -2,22 +2,6 @@
 
 source flow/config.tcl
 
-# Picture
-# Run with the GUI, as make does once the stage is saved, the script only
-# takes a picture of the placed stage, shaded by placement density since the
-# cells are too small to see at this scale.
-if {[gui::enabled]} {
-  read_db $build_dir/3_place.odb
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-    -width 500 $build_dir/3_place.png
-  exit
-}
-
 set abstract_dir build/ifc_carrier/abstract
 if {[info exists ::env(PARTITION_ABSTRACT)]} {
   set abstract_dir $::env(PARTITION_ABSTRACT)
@@ -27,7 +11,7 @@ set_thread_count $threads
 read_kit_libraries SS
 read_liberty $abstract_dir/ifc_carrier_ss.lib
 read_db $build_dir/2_pdn.odb
-set_dont_use $dont_use_cells
+set_dont_use $repair_dont_use
 set ::env(SIGNOFF_MODE) func
 read_constraints sdc/fortepiano_ifc.sdc
 set_parasitic_model
@@ -47,9 +31,9 @@ foreach tie [list $tie_low $tie_high] {
 # port that switches gets a buffer beside its pin. buffer_ports skips scan_en
 # because case analysis holds it, so that one is inserted by hand.
 remove_buffers
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$scan_enable getName]] \
+insert_buffer -buffer_cell $buffer_cell -net [get_nets [$scan_enable getName]] \
   -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 
 # Global placement
