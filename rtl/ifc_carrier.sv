@@ -161,6 +161,7 @@ module ifc_carrier (
 
   logic         slot_start;
   logic [7:0]   slot_prg_count;
+  logic [7:0]   slot_prg_last;
   logic [4:0]   slot_rank2_threshold;
   logic         discard;
   logic         moment_discard;
@@ -210,6 +211,7 @@ module ifc_carrier (
     .vec_count           (vec_count),
     .slot_start          (slot_start),
     .slot_prg_count      (slot_prg_count),
+    .slot_prg_last       (slot_prg_last),
     .slot_rank2_threshold(slot_rank2_threshold),
     .discard             (discard),
     .moment_discard      (moment_discard),
@@ -306,7 +308,7 @@ module ifc_carrier (
     .ready_hold    (ready_hold),
     .chn_tready    (chn_tready),
     .slot_start    (slot_start),
-    .slot_prg_count(slot_prg_count),
+    .slot_prg_last (slot_prg_last),
     .discard       (discard),
     .chn_open      (chn_open),
     .chn_error     (chn_error),

@@ -38,6 +38,7 @@ module ifc_carrier_ctrl (
 
   output logic        slot_start,
   output logic [7:0]  slot_prg_count,
+  output logic [7:0]  slot_prg_last,
   output logic [4:0]  slot_rank2_threshold,
   output logic        discard,
   output logic        moment_discard,
@@ -84,17 +85,25 @@ module ifc_carrier_ctrl (
   logic        out_final;
   logic [7:0]  out_count;
 
+  logic        in_run;
+  logic        in_idle;
+  logic        in_skip;
+  logic        waiting;
+  logic        run_last_prg;
+  logic        run_half_prg;
+  logic        run_prg_end;
+  logic        run_burst_end;
+  logic        run_final;
+  logic        run_open;
+  logic [3:0]  next_symbol;
+  logic [7:0]  next_prg;
+  logic [4:0]  next_vector;
+
   logic        out_free;
   logic        take;
+  logic        symbol_zero;
   logic        starting;
-  logic [7:0]  count_now;
-  logic        half_now;
-  logic [7:0]  prg_now;
-  logic [4:0]  vector_now;
-  logic        last_prg;
-  logic        half_prg;
-  logic        prg_end;
-  logic        burst_end;
+  logic        run_good;
   logic        beat_bad;
   logic        channel_bad;
   logic        slot_bad;
@@ -103,39 +112,60 @@ module ifc_carrier_ctrl (
   logic        results_pending_next;
   state_t      state_next;
 
-  // Beat position
-  assign out_free = !out_valid || (out_moment ? vec_ready : acc_ready);
-  assign beat_ready = out_free || (state == DROP);
-  assign take = beat_valid && beat_ready;
+  // Slot position, from registers only
+  // Every beat-independent term is settled here so that the beat from the ingest
+  // buffer, which arrives late behind its read mux, only meets a few gates.
+  assign in_run  = state == RUN;
+  assign in_idle = state == IDLE;
+  assign in_skip = state == SKIP;
+  assign waiting = in_idle || in_skip;
 
-  assign starting   = (state == IDLE || state == SKIP) && beat_symbol == 4'd0;
-  assign count_now  = starting ? cfg_prg_count : slot_prg_count;
-  assign half_now   = starting ? cfg_half_last : slot_half_last;
-  assign prg_now    = starting ? 8'd0 : prg_index;
-  assign vector_now = starting ? 5'd0 : vector_index;
+  assign run_last_prg  = prg_index == slot_prg_last;
+  assign run_half_prg  = slot_half_last && run_last_prg;
+  assign run_prg_end   = vector_index == (run_half_prg ? 5'd11 : 5'd23);
+  assign run_burst_end = run_prg_end && run_last_prg;
+  assign run_final     = run_burst_end && expected_symbol == 4'd13;
+  assign run_open      = expected_symbol == 4'd3 && prg_index == 8'd0 && vector_index == 5'd0;
+  assign moment_hit    = in_run && expected_symbol >= 4'd4;
 
-  assign last_prg  = prg_now == count_now - 8'd1;
-  assign half_prg  = half_now && last_prg;
-  assign prg_end   = vector_now == (half_prg ? 5'd11 : 5'd23);
-  assign burst_end = prg_end && last_prg;
-
-  // Checks
+  // A passing beat in RUN carries the expected symbol, and a starting beat is
+  // symbol 0 at vector 0, which never ends a PRG.
   always_comb begin
-    beat_bad = 1'b0;
-    if (take) begin
-      case (state)
-        RUN:     beat_bad = beat_symbol != expected_symbol || beat_last != burst_end;
-        IDLE:    beat_bad = !starting || beat_last != burst_end;
-        SKIP:    beat_bad = starting && beat_last != burst_end;
-        default: beat_bad = 1'b0;
-      endcase
+    next_symbol = 4'd0;
+    next_prg    = 8'd0;
+    next_vector = 5'd1;
+    if (in_run) begin
+      if (run_burst_end) begin
+        next_symbol = expected_symbol + 4'd1;
+        next_prg    = 8'd0;
+        next_vector = 5'd0;
+      end else if (run_prg_end) begin
+        next_symbol = expected_symbol;
+        next_prg    = prg_index + 8'd1;
+        next_vector = 5'd0;
+      end else begin
+        next_symbol = expected_symbol;
+        next_prg    = prg_index;
+        next_vector = vector_index + 5'd1;
+      end
     end
   end
 
-  assign channel_bad = chn_error && state == RUN;
+  // Beat checks
+  assign out_free   = !out_valid || (out_moment ? vec_ready : acc_ready);
+  assign beat_ready = out_free || (state == DROP);
+  assign take       = beat_valid && beat_ready;
+
+  assign symbol_zero = beat_symbol == 4'd0;
+  assign starting    = waiting && symbol_zero;
+  assign run_good    = beat_symbol == expected_symbol && beat_last == run_burst_end;
+
+  assign beat_bad    = take && ((in_run && !run_good)
+                             || (in_idle && (!symbol_zero || beat_last))
+                             || (in_skip && symbol_zero && beat_last));
+  assign channel_bad = chn_error && in_run;
   assign slot_bad    = beat_bad || channel_bad;
-  assign pass        = take && (state == RUN || starting) && !slot_bad;
-  assign moment_hit  = state == RUN && expected_symbol >= 4'd4;
+  assign pass        = take && (in_run || starting) && !slot_bad;
 
   // Slot state
   always_comb begin
@@ -147,8 +177,8 @@ module ifc_carrier_ctrl (
         state_next = DROP;
       end
     end else if (take) begin
-      if (state == RUN || starting) begin
-        if (pass && burst_end && beat_symbol == 4'd13) begin
+      if (in_run || starting) begin
+        if (in_run && run_final) begin
           state_next = IDLE;
         end else begin
           state_next = RUN;
@@ -165,7 +195,7 @@ module ifc_carrier_ctrl (
     results_pending_next = results_pending;
     if (slot_bad && moment_hit) begin
       results_pending_next = 1'b0;
-    end else if (pass && burst_end && beat_symbol == 4'd13) begin
+    end else if (pass && in_run && run_final) begin
       results_pending_next = 1'b1;
     end else if (result_valid && result_last) begin
       results_pending_next = 1'b0;
@@ -183,19 +213,9 @@ module ifc_carrier_ctrl (
       state           <= state_next;
       results_pending <= results_pending_next;
       if (pass) begin
-        if (burst_end) begin
-          expected_symbol <= beat_symbol + 4'd1;
-          prg_index       <= 8'd0;
-          vector_index    <= 5'd0;
-        end else if (prg_end) begin
-          expected_symbol <= beat_symbol;
-          prg_index       <= prg_now + 8'd1;
-          vector_index    <= 5'd0;
-        end else begin
-          expected_symbol <= beat_symbol;
-          prg_index       <= prg_now;
-          vector_index    <= vector_now + 5'd1;
-        end
+        expected_symbol <= next_symbol;
+        prg_index       <= next_prg;
+        vector_index    <= next_vector;
       end
     end
   end
@@ -204,10 +224,12 @@ module ifc_carrier_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_prg_count       <= 8'd1;
+      slot_prg_last        <= 8'd0;
       slot_half_last       <= 1'b0;
       slot_rank2_threshold <= 5'd0;
     end else if (take && starting) begin
       slot_prg_count       <= cfg_prg_count;
+      slot_prg_last        <= cfg_prg_count - 8'd1;
       slot_half_last       <= cfg_half_last;
       slot_rank2_threshold <= cfg_rank2_threshold;
     end
@@ -232,7 +254,7 @@ module ifc_carrier_ctrl (
       sts_active     <= state_next == RUN || state_next == DROP || results_pending_next;
       if (slot_bad || (take && starting)) begin
         chn_open <= 1'b0;
-      end else if (pass && beat_symbol == 4'd3 && prg_now == 8'd0 && vector_now == 5'd0) begin
+      end else if (pass && in_run && run_open) begin
         chn_open <= 1'b1;
       end
     end
@@ -247,22 +269,26 @@ module ifc_carrier_ctrl (
       out_valid  <= 1'b0;
     end else if (pass) begin
       out_valid  <= 1'b1;
-      out_moment <= beat_symbol >= 4'd4;
+      out_moment <= moment_hit;
     end else if (out_free) begin
       out_valid  <= 1'b0;
     end
   end
 
+  // The payload loads whenever the output is free, not only on a pass, to keep
+  // the beat checks off its 120-register enable. Both consumers look at it only
+  // while its valid is high. Half, final and count reach only the moment unit,
+  // which never sees a starting beat, so they take the RUN values alone.
   always_ff @(posedge clk) begin
-    if (pass) begin
+    if (out_free && beat_valid) begin
       out_data   <= beat_data;
       out_symbol <= beat_symbol;
-      out_prg    <= prg_now;
-      out_first  <= vector_now == 5'd0;
-      out_last   <= prg_end;
-      out_half   <= half_prg;
-      out_final  <= burst_end && beat_symbol == 4'd13;
-      out_count  <= count_now;
+      out_prg    <= in_run ? prg_index : 8'd0;
+      out_first  <= in_run ? vector_index == 5'd0 : 1'b1;
+      out_last   <= in_run && run_prg_end;
+      out_half   <= run_half_prg;
+      out_final  <= run_final;
+      out_count  <= slot_prg_count;
     end
   end
 

@@ -15,7 +15,7 @@ module ifc_chn_buffer (
   output logic         chn_tready,
 
   input  logic         slot_start,
-  input  logic [7:0]   slot_prg_count,
+  input  logic [7:0]   slot_prg_last,
   input  logic         discard,
   input  logic         chn_open,
   output logic         chn_error,
@@ -51,7 +51,9 @@ module ifc_chn_buffer (
   assign done     = chn_done && !slot_start;
   assign dropping = pending_drops != 2'd0;
 
-  assign expect_last = beat_count == {slot_prg_count, 2'b00} - 10'd1;
+  // Beat 4*prg_count-1 is beat 3 of PRG prg_count-1, which comes latched from
+  // the controller to keep a subtractor out of the TREADY path.
+  assign expect_last = beat_count[1:0] == 2'b11 && beat_count[9:2] == slot_prg_last;
   assign bad   = port_valid && !dropping && !discard && port_last != expect_last;
   assign store = port_valid && !dropping && !discard && !bad;
 

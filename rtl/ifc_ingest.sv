@@ -47,6 +47,9 @@ module ifc_ingest (
   output logic         busy
 );
 
+  localparam int TERM_WIDTH = 25;
+  localparam int SUM_WIDTH  = 30;
+
   typedef enum logic [1:0] {
     UPDATE_IDLE  = 2'd0,
     UPDATE_READ  = 2'd1,
@@ -120,7 +123,6 @@ module ifc_ingest (
   logic [1:0]         lane_a [4];
   logic [1:0]         lane_b [4];
   logic               lane_imag [4];
-  logic signed [23:0] product [8];
 
   for (genvar a = 0; a < 4; a++) begin : g_antenna
     assign antenna_i[a] = vector[24*a +: 12];
@@ -174,15 +176,21 @@ module ifc_ingest (
   end
 
   // Multipliers
-  logic               product_valid;
-  logic [1:0]         product_phase;
-  logic               product_first;
-  logic               product_last;
+  // Each lane's two products are reduced together and registered in carry-save
+  // form, so the carry-propagate add waits for the pair-add stage.
+  logic [TERM_WIDTH-1:0] product_save [4];
+  logic [TERM_WIDTH-1:0] product_carry [4];
+  logic                  product_valid;
+  logic [1:0]            product_phase;
+  logic                  product_first;
+  logic                  product_last;
 
   always_ff @(posedge mac_clk) begin
     if (operand_valid) begin
-      for (int m = 0; m < 8; m++) begin
-        product[m] <= left[m] * right[m];
+      for (int q = 0; q < 4; q++) begin
+        {product_save[q], product_carry[q]} <= pair_product(left[2*q], right[2*q],
+                                                            left[2*q+1], right[2*q+1],
+                                                            operand_phase != 2'd0 && q[0]);
       end
       product_phase <= operand_phase;
       product_first <= operand_first;
@@ -194,20 +202,14 @@ module ifc_ingest (
   logic signed [24:0] term [4];
   logic               term_valid;
   logic [1:0]         term_phase;
-  logic               term_first;
   logic               term_last;
 
   always_ff @(posedge mac_clk) begin
     if (product_valid) begin
       for (int q = 0; q < 4; q++) begin
-        if (product_phase != 2'd0 && q[0]) begin
-          term[q] <= 25'(product[2*q]) - 25'(product[2*q+1]);
-        end else begin
-          term[q] <= 25'(product[2*q]) + 25'(product[2*q+1]);
-        end
+        term[q] <= 25'(prefix_add(SUM_WIDTH'(product_save[q]), SUM_WIDTH'(product_carry[q])));
       end
       term_phase <= product_phase;
-      term_first <= product_first;
       term_last  <= product_last;
     end
   end
@@ -225,27 +227,69 @@ module ifc_ingest (
   end
 
   // Per-PRG sums
-  logic signed [29:0] sum [16];
-  logic               capture;
-  logic [3:0]         capture_symbol;
-  logic [7:0]         capture_prg;
+  // The phase decode is registered beside the terms, with the first vector's
+  // zero folded in, so the sum adders see a plain AND-OR in front.
+  // The two copies of the keep flags are kept apart for fanout, one per lane pair.
+  logic signed [SUM_WIDTH-1:0] sum [16];
+  (* keep *) logic [3:0]       keep_low;
+  (* keep *) logic [3:0]       keep_high;
+  logic [SUM_WIDTH-1:0]        sum_base [4];
 
   always_ff @(posedge mac_clk) begin
-    if (term_valid) begin
-      for (int q = 0; q < 4; q++) begin
-        sum[{term_phase, 2'(q)}] <= (term_first ? 30'sd0 : sum[{term_phase, 2'(q)}])
-                                  + 30'(term[q]);
+    if (product_valid) begin
+      for (int p = 0; p < 4; p++) begin
+        keep_low[p]  <= product_phase == 2'(p) && !product_first;
+        keep_high[p] <= product_phase == 2'(p) && !product_first;
       end
     end
   end
 
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      sum_base[q] = '0;
+      for (int p = 0; p < 4; p++) begin
+        if (q < 2 ? keep_low[p] : keep_high[p]) begin
+          sum_base[q] = sum_base[q] | sum[4*p+q];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (term_valid && term_phase == 2'(p)) begin
+        for (int q = 0; q < 4; q++) begin
+          sum[4*p+q] <= prefix_add(sum_base[q], SUM_WIDTH'(term[q]));
+        end
+      end
+    end
+  end
+
+  // Capture
   // The sums are complete for one cycle after the last phase, before the next
-  // vector's phase 0 overwrites the first four.
+  // vector's phase 0 overwrites the first four. The update decisions are
+  // registered with capture, so slot_prg_count is sampled a cycle early. It
+  // changes only with a slot's first beat, and no capture is pending then.
+  logic       capture;
+  logic       capture_next;
+  logic       capture_fresh;
+  logic       capture_direct;
+  logic       forward_next;
+  logic [3:0] capture_symbol;
+  logic [7:0] capture_prg;
+
+  assign capture_next = term_valid && term_phase == 2'd3 && term_last;
+  assign forward_next = capture_symbol != 4'd0 && slot_prg_count == 8'd1;
+
   always_ff @(posedge mac_clk) begin
     if (!rst_n || discard) begin
-      capture <= 1'b0;
+      capture        <= 1'b0;
+      capture_fresh  <= 1'b0;
+      capture_direct <= 1'b0;
     end else begin
-      capture <= term_valid && term_phase == 2'd3 && term_last;
+      capture        <= capture_next;
+      capture_fresh  <= capture_next && !forward_next;
+      capture_direct <= capture_next && (capture_symbol == 4'd0 || forward_next);
     end
   end
 
@@ -259,38 +303,18 @@ module ifc_ingest (
   end
 
   // Word update
-  logic               forward;
   logic signed [23:0] hold [16];
   logic [3:0]         update_symbol;
   logic [7:0]         update_prg;
   logic               rsp_add;
+  logic [23:0]        hold_base [16];
+  logic [23:0]        hold_addend [16];
 
-  assign forward = capture_symbol != 4'd0 && slot_prg_count == 8'd1;
   assign rsp_add = update_state == UPDATE_WAIT && bank_rsp_valid;
-
-  // One adder per field serves both the capture and the read-back. It is a
-  // Kogge-Stone adder because its select comes through a 768-load buffer tree.
-  function automatic logic [23:0] prefix_add(input logic [23:0] a, input logic [23:0] b);
-    logic [23:0] generate_bits;
-    logic [23:0] propagate_bits;
-    generate_bits  = a & b;
-    propagate_bits = a ^ b;
-    for (int span = 1; span < 24; span = span * 2) begin
-      for (int i = 23; i >= span; i--) begin
-        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
-      end
-    end
-    prefix_add = a ^ b ^ {generate_bits[22:0], 1'b0};
-  endfunction
-
-
-  logic signed [23:0] hold_base [16];
-  logic signed [23:0] hold_addend [16];
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
-      hold_base[k]   = (capture && !forward) ? 24'sd0 : hold[k];
+      hold_base[k]   = capture_fresh ? 24'd0 : hold[k];
       hold_addend[k] = capture ? 24'(sum[k] >>> 7) : bank_rsp_data[24*k +: 24];
     end
   end
@@ -298,7 +322,7 @@ module ifc_ingest (
   always_ff @(posedge mac_clk) begin
     if (capture || rsp_add) begin
       for (int k = 0; k < 16; k++) begin
-        hold[k] <= prefix_add(hold_base[k], hold_addend[k]);
+        hold[k] <= 24'(prefix_add(SUM_WIDTH'(hold_base[k]), SUM_WIDTH'(hold_addend[k])));
       end
     end
   end
@@ -318,7 +342,7 @@ module ifc_ingest (
       cov_done <= 1'b0;
       case (update_state)
         UPDATE_IDLE: begin
-          if (capture && (capture_symbol == 4'd0 || forward)) begin
+          if (capture_direct) begin
             update_state <= UPDATE_WRITE;
           end else if (capture) begin
             update_state <= UPDATE_READ;
@@ -355,5 +379,86 @@ module ifc_ingest (
   end
 
   assign busy = vector_busy || operand_valid || product_valid || term_valid || capture || update_state != UPDATE_IDLE || cov_done;
+
+
+  // Arithmetic helpers
+  function automatic logic [2*TERM_WIDTH-1:0] carry_save(input logic [TERM_WIDTH-1:0] a,
+                                                         input logic [TERM_WIDTH-1:0] b,
+                                                         input logic [TERM_WIDTH-1:0] c,
+                                                         input logic carry_in);
+    logic [TERM_WIDTH-1:0] save;
+    logic [TERM_WIDTH-1:0] carry;
+    save  = a ^ b ^ c;
+    carry = {(a[TERM_WIDTH-2:0] & b[TERM_WIDTH-2:0]) | (a[TERM_WIDTH-2:0] & c[TERM_WIDTH-2:0])
+             | (b[TERM_WIDTH-2:0] & c[TERM_WIDTH-2:0]), carry_in};
+    carry_save = {save, carry};
+  endfunction
+
+  // Signed 12x12 product as a save and carry pair, modulo 2^TERM_WIDTH. The rows
+  // are Baugh-Wooley, and their sign corrections make up the constant row.
+  function automatic logic [2*TERM_WIDTH-1:0] product_rows(input logic [11:0] a,
+                                                           input logic [11:0] b);
+    logic [TERM_WIDTH-1:0] rows [13];
+    logic [TERM_WIDTH-1:0] level1 [9];
+    logic [TERM_WIDTH-1:0] level2 [6];
+    logic [TERM_WIDTH-1:0] level3 [4];
+    logic [TERM_WIDTH-1:0] level4 [3];
+    for (int i = 0; i < 11; i++) begin
+      rows[i] = TERM_WIDTH'({~(a[11] & b[i]), a[10:0] & {11{b[i]}}}) << i;
+    end
+    rows[11] = TERM_WIDTH'({a[11] & b[11], ~(a[10:0] & {11{b[11]}})}) << 11;
+    rows[12] = {{(TERM_WIDTH-23){1'b1}}, 23'd4096};
+
+    for (int g = 0; g < 4; g++) begin
+      {level1[2*g], level1[2*g+1]} = carry_save(rows[3*g], rows[3*g+1], rows[3*g+2], 1'b0);
+    end
+    level1[8] = rows[12];
+    for (int g = 0; g < 3; g++) begin
+      {level2[2*g], level2[2*g+1]} = carry_save(level1[3*g], level1[3*g+1], level1[3*g+2], 1'b0);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {level3[2*g], level3[2*g+1]} = carry_save(level2[3*g], level2[3*g+1], level2[3*g+2], 1'b0);
+    end
+    {level4[0], level4[1]} = carry_save(level3[0], level3[1], level3[2], 1'b0);
+    level4[2] = level3[3];
+    product_rows = carry_save(level4[0], level4[1], level4[2], 1'b0);
+  endfunction
+
+  // a0*b0 + a1*b1, or a0*b0 - a1*b1 with the second pair complemented and two
+  // carries in
+  function automatic logic [2*TERM_WIDTH-1:0] pair_product(input logic [11:0] a0,
+                                                           input logic [11:0] b0,
+                                                           input logic [11:0] a1,
+                                                           input logic [11:0] b1,
+                                                           input logic subtract);
+    logic [TERM_WIDTH-1:0] save0;
+    logic [TERM_WIDTH-1:0] carry0;
+    logic [TERM_WIDTH-1:0] save1;
+    logic [TERM_WIDTH-1:0] carry1;
+    logic [TERM_WIDTH-1:0] partial_save;
+    logic [TERM_WIDTH-1:0] partial_carry;
+    {save0, carry0} = product_rows(a0, b0);
+    {save1, carry1} = product_rows(a1, b1);
+    save1  = save1 ^ {TERM_WIDTH{subtract}};
+    carry1 = carry1 ^ {TERM_WIDTH{subtract}};
+    {partial_save, partial_carry} = carry_save(save0, carry0, save1, subtract);
+    pair_product = carry_save(partial_save, partial_carry, carry1, subtract);
+  endfunction
+
+  // Kogge-Stone, so no carry chain is longer than five levels
+  function automatic logic [SUM_WIDTH-1:0] prefix_add(input logic [SUM_WIDTH-1:0] a,
+                                                      input logic [SUM_WIDTH-1:0] b);
+    logic [SUM_WIDTH-1:0] generate_bits;
+    logic [SUM_WIDTH-1:0] propagate_bits;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int span = 1; span < SUM_WIDTH; span = span * 2) begin
+      for (int i = SUM_WIDTH - 1; i >= span; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-span];
+      end
+    end
+    prefix_add = a ^ b ^ {generate_bits[SUM_WIDTH-2:0], 1'b0};
+  endfunction
 
 endmodule

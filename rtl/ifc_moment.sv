@@ -227,7 +227,6 @@ module ifc_moment (
   logic signed [11:0] d_q;
   logic signed [11:0] y_i;
   logic signed [11:0] y_q;
-  logic signed [23:0] z_product [4];
   logic signed [26:0] zr;
   logic signed [26:0] zi;
 
@@ -248,17 +247,20 @@ module ifc_moment (
   assign y_i = vector[11:0];
   assign y_q = vector[23:12];
 
+  // Each antenna's real and imaginary pairs are registered in carry-save form
+  logic [26:0] zr_product_save;
+  logic [26:0] zr_product_carry;
+  logic [26:0] zi_product_save;
+  logic [26:0] zi_product_carry;
+
   always_ff @(posedge clk) begin
     if (|token_valid[3:0]) begin
-      z_product[0] <= d_i * y_i;
-      z_product[1] <= d_q * y_q;
-      z_product[2] <= d_i * y_q;
-      z_product[3] <= d_q * y_i;
+      {zr_product_save, zr_product_carry} <= pair_product(d_i, y_i, d_q, y_q, 1'b0);
+      {zi_product_save, zi_product_carry} <= pair_product(d_i, y_q, d_q, y_i, 1'b1);
     end
   end
 
-  // Carry-save then Kogge-Stone, the subtrahend entering as its complement plus
-  // a carry into bit 0.
+  // Accumulate, carry-save then Kogge-Stone
   logic [26:0] zr_base;
   logic [26:0] zi_base;
   logic [26:0] zr_next;
@@ -271,8 +273,10 @@ module ifc_moment (
   assign zi_base = token_valid[1] ? 27'd0 : zi;
 
   always_comb begin
-    {zr_save, zr_carry} = carry_save(zr_base, 27'(z_product[0]), 27'(z_product[1]), 1'b0);
-    {zi_save, zi_carry} = carry_save(zi_base, 27'(z_product[2]), ~27'(z_product[3]), 1'b1);
+    {zr_save, zr_carry} = narrow_pair(carry_save(52'(zr_base), 52'(zr_product_save),
+                                                 52'(zr_product_carry), 1'b0));
+    {zi_save, zi_carry} = narrow_pair(carry_save(52'(zi_base), 52'(zi_product_save),
+                                                 52'(zi_product_carry), 1'b0));
   end
 
   assign zr_next = 27'(prefix_add(52'(zr_save), 52'(zr_carry)));
@@ -287,15 +291,11 @@ module ifc_moment (
   // Squarer, shared by zr^2, zi^2 and m2^2
   // The operand register is loaded one stage ahead (zr as it completes, then
   // zi, then m2 as it is cut), which keeps the operand mux and its fanout out of
-  // the multiplier stage. The operand is split as high * 2^14 + low, the partial
-  // products are registered, and the final add runs in the next stage. high^2
-  // and low^2 do not overlap, so that add has only two operands.
+  // the multiplier stage. The square is registered in carry-save form and
+  // resolved in the next stage.
   logic signed [26:0] square_operand;
-  logic signed [12:0] square_high;
-  logic [13:0]        square_low;
-  logic [23:0]        high_high;
-  logic signed [27:0] high_low;
-  logic [27:0]        low_low;
+  logic [51:0]        square_save;
+  logic [51:0]        square_carry;
   logic [51:0]        square;
   logic [51:0]        zr_square;
   logic [51:0]        p2;
@@ -315,22 +315,15 @@ module ifc_moment (
     end
   end
 
-  assign square_high = square_operand[26:14];
-  assign square_low  = square_operand[13:0];
-
   always_ff @(posedge clk) begin
     if (token_valid[5] || token_valid[6] || token_valid[11]) begin
-      high_high <= 24'(square_high * square_high);
-      high_low  <= square_high * $signed({1'b0, square_low});
-      low_low   <= square_low * square_low;
+      {square_save, square_carry} <= square_rows(square_operand);
     end
   end
 
   always_ff @(posedge clk) begin
     if (token_valid[6] || token_valid[7] || token_valid[12]) begin
-      square[14:0]  <= low_low[14:0];
-      square[51:15] <= 37'(prefix_add(52'({high_high[23:0], low_low[27:15]}),
-                                      52'(signed'(high_low))));
+      square <= prefix_add(square_save, square_carry);
     end
     if (token_valid[7]) begin
       zr_square <= square;
@@ -364,12 +357,26 @@ module ifc_moment (
   logic        ctx_half;
   logic [7:0]  ctx_count;
   logic        fresh;
+  logic [5:0]  m2_base_exponent;
+  logic [6:0]  m4_base_exponent;
+  logic [6:0]  m4_term_exponent;
   logic [23:0] a2;
   logic [5:0]  e2_sum;
   logic [23:0] a4;
   logic [6:0]  e4_sum;
 
-  assign fresh = token_first[13] && !z_forward;
+  // Base selection and exponents a stage early
+  // The exponents steer both aligners' shifters, so they are registered in stage
+  // 12. The previous vector's add has landed by then, because vectors are at
+  // least four cycles apart.
+  always_ff @(posedge clk) begin
+    if (token_valid[12]) begin
+      fresh            <= token_first[12] && !z_forward;
+      m2_base_exponent <= (token_first[12] && !z_forward) ? next_e2 : e2_sum;
+      m4_base_exponent <= (token_first[12] && !z_forward) ? next_e4 : e4_sum;
+      m4_term_exponent <= {e2, 1'b0} + 7'd16;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (token_valid[13] && token_first[13]) begin
@@ -391,7 +398,7 @@ module ifc_moment (
     .clk          (clk),
     .align        (token_valid[13]),
     .base_mantissa(fresh ? next_a2 : a2),
-    .base_exponent(fresh ? next_e2 : e2_sum),
+    .base_exponent(m2_base_exponent),
     .term_mantissa(m2),
     .term_exponent(e2),
     .add          (token_valid[14]),
@@ -405,9 +412,9 @@ module ifc_moment (
     .clk          (clk),
     .align        (token_valid[13]),
     .base_mantissa(fresh ? next_a4 : a4),
-    .base_exponent(fresh ? next_e4 : e4_sum),
+    .base_exponent(m4_base_exponent),
     .term_mantissa(square[31:16]),
-    .term_exponent({e2, 1'b0} + 7'd16),
+    .term_exponent(m4_term_exponent),
     .add          (token_valid[14]),
     .mantissa     (a4),
     .exponent     (e4_sum)
@@ -443,13 +450,104 @@ module ifc_moment (
   assign busy = (|token_valid) || wb_pending || next_state == NEXT_LOADING || preload;
 
   // Arithmetic helpers
-  function automatic logic [53:0] carry_save(input logic [26:0] a, input logic [26:0] b,
-                                             input logic [26:0] c, input logic carry_in);
-    logic [26:0] save;
-    logic [26:0] carry;
+  function automatic logic [103:0] carry_save(input logic [51:0] a, input logic [51:0] b,
+                                              input logic [51:0] c, input logic carry_in);
+    logic [51:0] save;
+    logic [51:0] carry;
     save  = a ^ b ^ c;
-    carry = {(a[25:0] & b[25:0]) | (a[25:0] & c[25:0]) | (b[25:0] & c[25:0]), carry_in};
+    carry = {(a[50:0] & b[50:0]) | (a[50:0] & c[50:0]) | (b[50:0] & c[50:0]), carry_in};
     carry_save = {save, carry};
+  endfunction
+
+  function automatic logic [53:0] narrow_pair(input logic [103:0] pair);
+    narrow_pair = {27'(pair[103:52]), 27'(pair[51:0])};
+  endfunction
+
+  // Signed 12x12 product as a save and carry pair, modulo 2^27. The rows are
+  // Baugh-Wooley, and their sign corrections make up the constant row.
+  function automatic logic [103:0] product_rows(input logic [11:0] a, input logic [11:0] b);
+    logic [51:0] rows [13];
+    logic [51:0] level1 [9];
+    logic [51:0] level2 [6];
+    logic [51:0] level3 [4];
+    logic [51:0] level4 [3];
+    for (int i = 0; i < 11; i++) begin
+      rows[i] = 52'({~(a[11] & b[i]), a[10:0] & {11{b[i]}}}) << i;
+    end
+    rows[11] = 52'({a[11] & b[11], ~(a[10:0] & {11{b[11]}})}) << 11;
+    rows[12] = {{29{1'b1}}, 23'd4096};
+
+    for (int g = 0; g < 4; g++) begin
+      {level1[2*g], level1[2*g+1]} = carry_save(rows[3*g], rows[3*g+1], rows[3*g+2], 1'b0);
+    end
+    level1[8] = rows[12];
+    for (int g = 0; g < 3; g++) begin
+      {level2[2*g], level2[2*g+1]} = carry_save(level1[3*g], level1[3*g+1], level1[3*g+2], 1'b0);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {level3[2*g], level3[2*g+1]} = carry_save(level2[3*g], level2[3*g+1], level2[3*g+2], 1'b0);
+    end
+    {level4[0], level4[1]} = carry_save(level3[0], level3[1], level3[2], 1'b0);
+    level4[2] = level3[3];
+    product_rows = carry_save(level4[0], level4[1], level4[2], 1'b0);
+  endfunction
+
+  // a0*b0 + a1*b1, or a0*b0 - a1*b1 with the second pair complemented and two
+  // carries in, as a 27-bit save and carry pair
+  function automatic logic [53:0] pair_product(input logic [11:0] a0, input logic [11:0] b0,
+                                               input logic [11:0] a1, input logic [11:0] b1,
+                                               input logic subtract);
+    logic [51:0] save0;
+    logic [51:0] carry0;
+    logic [51:0] save1;
+    logic [51:0] carry1;
+    logic [51:0] partial_save;
+    logic [51:0] partial_carry;
+    {save0, carry0} = product_rows(a0, b0);
+    {save1, carry1} = product_rows(a1, b1);
+    save1  = save1 ^ {52{subtract}};
+    carry1 = carry1 ^ {52{subtract}};
+    {partial_save, partial_carry} = carry_save(save0, carry0, save1, subtract);
+    pair_product = narrow_pair(carry_save(partial_save, partial_carry, carry1, subtract));
+  endfunction
+
+  // Signed 27-bit square as a save and carry pair, modulo 2^52. The Baugh-Wooley
+  // constant 2^27 - 2^53 leaves only bit 27 in 52 bits.
+  function automatic logic [103:0] square_rows(input logic [26:0] a);
+    logic [51:0] rows [28];
+    logic [51:0] level1 [19];
+    logic [51:0] level2 [13];
+    logic [51:0] level3 [9];
+    logic [51:0] level4 [6];
+    logic [51:0] level5 [4];
+    logic [51:0] level6 [3];
+    for (int i = 0; i < 26; i++) begin
+      rows[i] = 52'({~(a[26] & a[i]), a[25:0] & {26{a[i]}}}) << i;
+    end
+    rows[26] = 52'({a[26], ~(a[25:0] & {26{a[26]}})}) << 26;
+    rows[27] = 52'd1 << 27;
+
+    for (int g = 0; g < 9; g++) begin
+      {level1[2*g], level1[2*g+1]} = carry_save(rows[3*g], rows[3*g+1], rows[3*g+2], 1'b0);
+    end
+    level1[18] = rows[27];
+    for (int g = 0; g < 6; g++) begin
+      {level2[2*g], level2[2*g+1]} = carry_save(level1[3*g], level1[3*g+1], level1[3*g+2], 1'b0);
+    end
+    level2[12] = level1[18];
+    for (int g = 0; g < 4; g++) begin
+      {level3[2*g], level3[2*g+1]} = carry_save(level2[3*g], level2[3*g+1], level2[3*g+2], 1'b0);
+    end
+    level3[8] = level2[12];
+    for (int g = 0; g < 3; g++) begin
+      {level4[2*g], level4[2*g+1]} = carry_save(level3[3*g], level3[3*g+1], level3[3*g+2], 1'b0);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {level5[2*g], level5[2*g+1]} = carry_save(level4[3*g], level4[3*g+1], level4[3*g+2], 1'b0);
+    end
+    {level6[0], level6[1]} = carry_save(level5[0], level5[1], level5[2], 1'b0);
+    level6[2] = level5[3];
+    square_rows = carry_save(level6[0], level6[1], level6[2], 1'b0);
   endfunction
 
   function automatic logic [51:0] prefix_add(input logic [51:0] a, input logic [51:0] b);

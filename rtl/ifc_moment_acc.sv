@@ -18,27 +18,29 @@ module ifc_moment_acc #(
   logic [23:0]          left;
   logic [23:0]          right;
   logic [EXP_WIDTH-1:0] aligned_exponent;
-  logic [EXP_WIDTH-1:0] difference;
   logic [24:0]          total;
 
+  logic [EXP_WIDTH:0]   base_lead;
+  logic [EXP_WIDTH-1:0] term_lead;
   logic                 term_smaller;
+  logic [23:0]          base_shifted;
+  logic [23:0]          term_shifted;
   logic [23:0]          left_next;
   logic [23:0]          right_next;
 
   // Align
-  assign term_smaller = base_exponent >= term_exponent;
-  assign difference = term_smaller ? base_exponent - term_exponent
-                                   : term_exponent - base_exponent;
+  // Both differences and both shifts are formed at once, and the compare only
+  // picks between them, which keeps it off the shifter controls.
+  assign base_lead    = {1'b0, base_exponent} - {1'b0, term_exponent};
+  assign term_lead    = term_exponent - base_exponent;
+  assign term_smaller = !base_lead[EXP_WIDTH];
 
-  always_comb begin
-    if (term_smaller) begin
-      left_next  = base_mantissa;
-      right_next = (difference >= EXP_WIDTH'(16)) ? 24'd0 : 24'(term_mantissa >> difference);
-    end else begin
-      left_next  = (difference >= EXP_WIDTH'(24)) ? 24'd0 : base_mantissa >> difference;
-      right_next = 24'(term_mantissa);
-    end
-  end
+  assign term_shifted = (base_lead[EXP_WIDTH-1:0] >= EXP_WIDTH'(16))
+                        ? 24'd0 : 24'(term_mantissa >> base_lead[EXP_WIDTH-1:0]);
+  assign base_shifted = (term_lead >= EXP_WIDTH'(24)) ? 24'd0 : base_mantissa >> term_lead;
+
+  assign left_next  = term_smaller ? base_mantissa : base_shifted;
+  assign right_next = term_smaller ? term_shifted : 24'(term_mantissa);
 
   always_ff @(posedge clk) begin
     if (align) begin

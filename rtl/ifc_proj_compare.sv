@@ -49,18 +49,19 @@ module ifc_proj_compare (
   endfunction
 
   // Mantissas are normalized and g is never zero, so a cross product is zero
-  // only with n and otherwise has its leading one at bit 22 or 23. The cross
-  // products stay in carry-save form until the decision stage, which keeps the
-  // loop through the best values at two cycles.
-  logic              empty;
-  logic              best_zero;
-  logic              lower_index;
-  logic signed [7:0] exp_cand;
-  logic signed [7:0] exp_best;
-  logic [23:0]       cand_sum;
-  logic [23:0]       cand_carry;
-  logic [23:0]       best_sum;
-  logic [23:0]       best_carry;
+  // only with n and otherwise has its leading one at bit 22 or 23. An exponent
+  // gap of two or more then decides alone, and a smaller gap is a compare of
+  // the cross products with one of them doubled. The exponents are settled in
+  // the multiply stage, so the decision stage holds a single carry chain.
+  logic        force_better;
+  logic        use_sign;
+  logic        shift_cand;
+  logic        shift_best;
+  logic        lower_index;
+  logic [23:0] cand_sum;
+  logic [23:0] cand_carry;
+  logic [23:0] best_sum;
+  logic [23:0] best_carry;
 
   // cross products
   ifc_proj_column #(
@@ -100,54 +101,77 @@ module ifc_proj_compare (
       out_valid <= in_valid;
   end
 
+  // exponent gap and zero cases
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      exp_cand    <= 8'(cand_n_exp) + 8'(best_g_exp);
-      exp_best    <= 8'(best_n_exp) + 8'(cand_g_exp);
-      empty       <= !best_valid;
-      best_zero   <= (best_n == '0);
-      lower_index <= cand_index < best_index;
-      out_n       <= cand_n;
-      out_n_exp   <= cand_n_exp;
-      out_g       <= cand_g;
-      out_g_exp   <= cand_g_exp;
-      out_index   <= cand_index;
+      logic signed [8:0] gap;
+      logic              cand_zero;
+      logic              best_zero;
+      logic              lower;
+      gap       = 9'(cand_n_exp) + 9'(best_g_exp) - 9'(best_n_exp) - 9'(cand_g_exp);
+      cand_zero = (cand_n == '0);
+      best_zero = (best_n == '0);
+      lower     = cand_index < best_index;
+      force_better     <= !best_valid || (cand_zero ? best_zero && lower : best_zero || gap > 9'sd1);
+      use_sign         <= best_valid && !cand_zero && !best_zero && gap >= -9'sd1 && gap <= 9'sd1;
+      shift_cand       <= gap == 9'sd1;
+      shift_best       <= gap == -9'sd1;
+      lower_index      <= lower;
+      out_n            <= cand_n;
+      out_n_exp        <= cand_n_exp;
+      out_g            <= cand_g;
+      out_g_exp        <= cand_g_exp;
+      out_index        <= cand_index;
     end
   end
 
   // decision, ties go to the lower index
-  logic [23:0]       cross_cand;
-  logic [23:0]       cross_best;
-  logic [23:0]       norm_cand;
-  logic [23:0]       norm_best;
-  logic signed [7:0] top_cand;
-  logic signed [7:0] top_best;
-  logic              zero_cand;
-  logic              zero_best;
-  logic              greater;
-  logic              equal;
-
+  // The four carry-save rows give the difference minus one plus lower_index,
+  // whose sign bit is the answer. Each pair of rows wraps at bit 24, so its own
+  // carry out at that bit is taken back off the top two bits. The low carry
+  // comes last and only picks between the two ready outcomes.
   always_comb begin
-    logic above;
-    cross_cand = 24'(prefix_add(64'(cand_sum), 64'(cand_carry), 1'b0));
-    cross_best = 24'(prefix_add(64'(best_sum), 64'(best_carry), 1'b0));
-    zero_cand  = (out_n == '0);
-    zero_best  = best_zero;
-    norm_cand  = cross_cand[23] ? cross_cand : cross_cand << 1;
-    norm_best  = cross_best[23] ? cross_best : cross_best << 1;
-    top_cand   = cross_cand[23] ? exp_cand : exp_cand - 8'sd1;
-    top_best   = cross_best[23] ? exp_best : exp_best - 8'sd1;
-    above      = 1'(prefix_add({40'd0, norm_cand}, {40'd0, ~norm_best}, 1'b0) >> 24);
-    if (zero_cand || zero_best) begin
-      greater = !zero_cand;
-      equal   = zero_cand && zero_best;
-    end else begin
-      greater = (top_cand > top_best)
-                || (top_cand == top_best && above);
-      equal   = (top_cand == top_best) && (norm_cand == norm_best);
-    end
-  end
+    logic [25:0] cand_row_sum;
+    logic [25:0] cand_row_carry;
+    logic [25:0] best_row_sum;
+    logic [25:0] best_row_carry;
+    logic [25:0] first_sum;
+    logic [25:0] first_carry;
+    logic [25:0] second_sum;
+    logic [25:0] second_carry;
+    logic        low_carry;
+    logic        cand_wrap;
+    logic        best_wrap;
+    logic [1:0]  cand_excess;
+    logic [1:0]  best_excess;
+    logic [1:0]  top;
+    logic [1:0]  top_next;
+    cand_row_sum   = shift_cand ? {1'b0, cand_sum, 1'b0} : {2'b0, cand_sum};
+    cand_row_carry = shift_cand ? {1'b0, cand_carry, 1'b0} : {2'b0, cand_carry};
+    best_row_sum   = ~(shift_best ? {1'b0, best_sum, 1'b0} : {2'b0, best_sum});
+    best_row_carry = ~(shift_best ? {1'b0, best_carry, 1'b0} : {2'b0, best_carry});
 
-  assign better = empty || greater || (equal && lower_index);
+    first_sum    = cand_row_sum ^ cand_row_carry ^ best_row_sum;
+    first_carry  = {(cand_row_sum[24:0] & cand_row_carry[24:0])
+                    | (cand_row_sum[24:0] & best_row_sum[24:0])
+                    | (cand_row_carry[24:0] & best_row_sum[24:0]), 1'b1};
+    second_sum   = first_sum ^ first_carry ^ best_row_carry;
+    second_carry = {(first_sum[24:0] & first_carry[24:0])
+                    | (first_sum[24:0] & best_row_carry[24:0])
+                    | (first_carry[24:0] & best_row_carry[24:0]), lower_index};
+
+    cand_wrap   = 1'(prefix_add({40'd0, cand_sum}, {40'd0, cand_carry}, 1'b0) >> 24);
+    best_wrap   = 1'(prefix_add({40'd0, best_sum}, {40'd0, best_carry}, 1'b0) >> 24);
+    cand_excess = {shift_cand & cand_wrap, !shift_cand & cand_wrap};
+    best_excess = {shift_best & best_wrap, !shift_best & best_wrap};
+    top         = second_sum[25:24] + second_carry[25:24] - cand_excess + best_excess;
+    top_next    = top + 2'd1;
+
+    low_carry = 1'(prefix_add({40'd0, second_sum[23:0]}, {40'd0, second_carry[23:0]}, 1'b0) >> 24);
+    if (low_carry)
+      better = force_better || (use_sign && top_next < 2'd2);
+    else
+      better = force_better || (use_sign && top < 2'd2);
+  end
 
 endmodule

@@ -27,6 +27,9 @@ module ifc_proj_direction (
   localparam int A_WIDTH = 31;
   localparam int E_WIDTH = 47;
   localparam int ACC_WIDTH = 48;
+
+  // The last result of a pass is in place in the cycle after its wait, which
+  // covers the select, operand, product and accumulate stages.
   localparam int DRAIN = 4;
 
   // Sklansky prefix adder, returning the carry out above the sum. Yosys maps a
@@ -61,34 +64,47 @@ module ifc_proj_direction (
   logic       rank2;
 
   // phase codes of both layers
-  logic [2:0]      beam;
-  logic [1:0]      phase;
-  logic [3:0][2:0] code1;
-  logic [3:0][2:0] code2;
+  // Each output's code for ports 1 to 3 is decoded at start into a one-hot
+  // term source (x, d, y, s) and a negate flag, so no add or decode sits in
+  // front of the term muxes of the layer sums. Port 0 has fixed terms.
+  logic [3:1][2:0] code1;
+  logic [3:1][2:0] code2;
+  logic [3:0]      layer_source [4][1:3];
+  logic            layer_negate [4][1:3];
+
+  always_comb begin
+    logic [2:0] beam;
+    logic [1:0] phase;
+    if (index[5]) begin
+      beam  = index[3:1];
+      phase = {1'b0, index[0]};
+    end else begin
+      beam  = index[4:2];
+      phase = index[1:0];
+    end
+    code1[1] = beam;
+    code1[2] = {phase, 1'b0};
+    code1[3] = {phase, 1'b0} + beam;
+    code2[1] = beam + 3'd4;
+    code2[2] = {phase, 1'b0} + 3'd4;
+    code2[3] = {phase, 1'b0} + beam;
+  end
 
   always_ff @(posedge clk) begin
     if (start) begin
       win_index <= index;
       rank2     <= index[5];
-      if (index[5]) begin
-        beam  <= index[3:1];
-        phase <= {1'b0, index[0]};
-      end else begin
-        beam  <= index[4:2];
-        phase <= index[1:0];
+      for (int o = 0; o < 4; o++) begin
+        for (int b = 1; b < 4; b++) begin
+          logic [2:0] code;
+          code = (o < 2) ? code1[b] : code2[b];
+          if (o % 2 == 1)
+            code = code + 3'd6;
+          layer_source[o][b] <= 4'b0001 << code[1:0];
+          layer_negate[o][b] <= code[2] ^ code[1];
+        end
       end
     end
-  end
-
-  always_comb begin
-    code1[0] = 3'd0;
-    code1[1] = beam;
-    code1[2] = {phase, 1'b0};
-    code1[3] = {phase, 1'b0} + beam;
-    code2[0] = 3'd0;
-    code2[1] = beam + 3'd4;
-    code2[2] = {phase, 1'b0} + 3'd4;
-    code2[3] = {phase, 1'b0} + beam;
   end
 
   // sequencer
@@ -257,24 +273,27 @@ module ifc_proj_direction (
         logic [H_WIDTH-1:0] ey;
         logic [H_WIDTH-1:0] es;
         logic [H_WIDTH-1:0] ed;
-        logic [2:0]         code;
-        ex   = H_WIDTH'($signed(rot2_x[b]));
-        ey   = H_WIDTH'($signed(rot2_y[b]));
-        es   = H_WIDTH'($signed(rot2_fs[b]));
-        ed   = H_WIDTH'($signed(rot2_fd[b]));
-        code = (o < 2) ? code1[b] : code2[b];
-        if (o % 2 == 1)
-          code = code + 3'd6;
-        case (code)
-          3'd0:    {term[b], carry[b]} = {ex, 1'b0};
-          3'd1:    {term[b], carry[b]} = {ed, 1'b0};
-          3'd2:    {term[b], carry[b]} = {~ey, 1'b1};
-          3'd3:    {term[b], carry[b]} = {~es, rot2_xs[b]};
-          3'd4:    {term[b], carry[b]} = {~ex, 1'b1};
-          3'd5:    {term[b], carry[b]} = {~ed, rot2_xd[b]};
-          3'd6:    {term[b], carry[b]} = {ey, 1'b0};
-          default: {term[b], carry[b]} = {es, 1'b0};
-        endcase
+        logic [H_WIDTH-1:0] magnitude;
+        logic [3:0]         source;
+        logic               negative;
+        logic               exact;
+        ex = H_WIDTH'($signed(rot2_x[b]));
+        ey = H_WIDTH'($signed(rot2_y[b]));
+        es = H_WIDTH'($signed(rot2_fs[b]));
+        ed = H_WIDTH'($signed(rot2_fd[b]));
+        if (b == 0) begin
+          source   = (o % 2 == 1) ? 4'b0100 : 4'b0001;
+          negative = 1'b0;
+        end else begin
+          source   = layer_source[o][b];
+          negative = layer_negate[o][b];
+        end
+        // codes 0 to 7 take x, d, -y, -s, -x, -d, y and s
+        magnitude = ({H_WIDTH{source[0]}} & ex) | ({H_WIDTH{source[1]}} & ed)
+                    | ({H_WIDTH{source[2]}} & ey) | ({H_WIDTH{source[3]}} & es);
+        exact     = source[0] | source[2] | (source[1] & rot2_xd[b]) | (source[3] & rot2_xs[b]);
+        term[b]   = negative ? ~magnitude : magnitude;
+        carry[b]  = negative & exact;
       end
       begin
         logic [H_WIDTH-1:0] s1;
@@ -321,79 +340,160 @@ module ifc_proj_direction (
   logic signed [E_WIDTH-1:0] unscaled [4][2];
   logic signed [11:0]        scaled [4][2];
 
-  logic                      issue;
-  logic signed [A_WIDTH-1:0] next_a;
-  logic signed [H_WIDTH-1:0] next_b;
-  logic                      next_negate;
-  logic                      next_first;
-  logic [2:0]                next_target;
+  // operand decode
+  // The sources are decoded from the sequencer a cycle ahead of the operand
+  // muxes into registered one-hot selects, which keeps the step counter and
+  // the state decode off the wide mux paths.
+  localparam int A_H2 = 0;
+  localparam int A_POWER = 1;
+  localparam int A_INNER_RE = 2;
+  localparam int A_INNER_IM = 3;
+  localparam int A_SCALED = 4;
+  localparam int B_H2 = 0;
+  localparam int B_H1 = 1;
+  localparam int B_SCALED = 2;
+
+  logic       issue;
+  logic [4:0] next_a_source;
+  logic [2:0] next_b_source;
+  logic [1:0] next_antenna;
+  logic       next_a_part;
+  logic       next_b_part;
+  logic       next_negate;
+  logic       next_first;
+  logic [2:0] next_target;
+  logic [2:0] next_component;
+
+  // The unscaled position is counted apart from the step, to avoid a divide
+  // by three in front of the select registers.
+  logic [2:0] component;
+  logic [1:0] term;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush || state != UNSCALED) begin
+      component <= 3'd0;
+      term      <= 2'd0;
+    end else if (term == 2'd2) begin
+      component <= component + 3'd1;
+      term      <= 2'd0;
+    end else begin
+      term <= term + 2'd1;
+    end
+  end
 
   always_comb begin
-    logic [1:0] antenna;
-    logic       part;
-    issue       = (rank2 && (state == CROSS || state == UNSCALED)) || (state == NORM);
-    next_a      = '0;
-    next_b      = '0;
-    next_negate = 1'b0;
-    next_first  = 1'b0;
-    next_target = TARGET_NONE;
-    antenna     = step[2:1];
-    part        = step[0];
+    issue          = (rank2 && (state == CROSS || state == UNSCALED)) || (state == NORM);
+    next_a_source  = '0;
+    next_b_source  = '0;
+    next_antenna   = step[2:1];
+    next_a_part    = step[0];
+    next_b_part    = step[0];
+    next_negate    = 1'b0;
+    next_first     = 1'b0;
+    next_target    = TARGET_NONE;
+    next_component = component;
     if (state == CROSS) begin
       // |h2|^2, then Re and Im of h2^H h1, eight products each
       next_first = (step[2:0] == 3'd0);
       if (step[2:0] == 3'd7)
         next_target = (step[4:3] == 2'd0) ? TARGET_POWER
                     : (step[4:3] == 2'd1) ? TARGET_INNER_RE : TARGET_INNER_IM;
+      next_a_source[A_H2] = 1'b1;
       case (step[4:3])
         2'd0: begin
-          next_a = A_WIDTH'(h2[antenna][part]);
-          next_b = h2[antenna][part];
+          next_b_source[B_H2] = 1'b1;
         end
         2'd1: begin
-          next_a = A_WIDTH'(h2[antenna][part]);
-          next_b = h1[antenna][part];
+          next_b_source[B_H1] = 1'b1;
         end
         default: begin
-          next_a      = A_WIDTH'(h2[antenna][part]);
-          next_b      = h1[antenna][!part];
-          next_negate = part;
+          next_b_source[B_H1] = 1'b1;
+          next_b_part         = !step[0];
+          next_negate         = step[0];
         end
       endcase
     end else if (state == UNSCALED) begin
       // component c = 2a + p takes |h2|^2 h1 - Re/Im((inner_re + j inner_im) h2)
-      logic [2:0] component;
-      logic [1:0] term;
-      component = 3'(step / 5'd3);
-      term      = 2'(step % 5'd3);
-      antenna   = component[2:1];
-      part      = component[0];
-      next_first = (term == 2'd0);
+      next_antenna = component[2:1];
+      next_a_part  = component[0];
+      next_b_part  = component[0];
+      next_first   = (term == 2'd0);
       if (term == 2'd2)
         next_target = TARGET_UNSCALED;
       case (term)
         2'd0: begin
-          next_a = power2;
-          next_b = h1[antenna][part];
+          next_a_source[A_POWER] = 1'b1;
+          next_b_source[B_H1]    = 1'b1;
         end
         2'd1: begin
-          next_a      = inner_re;
-          next_b      = h2[antenna][part];
-          next_negate = 1'b1;
+          next_a_source[A_INNER_RE] = 1'b1;
+          next_b_source[B_H2]       = 1'b1;
+          next_negate               = 1'b1;
         end
         default: begin
-          next_a      = inner_im;
-          next_b      = h2[antenna][!part];
-          next_negate = part;
+          next_a_source[A_INNER_IM] = 1'b1;
+          next_b_source[B_H2]       = 1'b1;
+          next_b_part               = !component[0];
+          next_negate               = component[0];
         end
       endcase
     end else if (state == NORM) begin
-      next_a     = A_WIDTH'(scaled[antenna][part]);
-      next_b     = H_WIDTH'(scaled[antenna][part]);
-      next_first = (step[2:0] == 3'd0);
+      next_a_source[A_SCALED] = 1'b1;
+      next_b_source[B_SCALED] = 1'b1;
+      next_first              = (step[2:0] == 3'd0);
       if (step[2:0] == 3'd7)
         next_target = TARGET_NORM;
     end
+  end
+
+  logic       select_valid;
+  logic [4:0] select_a_source;
+  logic [2:0] select_b_source;
+  logic [1:0] select_antenna;
+  logic       select_a_part;
+  logic       select_b_part;
+  logic       select_negate;
+  logic       select_first;
+  logic [2:0] select_target;
+  logic [2:0] select_component;
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      select_a_source  <= next_a_source;
+      select_b_source  <= next_b_source;
+      select_antenna   <= next_antenna;
+      select_a_part    <= next_a_part;
+      select_b_part    <= next_b_part;
+      select_negate    <= next_negate;
+      select_first     <= next_first;
+      select_target    <= next_target;
+      select_component <= next_component;
+    end
+  end
+
+  // operand muxes
+  logic signed [A_WIDTH-1:0] operand_a;
+  logic signed [H_WIDTH-1:0] operand_b;
+
+  always_comb begin
+    operand_a = '0;
+    operand_b = '0;
+    if (select_a_source[A_H2])
+      operand_a = operand_a | A_WIDTH'(h2[select_antenna][select_a_part]);
+    if (select_a_source[A_POWER])
+      operand_a = operand_a | power2;
+    if (select_a_source[A_INNER_RE])
+      operand_a = operand_a | inner_re;
+    if (select_a_source[A_INNER_IM])
+      operand_a = operand_a | inner_im;
+    if (select_a_source[A_SCALED])
+      operand_a = operand_a | A_WIDTH'(scaled[select_antenna][select_a_part]);
+    if (select_b_source[B_H2])
+      operand_b = operand_b | h2[select_antenna][select_b_part];
+    if (select_b_source[B_H1])
+      operand_b = operand_b | h1[select_antenna][select_b_part];
+    if (select_b_source[B_SCALED])
+      operand_b = operand_b | H_WIDTH'(scaled[select_antenna][select_b_part]);
   end
 
   // registered operands
@@ -406,13 +506,13 @@ module ifc_proj_direction (
   logic [2:0]                   op_component;
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      op_a[0]      <= next_a;
-      op_b[0]      <= next_b;
-      op_negate[0] <= next_negate;
-      op_first     <= next_first;
-      op_target    <= next_target;
-      op_component <= 3'(step / 5'd3);
+    if (select_valid) begin
+      op_a[0]      <= operand_a;
+      op_b[0]      <= operand_b;
+      op_negate[0] <= select_negate;
+      op_first     <= select_first;
+      op_target    <= select_target;
+      op_component <= select_component;
     end
   end
 
@@ -464,13 +564,15 @@ module ifc_proj_direction (
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      op_valid  <= 1'b0;
-      mul_valid <= 1'b0;
-      acc_valid <= 1'b0;
+      select_valid <= 1'b0;
+      op_valid     <= 1'b0;
+      mul_valid    <= 1'b0;
+      acc_valid    <= 1'b0;
     end else begin
-      op_valid  <= issue;
-      mul_valid <= op_valid;
-      acc_valid <= mul_valid;
+      select_valid <= issue;
+      op_valid     <= select_valid;
+      mul_valid    <= op_valid;
+      acc_valid    <= mul_valid;
     end
   end
 

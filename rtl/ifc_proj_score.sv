@@ -223,7 +223,7 @@ module ifc_proj_score (
   logic signed [FORM-1:0] s2_shared;
   logic signed [FORM-1:0] s2_flipped;
   logic [2:0]             s2_carry;
-  logic [2:0]             s2_flip;
+  logic [3:0]             s2_flip_bias;
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
@@ -250,28 +250,40 @@ module ifc_proj_score (
       s2_flipped <= FORM'(prefix_add(64'(last_sum), 64'(last_carry), 1'b0));
       s2_carry   <= 3'(s1_carry[0]) + 3'(s1_carry[1]) + 3'(s1_carry[4]) + 3'(s1_carry[5])
                     + 3'(s1_carry[3]);
-      s2_flip    <= 3'(s1_flip[0]) + 3'(s1_flip[1]) + 3'(s1_flip[2]) + 3'(s1_flip[3])
-                    + 3'(s1_carry[3]);
+      s2_flip_bias <= 4'(s1_flip[0]) + 4'(s1_flip[1]) + 4'(s1_flip[2]) + 4'(s1_flip[3])
+                      + 4'(s1_carry[3]) + 4'd5;
     end
   end
 
   // stage 3: trace plus twice the shared sum, and the two signed remainders
+  // The second remainder adds the flip count less 3. It is taken as the count
+  // plus 5 and a constant -8, which keeps a late sign bit off all 48 bits. The
+  // rank-2 sum gets its small signed term the same way, as a bias of 8.
+  localparam logic [FORM-1:0] MINUS_EIGHT = FORM'(-8);
+
   logic                   s3_valid;
   logic [3:0]             s3_pair;
   logic                   s3_g;
   logic signed [FORM-1:0] s3_base;
   logic signed [FORM-1:0] s3_first;
   logic signed [FORM-1:0] s3_second;
-  logic signed [3:0]      s3_both;
+  logic [3:0]             s3_both_bias;
 
   always_ff @(posedge clk) begin
     if (s2_valid) begin
+      logic [FORM-1:0] inverted;
+      logic [FORM-1:0] second_sum;
+      logic [FORM-1:0] second_carry;
+      inverted     = ~s2_flipped;
+      second_sum   = inverted ^ MINUS_EIGHT ^ FORM'(s2_flip_bias);
+      second_carry = ((inverted & MINUS_EIGHT) | (inverted & FORM'(s2_flip_bias))
+                      | (MINUS_EIGHT & FORM'(s2_flip_bias))) << 1;
       s3_pair   <= s2_pair;
       s3_g      <= s2_g;
       s3_base   <= FORM'(prefix_add(64'(s2_g ? g_trace : p_trace), 64'(s2_shared <<< 1), 1'b0));
       s3_first  <= FORM'(prefix_add(64'(s2_flipped), 64'(s2_carry), 1'b0)) <<< 1;
-      s3_second <= FORM'(prefix_add(64'(~s2_flipped), 64'($signed(4'(s2_flip) - 4'd3)), 1'b0)) <<< 1;
-      s3_both   <= 4'(s2_carry) + 4'(s2_flip) - 4'd4;
+      s3_second <= FORM'(prefix_add(64'(second_sum), 64'(second_carry), 1'b0)) <<< 1;
+      s3_both_bias <= 4'(s2_carry) + s2_flip_bias - 4'd1;
     end
   end
 
@@ -285,11 +297,16 @@ module ifc_proj_score (
 
   always_ff @(posedge clk) begin
     if (s3_valid) begin
+      logic [FORM-1:0] both_sum;
+      logic [FORM-1:0] both_carry;
+      both_sum   = s3_base ^ MINUS_EIGHT ^ FORM'(s3_both_bias);
+      both_carry = ((s3_base & MINUS_EIGHT) | (s3_base & FORM'(s3_both_bias))
+                    | (MINUS_EIGHT & FORM'(s3_both_bias))) << 1;
       s4_pair   <= s3_pair;
       s4_g      <= s3_g;
       s4_first  <= FORM'(prefix_add(64'(s3_base), 64'(s3_first), 1'b0));
       s4_second <= FORM'(prefix_add(64'(s3_base), 64'(s3_second), 1'b0));
-      s4_both   <= FORM'(prefix_add(64'(s3_base <<< 1), 64'(s3_both) <<< 1, 1'b0));
+      s4_both   <= FORM'(prefix_add(64'(both_sum), 64'(both_carry), 1'b0)) <<< 1;
     end
   end
 
@@ -336,13 +353,7 @@ module ifc_proj_score (
   logic [2:0][11:0] held_n;
   logic [2:0][6:0]  held_n_exp;
   logic             candidate_valid;
-
-  always_ff @(posedge clk) begin
-    if (cut_valid && !cut_g) begin
-      held_n     <= cut_mantissa;
-      held_n_exp <= cut_exponent;
-    end
-  end
+  logic             merge_load;
 
   assign candidate_valid = cut_valid && cut_g;
 
@@ -370,6 +381,17 @@ module ifc_proj_score (
   logic [2:0][5:0]  out_index;
   logic [2:0]       merge_step;
 
+  // held n, or the second-layer n for the merge
+  always_ff @(posedge clk) begin
+    if (cut_valid && !cut_g) begin
+      held_n     <= cut_mantissa;
+      held_n_exp <= cut_exponent;
+    end else if (merge_load) begin
+      held_n[0]     <= best_n[1];
+      held_n_exp[0] <= best_n_exp[1];
+    end
+  end
+
   always_comb begin
     logic [2:0] m;
     logic       n;
@@ -385,8 +407,6 @@ module ifc_proj_score (
     feed_index[2] = {2'b10, m, n};
     if (merge_feed) begin
       feed_valid[0] = 1'b1;
-      feed_n[0]     = best_n[1];
-      feed_n_exp[0] = best_n_exp[1];
       feed_g[0]     = best_g[1];
       feed_g_exp[0] = best_g_exp[1];
       feed_index[0] = best_index[1];
@@ -419,10 +439,12 @@ module ifc_proj_score (
       .out_index (out_index[i])
     );
 
+    // A finished compare always leaves a best, because a compare that finds
+    // no best takes its candidate. The flag is set without the late outcome.
     always_ff @(posedge clk) begin
       if (!rst_n || flush || state == SETUP)
         best_valid[i] <= 1'b0;
-      else if (compare_done[i] && compare_better[i])
+      else if (compare_done[i])
         best_valid[i] <= 1'b1;
     end
 
@@ -457,8 +479,18 @@ module ifc_proj_score (
   end
 
   // Entering MERGE, the last candidates are still in their compares, so the
-  // second-layer maximum is read two cycles later.
-  assign merge_feed = (state == MERGE) && merge_step[1];
+  // second-layer maximum is read two cycles later. Its n is loaded into the
+  // first compare's held n a cycle ahead, and the feed select is registered,
+  // which keeps both off the compare's exponent gap.
+  assign merge_load = (state == MERGE) && merge_step[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      merge_feed <= 1'b0;
+    else
+      merge_feed <= merge_load;
+  end
+
   assign merge_done = (state == MERGE) && merge_step[2] && compare_done[0];
 
   // rank-2 rule: 16 * n2 * g1 > threshold * n1 * g2
