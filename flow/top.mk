@@ -87,3 +87,17 @@ clean-top:
 	rm -rf $(TOP)
 
 clean: clean-top
+
+# Figures that sign-off does not measure, from the placed databases (estimates
+# until the final netlists exist): utilization and SLVT share of each level,
+# the design's share of flops behind clock gates, and idle and one-carrier
+# power against full load.
+.PHONY: level-figures power-ratios
+level-figures: $(CARRIER)/6_place.odb $(TOP)/3_place.odb
+	DATABASE=$(CARRIER)/6_place.odb FIGURES=$(CARRIER)/reports/level_figures.txt \
+	  openroad -no_init -exit scripts/level_figures.tcl
+	DATABASE=$(TOP)/3_place.odb PARTITION_FIGURES=$(CARRIER)/reports/level_figures.txt \
+	  openroad -no_init -exit scripts/level_figures.tcl
+
+power-ratios: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib
+	scripts/power_ratios.sh $^

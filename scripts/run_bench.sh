@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Builds the fortepiano_ifc testbench with Verilator and runs every bench run.
 # Usage: scripts/run_bench.sh [run name ...]
+# VCD_WINDOW="start_ns end_ns" runs a traced model instead, and each run then
+# dumps the design over that window into build/bench/test_<run>.vcd.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -31,11 +33,53 @@ bench=(
   tb/fortepiano_ifc_tb.sv
 )
 
+obj=$build/obj
+build_log=$build/build.log
+trace=()
+if [ -n "${VCD_WINDOW:-}" ]; then
+  read -r vcd_start_ns vcd_end_ns <<< "$VCD_WINDOW"
+  obj=$build/trace_obj
+  build_log=$build/trace_build.log
+
+  # Dump window
+  # The dump file is opened at the window's start, so the VCD's first time
+  # stamp is the start of the window and not time zero. Verilator goes on
+  # dumping after $dumpoff, so the end of the window is cut after the run.
+  cat > "$build/vcd_window.sv" <<'EOF_SV'
+module bench_vcd_window;
+  string file_name;
+  real start_ns;
+
+  initial begin
+    if ($value$plusargs("vcd=%s", file_name)) begin
+      void'($value$plusargs("vcd_start_ns=%f", start_ns));
+      #(start_ns);
+      $dumpfile(file_name);
+      $dumpvars;
+    end
+  end
+endmodule
+
+bind fortepiano_ifc_tb bench_vcd_window u_vcd_window ();
+EOF_SV
+
+  # Wide buses and register arrays are traced as well. Verilator judges an
+  # array's width over all its elements, so the classifier's result queue
+  # (16 x 112 bits) needs more than 1024. The bench files stay traced, because
+  # turning them off also drops every signal of the top's own scope.
+  cat > "$build/trace.vlt" <<'EOF_VLT'
+`verilator_config
+tracing_off -file "sim/*"
+tracing_off -file "*/vcd_window.sv"
+EOF_VLT
+  trace=(--trace --trace-max-width 4096 --trace-max-array 1024 "$build/trace.vlt" "$build/vcd_window.sv")
+fi
+
 verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --timescale 1ns/1ps --top-module fortepiano_ifc_tb \
-  --Mdir "$build/obj" -o fortepiano_ifc_tb \
-  "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
-  tail -n 40 "$build/build.log"
+  --Mdir "$obj" -o fortepiano_ifc_tb \
+  "${trace[@]}" "${rtl[@]}" "${bench[@]}" > "$build_log" 2>&1 || {
+  tail -n 40 "$build_log"
   echo "bench build failed"
   exit 1
 }
@@ -70,9 +114,31 @@ for run in "${runs[@]}"; do
   name=${name// /,}
   log="$build/${name//[=,]/_}.log"
   start=$(date +%s%N)
+  vcd="$build/${name//[=,]/_}.vcd"
+  window=()
+  if [ -n "${VCD_WINDOW:-}" ]; then
+    rm -f "$vcd"
+    window=("+vcd=$vcd" "+vcd_start_ns=$vcd_start_ns")
+  fi
   # shellcheck disable=SC2086
-  "$build/obj/fortepiano_ifc_tb" $run "+period_ns=$period_ns" > "$log" 2>&1 || true
+  "$obj/fortepiano_ifc_tb" $run "+period_ns=$period_ns" "${window[@]}" > "$log" 2>&1 || true
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
+  if [ -n "${VCD_WINDOW:-}" ] && [ -f "$vcd" ]; then
+    python3 - "$vcd" "$vcd_end_ns" <<'EOF_PY'
+import sys
+
+path, end_ps = sys.argv[1], round(float(sys.argv[2]) * 1000)
+with open(path, "r+b") as vcd:
+    offset = 0
+    for line in vcd:
+        if line.startswith(b"#") and int(line[1:]) > end_ps:
+            break
+        offset += len(line)
+    vcd.seek(offset)
+    vcd.truncate()
+    vcd.write(b"#%d\n" % end_ps)
+EOF_PY
+  fi
   # Verilator's own report after $finish is not part of the bench output
   last=$(sed -e '/^- .*Verilog \$finish/,$d' -e '/^- S i m u l a t i o n/,$d' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "Assertion failed" "$log"; then
