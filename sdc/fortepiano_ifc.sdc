@@ -1,4 +1,4 @@
-# fortepiano_ifc constraints in ps and fF, mode from SIGNOFF_MODE (func or shift)
+# fortepiano_ifc constraints in ps and fF, mode from SIGNOFF_MODE (func, shift or merged)
 
 source /opt/signoff/sdc.tcl
 
@@ -6,7 +6,7 @@ set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift merged}} {
   error "fortepiano_ifc.sdc: unknown mode $mode"
 }
 
@@ -26,7 +26,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Test mode
 # scan_en is static in both modes: capture runs on the functional paths with
 # it low, and shift runs the chains with it high.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# The flow's own mode, merged, times func with scan_en left free, so that
+# hold repair after the clock tree also covers the shift paths into SI.
+if {$mode ne "merged"} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
