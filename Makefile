@@ -16,7 +16,7 @@ OPENROAD_VERSION := $(shell openroad -version)
 
 .DELETE_ON_ERROR:
 .PHONY: all clean FORCE ci-flow synth-carrier floorplan-carrier place-carrier \
-	abstract-carrier check-floorplan-carrier clean-carrier
+	route-carrier final-carrier abstract-carrier check-floorplan-carrier clean-carrier
 
 all: place-carrier abstract-carrier
 
@@ -42,7 +42,8 @@ CARRIER_RTL := \
 	rtl/ifc_cov_bank.sv \
 	rtl/ifc_sram_256x128.sv \
 	rtl/ifc_clock_gate.sv
-CARRIER_STAGES := 2_floorplan 3_scan 4_pdn 5_global_place 6_place
+CARRIER_STAGES := 2_floorplan 3_scan 4_pdn 5_global_place 6_place 7_scan_chains 8_cts \
+	9_global_route 10_detail_route
 CARRIER_COMMON := flow/config.tcl sdc/ifc_carrier.sdc
 CARRIER_ENV := LEVEL=ifc_carrier THREADS=$(THREADS) \
 	SETUP_REPAIR_PERCENT=$(SETUP_REPAIR_PERCENT) SETUP_REPAIR_PASSES=$(SETUP_REPAIR_PASSES)
@@ -50,6 +51,8 @@ CARRIER_ENV := LEVEL=ifc_carrier THREADS=$(THREADS) \
 synth-carrier: $(CARRIER)/1_synth.v
 floorplan-carrier: $(CARRIER)/4_pdn.odb
 place-carrier: $(CARRIER)/6_place.odb $(CARRIER)/6_place.png
+route-carrier: $(CARRIER)/10_detail_route.odb
+final-carrier: $(CARRIER)/final.odb $(CARRIER)/final.gds
 abstract-carrier: $(CARRIER)/abstract/ifc_carrier.lef \
 	$(CARRIER)/abstract/ifc_carrier_ss.lib $(CARRIER)/abstract/ifc_carrier_ff.lib
 
@@ -75,6 +78,10 @@ $(CARRIER)/3_scan.stamp: $(CARRIER)/2_floorplan.odb
 $(CARRIER)/4_pdn.stamp: $(CARRIER)/3_scan.odb
 $(CARRIER)/5_global_place.stamp: $(CARRIER)/4_pdn.odb
 $(CARRIER)/6_place.stamp: $(CARRIER)/5_global_place.odb
+$(CARRIER)/7_scan_chains.stamp: $(CARRIER)/6_place.odb
+$(CARRIER)/8_cts.stamp: $(CARRIER)/7_scan_chains.odb
+$(CARRIER)/9_global_route.stamp: $(CARRIER)/8_cts.odb
+$(CARRIER)/10_detail_route.stamp: $(CARRIER)/9_global_route.odb
 $(CARRIER)/6_place.stamp: private STAGE_SETTINGS = --set setup_repair_percent=$(SETUP_REPAIR_PERCENT) \
 	--set setup_repair_passes=$(SETUP_REPAIR_PASSES)
 
@@ -97,6 +104,31 @@ $(CARRIER)/6_place.png: $(CARRIER)/6_place.odb flow/image.py
 	@klayout -b -r flow/image.py -rd level=ifc_carrier -rd def_file=$(CARRIER)/6_place.def \
 	  -rd image_file=$@ >> $(CARRIER)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(CARRIER)/logs/picture.log; exit 1; }
+
+# Final views and GDS
+$(CARRIER)/final.stamp: $(CARRIER)/10_detail_route.odb flow/carrier/finish.tcl $(CARRIER_COMMON) \
+		FORCE | $(CARRIER)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
+
+$(CARRIER)/final.odb: $(CARRIER)/final.stamp
+	@echo "ifc_carrier: final views"
+	@$(CARRIER_ENV) openroad -no_init -exit -threads $(THREADS) flow/carrier/finish.tcl \
+	  > $(CARRIER)/logs/final.log 2>&1 || { tail -n 20 $(CARRIER)/logs/final.log; exit 1; }
+
+$(CARRIER)/final.gds: $(CARRIER)/final.odb flow/gds.sh
+	@echo "ifc_carrier: GDS"
+	@flow/gds.sh ifc_carrier $(CARRIER) > $(CARRIER)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(CARRIER)/logs/gds.log; exit 1; }
+
+# Scan shift simulation through the partition's eight chains
+$(CARRIER)/7_scan_chains.v: $(CARRIER)/7_scan_chains.odb
+	@echo 'read_db $<; write_verilog $@' | openroad -no_init -exit \
+	  > $(CARRIER)/logs/7_scan_chains_v.log 2>&1 \
+	  || { tail -n 20 $(CARRIER)/logs/7_scan_chains_v.log; exit 1; }
+
+.PHONY: scan-shift-carrier
+scan-shift-carrier: $(CARRIER)/7_scan_chains.v
+	THREADS=3 scripts/scan_shift.sh $< $(CARRIER)/reports/scan_chains.txt
 
 # Abstract views for the top, one session each
 $(CARRIER)/abstract.stamp: $(CARRIER)/6_place.odb flow/carrier/abstract.tcl $(CARRIER_COMMON) \

@@ -73,6 +73,25 @@ $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/place.tcl \
 	  > $(TOP)/logs/place.log 2>&1 || { tail -n 20 $(TOP)/logs/place.log; exit 1; }
 
+# Scan chains through the partitions and the top, with lockup latches
+$(TOP)/4_scan_chains.stamp: flow/top/scan_chains.tcl $(TOP)/3_place.odb flow/config.tcl FORCE | $(TOP)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
+
+$(TOP)/4_scan_chains.odb: $(TOP)/4_scan_chains.stamp
+	@echo "fortepiano_ifc: scan chains"
+	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/scan_chains.tcl \
+	  > $(TOP)/logs/scan_chains.log 2>&1 || { tail -n 20 $(TOP)/logs/scan_chains.log; exit 1; }
+
+$(TOP)/4_scan_chains.v: $(TOP)/4_scan_chains.odb
+	@echo 'read_db $<; write_verilog $@' | openroad -no_init -exit > $(TOP)/logs/scan_chains_v.log 2>&1 \
+	  || { tail -n 20 $(TOP)/logs/scan_chains_v.log; exit 1; }
+
+# Scan shift simulation through all nine chains of the top with its partitions
+.PHONY: scan-shift-top
+scan-shift-top: $(CARRIER)/7_scan_chains.v $(TOP)/4_scan_chains.v
+	THREADS=3 scripts/scan_shift.sh $(CARRIER)/7_scan_chains.v $(CARRIER)/reports/scan_chains.txt \
+	  $(TOP)/4_scan_chains.v $(TOP)/reports/scan_chains.txt
+
 # Picture of the placed top
 $(TOP)/3_place.png: $(TOP)/3_place.odb flow/image.py
 	@echo "fortepiano_ifc: picture"
@@ -101,3 +120,9 @@ level-figures: $(CARRIER)/6_place.odb $(TOP)/3_place.odb
 
 power-ratios: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib
 	scripts/power_ratios.sh $^
+
+# Four-state check: no control output of the top unknown after reset, on the
+# netlists of both levels
+.PHONY: four-state
+four-state: $(CARRIER)/1_synth.v $(TOP)/1_synth.v
+	scripts/four_state.sh $^

@@ -58,3 +58,23 @@ synthesis. Overflow and DRC are blank where the run did not route.
      -
      -
      - 13,600
+   * - :doc:`03_lvt_and_unit_stages`
+     - ifc_carrier
+     - 302e41a
+     - detailed placement (LVT)
+     - -86.1
+     - -6,038
+     -
+     - 0
+     -
+     - 11,745
+   * - :doc:`03_lvt_and_unit_stages`
+     - ifc_carrier
+     - 3666262
+     - detailed placement (LVT)
+     - +13.7
+     - 0
+     -
+     - 0
+     -
+     - 11,439

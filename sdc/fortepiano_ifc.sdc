@@ -94,3 +94,11 @@ set_port_budget $axi $other_budget {axi_rst_n scan_in[8] scan_out[8]}
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 941
 # The synchronizer's first stage may go metastable, so the resets take no hold check.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+
+# Merged mode
+# scan_en is static in capture and in shift, and its setup is judged in the
+# shift mode at 10 ns. The flow's merged mode leaves it free only so that hold
+# repair sees the shift paths, so its setup at the core period is not timed.
+if {$mode eq "merged"} {
+  set_false_path -setup -from [get_ports scan_en]
+}

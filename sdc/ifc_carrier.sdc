@@ -73,3 +73,11 @@ set core [at_mean_arrival clk]
 set_port_budget $core $budget {res_* chn_*}
 set_port_budget $core $budget {cfg_* mom_* sts_* pwr_*}
 set_port_budget $core $budget {rst_n scan_en scan_in* scan_out*}
+
+# Merged mode
+# scan_en is static in capture and in shift, and its setup is judged in the
+# shift mode at 10 ns. The flow's merged mode leaves it free only so that hold
+# repair sees the shift paths, so its setup at the core period is not timed.
+if {$mode eq "merged"} {
+  set_false_path -setup -from [get_ports scan_en]
+}

@@ -1,0 +1,29 @@
+# ifc_carrier detailed route and fill
+
+source flow/config.tcl
+set ::env(SIGNOFF_MODE) merged
+set ::clock_tree_built 1
+load_stage_corners 9_global_route.odb
+
+# Detailed route
+# The router follows the guides that the global route saved with the stage.
+if {![grt::have_routes]} {
+  fail "9_global_route.odb holds no global route"
+}
+detailed_route \
+  -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer \
+  -output_drc [report_file route_drc.rpt] \
+  -drc_report_iter_step 5 \
+  -verbose 1
+set summary [open [report_file detail_route_summary.txt] w]
+puts $summary "detailed route: [detailed_route_num_drvs] violations"
+
+# Fill
+filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour \
+  DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour \
+  DECAPx6_ASAP7_75t_$flavour DECAPx10_ASAP7_75t_$flavour]
+global_connect
+close $summary
+
+save_stage 10_detail_route.odb

@@ -1,0 +1,37 @@
+# ifc_carrier global route, with setup and hold repair on its parasitics
+
+source flow/config.tcl
+set ::env(SIGNOFF_MODE) merged
+set ::clock_tree_built 1
+load_stage_corners 8_cts.odb
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+
+# Global route
+# The congestion report is kept for the DRC viewer. Repair runs on the
+# global-route parasitics, and the moved cells are rerouted incrementally.
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file [report_file route_congestion.rpt]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 72
+repair_timing -hold -hold_margin 10 -max_utilization 74
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file route_congestion_repair.rpt]
+estimate_parasitics -global_routing
+
+set summary [open [report_file route_summary.txt] w]
+foreach corner {SS FF} {
+  puts $summary [format "global route %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] \
+    [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}
+close $summary
+save_stage 9_global_route.odb
+
