@@ -4,8 +4,8 @@
 // write or read is carried out in the cycle after its last handshake, so a read
 // taken at the same edge as a write still returns the old value. Readies are
 // offered only while the response channel is free, so a taken request always
-// completes on the next edge. The clk side holds the copies that the core uses,
-// the sticky error bits and the slot counters.
+// completes on the next edge. The clk side holds the sticky error bits and the
+// slot counters.
 module ifc_axil_regs (
   input  logic            axi_clk,
   input  logic            axi_rst_n,
@@ -76,7 +76,6 @@ module ifc_axil_regs (
   logic            written_q;
 
   // clk side
-  logic [3:0]       enable_q;
   logic [7:0]       error_q;
   logic [3:0][15:0] slot_count_q;
   logic             clear_seen_q;
@@ -249,13 +248,11 @@ module ifc_axil_regs (
     end
   end
 
-  // Slot counters and the enable copy
+  // Slot counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable_q <= '0;
       slot_count_q <= '0;
     end else begin
-      enable_q <= ctrl_q;
       for (int c = 0; c < 4; c++) begin
         if (slot_done[c]) begin
           slot_count_q[c] <= slot_count_q[c] + 16'd1;
@@ -264,7 +261,8 @@ module ifc_axil_regs (
     end
   end
 
-  assign carrier_enable = enable_q;
+  // The clk copy of the enables is taken in the clock controller, beside its use
+  assign carrier_enable = ctrl_q;
   assign carrier_config = config_q;
   assign config_load = written_q;
   assign kappa_threshold = {kappa_high_q, kappa_low_q};

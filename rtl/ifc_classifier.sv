@@ -1,13 +1,13 @@
 // Shared classifier of the four carriers.
 //
-// Final moments wait in a queue of four per carrier, and a round-robin pick
-// feeds two preparation stages and then one of two divider lanes, taken in
-// turn. Each lane has a radix-2 kq divider for floor(N * A4 * 2^s / A2^2) and a
-// radix-2 power divider for the 12-bit quotient of the normalized
-// M2 / (N * |d|^2), and needs 17 cycles, so back-to-back work gives a result
-// every nine cycles. Lanes retire in the order they were loaded, which keeps
-// each carrier's results in order. Work of a carrier that is held in reset is
-// marked dead and not written.
+// Final moments wait in a queue of four per carrier, and a round-robin grant,
+// registered a cycle ahead of the job load, moves one of them into the job
+// register. Two preparation stages then feed one of two divider lanes in turn,
+// each lane with a radix-2 divider for floor(N * A4 * 2^s / A2^2) and one for
+// the 12-bit quotient of the normalized M2 / (N * |d|^2). A lane needs 18
+// cycles, so back-to-back work gives a result every nine cycles, and lanes
+// retire in load order, which keeps each carrier's results in order. Work of a
+// carrier that is held in reset is marked dead and not written.
 module ifc_classifier (
   input  logic              clk,
   input  logic              rst_n,
@@ -28,6 +28,22 @@ module ifc_classifier (
 
   localparam int LANES = 2;
 
+  // Kogge-Stone sum of two 48-bit words, modulo 2^48
+  function automatic logic [47:0] prefix_add(input logic [47:0] a, input logic [47:0] b);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    for (int distance = 1; distance < 48; distance = distance * 2) begin
+      // Falling bit order, so every bit reads the previous level of its lower neighbour
+      for (int i = 47; i >= distance; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+    end
+    return (a ^ b) ^ {generate_bits[46:0], 1'b0};
+  endfunction
+
   // Queues
   logic [111:0]     queue_entry [16];
   logic [3:0][1:0]  write_pointer_q;
@@ -35,10 +51,13 @@ module ifc_classifier (
   logic [3:0][2:0]  fill_q;
   logic [1:0]       last_pick_q;
 
-  logic [3:0] push;
-  logic [3:0] pop;
-  logic       pick_valid;
-  logic [1:0] pick_carrier;
+  logic [3:0]   grant_q;
+  logic [3:0]   push;
+  logic         pick_valid;
+  logic [1:0]   pick_carrier;
+  logic         grant_valid;
+  logic [1:0]   grant_carrier;
+  logic [111:0] granted_entry;
 
   // Job stage
   logic         job_valid_q;
@@ -76,6 +95,11 @@ module ifc_classifier (
   logic [47:0]  square_cross_odd;
   logic [47:0]  square_cross_even;
   logic [47:0]  square_cross_middle;
+  logic [47:0]  square_first_sum;
+  logic [47:0]  square_first_carry;
+  logic [47:0]  square_second_sum;
+  logic [47:0]  square_second_carry;
+  logic [47:0]  square;
   logic [4:0]   num_length;
   logic [5:0]   den_length;
 
@@ -141,14 +165,16 @@ module ifc_classifier (
   assign divide_load = align_valid_q && !lane_valid_q[load_lane_q];
 
   // The stages ahead of the lanes only take work when empty. That keeps the
-  // ready path short and costs nothing, since a lane is busy for 17 cycles.
+  // ready path short and costs nothing, since a lane is busy for 18 cycles.
   assign align_free = !align_valid_q;
   assign align_load = prep_valid_q && align_free;
   assign prep_free = !prep_valid_q;
   assign prep_load = job_valid_q && prep_free;
   assign job_free = !job_valid_q;
 
-  // Round-robin pick
+  // Round-robin grant
+  // The pick is only made while no grant is out, so the job register is still
+  // empty when the granted entry arrives in the next cycle.
   always_comb begin
     pick_valid = 1'b0;
     pick_carrier = last_pick_q;
@@ -160,9 +186,21 @@ module ifc_classifier (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        grant_q[c] <= job_free && !grant_valid && pick_valid && (pick_carrier == 2'(c));
+      end
+    end
+  end
+
+  assign grant_valid = |grant_q;
+  assign grant_carrier = {grant_q[3] || grant_q[2], grant_q[3] || grant_q[1]};
+
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      pop[c] = job_free && pick_valid && (pick_carrier == 2'(c));
       push[c] = mom_valid[c] && !carrier_hold[c] && (fill_q[c] != 3'd4);
     end
   end
@@ -185,17 +223,17 @@ module ifc_classifier (
           if (push[c]) begin
             write_pointer_q[c] <= write_pointer_q[c] + 2'd1;
           end
-          if (pop[c]) begin
+          if (grant_q[c]) begin
             read_pointer_q[c] <= read_pointer_q[c] + 2'd1;
           end
-          if (push[c] && !pop[c]) begin
+          if (push[c] && !grant_q[c]) begin
             fill_q[c] <= fill_q[c] + 3'd1;
-          end else if (pop[c] && !push[c]) begin
+          end else if (grant_q[c] && !push[c]) begin
             fill_q[c] <= fill_q[c] - 3'd1;
           end
         end
       end
-      if (pick_valid && job_free) begin
+      if (job_free && !grant_valid && pick_valid) begin
         last_pick_q <= pick_carrier;
       end
     end
@@ -210,13 +248,22 @@ module ifc_classifier (
   end
 
   // Job register
+  // Each queue selects its head with its own read pointer, and the grant masks
+  // it, so only the masked words travel to the job register.
+  always_comb begin
+    granted_entry = '0;
+    for (int c = 0; c < 4; c++) begin
+      granted_entry = granted_entry | (queue_entry[{2'(c), read_pointer_q[c]}] & {112{grant_q[c]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid_q <= 1'b0;
       job_live_q <= 1'b0;
     end else if (job_free) begin
-      job_valid_q <= pick_valid;
-      job_live_q <= pick_valid && !carrier_hold[pick_carrier];
+      job_valid_q <= grant_valid;
+      job_live_q <= grant_valid && !carrier_hold[grant_carrier];
     end else begin
       if (prep_load) begin
         job_valid_q <= 1'b0;
@@ -228,9 +275,9 @@ module ifc_classifier (
   end
 
   always_ff @(posedge clk) begin
-    if (job_free && pick_valid) begin
-      job_carrier_q <= pick_carrier;
-      job_q <= queue_entry[{pick_carrier, read_pointer_q[pick_carrier]}];
+    if (grant_valid) begin
+      job_carrier_q <= grant_carrier;
+      job_q <= granted_entry;
     end
   end
 
@@ -310,6 +357,19 @@ module ifc_classifier (
   assign square_cross_even = {11'b0, prep_piece_cross_q[4], prep_piece_cross_q[1], 13'b0};
   assign square_cross_middle = {17'b0, prep_piece_cross_q[3], 19'b0};
 
+  // Four rows to two in carry-save form, then a prefix adder
+  // A plain sum of the four rows was mapped as a ripple chain of about 28
+  // gate levels, so the rows are compressed and added explicitly.
+  assign square_first_sum = square_diagonal ^ square_cross_odd ^ square_cross_even;
+  assign square_first_carry = {(square_diagonal[46:0] & square_cross_odd[46:0])
+                               | (square_diagonal[46:0] & square_cross_even[46:0])
+                               | (square_cross_odd[46:0] & square_cross_even[46:0]), 1'b0};
+  assign square_second_sum = square_first_sum ^ square_first_carry ^ square_cross_middle;
+  assign square_second_carry = {(square_first_sum[46:0] & square_first_carry[46:0])
+                                | (square_first_sum[46:0] & square_cross_middle[46:0])
+                                | (square_first_carry[46:0] & square_cross_middle[46:0]), 1'b0};
+  assign square = prefix_add(square_second_sum, square_second_carry);
+
   always_comb begin
     num_length = '0;
     for (int i = 0; i < 24; i++) begin
@@ -350,7 +410,7 @@ module ifc_classifier (
       align_carrier_q <= prep_carrier_q;
       align_window_q <= window;
       align_overflow_q <= window_overflow;
-      align_square_q <= square_diagonal + square_cross_odd + square_cross_even + square_cross_middle;
+      align_square_q <= square;
       align_den_q <= prep_den_q << (6'd34 - den_length);
       align_den_length_q <= den_length;
       align_num_q <= prep_a2_q << (5'd24 - num_length);

@@ -19,6 +19,9 @@ module ifc_classifier_divider #(
   logic signed [WIDTH:0]  partial_q;
   logic [STEPS-1:0]       dividend_q;
   logic [COUNT_WIDTH-1:0] steps_left_q;
+  logic                   collect_q;
+  logic                   busy_q;
+  logic                   stepping;
 
   localparam int SUM_WIDTH = WIDTH + 1;
   localparam int LEVELS = $clog2(SUM_WIDTH);
@@ -71,10 +74,16 @@ module ifc_classifier_divider #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       steps_left_q <= '0;
-    end else if (load) begin
-      steps_left_q <= COUNT_WIDTH'(STEPS);
-    end else if (busy) begin
-      steps_left_q <= steps_left_q - 1'b1;
+      collect_q <= 1'b0;
+      busy_q <= 1'b0;
+    end else begin
+      collect_q <= stepping;
+      busy_q <= load || stepping;
+      if (load) begin
+        steps_left_q <= COUNT_WIDTH'(STEPS);
+      end else if (stepping) begin
+        steps_left_q <= steps_left_q - 1'b1;
+      end
     end
   end
 
@@ -83,13 +92,24 @@ module ifc_classifier_divider #(
       divisor_q <= divisor;
       partial_q <= {1'b0, remainder};
       dividend_q <= dividend;
-    end else if (busy) begin
+    end else if (stepping) begin
       partial_q <= sum;
       dividend_q <= dividend_q << 1;
-      quotient <= {quotient[STEPS-2:0], !sum[WIDTH]};
     end
   end
 
-  assign busy = (steps_left_q != '0);
+  // Quotient bits
+  // Each bit is taken from the registered sign one cycle after its step,
+  // because the sign is the last bit of the carry chain to settle.
+  always_ff @(posedge clk) begin
+    if (collect_q) begin
+      quotient <= {quotient[STEPS-2:0], !partial_q[WIDTH]};
+    end
+  end
+
+  // busy_q equals stepping || collect_q, kept as its own flop because the
+  // retire logic that reads it sits away from the lanes.
+  assign stepping = (steps_left_q != '0);
+  assign busy = busy_q;
 
 endmodule

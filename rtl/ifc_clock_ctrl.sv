@@ -1,14 +1,13 @@
 // Carrier clock gates, carrier resets and the sleep handshake.
 //
-// Each carrier clock passes a gate whose enable is a flop, so the next enable is
-// worked out a cycle ahead. A carrier is held in reset while the core reset is
-// asserted or its enable is clear, and for 16 more cycles, and the gate stays open
-// while that count runs. A disabled carrier sleeps once its reset count is done.
-// An enabled carrier that has been idle for 16 cycles is asked to sleep, and its
-// gate closes when the partition acknowledges. A TVALID at the pins cancels the
-// request or wakes the carrier. The partition reset leaves through a
-// synchronizer that also takes the rst_n pin, so a core reset reaches the
-// partitions one edge after the pin falls.
+// Each carrier clock passes a gate whose enable flop is worked out a cycle
+// ahead. A carrier is held in reset while the core reset is asserted or its
+// enable is clear, and for 16 cycles more with its gate open, and then a
+// disabled carrier sleeps. An enabled carrier that has been idle for 16 cycles
+// is asked to sleep, its gate closes on the partition's acknowledge, and a
+// TVALID at the pins cancels the request or wakes it. The partition reset leaves
+// through a synchronizer that also takes the rst_n pin, so a core reset reaches
+// the partitions one edge after the pin falls.
 module ifc_clock_ctrl (
   input  logic       clk,
   input  logic       rst_n,
@@ -29,6 +28,7 @@ module ifc_clock_ctrl (
   localparam logic [4:0] RESET_CYCLES = 5'd16;
   localparam logic [4:0] IDLE_CYCLES = 5'd16;
 
+  logic [3:0] enable_q;
   logic [3:0] tvalid_q;
   logic [3:0] active_q;
   logic [3:0] ack_q;
@@ -48,13 +48,17 @@ module ifc_clock_ctrl (
   logic [3:0] request_next;
   logic [3:0] asleep_next;
 
-  // Pin taps and partition status
+  // Pin taps, partition status and enables
+  // The enables come straight from the axi_clk register file at the north end
+  // of the strip, so their clk copy sits here and the wire gets a whole cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      enable_q <= '0;
       tvalid_q <= '0;
       active_q <= '0;
       ack_q <= '0;
     end else begin
+      enable_q <= carrier_enable;
       tvalid_q <= res_tvalid | chn_tvalid;
       active_q <= sts_active;
       ack_q <= pwr_sleep_ack;
@@ -64,7 +68,7 @@ module ifc_clock_ctrl (
   // Next state per carrier
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      hold[c] = !rst_n || !carrier_enable[c];
+      hold[c] = !rst_n || !enable_q[c];
 
       // reset count restarts whenever the hold condition changes
       if (hold[c] != hold_seen_q[c]) begin
