@@ -38,13 +38,30 @@ report_clock_latency -digits 1 > [report_file cts_latency.rpt]
 detailed_placement
 estimate_parasitics -placement
 
+# Adder outputs
+# The kit's HAxp5 and FAx1 time SN from their own CON output, so the resizer
+# takes SN for a load of the CON net and stops with ODB-1200 when it buffers
+# that net for hold. Those nets keep their wiring during hold repair, and the
+# hold buffers go on the nets before or after them. The mark is taken off
+# again at once, since setup repair stops with ODB-0372 on a marked net.
+set adder_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(HAxp5|FAx1)_} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CON] getNet]
+  if {$net ne "NULL"} {
+    lappend adder_nets [$net getName]
+  }
+}
+
 # Repair
 # Hold is repaired at both corners with 10 ps of margin, since flat timing
 # across the hierarchy reads a few ps worse inside a partition than it does
 # alone.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 70
+set_dont_touch [get_nets $adder_nets]
 repair_timing -hold -hold_margin 10 -max_utilization 72
+unset_dont_touch [get_nets $adder_nets]
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {

@@ -17,10 +17,28 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Adder outputs
+# The kit's HAxp5 and FAx1 time SN from their own CON output, so the resizer
+# takes SN for a load of the CON net and stops with ODB-1200 when it buffers
+# that net for hold. Those nets keep their wiring during hold repair, and the
+# hold buffers go on the nets before or after them. The mark is taken off
+# again at once, since setup repair stops with ODB-0372 on a marked net.
+set adder_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(HAxp5|FAx1)_} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CON] getNet]
+  if {$net ne "NULL"} {
+    lappend adder_nets [$net getName]
+  }
+}
+unset_dont_touch [get_nets $adder_nets]
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 72
+set_dont_touch [get_nets $adder_nets]
 repair_timing -hold -hold_margin 10 -max_utilization 74
+unset_dont_touch [get_nets $adder_nets]
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file route_congestion_repair.rpt]
 estimate_parasitics -global_routing
