@@ -57,6 +57,42 @@ proc snake {flops direction} {
   return $order
 }
 
+# Flops of one leg grouped by the clock gate that drives them, the groups in
+# order along x and each group snaking on its own. Consecutive flops then
+# share a gated branch except where one group ends, so the shift paths see
+# little skew and need few hold buffers. This runs before the clock tree,
+# when every flop's clock net is still driven by its gate or by the port.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return port
+}
+
+proc grouped_snake {flops direction} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [clock_group [lindex $flop 0]] $flop
+  }
+  set keyed {}
+  dict for {group members} $groups {
+    set xs [lmap member $members {lindex $member 1}]
+    lappend keyed [list $group [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  if {$direction eq "west"} {
+    set keyed [lreverse $keyed]
+  }
+  set order {}
+  foreach entry $keyed {
+    lappend order {*}[snake [dict get $groups [lindex $entry 0]] $direction]
+  }
+  return $order
+}
+
 if {!$check_only} {
 
   # Scan flops by band
@@ -95,8 +131,8 @@ if {!$check_only} {
     set members [lrange $flops $start [expr {$start + $size - 1}]]
     set half [expr {$size / 2}]
     dict set order $index [concat \
-      [snake [lrange $members 0 [expr {$half - 1}]] west] \
-      [snake [lrange $members $half end] east]]
+      [grouped_snake [lrange $members 0 [expr {$half - 1}]] west] \
+      [grouped_snake [lrange $members $half end] east]]
     incr start $size
     incr band
   }
