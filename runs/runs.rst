@@ -78,3 +78,23 @@ synthesis. Overflow and DRC are blank where the run did not route.
      - 0
      -
      - 11,439
+   * - :doc:`04_first_clock_tree`
+     - ifc_carrier
+     - b56165c
+     - clock tree, setup and hold repair
+     - +3.2
+     - 0
+     - -107.7
+     -
+     -
+     - 11,439
+   * - :doc:`04_first_clock_tree`
+     - ifc_carrier
+     - b56165c
+     - global route (before its repair)
+     - -73.6
+     -
+     - -124.9
+     - 0
+     -
+     - 11,439

@@ -1,0 +1,88 @@
+First clock tree and routing of the partition
+=============================================
+
+The placed partition of commit 3666262 (``runs/03_lvt_and_unit_stages.rst``)
+taken through scan stitching, the clock tree, global routing and detailed
+routing, at SS and FF in the flow's merged mode (``func`` with ``scan_en``
+free, so that hold repair sees the shift paths).
+
+Clock tree
+----------
+
+The first tree run found 6,353 endpoints failing setup, worst at the test
+enable of the projection's unit gate::
+
+   [INFO RSZ-0094] Found 6353 endpoints with setup violations.
+          0* | ... | -360.362 | ... | 6353 | u_projection_gate.u_icg/SE
+
+These were ``scan_en`` paths timed at the core period, which no sign-off
+mode has: ``scan_en`` is held at 0 in ``func`` and judged at 10 ns in
+``shift``. The merged mode now leaves its setup untimed. With that, the tree
+left 28 setup endpoints (worst -103 ps at the bank gate's enable), and setup
+repair closed them to +0.1 ps.
+
+Clock arrival at the 13,409 flops, read from the tree before repair (SS,
+placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival (ps)
+     - Flops
+   * - 650 to 700
+     - 549
+   * - 700 to 750
+     - 5,564
+   * - 750 to 800
+     - 7,267
+   * - 800 to 825
+     - 29
+
+The flops on the free root net (most port registers) arrive at 690 to
+720 ps, those behind gates at 750 to 800 ps, so the port registers spread by
+about 90 ps, and the tree builder's latency balancing (236 delay buffers)
+did not close the difference.
+
+Hold repair then stopped on its first buffer::
+
+   [ERROR ODB-1200] InsertBufferBeforeLoads: Load pin '_170858_/SN' is not
+   connected to net '_047748_'.
+
+``_170858_`` is an HAxp5 from the adder map. The kit's HAxp5 and FAx1 time
+their SN output from their own CON output, so the resizer takes SN for a load
+of the CON net. The CON nets are now marked dont_touch during hold repair.
+The next run repaired hold but did not converge::
+
+   [INFO RSZ-0046] Found 7157 endpoints with hold violations.
+       final |  0 | 14209 | 0 | +6.0% | -108.598 | -34815.102 | cfg_prg_count_q[0]$_DFF_P_/D
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+   SS: setup WNS 3.2 ps, TNS 0.0 ps, hold WNS -107.7 ps
+   FF: setup WNS 216.9 ps, TNS 0.0 ps, hold WNS -85.0 ps
+   clock buffers 2727, hold buffers 14209
+
+Most of the failing endpoints were SI pins whose chain neighbour sat on
+another gated branch, and port input registers whose clock arrives after the
+mean of the port registers. The mark left in the saved database then stopped
+the global-route stage's setup repair (ODB-0372), so it now covers hold
+repair only.
+
+Scan chains grouped by clock gate
+---------------------------------
+
+The chains now take each half-band's flops gate group by gate group. On the
+same placement and the same tree settings, hold fails before repair at 2,185
+endpoints instead of 7,157, for 60 mm of scan wire instead of 25. The worst
+hold miss (-165 ps at SS, a port input register) is unchanged, since it
+comes from the spread of the port registers, not from the chains.
+
+Routing
+-------
+
+Global routing of the tree's database has no overflow (M2 36.7%, M3 25.8%,
+M4 22.6% of resources). At its parasitics setup read -73.6 ps and hold
+-124.9 ps before the stage's own repair.
+
+Not done in this run: detailed routing had not finished when this record was
+written, so the routed figures, the GDS and the sign-off run of the layout
+checks are still to come.
