@@ -73,16 +73,61 @@ Scan chains grouped by clock gate
 The chains now take each half-band's flops gate group by gate group. On the
 same placement and the same tree settings, hold fails before repair at 2,185
 endpoints instead of 7,157, for 60 mm of scan wire instead of 25. The worst
-hold miss (-165 ps at SS, a port input register) is unchanged, since it
-comes from the spread of the port registers, not from the chains.
+hold miss before repair (-165 ps at SS, a port input register) is unchanged,
+since it comes from the spread of the port registers, not from the chains,
+but repair now closes it::
+
+   SS: setup WNS 0.1 ps, TNS 0.0 ps, hold WNS 9.3 ps
+   FF: setup WNS 221.2 ps, TNS 0.0 ps, hold WNS 7.5 ps
+   clock buffers 2727, hold buffers 7451
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Hold endpoints before repair
+     - Hold buffers
+     - Hold WNS SS / FF (ps)
+     - Scan wire (mm)
+   * - by location only
+     - 7,157
+     - 14,209
+     - -107.7 / -85.0
+     - 25
+   * - grouped by clock gate
+     - 2,185
+     - 7,451
+     - +9.3 / +7.5
+     - 60
 
 Routing
 -------
 
-Global routing of the tree's database has no overflow (M2 36.7%, M3 25.8%,
-M4 22.6% of resources). At its parasitics setup read -73.6 ps and hold
--124.9 ps before the stage's own repair.
+Global routing of the first tree's database (chains by location) had no
+overflow (M2 36.7%, M3 25.8%, M4 22.6% of resources). At its parasitics
+setup read -73.6 ps and hold -124.9 ps before the stage's own repair, which
+was stopped after 12 minutes in hold repair once the grouped chains had
+closed hold at the tree. Routing continues from the grouped chains' tree.
 
 Not done in this run: detailed routing had not finished when this record was
 written, so the routed figures, the GDS and the sign-off run of the layout
 checks are still to come.
+
+Power estimate
+--------------
+
+``scripts/power_ratios.sh`` on the placed partition (commit 3666262) and the
+placed top (commit 4d8099c), with activity from the workload, one-carrier and
+idle bench runs over 4,000 ns slices, at SS with placement parasitics and no
+clock tree, so these are estimates::
+
+   workload      107.834 mW standard cells, leakage  4.344 mW
+   one_carrier    31.522 mW standard cells, leakage  4.883 mW
+   idle            6.163 mW standard cells, leakage  5.063 mW
+   idle 5.7% of full load (limit 15%)
+   one carrier 29.2% of full load (limit 40%)
+
+Each partition copy draws about 26.7 mW at full load and 1.3 mW with its
+clock stopped, almost all of it LVT leakage. Against the RVT placements of
+the previous session, idle rose from 1.7% to 5.7% of full load, the cost of
+the LVT mapping.

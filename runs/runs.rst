@@ -90,6 +90,16 @@ synthesis. Overflow and DRC are blank where the run did not route.
      - 11,439
    * - :doc:`04_first_clock_tree`
      - ifc_carrier
+     - 969eb34
+     - clock tree, chains grouped by gate
+     - +0.1
+     - 0
+     - +7.5
+     -
+     -
+     - 11,439
+   * - :doc:`04_first_clock_tree`
+     - ifc_carrier
      - b56165c
      - global route (before its repair)
      - -73.6

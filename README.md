@@ -27,14 +27,14 @@ commit 3666262 (partition) and 4d8099c (top) unless a row names another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition +13.7 ps after detailed placement (ideal clocks), +3.2 ps after the clock tree with repair, -73.6 ps at global route before its repair; top +1.9 ps after placement repair on its estimate | `runs/03_lvt_and_unit_stages.rst`, `runs/04_first_clock_tree.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition -107.7 ps at SS and -85.0 ps at FF after the clock tree, with 14,209 hold buffers; not met | `runs/04_first_clock_tree.rst` |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition +13.7 ps after detailed placement (ideal clocks), +0.1 ps after the clock tree with repair (commit 969eb34); top +1.9 ps after placement repair on its estimate | `runs/03_lvt_and_unit_stages.rst`, `runs/04_first_clock_tree.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition +9.3 ps at SS and +7.5 ps at FF after the clock tree with repair (7,451 hold buffers, commit 969eb34) | `runs/04_first_clock_tree.rst` |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
 | Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 92,001 after synthesis; not met | `make synth-carrier` |
 | Top cells (ceiling 24,000) | 18,009 after synthesis | `make synth-top` |
 | SLVT at most 35% of cells per level | 0% at both levels (LVT mapping, repair needed no SLVT) | `scripts/level_figures.tcl` |
-| Idle at most 15%, one carrier at most 40% of full-load power | estimates from placed netlists, see `runs/04_first_clock_tree.rst` | `scripts/power_ratios.sh` |
+| Idle at most 15%, one carrier at most 40% of full-load power | estimates from the placed netlists (placement parasitics, no clock tree): full load 107.8 mW of standard cells, one carrier 29.2%, idle 5.7%, leakage 4.3 to 5.1 mW | `scripts/power_ratios.sh` |
 | At least 90% of flops behind clock gates | 98.3% of the design (partition 99.2%, top's own flops 86%) | `scripts/level_figures.tcl` |
 | Static drop at most 3% at 1.25 times full load | not run | |
 | DRC, LVS, antennas | not run | |
@@ -68,10 +68,10 @@ Open (each also in `signoff/pending`):
   planned 52,000. It holds 13,409 flops, and each flop of the kit's QN-only
   flops brings an inverter, so the plan's 26,000 cells were not reachable
   with the specified storage.
-- Hold after the clock tree. The tree's gated and free branches differ by
-  about 60 ps, the scan chains cross gated branches, and the port registers
-  spread by about 90 ps around their mean, so hold repair left -108 ps
-  (`runs/04_first_clock_tree.rst`).
+- Clock skew at the port registers. The tree's gated and free branches
+  differ by about 60 ps, so the port registers spread by about 90 ps around
+  their mean, against the 5% of the period that sign-off allows. Hold repair
+  covers it with buffers (`runs/04_first_clock_tree.rst`).
 - The top's floorplan. Its strip is 19.4 um wide and overflows in global
   routing on M3 and M5, and it has no clock tree or routing yet.
 - No sign-off run of the layout checks, no drop analysis, no flat timing
