@@ -508,12 +508,14 @@ The partition's core is sized from its synthesized area. With A the cell area
 after synthesis, F the flop count, and each flop growing by 0.0729 um2 when it
 becomes a scan flop, the placed area is (A + 0.0729 F) x 1.10 for repair and
 buffering x 1.02 for taps. The SRAMs add 3 x 16.72 x 84 um2, and everything
-is taken at 53% of a core twice as wide as it is tall. The first full netlist
-(A = 14,043 um2, F = 12,862) gives a core of about 278 x 143 um, against the
-plan's first estimate of 192 x 90 um, because the partition came out about
-four times the planned cell count. The top's die follows from four such
+is taken at 53% of a core twice as wide as it is tall. The netlist mapped to
+LVT with the kit's adder cells (A = 11,735 um2, F = 13,427) gives a core of
+about 260 x 134 um (262.7 x 138.2 um with its margins), against the plan's
+first estimate of 192 x 90 um, because the partition came out about three and
+a half times the planned cell count. The top's die follows from four such
 partitions with channels of at most 12 um and an east strip sized at 53% for
-the top's own cells and banks.
+the top's own cells and banks, which gives a die of 290.7 x 570.2 um and a
+strip 19.4 um wide.
 
 Partitions route M1 to M6 and expose their supply on M6 straps. The top
 routes signals up to M7 and crosses every partition with M7 power straps at a
