@@ -33,9 +33,9 @@ commit 3666262 (partition) and 4d8099c (top) unless a row names another run.
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
 | Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 92,001 after synthesis; not met | `make synth-carrier` |
 | Top cells (ceiling 24,000) | 18,009 after synthesis | `make synth-top` |
-| SLVT at most 35% of cells per level | 0% at both levels (LVT mapping, repair needed no SLVT) | `scripts/level_figures.tcl` |
+| SLVT at most 35% of cells per level | partition 0% after placement, top 0.1% (28 cells) | `scripts/level_figures.tcl` |
 | Idle at most 15%, one carrier at most 40% of full-load power | estimates from the placed netlists (placement parasitics, no clock tree): full load 107.8 mW of standard cells, one carrier 29.2%, idle 5.7%, leakage 4.3 to 5.1 mW | `scripts/power_ratios.sh` |
-| At least 90% of flops behind clock gates | 98.3% of the design (partition 99.2%, top's own flops 86%) | `scripts/level_figures.tcl` |
+| At least 90% of flops behind clock gates | 98.3% of the design (partition 99.2%, the top's own flops 85.9%) | `scripts/level_figures.tcl` |
 | Static drop at most 3% at 1.25 times full load | not run | |
 | DRC, LVS, antennas | not run | |
 | Mutants (26 of 30, 14 of 20 in control) | pass, seven survivors still to answer by tests | `signoff run --only mutants` |
@@ -78,9 +78,14 @@ Open (each also in `signoff/pending`):
   across the hierarchy and no coverage run yet.
 - The rank decision and the rank-2 pair choice of the specification's
   algorithm are weak on random channels (review rows M1 and M2).
-- Mutants pass their bars, but seven survivors (projection compare constant,
-  ERROR clear toggle, power divider carry, moment mantissa bit, MAC
-  diff_valid, direction step control, classifier write) need better tests.
+- Mutants pass their bars, 26 of 30 exactly at the bar, and seven survivors
+  (projection compare constant, ERROR clear toggle, power divider carry,
+  moment mantissa bit, MAC diff_valid, direction step control, classifier
+  write) need better tests.
+- The twelve bench runs took 63 to 72 s together in sign-off's bench check on
+  a loaded machine this session, over the 40 s aimed at. They took 8.8 s of
+  simulation before the partition's multipliers were written out in
+  carry-save form; the cause of the slowdown has not been measured.
 
 ## Using the repository
 
