@@ -33,14 +33,18 @@ foreach inst [$block getInsts] {
 }
 unset_dont_touch [get_nets $adder_nets]
 
-global_route -start_incremental
+# Repair
+# Incremental global routing stopped with GRT-0228 (an edge usage of 65535
+# at one gcell) in the middle of setup repair, so repair works on the first
+# route's parasitics, and the legalized result is routed afresh.
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 72
 set_dont_touch [get_nets $adder_nets]
 repair_timing -hold -hold_margin 10 -max_utilization 74
 unset_dont_touch [get_nets $adder_nets]
 detailed_placement
-global_route -end_incremental -congestion_report_file [report_file route_congestion_repair.rpt]
+grt::clear_route_guides
+global_route -congestion_iterations 30 -congestion_report_file [report_file route_congestion_repair.rpt]
 estimate_parasitics -global_routing
 
 set summary [open [report_file route_summary.txt] w]
