@@ -109,9 +109,25 @@ setup read -73.6 ps and hold -124.9 ps before the stage's own repair, which
 was stopped after 12 minutes in hold repair once the grouped chains had
 closed hold at the tree. Routing continues from the grouped chains' tree.
 
-Not done in this run: detailed routing had not finished when this record was
-written, so the routed figures, the GDS and the sign-off run of the layout
-checks are still to come.
+On the grouped chains' tree the stage's setup repair, run with incremental
+global routing as usual, stopped on a router error::
+
+   496* | 5 | 166 | 52 | 0 | 44 | +0.0% | -21.483 | ... | u_projection.u_mac.g_column\[1\]...
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (445, 96) usage=65535 limit=3300
+
+A usage of 65535 at one gcell looks like a counter that went below zero in
+the incremental update. Repair now works on the first route's parasitics
+without incremental routing (setup closed to +0.2 ps, hold from -24.6 ps),
+and the legalized result is routed afresh. The second route disagrees with
+the first on the repaired paths::
+
+   global route SS: setup WNS -95.8 ps, TNS -2218.7 ps, hold WNS -4.5 ps
+   global route FF: setup WNS 231.7 ps, TNS 0.0 ps, hold WNS -24.9 ps
+
+It has no overflow (M2 38.6%, M3 27.5%, M4 25.4%). So the stage is not
+converged: the repair has to see the parasitics of the route it will keep,
+which needs the incremental router to work or a second round of repair on
+the fresh route. Detailed routing was started from this database.
 
 Power estimate
 --------------

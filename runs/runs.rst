@@ -108,3 +108,13 @@ synthesis. Overflow and DRC are blank where the run did not route.
      - 0
      -
      - 11,439
+   * - :doc:`04_first_clock_tree`
+     - ifc_carrier
+     - bc87109
+     - global route, repair, second route
+     - -95.8
+     - -2,219
+     - -24.9
+     - 0
+     -
+     - 11,439

@@ -10,9 +10,8 @@ load_stage_corners 9_global_route.odb
 if {![grt::have_routes]} {
   fail "9_global_route.odb holds no global route"
 }
+# The layers come from set_routing_layers, which load_stage_corners sets.
 detailed_route \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -output_drc [report_file route_drc.rpt] \
   -drc_report_iter_step 5 \
   -verbose 1
