@@ -118,3 +118,13 @@ synthesis. Overflow and DRC are blank where the run did not route.
      - 0
      -
      - 11,439
+   * - :doc:`05_top_on_real_outline`
+     - fortepiano_ifc
+     - 4d8099c
+     - detailed placement
+     - -115.7
+     - -585
+     - +19.4
+     - not converged
+     -
+     - 2,530

@@ -16,18 +16,20 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 
 **Status: not signed off.** The RTL, the reference model and the testbench
 are complete and agree bit for bit. The partition meets 941 ps at SS after
-detailed placement, and its flow now runs on through the clock tree and
-routing. The top meets the period after placement with repair, but only on
-its placement estimate, and its strip overflows in global routing. The
-partition is still far above its planned size. The sign-off command has been
-run on the function and constraint checks only. Figures below come from
-commit 3666262 (partition) and 4d8099c (top) unless a row names another run.
+detailed placement and after its clock tree (hold too, at SS and FF), and it
+has been globally routed without overflow, but its global-route repair does
+not converge yet (-95.8 ps). The top misses by 115.7 ps after placement on the
+partition's real outline, and its 19.4 um strip overflows in global routing.
+The partition is still far above its planned size. The sign-off command has
+been run on the function and constraint checks only. Figures below come from
+commit 3666262 (partition placement), 969eb34 and bc87109 (partition clock
+tree and global route) and 4d8099c (top) unless a row names another run.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition +13.7 ps after detailed placement (ideal clocks), +0.1 ps after the clock tree with repair (commit 969eb34); top +1.9 ps after placement repair on its estimate | `runs/03_lvt_and_unit_stages.rst`, `runs/04_first_clock_tree.rst` |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition +13.7 ps after detailed placement (ideal clocks), +0.1 ps after the clock tree with repair (commit 969eb34), -95.8 ps after global routing (commit bc87109); top -115.7 ps after detailed placement | `runs/03_lvt_and_unit_stages.rst`, `runs/04_first_clock_tree.rst`, `runs/05_top_on_real_outline.rst` |
 | Hold at SS and FF, 8 ps uncertainty | partition +9.3 ps at SS and +7.5 ps at FF after the clock tree with repair (7,451 hold buffers, commit 969eb34) | `runs/04_first_clock_tree.rst` |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
@@ -72,8 +74,13 @@ Open (each also in `signoff/pending`):
   differ by about 60 ps, so the port registers spread by about 90 ps around
   their mean, against the 5% of the period that sign-off allows. Hold repair
   covers it with buffers (`runs/04_first_clock_tree.rst`).
-- The top's floorplan. Its strip is 19.4 um wide and overflows in global
-  routing on M3 and M5, and it has no clock tree or routing yet.
+- The top's floorplan and timing. Its strip is 19.4 um wide and its
+  global-route estimate did not converge; at 25.9 um it left 1,383 M2 edges
+  over, with setup at -256 ps (`runs/05_top_on_real_outline.rst`). It has no
+  clock tree or routing yet.
+- The partition's routing. Its global-route stage repairs on the first
+  route and routes afresh, and the second route reads -95.8 ps setup and
+  -24.9 ps hold at FF, because incremental routing stopped with GRT-0228.
 - No sign-off run of the layout checks, no drop analysis, no flat timing
   across the hierarchy and no coverage run yet.
 - The rank decision and the rank-2 pair choice of the specification's
