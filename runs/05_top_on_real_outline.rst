@@ -13,6 +13,9 @@ The floorplan script sizes the die from the abstract::
    floorplan: partition 262.656 x 138.240 um, top cells 2826 um2, banks 3000 um2
    floorplan: strip 19.440 um wide, die 290.736 x 570.240 um
 
+.. image:: fortepiano_ifc_place.png
+   :width: 300
+
 So the top's own cells and the eight banks sit in a strip 19.4 um wide and
 570 um tall, and every path that gathers from all four partitions crosses up
 to about 450 um of it.

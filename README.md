@@ -30,7 +30,7 @@ tree and global route) and 4d8099c (top) unless a row names another run.
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition +13.7 ps after detailed placement (ideal clocks), +0.1 ps after the clock tree with repair (commit 969eb34), -95.8 ps after global routing (commit bc87109); top -115.7 ps after detailed placement | `runs/03_lvt_and_unit_stages.rst`, `runs/04_first_clock_tree.rst`, `runs/05_top_on_real_outline.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition +9.3 ps at SS and +7.5 ps at FF after the clock tree with repair (7,451 hold buffers, commit 969eb34) | `runs/04_first_clock_tree.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition +9.3 ps at SS and +7.5 ps at FF after the clock tree with repair (7,451 hold buffers, commit 969eb34), -24.9 ps at FF after global routing (commit bc87109) | `runs/04_first_clock_tree.rst` |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
 | Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 92,001 after synthesis; not met | `make synth-carrier` |
