@@ -53,8 +53,8 @@ floorplan-carrier: $(CARRIER)/4_pdn.odb
 place-carrier: $(CARRIER)/6_place.odb $(CARRIER)/6_place.png
 route-carrier: $(CARRIER)/10_detail_route.odb
 final-carrier: $(CARRIER)/final.odb $(CARRIER)/final.gds
-abstract-carrier: $(CARRIER)/abstract/ifc_carrier.lef \
-	$(CARRIER)/abstract/ifc_carrier_ss.lib $(CARRIER)/abstract/ifc_carrier_ff.lib
+abstract-carrier: $(CARRIER)/abstract/ifc_carrier.lef $(CARRIER)/abstract/ifc_carrier_ss.lib \
+	$(CARRIER)/abstract/ifc_carrier_tt.lib $(CARRIER)/abstract/ifc_carrier_ff.lib
 
 $(CARRIER)/logs $(CARRIER)/abstract:
 	@mkdir -p $@
@@ -137,9 +137,11 @@ $(CARRIER)/abstract.stamp: $(CARRIER)/6_place.odb flow/carrier/abstract.tcl $(CA
 
 $(CARRIER)/abstract/ifc_carrier.lef: VIEW = lef
 $(CARRIER)/abstract/ifc_carrier_ss.lib: VIEW = ss
+$(CARRIER)/abstract/ifc_carrier_tt.lib: VIEW = tt
 $(CARRIER)/abstract/ifc_carrier_ff.lib: VIEW = ff
 $(CARRIER)/abstract/ifc_carrier.lef $(CARRIER)/abstract/ifc_carrier_ss.lib \
-		$(CARRIER)/abstract/ifc_carrier_ff.lib: $(CARRIER)/abstract.stamp
+		$(CARRIER)/abstract/ifc_carrier_tt.lib $(CARRIER)/abstract/ifc_carrier_ff.lib: \
+		$(CARRIER)/abstract.stamp
 	@echo "ifc_carrier: abstract $(VIEW)"
 	@$(CARRIER_ENV) VIEW=$(VIEW) openroad -no_init -exit -threads $(THREADS) \
 	  flow/carrier/abstract.tcl > $(CARRIER)/logs/abstract_$(VIEW).log 2>&1 \

@@ -30,7 +30,7 @@ model = ["sim/fakeram_256x128.v"]
 name = "ifc_carrier"
 lef = "build/ifc_carrier/abstract/ifc_carrier.lef"
 gds = "build/ifc_carrier/final.gds"
-lib = { slow = "build/ifc_carrier/abstract/ifc_carrier_ss.lib", fast = "build/ifc_carrier/abstract/ifc_carrier_ff.lib" }
+lib = { slow = "build/ifc_carrier/abstract/ifc_carrier_ss.lib", typical = "build/ifc_carrier/abstract/ifc_carrier_tt.lib", fast = "build/ifc_carrier/abstract/ifc_carrier_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

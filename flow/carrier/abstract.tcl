@@ -5,7 +5,7 @@ source flow/config.tcl
 # Each corner gets a session of its own, since with several corners loaded the
 # fast view takes the slow clock-to-output and hides hold at the top.
 set view $::env(VIEW)
-set corner [dict get {lef SS ss SS ff FF} $view]
+set corner [dict get {lef SS ss SS tt TT ff FF} $view]
 set ::env(TIMING_VIEW) 1
 load_stage 6_place.odb $corner
 estimate_parasitics -placement
