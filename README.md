@@ -64,6 +64,9 @@ Closed:
 - The project's own scripts for scan stitching, scan shift, the four-state
   check, level figures and power ratios (`flow/*/scan_chains.tcl`,
   `scripts/`).
+- `signoff run --only lock,design,bench` at both levels (mutants at the top)
+  and `signoff run --early` on the placed partition, on the top's netlist and
+  on the top's placed database pass.
 
 Open (each also in `signoff/pending`):
 - Size. The partition synthesizes to 92,001 cells against 1.5 times the
