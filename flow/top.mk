@@ -126,3 +126,10 @@ power-ratios: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_
 .PHONY: four-state
 four-state: $(CARRIER)/1_synth.v $(TOP)/1_synth.v
 	scripts/four_state.sh $^
+
+# Flat timing of the top with its four partition copies at SS and FF, in
+# func and shift. FLAT_SPEF names the partition's and the top's SPEF, once
+# they exist; without them the timing is ideal-wire.
+.PHONY: flat-timing
+flat-timing: $(CARRIER)/7_scan_chains.v $(TOP)/4_scan_chains.v
+	scripts/flat_timing.sh $^ $(FLAT_SPEF)

@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# Flat timing of the top with its four partition copies, SS and FF, func and shift
+# Usage: scripts/flat_timing.sh PARTITION_NETLIST TOP_NETLIST [PARTITION_SPEF TOP_SPEF]
+set -euo pipefail
+
+fail() {
+  echo "FAIL: $*" >&2
+  exit 1
+}
+
+[ $# -eq 2 ] || [ $# -eq 4 ] \
+  || fail "usage: scripts/flat_timing.sh PARTITION_NETLIST TOP_NETLIST [PARTITION_SPEF TOP_SPEF]"
+inputs=()
+for file in "$@"; do
+  [ -r "$file" ] && [ -s "$file" ] || fail "cannot read $file"
+  inputs+=("$(realpath "$file")")
+done
+
+cd "$(dirname "$0")/.."
+
+settings=(PARTITION_NETLIST="${inputs[0]}" TOP_NETLIST="${inputs[1]}")
+if [ $# -eq 4 ]; then
+  settings+=(PARTITION_SPEF="${inputs[2]}" TOP_SPEF="${inputs[3]}")
+fi
+
+# One session a corner
+# With both corners loaded, OpenSTA mixes their clock latencies, so each
+# corner has a session of its own, and the two run side by side.
+logs=build/fortepiano_ifc/logs
+mkdir -p "$logs"
+corners=(SS FF)
+jobs=()
+for corner in "${corners[@]}"; do
+  env "${settings[@]}" CORNER=$corner THREADS=1 \
+    sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+    > "$logs/flat_timing_$corner.log" 2>&1 &
+  jobs+=($!)
+done
+failed=0
+for index in "${!corners[@]}"; do
+  log=$logs/flat_timing_${corners[$index]}.log
+  if ! wait "${jobs[$index]}"; then
+    tail -n 20 "$log" >&2
+    echo "FAIL: sta at ${corners[$index]}, see $log" >&2
+    failed=1
+  fi
+done
+[ $failed -eq 0 ] || exit 1
+
+# Summary
+# A session that exits cleanly must still leave one well-formed line for each
+# mode, and any negative slack fails the check.
+if [ $# -eq 2 ]; then
+  echo "NOTE: ideal-wire timing without parasitics or a clock tree, not a sign-off figure"
+fi
+cat "$logs/flat_timing_SS.log" "$logs/flat_timing_FF.log" | grep "^TIMING " \
+  | awk '
+    {
+      if (NF != 17 || $4 != "setup_wns" || $10 != "hold_wns" || $16 != "unconstrained") {
+        print "FAIL: cannot parse: " $0
+        bad = 1
+        next
+      }
+      for (i = 5; i <= 17; i += 2)
+        if ($i !~ /^-?[0-9]+(\.[0-9]+)?$/) {
+          print "FAIL: cannot parse: " $0
+          bad = 1
+          next
+        }
+      seen[$2 " " $3] = 1
+      printf "%-5s %-2s setup WNS %8.1f ps TNS %10.1f ps %6d violating, hold WNS %8.1f ps TNS %10.1f ps %6d violating, %d unconstrained\n",
+        $2, $3, $5, $7, $9, $11, $13, $15, $17
+      if ($5 < 0 || $11 < 0)
+        negative = 1
+    }
+    END {
+      split("func SS,shift SS,func FF,shift FF", expected, ",")
+      for (i = 1; i <= 4; i++)
+        if (!(expected[i] in seen)) {
+          print "FAIL: no figures for " expected[i]
+          bad = 1
+        }
+      if (negative)
+        print "FAIL: negative slack, worst paths in build/fortepiano_ifc/reports/flat_timing_*.txt"
+      exit (bad || negative)
+    }'
+
+echo PASS
