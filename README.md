@@ -41,9 +41,10 @@ tree and global route) and 4d8099c (top) unless a row names another run.
 | Static drop at most 3% at 1.25 times full load | not run | |
 | DRC, LVS, antennas | not run | |
 | Mutants (26 of 30, 14 of 20 in control) | pass, seven survivors still to answer by tests | `signoff run --only mutants` |
-| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | partition 8 chains of 1,676 or 1,677 flops, shift simulation passes on the stitched netlist; top stitched only on an older placement | `scripts/scan_shift.sh` |
+| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains of 7,185 to 7,189 flops through the four partitions and the top with 32 lockup latches, chain 8 of 221 `axi_clk` flops; the gate-level shift simulation passes on all nine chains (stitched placed netlists, commits 969eb34 and 4d8099c) | `scripts/scan_shift.sh` |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
 | Floorplan and scan targets of the partition | utilization 47.7%, core 260.5 x 133.9 um (aspect 1.95), 3 SRAMs R0, every flop a scan flop | `scripts/check_floorplan.tcl` |
+| Flat timing across the hierarchy | ideal wires only: func +105 ps setup at SS; hold and shift not clean before the clock tree | `scripts/flat_timing.sh` |
 | Coverage 90% of lines and branches | not run | |
 
 ## What is closed and what is open
@@ -84,8 +85,9 @@ Open (each also in `signoff/pending`):
 - The partition's routing. Its global-route stage repairs on the first
   route and routes afresh, and the second route reads -95.8 ps setup and
   -24.9 ps hold at FF, because incremental routing stopped with GRT-0228.
-- No sign-off run of the layout checks, no drop analysis, no flat timing
-  across the hierarchy and no coverage run yet.
+- No sign-off run of the layout checks, no drop analysis and no coverage
+  run yet. Flat timing runs only on ideal wires, and in shift it leaves
+  115,582 endpoints unconstrained, which is not understood.
 - The rank decision and the rank-2 pair choice of the specification's
   algorithm are weak on random channels (review rows M1 and M2).
 - Mutants pass their bars, 26 of 30 exactly at the bar, and seven survivors
@@ -111,7 +113,7 @@ default `/opt/orfs/flow`).
 | `python3 model/test_model.py` | the model's own checks |
 | `make place-carrier`, `make route-carrier`, `make final-carrier` | the partition's flow to placement, routing, and final views with GDS |
 | `make place-top` | the top's flow through placement |
-| `make scan-shift-carrier`, `make four-state`, `make level-figures`, `make power-ratios` | the project's own checks |
+| `make scan-shift-carrier`, `make scan-shift-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make power-ratios` | the project's own checks |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`--only` for some checks, each with its own `--out`) |
 
 `make ci` runs the model's checks, `signoff run --only lock,design,bench,mutants`
