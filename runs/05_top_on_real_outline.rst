@@ -88,6 +88,24 @@ figures::
 The utilization counts the channels and the buffer column as core, so it is
 lower than the strip's 53%.
 
+Scan
+----
+
+The top's chains, stitched on this placement, run through the four
+partitions (chains grouped by clock gate, commit 969eb34) and the top::
+
+   scan chains: 4072 top flops, lengths 481 to 482 on clk, 32 lockup latches, scan wire estimate 22689 um
+
+The gate-level shift simulation of both stitched netlists (Verilator, 29
+minutes to build on one thread, 2 s to run) passes on all nine chains::
+
+   scan shift: chain 0 length 7189 inverted 1 ok over 256 bits
+   scan shift: chain 8 length 221 inverted 1 ok over 7224 bits
+   scan shift: PASS, 9 chains over 7445 cycles of 10.0 ns
+
+The simulation has no delays, so it shows connectivity, lengths and
+inversion parity, not shift timing.
+
 Open: the top's floorplan (strip width, or the banks moved off mid-height to
 free the strip), its timing after legalization, and everything after
 placement.
