@@ -127,7 +127,30 @@ the first on the repaired paths::
 It has no overflow (M2 38.6%, M3 27.5%, M4 25.4%). So the stage is not
 converged: the repair has to see the parasitics of the route it will keep,
 which needs the incremental router to work or a second round of repair on
-the fresh route. Detailed routing was started from this database.
+the fresh route.
+
+Detailed routing
+----------------
+
+The first try stopped at once, since this OpenROAD refuses the layer
+arguments (DRT-0509: ``-bottom_routing_layer is deprecated``); the router now
+takes the layers from ``set_routing_layers``. On 14 threads the first pass
+took 38 minutes and left 30,221 violations, most of them on M2::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0      0   1421      0    246      0    125      0     10
+   Metal Spacing     2445      0    693      0   1471      0    541      0     73
+   Recheck             15      0   4941      0   3045      0    661      0     78
+   Short              703      1   2697     84    555     14    426     13     70
+   eolKeepOut           0      0   7701      0    953      0    537      0     54
+   Total wire length = 567616 um.
+
+The global route used a flat adjustment of 0.25 on every layer, which left
+M2 at 38.6% of its resources with every pin reached from it, so the router
+meets most of its conflicts there. A higher adjustment on M2 and M3 for the
+global route is the next change. The router was paused in its second pass
+while CI ran, so no routed figures, GDS or sign-off run of the layout exist
+yet.
 
 Power estimate
 --------------

@@ -128,3 +128,13 @@ synthesis. Overflow and DRC are blank where the run did not route.
      - not converged
      -
      - 2,530
+   * - :doc:`04_first_clock_tree`
+     - ifc_carrier
+     - fa04900
+     - detailed route, first pass
+     -
+     -
+     -
+     -
+     - 30,221
+     - 11,439

@@ -39,7 +39,7 @@ tree and global route) and 4d8099c (top) unless a row names another run.
 | Idle at most 15%, one carrier at most 40% of full-load power | estimates from the placed netlists (placement parasitics, no clock tree): full load 107.8 mW of standard cells, one carrier 29.2%, idle 5.7%, leakage 4.3 to 5.1 mW | `scripts/power_ratios.sh` |
 | At least 90% of flops behind clock gates | 98.3% of the design (partition 99.2%, the top's own flops 85.9%) | `scripts/level_figures.tcl` |
 | Static drop at most 3% at 1.25 times full load | not run | |
-| DRC, LVS, antennas | not run | |
+| DRC, LVS, antennas | not run (first detailed-routing pass: 30,221 router violations) | `runs/04_first_clock_tree.rst` |
 | Mutants (26 of 30, 14 of 20 in control) | pass, seven survivors still to answer by tests | `signoff run --only mutants` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains of 7,185 to 7,189 flops through the four partitions and the top with 32 lockup latches, chain 8 of 221 `axi_clk` flops; the gate-level shift simulation passes on all nine chains (stitched placed netlists, commits 969eb34 and 4d8099c) | `scripts/scan_shift.sh` |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
@@ -85,6 +85,8 @@ Open (each also in `signoff/pending`):
 - The partition's routing. Its global-route stage repairs on the first
   route and routes afresh, and the second route reads -95.8 ps setup and
   -24.9 ps hold at FF, because incremental routing stopped with GRT-0228.
+  The first detailed-routing pass left 30,221 violations, most of them on M2,
+  and routing has not finished, so there is no routed database or GDS yet.
 - No sign-off run of the layout checks, no drop analysis and no coverage
   run yet. Flat timing runs only on ideal wires, and in shift it leaves
   115,582 endpoints unconstrained, which is not understood.
