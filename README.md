@@ -71,9 +71,9 @@ Closed:
 
 Open (each also in `signoff/pending`):
 - Size. The partition synthesizes to 92,001 cells against 1.5 times the
-  planned 52,000. It holds 13,409 flops, and each flop of the kit's QN-only
-  flops brings an inverter, so the plan's 26,000 cells were not reachable
-  with the specified storage.
+  planned 52,000. Of those, 13,409 are flops and 22,484 are inverters, many
+  of them on the outputs of the kit's flops, which have only QN. The storage
+  that the specification asks for sets most of the flops.
 - Clock skew at the port registers. The tree's gated and free branches
   differ by about 60 ps, so the port registers spread by about 90 ps around
   their mean, against the 5% of the period that sign-off allows. Hold repair
