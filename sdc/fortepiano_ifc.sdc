@@ -90,12 +90,8 @@ set_port_budget $axi $other_budget {axi_rst_n scan_in[8] scan_out[8]}
 # Resets
 # rst_n and axi_rst_n assert asynchronously and each enters a two-flop
 # synchronizer in its own clock. The wire to the first stage is bounded to one
-# core period without clock latency. In shift the ports carry the 4 ns budget,
-# which no 941 ps bound can meet, and the 10 ns period bounds the same path,
-# so the bound is left out there.
-if {$mode ne "shift"} {
-  set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 941
-}
+# core period without clock latency, in both modes.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 941
 # The synchronizer's first stage may go metastable, so the resets take no hold check.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
