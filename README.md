@@ -87,6 +87,10 @@ Open (each also in `signoff/pending`):
   -24.9 ps hold at FF, because incremental routing stopped with GRT-0228.
   The first detailed-routing pass left 30,221 violations, most of them on M2,
   and routing has not finished, so there is no routed database or GDS yet.
+- The resets in shift. rst_n and axi_rst_n carry the 4 ns shift budget, so
+  the 941 ps bound from them can never be met in shift. Sign-off's
+  constrained check needs the bound, since their hold is cut, so it stays,
+  and the shift mode's setup fails on it.
 - No sign-off run of the layout checks, no drop analysis and no coverage
   run yet. Flat timing runs only on ideal wires, and in shift it leaves
   115,582 endpoints unconstrained, which is not understood.
