@@ -148,9 +148,9 @@ took 38 minutes and left 30,221 violations, most of them on M2::
 The global route used a flat adjustment of 0.25 on every layer, which left
 M2 at 38.6% of its resources with every pin reached from it, so the router
 meets most of its conflicts there. A higher adjustment on M2 and M3 for the
-global route is the next change. The router was paused in its second pass
-while CI ran, so no routed figures, GDS or sign-off run of the layout exist
-yet.
+global route is the next change. The router was stopped in its second pass
+to leave the machine to CI, so no routed figures, GDS or sign-off run of the
+layout exist yet.
 
 Power estimate
 --------------
