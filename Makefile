@@ -79,7 +79,7 @@ $(CARRIER)/4_pdn.stamp: $(CARRIER)/3_scan.odb
 $(CARRIER)/5_global_place.stamp: $(CARRIER)/4_pdn.odb
 $(CARRIER)/6_place.stamp: $(CARRIER)/5_global_place.odb
 $(CARRIER)/7_scan_chains.stamp: $(CARRIER)/6_place.odb
-$(CARRIER)/8_cts.stamp: $(CARRIER)/7_scan_chains.odb
+$(CARRIER)/8_cts.stamp: $(CARRIER)/7_scan_chains.odb flow/clock_balance.tcl
 $(CARRIER)/9_global_route.stamp: $(CARRIER)/8_cts.odb
 $(CARRIER)/10_detail_route.stamp: $(CARRIER)/9_global_route.odb
 $(CARRIER)/6_place.stamp: private STAGE_SETTINGS = --set setup_repair_percent=$(SETUP_REPAIR_PERCENT) \
@@ -131,7 +131,7 @@ scan-shift-carrier: $(CARRIER)/7_scan_chains.v
 	THREADS=3 scripts/scan_shift.sh $< $(CARRIER)/reports/scan_chains.txt
 
 # Abstract views for the top, one session each
-$(CARRIER)/abstract.stamp: $(CARRIER)/6_place.odb flow/carrier/abstract.tcl $(CARRIER_COMMON) \
+$(CARRIER)/abstract.stamp: $(CARRIER)/final.odb flow/carrier/abstract.tcl $(CARRIER_COMMON) \
 		FORCE | $(CARRIER)/abstract
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
 

@@ -7,8 +7,9 @@ source flow/config.tcl
 set view $::env(VIEW)
 set corner [dict get {lef SS ss SS tt TT ff FF} $view]
 set ::env(TIMING_VIEW) 1
-load_stage 6_place.odb $corner
-estimate_parasitics -placement
+set ::clock_tree_built 1
+load_stage final.odb $corner
+read_spef $build_dir/final.spef
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/abstract/ifc_carrier.lef

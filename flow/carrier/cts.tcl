@@ -25,6 +25,15 @@ set_propagated_clock [all_clocks]
 repair_clock_nets
 estimate_parasitics -placement
 
+# Port registers
+# The early ones get buffers on their clock pins (flow/clock_balance.tcl), so
+# that all of them sit within the 5% of the period around their mean that
+# sign-off allows. scan_en is held by case analysis in every sign-off mode.
+source flow/clock_balance.tcl
+set port_buffers [balance_port_registers [port_registers {clk scan_en}] \
+  BUFx2_ASAP7_75t_$flavour 20 20 5]
+puts "port registers: $port_buffers clock buffers added"
+
 # Port budgets
 # The SDC sets the port delays from the mean clock arrival at the port
 # registers, which exists only now, so it is read again.
@@ -57,8 +66,10 @@ foreach inst [$block getInsts] {
 # Hold is repaired at both corners with 10 ps of margin, since flat timing
 # across the hierarchy reads a few ps worse inside a partition than it does
 # alone.
+# Setup is repaired with 25 ps of margin: after the first tree the global
+# route read 45 ps worse than the placement estimate.
 repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization 70
 set_dont_touch [get_nets $adder_nets]
 repair_timing -hold -hold_margin 10 -max_utilization 72
 unset_dont_touch [get_nets $adder_nets]

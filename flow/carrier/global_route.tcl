@@ -8,14 +8,19 @@ load_stage_corners 8_cts.odb
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
-# Global route
-# The congestion report is kept for the DRC viewer. Repair runs on the
-# global-route parasitics, and the moved cells are rerouted incrementally.
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file [report_file route_congestion.rpt]
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# Layer adjustments
+# With a flat 0.25 the first detailed-routing pass left 30,221 violations,
+# 21,000 of them on M2 and M1 (pin access, end-of-line keep-out, shorts),
+# while M5 carried 6% of its tracks and M6 15%. M2 and M3 now keep more of
+# their tracks free for pin access, and the long wires move up. They are set
+# here only, so that placement does not read them.
+foreach {layer adjustment} {M2 0.55 M3 0.4 M4 0.25 M5 0.15 M6 0.15} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc stage_time {label} {
+  puts "[clock format [clock seconds] -format %H:%M:%S] $label"
+}
 
 # Adder outputs
 # The kit's HAxp5 and FAx1 time SN from their own CON output, so the resizer
@@ -31,23 +36,44 @@ foreach inst [$block getInsts] {
     lappend adder_nets [$net getName]
   }
 }
-unset_dont_touch [get_nets $adder_nets]
 
-# Repair
-# Incremental global routing stopped with GRT-0228 (an edge usage of 65535
-# at one gcell) in the middle of setup repair, so repair works on the first
-# route's parasitics, and the legalized result is routed afresh.
-repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 72
-set_dont_touch [get_nets $adder_nets]
-repair_timing -hold -hold_margin 10 -max_utilization 74
-unset_dont_touch [get_nets $adder_nets]
-detailed_placement
-grt::clear_route_guides
-global_route -congestion_iterations 30 -congestion_report_file [report_file route_congestion_repair.rpt]
+# Repair rounds
+# Each round repairs on the last route's parasitics, then legalizes between
+# -start_incremental and -end_incremental, so that only the nets that moved
+# are routed again. Routing afresh after repair detoured other nets, and three
+# such rounds read -72.9, -25.3 and -41.6 ps. GRT-0228 (an edge usage of 65535)
+# was met once with repair itself inside the incremental bracket, so repair
+# stays outside it.
+stage_time "global route"
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file [report_file route_congestion.rpt]
 estimate_parasitics -global_routing
+set setup [sta::worst_slack -max -corner SS]
+set hold [expr {min([sta::worst_slack -min -corner SS], [sta::worst_slack -min -corner FF])}]
+puts [format "first route: setup SS %.1f ps, hold %.1f ps" $setup $hold]
+
+set rounds 0
+while {($setup < 0.0 || $hold < 0.0) && $rounds < 2} {
+  incr rounds
+  stage_time "repair round $rounds"
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_utilization 72
+  set_dont_touch [get_nets $adder_nets]
+  repair_timing -hold -hold_margin 10 -max_utilization 74
+  unset_dont_touch [get_nets $adder_nets]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file [report_file route_congestion_round$rounds.rpt]
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack -max -corner SS]
+  set hold [expr {min([sta::worst_slack -min -corner SS], [sta::worst_slack -min -corner FF])}]
+  puts [format "round %d: setup SS %.1f ps, hold %.1f ps" $rounds $setup $hold]
+}
+stage_time "done after $rounds repair rounds"
 
 set summary [open [report_file route_summary.txt] w]
+puts $summary "repair rounds: $rounds"
 foreach corner {SS FF} {
   puts $summary [format "global route %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] \
@@ -55,5 +81,7 @@ foreach corner {SS FF} {
     [sta::worst_slack -min -corner $corner]]
 }
 close $summary
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > [report_file route_setup.rpt]
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > [report_file route_hold.rpt]
 save_stage 9_global_route.odb
-
