@@ -76,7 +76,7 @@ if {$mode eq "shift"} {
 set core [at_mean_arrival clk]
 set_port_budget $core $stream_budget {cc*}
 set_port_budget $core $lookup_budget {lu_*}
-set_port_budget $core $other_budget {rst_n scan_en}
+set_port_budget $core $other_budget {scan_en}
 set_port_budget $core $other_budget {
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
@@ -85,12 +85,14 @@ set_port_budget $core $other_budget {
 # axi_clk interfaces
 set axi [at_mean_arrival axi_clk]
 set_port_budget $axi $axil_budget {s_axil_*}
-set_port_budget $axi $other_budget {axi_rst_n scan_in[8] scan_out[8]}
+set_port_budget $axi $other_budget {scan_in[8] scan_out[8]}
 
 # Resets
 # rst_n and axi_rst_n assert asynchronously and each enters a two-flop
 # synchronizer in its own clock. The wire to the first stage is bounded to one
-# core period without clock latency, in both modes.
+# core period without clock latency, in both modes. They take no input delay,
+# since an asynchronous input has no clock to count it from, and the 4 ns
+# shift budget would otherwise leave the bound unreachable in shift.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}] 941
 # The synchronizer's first stage may go metastable, so the resets take no hold check.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
