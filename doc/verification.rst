@@ -323,7 +323,8 @@ the rows of the design review that the run covers.
      - ``errors``
      - wrong TUSER in symbol 1, residual TLAST in mid symbol 3, an error in
        symbol 7 after the channel TLAST, an early channel TLAST, each followed
-       by clean slots, ``ERROR`` bits and W1C
+       by clean slots, ``ERROR`` bits and W1C, then W1C writes of ``ERROR``
+       raced against one-beat bad slots on all carriers (see below)
      - R3, S2
    * - late_channel
      - ``late_channel``
@@ -361,6 +362,17 @@ the rows of the design review that the run covers.
 A run that starts a case starts every carrier's data stream at the case's
 start state. A slot sent at a count other than the case's is not a clean slot
 of the case, so its data follows the rule for faulty slots above.
+
+The errors run ends by racing W1C writes of ``ERROR`` against fresh errors. A
+symbol-0 beat with TLAST is a bad slot of one beat, so it raises its carrier's
+error bit a fixed time after it is taken. The four carriers get such a beat in
+four successive cycles, and in each of eight rounds the write of 0xF to
+``ERROR`` starts one ``axi_clk`` cycle later, with a read of ``ERROR`` taken
+in the ``axi_clk`` cycle after the write. The clear is done by then, so a bit
+that this read shows set was set after the clear and must still read set
+40 cycles later. The first round must end with all four bits set and the last
+with none, which shows that the rounds straddle the clear.
+
 
 Model checks
 ------------

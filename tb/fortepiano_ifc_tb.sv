@@ -1167,6 +1167,74 @@ module fortepiano_ifc_tb;
     expect_error_bits(8'h00);
     run_slots(4, 1, mask);
     expect_error_bits(8'h00);
+    error_clear_race();
+  endtask
+
+  task automatic lone_beat(input int c);
+    case (c)
+      0: u_source0.lone_beat(4'd0, 1'b1);
+      1: u_source1.lone_beat(4'd0, 1'b1);
+      2: u_source2.lone_beat(4'd0, 1'b1);
+      default: u_source3.lone_beat(4'd0, 1'b1);
+    endcase
+  endtask
+
+  // ERROR clears raced against fresh errors
+  // A symbol-0 beat with TLAST is a bad slot of one beat. Carrier c's beat comes c cycles after
+  // carrier 0's and each round starts the write one axi_clk cycle later, so some error lands in every
+  // cycle around the clear. A bit that the read right after the write shows set must stay set.
+  task automatic error_clear_race();
+    logic [31:0] data;
+    logic [31:0] seen;
+    logic [1:0]  write_resp;
+    logic [1:0]  read_resp;
+    longint      write_cycle;
+    longint      read_cycle;
+    bit          completed_transfer;
+    int          rounds;
+
+    rounds = 8;
+    for (int round = 0; round < rounds; round++) begin
+      reg_write(ADDR_ERROR, 32'h0000_000F);
+      wait_cycles(40);
+      fork
+        lone_beat(0);
+        begin
+          wait_cycles(1);
+          lone_beat(1);
+        end
+        begin
+          wait_cycles(2);
+          lone_beat(2);
+        end
+        begin
+          wait_cycles(3);
+          lone_beat(3);
+        end
+        begin
+          wait_cycles(2 * round);
+          u_axil.transfer(1, 1, ADDR_ERROR, 32'h0000_000F, write_resp, seen, read_resp, write_cycle, read_cycle,
+                          completed_transfer, 1);
+        end
+      join
+      if (!completed_transfer || write_resp !== OKAY || read_resp !== OKAY)
+        fail($sformatf("ERROR clear in round %0d answered %b and %b", round, write_resp, read_resp));
+      if (read_cycle != write_cycle + 1)
+        fail($sformatf("ERROR read in round %0d taken at axi cycle %0d, not one after the write at %0d", round,
+                       read_cycle, write_cycle));
+      wait_cycles(40);
+      reg_read(ADDR_ERROR, data);
+      if ((seen[3:0] & ~data[3:0]) != 4'd0)
+        fail($sformatf("ERROR bits %b read set after the clear in round %0d, then clear (%b) with no write",
+                       seen[3:0], round, data[3:0]));
+      if (round == 0 && data[3:0] != 4'hF)
+        fail($sformatf("ERROR %b after the first round, so the clear came after the errors", data[3:0]));
+      if (round == rounds - 1 && data[3:0] != 4'h0)
+        fail($sformatf("ERROR %b after the last round, so the clear came before the errors", data[3:0]));
+      $display("clear round %0d: ERROR reads %b after the write and %b later", round, seen[3:0], data[3:0]);
+    end
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
+    expect_error_bits(8'h00);
   endtask
 
   // 6: channel burst after the residual burst of symbol 3, then one offered before symbol 3

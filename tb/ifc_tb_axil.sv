@@ -87,6 +87,7 @@ module ifc_tb_axil (
   bit          job_done;
   bit          job_write;
   bit          job_read;
+  int          job_read_lag;
   logic [11:0] job_address;
   logic [31:0] job_data;
   logic [1:0]  job_write_resp;
@@ -105,6 +106,7 @@ module ifc_tb_axil (
     bit     r_done;
     bit     bready_now;
     bit     rready_now;
+    bit     ar_offered;
     longint aw_cycle;
     longint w_cycle;
     int     waited;
@@ -131,7 +133,8 @@ module ifc_tb_axil (
       wstrb <= 4'hF;
       wvalid <= 1'b1;
     end
-    if (job_read) begin
+    ar_offered = job_read && job_read_lag == 0;
+    if (ar_offered) begin
       araddr <= job_address;
       arvalid <= 1'b1;
     end
@@ -158,7 +161,7 @@ module ifc_tb_axil (
         w_done = 1;
         w_cycle = axi_cycle;
       end
-      if (!ar_done && arready) begin
+      if (!ar_done && ar_offered && arready) begin
         ar_done = 1;
         job_read_cycle = axi_cycle;
       end
@@ -176,6 +179,11 @@ module ifc_tb_axil (
 
       step();
       waited++;
+      if (job_read && !ar_offered && waited >= job_read_lag) begin
+        ar_offered = 1;
+        araddr <= job_address;
+        arvalid <= 1'b1;
+      end
       if (aw_done)
         awvalid <= 1'b0;
       if (w_done)
@@ -192,13 +200,15 @@ module ifc_tb_axil (
     job_completed = 1;
   endtask
 
+  // With read_lag above 0 the read address is offered that many axi_clk cycles after the write's
   task automatic transfer(input bit do_write, input bit do_read, input logic [11:0] address,
                           input logic [31:0] data, output logic [1:0] write_resp, output logic [31:0] read_data,
                           output logic [1:0] read_resp, output longint write_cycle, output longint read_cycle,
-                          output bit completed);
+                          output bit completed, input int read_lag = 0);
     claim();
     job_write = do_write;
     job_read = do_read;
+    job_read_lag = read_lag;
     job_address = address;
     job_data = data;
     job_done = 0;

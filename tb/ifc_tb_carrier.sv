@@ -336,6 +336,20 @@ module ifc_tb_carrier #(
     res_tlast <= 1'b0;
   endtask
 
+  // One residual beat outside any slot, offered from the next falling edge until it is taken
+  task automatic lone_beat(input logic [3:0] user, input logic last);
+    @(negedge clk);
+    res_tdata <= '0;
+    res_tuser <= user;
+    res_tlast <= last;
+    res_tvalid <= 1'b1;
+    while (!res_tready)
+      @(negedge clk);
+    @(negedge clk);
+    res_tvalid <= 1'b0;
+    res_tlast <= 1'b0;
+  endtask
+
   task automatic open_channel(input int slot, input int parity, input int total);
     if (channel_sent < channel_total) begin
       errors++;
