@@ -212,8 +212,9 @@ in the file wherever the testbench puts the fault.
 Cases
 -----
 
-All cases use the default thresholds, ``hshift`` 1 and ``yshift`` 9. No
-component of any case exceeds 1,579, so nothing saturates. Vectors
+All cases use the default thresholds, and all but ``tiny_channel`` use
+``hshift`` 1 and ``yshift`` 9. No component of any case exceeds 1,579, so
+nothing saturates. Vectors
 arrive at one every four cycles, so a slot of a carrier lasts at least
 ``14 * 4 * vectors per burst`` cycles.
 
@@ -260,6 +261,13 @@ arrive at one every four cycles, so a slot of a carrier lasts at least
      - the same at rank 2 (carrier 2 with ``half_last``)
      - 32
      - 10,752
+   * - ``tiny_channel``
+     - 1
+     - carrier 0 alone at 5 PRGs, rank-1 QPSK with ``hshift`` 11 (H entries
+       of -1 and 0), ``yshift`` 0 and no noise, carriers 1 to 3 enabled with
+       no traffic
+     - 5
+     - 6,720
    * - ``errors``
      - 3
      - ``prg_count`` 2, 4 with ``half_last``, 3 and 5, random rank and
@@ -272,6 +280,13 @@ arrive at one every four cycles, so a slot of a carrier lasts at least
        rank and modulation, ``namp`` 8
      - 48
      - 8,064
+
+The ``tiny_channel`` case is there for two exact corners that random cases
+almost never reach. Its small channel makes scores and powers small exact
+numbers, and its seed was picked so that PRG 2's power ``p`` has no bits
+below its 10-bit fraction, so the classifier's division ends with a remainder
+of zero, and so that in PRG 3 rank-1 hypotheses 6 and 13 have the same cut n
+and g, so the lower index must win the tie.
 
 For a first check of a generator port, the ``workload`` stream of carrier 0
 starts at 0x27A8A45F. Its PRG 0 is rank 2, 16QAM, index 46, its first channel
@@ -336,8 +351,10 @@ the rows of the design review that the run covers.
        the winner, forwarding of the same word, half PRGs
      - R1, R6
    * - modulations
-     - ``sweep_rank1``, ``sweep_rank2``
-     - each modulation at rank 1 and rank 2, rank-2 direction
+     - ``sweep_rank1``, ``sweep_rank2``, ``tiny_channel``
+     - each modulation at rank 1 and rank 2, rank-2 direction, a tie of
+       scores and an exact power quotient, the ``tiny_channel`` slot sent
+       twice so that each PRG passes through both divider lanes
      - R5, S3, S4
    * - disable
      - ``small_counts``
@@ -372,7 +389,6 @@ in the ``axi_clk`` cycle after the write. The clear is done by then, so a bit
 that this read shows set was set after the clear and must still read set
 40 cycles later. The first round must end with all four bits set and the last
 with none, which shows that the rounds straddle the clear.
-
 
 Model checks
 ------------
@@ -416,6 +432,10 @@ coding.
      - lookups return zero before a slot, beyond the count and after a
        disable
      - R4
+   * - tiny channel corners
+     - the ``tiny_channel`` case still holds its exact power quotient and its
+       tie of rank-1 scores
+     -
 
 The other checks hold the packing, the generator's known values, the
 rotation table, the moment cut, the accumulator, the power code and its

@@ -52,6 +52,15 @@ CASES = {
         carrier(prg_count=8, rank=2, modulation=2, namp=2, half_last=1),
         carrier(prg_count=8, rank=2, modulation=3, namp=2),
     ]),
+    # H entries of -1 and 0 with a noiseless rank-1 QPSK interferer and unshifted antenna sums
+    # give small exact scores and powers. With this seed PRG 2's power quotient comes out exact
+    # before its last step, and in PRG 3 hypotheses 6 and 13 tie for the best rank-1 score.
+    "tiny_channel": dict(seed=0x401, slots=1, carriers=[
+        carrier(prg_count=5, rank=1, modulation=0, hshift=11, yshift=0, namp=0),
+        NO_TRAFFIC,
+        NO_TRAFFIC,
+        NO_TRAFFIC,
+    ]),
     "errors": dict(seed=0xE770, slots=3, carriers=[
         carrier(prg_count=2),
         carrier(prg_count=4, half_last=1),

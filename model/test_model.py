@@ -15,7 +15,7 @@ import stimulus
 import make_cases
 
 CASE_DIR = os.path.join(HERE, "..", "tests", "cases")
-QUICK_CASES = ["small_counts", "sweep_rank1", "sweep_rank2", "errors", "late_channel"]
+QUICK_CASES = ["small_counts", "sweep_rank1", "sweep_rank2", "tiny_channel", "errors", "late_channel"]
 
 
 def identity_channel(gain):
@@ -360,6 +360,29 @@ class Cases(unittest.TestCase):
             with open(os.path.join(CASE_DIR, name + ".cfg")) as cfg_file:
                 stored = [int(line, 16) for line in cfg_file if not line.startswith("//")]
             self.assertEqual(stored, make_cases.config_lines(case), name)
+
+    def test_tiny_channel_corners(self):
+        # The case exists for an exact power quotient and a tie of rank-1 scores, so the
+        # generator must still produce both.
+        cfg = make_cases.CASES["tiny_channel"]["carriers"][0]
+        seed = make_cases.CASES["tiny_channel"]["seed"]
+        slot = stimulus.draw_slot(stimulus.carrier_stream(seed, 0), cfg)
+        _, details = model.carrier_slot(slot["symbols"], slot["channels"], cfg["prg_count"], 0,
+                                        detail=True)
+
+        a2, e2 = details[2]["m2"]
+        num = a2 << e2
+        den = details[2]["count"] * details[2]["winner"]["dnorm2"]
+        t = model.floor_log2_ratio(num, den)
+        self.assertGreater(t, 0)
+        self.assertEqual((num * 1024) % (den << t), 0)
+
+        winner = details[3]["winner"]
+        cut = [(model.cut_mantissa(max(n, 0), 12), model.cut_mantissa(max(g, 1), 12))
+               for n, g in zip(winner["n"], winner["g"])]
+        self.assertEqual(cut[6], cut[13])
+        self.assertEqual(winner["best1"], 6)
+        self.assertEqual(winner["index"], 6)
 
 
 # Classification study

@@ -1262,7 +1262,7 @@ module fortepiano_ifc_tb;
     expect_error_bits(8'h00);
   endtask
 
-  // 8: rank-1 and rank-2 interferers of every modulation
+  // 8: rank-1 and rank-2 interferers of every modulation, then exact scores and powers
   task automatic run_modulations();
     string second;
     start_up(case_or("sweep_rank1"));
@@ -1273,6 +1273,13 @@ module fortepiano_ifc_tb;
     program_case();
     configure_sources();
     run_slots(0, 1, traffic_mask());
+
+    // The classifier's two divider lanes take results in turn. The case has one carrier and an
+    // odd PRG count, so sending its slot twice puts every PRG through both lanes.
+    load_case("tiny_channel");
+    program_case();
+    configure_sources();
+    run_slots(0, 2, traffic_mask());
     expect_error_bits(8'h00);
   endtask
 
