@@ -443,6 +443,73 @@ limits, the class thresholds and the word layouts to hand-worked values, and
 compare the committed case files (except the two long ones) with a fresh run
 of the generator and the model.
 
+Mutants
+-------
+
+The sign-off mutant check draws its mutants from the RTL's own text. Of the
+seven that no run caught in its first draw, three are now caught by the checks
+above, and four cannot change any output. The tool leaves those four as
+survivors, because its proof gives up on a design of this size, so the
+argument is kept here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Outcome
+   * - ``ifc_axil_regs``: clear toggle falls to 0 when no write fires
+     - caught in errors, by the ``ERROR`` clear race
+   * - ``ifc_proj_column`` in carrier 0's first-layer compare: a zero Booth
+       digit 1 adds 2^5 to its row
+     - caught in modulations, by the tie in ``tiny_channel`` PRG 3
+   * - ``ifc_classifier_divider``, power divider of lane 1: no carry-in
+     - caught in modulations, by the exact quotient in ``tiny_channel``
+       PRG 2 on its second pass
+   * - ``ifc_moment`` of carrier 2: ``m2[12]`` inverted while held
+     - equivalent, see below
+   * - ``ifc_proj_mac`` of carrier 1, column 0: ``diff_valid`` inverted
+     - equivalent, see below
+   * - ``ifc_proj_direction`` of carrier 1: the load of ``h1`` into the
+       unscaled direction at step 3 of any state
+     - equivalent, see below
+   * - ``ifc_classifier``: ``write_prg`` loaded in every cycle
+     - equivalent, see below
+
+``m2`` is loaded when a vector's token is in stage 10 and is read only by the
+M2 accumulator's align register, three edges later. The moment unit refuses a
+vector while a token sits in stage 0, 1 or 2, so no other token can be in
+stage 10 one or two cycles after the first. The held bit is therefore
+inverted exactly twice before the align, and the accumulator always takes the
+loaded value.
+
+With ``diff_valid`` inverted, column 0's 181/256 multiplier reloads from the
+difference in every idle cycle, the difference product is written one cycle
+later than before, and at the start of the next odd-pair job its ``fd`` entry
+holds the previous job's product for three cycles. The score reads P and G
+only while issuing, and the MAC stalls its first G job until that ends, so
+every such entry is rewritten long before it is read again. Column 0's last
+odd-pair job ends four cycles before column 1's, which the MAC's drain covers,
+so the late write is also in place in time.
+
+The extra loads of ``unscaled`` happen only for a rank-1 winner, and all of
+them load ``h1``. The one in step 3 of ``ROTATE`` sees a partly written
+``h1`` and is overwritten in step 3 of ``ROTATE_WAIT`` as before. Every later
+one loads the same complete ``h1``, which is written only in the two cycles
+after ``ROTATE``, or comes after ``SHIFT`` has taken the scaled direction.
+
+``write_prg`` is read by the result banks only when a write is taken. A write
+is offered in the cycle after its ``post_take``, at the edge that also loads
+``write_prg``, so the two designs can differ only while a write waits. A write
+waits only behind a last word, which holds the next write off for one cycle,
+or behind a lookup of its own bank, which cannot happen because a write's bank
+is chosen after the flip. Waiting behind a last word needs two results retired
+one cycle apart. The lanes are loaded at least two cycles apart and take the
+same time, so retires are two or more cycles apart unless an earlier write
+waited, and no write is ever the first to wait.
+
+All 12 runs pass with each of the four mutants applied to a copy of the RTL.
+
 Classification with the default thresholds
 ------------------------------------------
 
