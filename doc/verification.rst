@@ -212,8 +212,9 @@ in the file wherever the testbench puts the fault.
 Cases
 -----
 
-All cases use the default thresholds, ``hshift`` 1 and ``yshift`` 9. No
-component of any case exceeds 1,579, so nothing saturates. Vectors
+All cases use the default thresholds, and all but ``tiny_channel`` use
+``hshift`` 1 and ``yshift`` 9. No component of any case exceeds 1,579, so
+nothing saturates. Vectors
 arrive at one every four cycles, so a slot of a carrier lasts at least
 ``14 * 4 * vectors per burst`` cycles.
 
@@ -260,6 +261,13 @@ arrive at one every four cycles, so a slot of a carrier lasts at least
      - the same at rank 2 (carrier 2 with ``half_last``)
      - 32
      - 10,752
+   * - ``tiny_channel``
+     - 1
+     - carrier 0 alone at 5 PRGs, rank-1 QPSK with ``hshift`` 11 (H entries
+       of -1 and 0), ``yshift`` 0 and no noise, carriers 1 to 3 enabled with
+       no traffic
+     - 5
+     - 6,720
    * - ``errors``
      - 3
      - ``prg_count`` 2, 4 with ``half_last``, 3 and 5, random rank and
@@ -272,6 +280,13 @@ arrive at one every four cycles, so a slot of a carrier lasts at least
        rank and modulation, ``namp`` 8
      - 48
      - 8,064
+
+The ``tiny_channel`` case is there for two exact corners that random cases
+almost never reach. Its small channel makes scores and powers small exact
+numbers, and its seed was picked so that PRG 2's power ``p`` has no bits
+below its 10-bit fraction, so the classifier's division ends with a remainder
+of zero, and so that in PRG 3 rank-1 hypotheses 6 and 13 have the same cut n
+and g, so the lower index must win the tie.
 
 For a first check of a generator port, the ``workload`` stream of carrier 0
 starts at 0x27A8A45F. Its PRG 0 is rank 2, 16QAM, index 46, its first channel
@@ -323,7 +338,8 @@ the rows of the design review that the run covers.
      - ``errors``
      - wrong TUSER in symbol 1, residual TLAST in mid symbol 3, an error in
        symbol 7 after the channel TLAST, an early channel TLAST, each followed
-       by clean slots, ``ERROR`` bits and W1C
+       by clean slots, ``ERROR`` bits and W1C, then W1C writes of ``ERROR``
+       raced against one-beat bad slots on all carriers (see below)
      - R3, S2
    * - late_channel
      - ``late_channel``
@@ -335,8 +351,10 @@ the rows of the design review that the run covers.
        the winner, forwarding of the same word, half PRGs
      - R1, R6
    * - modulations
-     - ``sweep_rank1``, ``sweep_rank2``
-     - each modulation at rank 1 and rank 2, rank-2 direction
+     - ``sweep_rank1``, ``sweep_rank2``, ``tiny_channel``
+     - each modulation at rank 1 and rank 2, rank-2 direction, a tie of
+       scores and an exact power quotient, the ``tiny_channel`` slot sent
+       twice so that each PRG passes through both divider lanes
      - R5, S3, S4
    * - disable
      - ``small_counts``
@@ -361,6 +379,16 @@ the rows of the design review that the run covers.
 A run that starts a case starts every carrier's data stream at the case's
 start state. A slot sent at a count other than the case's is not a clean slot
 of the case, so its data follows the rule for faulty slots above.
+
+The errors run ends by racing W1C writes of ``ERROR`` against fresh errors. A
+symbol-0 beat with TLAST is a bad slot of one beat, so it raises its carrier's
+error bit a fixed time after it is taken. The four carriers get such a beat in
+four successive cycles, and in each of eight rounds the write of 0xF to
+``ERROR`` starts one ``axi_clk`` cycle later, with a read of ``ERROR`` taken
+in the ``axi_clk`` cycle after the write. The clear is done by then, so a bit
+that this read shows set was set after the clear and must still read set
+40 cycles later. The first round must end with all four bits set and the last
+with none, which shows that the rounds straddle the clear.
 
 Model checks
 ------------
@@ -404,12 +432,83 @@ coding.
      - lookups return zero before a slot, beyond the count and after a
        disable
      - R4
+   * - tiny channel corners
+     - the ``tiny_channel`` case still holds its exact power quotient and its
+       tie of rank-1 scores
+     -
 
 The other checks hold the packing, the generator's known values, the
 rotation table, the moment cut, the accumulator, the power code and its
 limits, the class thresholds and the word layouts to hand-worked values, and
 compare the committed case files (except the two long ones) with a fresh run
 of the generator and the model.
+
+Mutants
+-------
+
+The sign-off mutant check draws its mutants from the RTL's own text. Of the
+seven that no run caught in its first draw, three are now caught by the checks
+above, and four cannot change any output. The tool leaves those four as
+survivors, because its proof gives up on a design of this size, so the
+argument is kept here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Mutant
+     - Outcome
+   * - ``ifc_axil_regs``: clear toggle falls to 0 when no write fires
+     - caught in errors, by the ``ERROR`` clear race
+   * - ``ifc_proj_column`` in carrier 0's first-layer compare: a zero Booth
+       digit 1 adds 2^5 to its row
+     - caught in modulations, by the tie in ``tiny_channel`` PRG 3
+   * - ``ifc_classifier_divider``, power divider of lane 1: no carry-in
+     - caught in modulations, by the exact quotient in ``tiny_channel``
+       PRG 2 on its second pass
+   * - ``ifc_moment`` of carrier 2: ``m2[12]`` inverted while held
+     - equivalent, see below
+   * - ``ifc_proj_mac`` of carrier 1, column 0: ``diff_valid`` inverted
+     - equivalent, see below
+   * - ``ifc_proj_direction`` of carrier 1: the load of ``h1`` into the
+       unscaled direction at step 3 of any state
+     - equivalent, see below
+   * - ``ifc_classifier``: ``write_prg`` loaded in every cycle
+     - equivalent, see below
+
+``m2`` is loaded when a vector's token is in stage 10 and is read only by the
+M2 accumulator's align register, three edges later. The moment unit refuses a
+vector while a token sits in stage 0, 1 or 2, so no other token can be in
+stage 10 one or two cycles after the first. The held bit is therefore
+inverted exactly twice before the align, and the accumulator always takes the
+loaded value.
+
+With ``diff_valid`` inverted, column 0's 181/256 multiplier reloads from the
+difference in every idle cycle, the difference product is written one cycle
+later than before, and at the start of the next odd-pair job its ``fd`` entry
+holds the previous job's product for three cycles. The score reads P and G
+only while issuing, and the MAC stalls its first G job until that ends, so
+every such entry is rewritten long before it is read again. Column 0's last
+odd-pair job ends four cycles before column 1's, which the MAC's drain covers,
+so the late write is also in place in time.
+
+The extra loads of ``unscaled`` happen only for a rank-1 winner, and all of
+them load ``h1``. The one in step 3 of ``ROTATE`` sees a partly written
+``h1`` and is overwritten in step 3 of ``ROTATE_WAIT`` as before. Every later
+one loads the same complete ``h1``, which is written only in the two cycles
+after ``ROTATE``, or comes after ``SHIFT`` has taken the scaled direction.
+
+``write_prg`` is read by the result banks only when a write is taken. A write
+is offered in the cycle after its ``post_take``, at the edge that also loads
+``write_prg``, so the two designs can differ only while a write waits. A write
+waits only behind a last word, which holds the next write off for one cycle,
+or behind a lookup of its own bank, which cannot happen because a write's bank
+is chosen after the flip. Waiting behind a last word needs two results retired
+one cycle apart. The lanes are loaded at least two cycles apart and take the
+same time, so retires are two or more cycles apart unless an earlier write
+waited, and no write is ever the first to wait.
+
+All 12 runs pass with each of the four mutants applied to a copy of the RTL.
 
 Classification with the default thresholds
 ------------------------------------------
