@@ -105,8 +105,24 @@ $(CARRIER)/6_place.png: $(CARRIER)/6_place.odb flow/image.py
 	  -rd image_file=$@ >> $(CARRIER)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(CARRIER)/logs/picture.log; exit 1; }
 
+# Parasitics of the routed database, then the timing ECO
+$(CARRIER)/10_detail_route.spef: $(CARRIER)/10_detail_route.odb flow/carrier/extract.tcl
+	@echo "ifc_carrier: extraction"
+	@$(CARRIER_ENV) STAGE=10_detail_route openroad -no_init -exit -threads $(THREADS) \
+	  flow/carrier/extract.tcl > $(CARRIER)/logs/extract.log 2>&1 \
+	  || { tail -n 20 $(CARRIER)/logs/extract.log; exit 1; }
+
+$(CARRIER)/11_eco.stamp: $(CARRIER)/10_detail_route.odb $(CARRIER)/10_detail_route.spef \
+		flow/carrier/eco.tcl $(CARRIER_COMMON) FORCE | $(CARRIER)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
+
+$(CARRIER)/11_eco.odb: $(CARRIER)/11_eco.stamp
+	@echo "ifc_carrier: eco"
+	@$(CARRIER_ENV) openroad -no_init -exit -threads $(THREADS) flow/carrier/eco.tcl \
+	  > $(CARRIER)/logs/11_eco.log 2>&1 || { tail -n 20 $(CARRIER)/logs/11_eco.log; exit 1; }
+
 # Final views and GDS
-$(CARRIER)/final.stamp: $(CARRIER)/10_detail_route.odb flow/carrier/finish.tcl $(CARRIER_COMMON) \
+$(CARRIER)/final.stamp: $(CARRIER)/11_eco.odb flow/carrier/finish.tcl $(CARRIER_COMMON) \
 		FORCE | $(CARRIER)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
 

@@ -2,7 +2,14 @@
 
 source flow/config.tcl
 set ::clock_tree_built 1
-load_stage_corners 10_detail_route.odb
+load_stage_corners 11_eco.odb
+
+# Views
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_sdc -no_timestamp $build_dir/final.sdc
 
 # Parasitics
 define_process_corner -ext_model_index 0 X
@@ -11,12 +18,6 @@ write_spef $build_dir/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/final.spef
 }
-
-# Views
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
-write_sdc -no_timestamp $build_dir/final.sdc
 
 # Timing
 set summary [open [report_file final_summary.txt] w]
