@@ -64,8 +64,8 @@ read_constraints sdc/fortepiano_ifc.sdc
 
 # Sizes
 # The four partitions stack on the west edge with carrier 0 at the north. The
-# east strip holds the top's own cells and the eight banks at 53%, over the
-# height that the partition column sets.
+# east strip holds the bank column and, beside it, the top's own cells at 53%
+# over the height that the partition column sets.
 set partitions {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -113,6 +113,9 @@ proc snap_down {value grid} {
 set margin 2.16
 set row_halo_x 2.16
 set utilization 0.53
+# Placement added 9% to the top's cell area on the partition's real outline,
+# and the clock tree and hold buffers are allowed another 11%.
+set cell_growth 1.2
 
 # A column of rows runs along the core's west edge, west of the partitions,
 # for the buffers of the stream ports. Without it the placer puts those
@@ -131,7 +134,12 @@ set row_halo_y [snap_up [expr {$channel / 2}] 0.27]
 set bank_pitch [snap_up [expr {$bank_height + $row_halo_x}] $y_grid]
 
 set core_height [expr {3 * $partition_pitch + [snap_up $partition_height $y_grid]}]
-set strip_width [snap_up [expr {($cell_area + $bank_area) / ($utilization * $core_height)}] $site_width]
+# Sized on its total area the strip came out 19.4 um wide, which left under
+# 9 um of rows beside the banks over two thirds of its height, and global
+# routing overflowed there.
+set bank_column [expr {$bank_width + $row_halo_x}]
+set logic_width [expr {$cell_growth * $cell_area / ($utilization * $core_height)}]
+set strip_width [snap_up [expr {$bank_column + $logic_width}] $site_width]
 set core_width [snap_up [expr {$partition_x0 - $margin + $partition_width + $strip_width}] $site_width]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -259,8 +267,9 @@ set handle [open [report_file floorplan.txt] w]
 puts $handle [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts $handle [format "partition %.3f x %.3f um, channel %.2f um, buffer column %.2f um, strip %.3f um" \
   $partition_width $partition_height $channel $buffer_column $strip_width]
-puts $handle [format "top cells %.0f um2, banks %.0f um2, strip utilization %.1f%%" \
-  $cell_area $bank_area [expr {100 * ($cell_area + $bank_area) / ($strip_width * $core_height)}]]
+puts $handle [format "top cells %.0f um2, banks %.0f um2, strip utilization %.1f%%, beside the banks %.1f%%" \
+  $cell_area $bank_area [expr {100 * ($cell_area + $bank_area) / ($strip_width * $core_height)}] \
+  [expr {100 * $cell_area / (($strip_width - $bank_column) * $core_height)}]]
 foreach name [concat $partitions $banks] {
   set box [[$block findInst $name] getBBox]
   puts $handle [format "%-32s %9.3f %9.3f %s" $name \

@@ -42,6 +42,59 @@ estimate_parasitics -placement
 report_wns
 report_tns
 
+# Stream wake taps
+# Each carrier's TVALIDs are registered at the pins, and the placer puts those
+# registers in the strip, 260 um east of their pins. Their paths then crossed
+# the partitions twice in one cycle (reset east to west, TVALID west to east),
+# over rows that hold no buffer, so repair's buffers went onto the partitions
+# and legalization dragged them to the ends of the wire. The taps and the
+# gates ahead of them move beside their pins, so each crossing is a whole
+# cycle from a register.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tap_x [expr {[[$block getCoreArea] xMin] + round(0.5 * $dbu)}]
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc fanout_cells {net depth} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    lappend cells $inst
+    if {$depth == 0 || [is_register $inst]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend cells {*}[fanout_cells [$output getNet] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $cells
+}
+
+set taps {}
+foreach port [get_ports {cc*_res_tvalid cc*_chn_tvalid}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set pin_y [[[lindex [$bterm getBPins] 0] getBBox] yCenter]
+  set cone [lsort -unique [fanout_cells [$bterm getNet] 6]]
+  puts "stream wake tap [get_full_name $port]: [join [lmap inst $cone {$inst getName}] {, }]"
+  foreach inst $cone {
+    $inst setLocation $tap_x $pin_y
+    $inst setPlacementStatus PLACED
+    if {[is_register $inst]} {
+      dict set taps [$inst getName] 1
+    }
+  }
+}
+set taps [dict size $taps]
+if {$taps != 4} {
+  fail "found $taps stream wake registers, expected 4"
+}
+estimate_parasitics -placement
+report_wns
+
 # Electrical and timing repair
 # Case analysis hides scan_en's fanout from repair_design, so it is lifted
 # while the net gets its buffer tree and set again for timing.
@@ -53,6 +106,28 @@ repair_design
 estimate_parasitics -placement
 
 # Detailed placement
+# Repair buffers that stand on a partition are pulled off it by the legalizer,
+# which is what the long-wire delays after this step come from.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ifc_carrier"} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set over_partitions 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      incr over_partitions
+      break
+    }
+  }
+}
+puts "placement: $over_partitions cells on the partitions before legalization"
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
@@ -64,7 +139,8 @@ save_stage 3_place.odb
 # Congestion estimate
 # Global routing is only an estimate here and is not saved with the stage.
 # Its congestion table is printed only with -verbose.
-global_route -allow_congestion -verbose -congestion_report_file [report_file place_congestion.rpt]
+global_route -allow_congestion -verbose -congestion_iterations 10 \
+  -congestion_report_file [report_file place_congestion.rpt]
 
 # Reports
 report_design_area
