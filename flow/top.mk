@@ -92,6 +92,67 @@ scan-shift-top: $(CARRIER)/7_scan_chains.v $(TOP)/4_scan_chains.v
 	THREADS=3 scripts/scan_shift.sh $(CARRIER)/7_scan_chains.v $(CARRIER)/reports/scan_chains.txt \
 	  $(TOP)/4_scan_chains.v $(TOP)/reports/scan_chains.txt
 
+# Partition views for the clock tree and after
+# The abstract comes from the partition's placement, so its arcs start at the
+# clk pin. PARTITION_INSERTION_SS is the mean clock arrival at the partition's
+# port registers behind that pin, from its clock tree stage. The FF figure is
+# an estimate: the partition's tree reads about 0.65 of its SS latency at FF.
+# Both go to 0 once the abstract is written from the routed partition, whose
+# arcs carry its tree.
+PARTITION_INSERTION_SS ?= 680
+PARTITION_INSERTION_FF ?= 440
+TOP_VIEWS := $(TOP)/partition/ifc_carrier_ss.lib $(TOP)/partition/ifc_carrier_ff.lib
+
+$(TOP)/partition.stamp: flow/top/partition_view.py $(CARRIER)/abstract/ifc_carrier_ss.lib \
+		$(CARRIER)/abstract/ifc_carrier_ff.lib FORCE | $(TOP)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) --set insertion_ss=$(PARTITION_INSERTION_SS) \
+	  --set insertion_ff=$(PARTITION_INSERTION_FF)
+
+$(TOP_VIEWS): $(TOP)/partition.stamp
+	@mkdir -p $(TOP)/partition
+	python3 flow/top/partition_view.py $(CARRIER)/abstract/ifc_carrier_ss.lib \
+	  $(PARTITION_INSERTION_SS) $(TOP)/partition/ifc_carrier_ss.lib
+	python3 flow/top/partition_view.py $(CARRIER)/abstract/ifc_carrier_ff.lib \
+	  $(PARTITION_INSERTION_FF) $(TOP)/partition/ifc_carrier_ff.lib
+
+# Clock trees, global and detailed route, final views and GDS
+# A checkpoint N_NAME.odb is written by flow/top/NAME.tcl.
+.PHONY: cts-top route-top final-top
+cts-top: $(TOP)/5_cts.odb
+route-top: $(TOP)/7_detail_route.odb
+final-top: $(TOP)/final.odb $(TOP)/final.gds
+
+TOP_LATE_STAGES := 5_cts 6_global_route 7_detail_route
+top_stage_script = flow/top/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)).tcl
+$(TOP)/5_cts.stamp: $(TOP)/4_scan_chains.odb
+$(TOP)/6_global_route.stamp: $(TOP)/5_cts.odb
+$(TOP)/7_detail_route.stamp: $(TOP)/6_global_route.odb
+
+$(TOP_LATE_STAGES:%=$(TOP)/%.stamp): $(TOP)/%.stamp: $$(call top_stage_script,$$*) $(TOP_VIEWS) \
+		$(TOP_COMMON) FORCE | $(TOP)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
+
+$(TOP_LATE_STAGES:%=$(TOP)/%.odb): $(TOP)/%.odb: $(TOP)/%.stamp
+	@echo "fortepiano_ifc: $*"
+	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) $(call top_stage_script,$*) \
+	  > $(TOP)/logs/$*.log 2>&1 || { tail -n 20 $(TOP)/logs/$*.log; exit 1; }
+
+$(TOP)/final.stamp: $(TOP)/7_detail_route.odb flow/top/finish.tcl $(TOP_VIEWS) $(TOP_COMMON) \
+		FORCE | $(TOP)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	@echo "fortepiano_ifc: final views"
+	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/finish.tcl \
+	  > $(TOP)/logs/final.log 2>&1 || { tail -n 20 $(TOP)/logs/final.log; exit 1; }
+
+# The partition's GDS goes into the top's. Until it exists, make final-top
+# PARTITION_GDS_ABSENT=1 streams the top with empty partition cells.
+$(TOP)/final.gds: $(TOP)/final.odb flow/gds.sh $(wildcard $(CARRIER)/final.gds)
+	@echo "fortepiano_ifc: GDS"
+	@PARTITION_GDS_ABSENT=$(PARTITION_GDS_ABSENT) flow/gds.sh fortepiano_ifc $(TOP) \
+	  > $(TOP)/logs/gds.log 2>&1 || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
+
 # Picture of the placed top
 $(TOP)/3_place.png: $(TOP)/3_place.odb flow/image.py
 	@echo "fortepiano_ifc: picture"
