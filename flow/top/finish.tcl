@@ -1,0 +1,41 @@
+# fortepiano_ifc final views: database, DEF, netlist, parasitics and timing report
+
+source flow/config.tcl
+set ::clock_tree_built 1
+
+set view_dir $build_dir/partition
+set_thread_count $threads
+read_corner_libraries [dict create SS $view_dir/ifc_carrier_ss.lib FF $view_dir/ifc_carrier_ff.lib]
+read_db $build_dir/7_detail_route.odb
+set_dont_use $repair_dont_use
+read_constraints sdc/fortepiano_ifc.sdc
+set_parasitic_model
+
+# Parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+
+# Views
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_sdc -no_timestamp $build_dir/final.sdc
+
+# Timing
+set summary [open [report_file final_summary.txt] w]
+foreach corner {SS FF} {
+  puts $summary [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] \
+    [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}
+close $summary
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  -corner SS > [report_file final_setup.rpt]
+report_checks -path_delay min -group_path_count 5 -digits 1 -corner FF > [report_file final_hold.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
+  > [report_file final_electrical.rpt]

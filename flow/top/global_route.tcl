@@ -1,0 +1,93 @@
+# fortepiano_ifc global route, with setup and hold repair on its parasitics
+
+source flow/config.tcl
+set ::env(SIGNOFF_MODE) merged
+set ::clock_tree_built 1
+
+set view_dir $build_dir/partition
+set_thread_count $threads
+read_corner_libraries [dict create SS $view_dir/ifc_carrier_ss.lib FF $view_dir/ifc_carrier_ff.lib]
+read_db $build_dir/5_cts.odb
+set_dont_use $repair_dont_use
+read_constraints sdc/fortepiano_ifc.sdc
+set_parasitic_model
+
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+
+# Layer adjustments
+# The partition's heavier M2 and M3 adjustments (0.55 and 0.4) left the top's
+# first route overflowing after 12 extra iterations, while the platform's 0.25
+# on every layer, which set_parasitic_model gives, routed the placement with
+# none. The top keeps 0.25 until its detailed route shows where pin access
+# fails.
+
+proc stage_time {label} {
+  puts "[clock format [clock seconds] -format %H:%M:%S] $label"
+}
+
+proc route_and_report {label} {
+  stage_time "global route ($label)"
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file [report_file route_congestion_$label.rpt]
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack -max -corner SS]
+  set hold_ss [sta::worst_slack -min -corner SS]
+  set hold_ff [sta::worst_slack -min -corner FF]
+  puts [format "route %s: setup SS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
+    $label $setup $hold_ss $hold_ff]
+  return [list $setup [expr {min($hold_ss, $hold_ff)}]]
+}
+
+# Adder outputs
+# As at the clock tree: the CON nets of HAxp5 and FAx1 are held only while
+# hold is repaired (ODB-1200), never during setup repair (ODB-0372).
+set adder_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(HAxp5|FAx1)_} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CON] getNet]
+  if {$net ne "NULL"} {
+    lappend adder_nets [$net getName]
+  }
+}
+
+# Repair rounds
+# As in the partition, each round repairs on the last route's parasitics,
+# legalizes and routes afresh, since incremental routing stopped there with
+# GRT-0228.
+set repair_rounds 1
+lassign [route_and_report first] setup hold
+set rounds 0
+while {($setup < 0.0 || $hold < 0.0) && $rounds < $repair_rounds} {
+  incr rounds
+  stage_time "repair round $rounds"
+  repair_design
+  repair_timing -setup -repair_tns 100
+  if {[llength $adder_nets]} {
+    set_dont_touch [get_nets $adder_nets]
+  }
+  if {[catch {repair_timing -hold -hold_margin 5} message]} {
+    puts "hold repair stopped: $message"
+  }
+  if {[llength $adder_nets]} {
+    unset_dont_touch [get_nets $adder_nets]
+  }
+  detailed_placement
+  grt::clear_route_guides
+  lassign [route_and_report "round$rounds"] setup hold
+}
+stage_time "done after $rounds repair rounds"
+
+set summary [open [report_file route_summary.txt] w]
+puts $summary "repair rounds: $rounds"
+foreach corner {SS FF} {
+  puts $summary [format "global route %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] \
+    [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}
+close $summary
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > [report_file route_setup.rpt]
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > [report_file route_hold.rpt]
+save_stage 6_global_route.odb
