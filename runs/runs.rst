@@ -138,3 +138,23 @@ synthesis. Overflow and DRC are blank where the run did not route.
      -
      - 30,221
      - 11,439
+   * - :doc:`06_top_closure`
+     - fortepiano_ifc
+     - 0bf9b31
+     - detailed placement
+     - -1.9
+     - -1.9
+     - +14.2
+     - 0
+     -
+     - 2,859
+   * - :doc:`06_top_closure`
+     - fortepiano_ifc
+     - 226bd33
+     - clock trees, setup and hold repair
+     - -837.6
+     - -10,376
+     - -360.5
+     -
+     -
+     - 2,859
