@@ -81,6 +81,16 @@ set dont_use_cells {
 set synthesis_dont_use [concat $dont_use_cells {SDF*_ASAP7* ICG*_ASAP7*}]
 set repair_dont_use [concat $dont_use_cells {*_ASAP7_75t_R}]
 
+# Fill
+# Every flavour's fillers are listed, since the placer fills a gap beside an
+# RVT or SLVT cell only with fillers of its implant (DPL-0050 otherwise).
+set fill_cells {}
+foreach name {R L SL} {
+  foreach cell {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$name
+  }
+}
+
 set tie_low [list TIELOx1_ASAP7_75t_$flavour L]
 set tie_high [list TIEHIx1_ASAP7_75t_$flavour H]
 set clock_gate_cell ICGx1_ASAP7_75t_$flavour

@@ -96,9 +96,7 @@ puts $summary "eco: [dict size $touched] nets routed again, [detailed_route_num_
 close $summary
 
 # Fill
-filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour \
-  DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour \
-  DECAPx6_ASAP7_75t_$flavour DECAPx10_ASAP7_75t_$flavour]
+filler_placement $fill_cells
 global_connect
 
 save_stage 11_eco.odb

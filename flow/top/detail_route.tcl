@@ -26,10 +26,12 @@ set summary [open [report_file detail_route_summary.txt] w]
 puts $summary "detailed route: [detailed_route_num_drvs] violations"
 close $summary
 
+# The routed database is kept before fill, so that a failure in fill
+# does not cost the route.
+save_stage 7_detail_route_unfilled.odb
+
 # Fill
-filler_placement [list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour \
-  DECAPx1_ASAP7_75t_$flavour DECAPx2_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour \
-  DECAPx6_ASAP7_75t_$flavour DECAPx10_ASAP7_75t_$flavour]
+filler_placement $fill_cells
 global_connect
 
 save_stage 7_detail_route.odb
