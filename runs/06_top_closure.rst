@@ -1,8 +1,8 @@
-Top from floorplan to GDS on the placed abstract
-================================================
+Top from floorplan to global route on the placed abstract
+=========================================================
 
-The top taken from floorplan through placement, scan stitching, clock trees,
-global and detailed routing, final views and GDS, with the partition's
+The top taken from floorplan through placement, scan stitching, clock trees
+and a first global route (later stages written, not run), with the partition's
 abstract from its placement (262.7 x 138.2 um, commit 3666262). Every figure
 at the top rests on that abstract and on the SRAMs' typical-only views, so
 all of them are estimates. The stages were run one by one with four threads
@@ -119,6 +119,9 @@ Three misses are left after the stage's repair::
   arrival, which is now 1.14 ns, while their bound of 941 ps ignores the
   capture clock's latency, so no placement can meet it. The constraint has
   to count the bound from the clock edge at the port, not from the mean.
+  Commit 934ce4f takes the port budget off both resets, so that only the
+  bound times them (sign-off's early run on the placed top passes sdc and
+  constrained with it). The tree stage has not been run again since.
 - The wake registers into the enable copies (-269.7 ps in ``clk``). The
   copies' data comes from the tap registers on the west edge, launched at
   the end of the line and captured in its middle, so the path gets only

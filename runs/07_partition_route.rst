@@ -3,7 +3,7 @@ Partition routed
 
 The partition of commit 3666262 (placement, ``runs/03_lvt_and_unit_stages.rst``)
 taken from its scan chains through the clock tree, global and detailed
-routing, extraction and GDS at commit 05285a8, with the flow's merged mode
+routing at commit 05285a8, with the flow's merged mode
 (``func`` with ``scan_en`` free) at SS and FF.
 
 Global-route detours
@@ -98,3 +98,40 @@ and slower, so the adder map stays:
      - 107,663
      - 55.3%
      - -97.5
+
+Detailed routing
+----------------
+
+The router followed the repaired global route on 11 threads. With the new
+adjustments its first pass left 24,277 violations instead of 30,221, and it
+converged in four passes::
+
+   [INFO DRT-0199]   Number of violations = 24277.
+   [INFO DRT-0199]   Number of violations = 3642.
+   [INFO DRT-0199]   Number of violations = 2414.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 27:17:56, elapsed time = 02:39:19, memory = 31135.45 (MB), peak = 35204.21 (MB)
+
+Most of what the third pass left was on M2 (651 end-of-line keep-out, 208
+rechecks) and M1 (489 spacing, 126 shorts at pin access). Fill then stopped
+the stage before it saved the route::
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+The stage listed only LVT fillers, while the tap cells and the RTL's unit
+clock gates are RVT. So the routed database of this run was lost. Fill now
+lists the fillers and decaps of all three flavours (a trial on the
+global-route database placed 128,114 of them), and the stage saves
+``10_detail_route_unfilled.odb`` before fill. The same route has been started
+again on 13 threads. Until it ends there are no routed timing figures, no
+extraction, no GDS and no sign-off run of the layout.
+
+Not checked
+-----------
+
+- The routed timing, since the database was lost. The global route met
+  setup at SS (0.0 ps) and hold at SS and FF (+11.0 and +9.5 ps).
+- The ECO stage (``flow/carrier/eco.tcl``) and the extraction stage have not
+  run.
+- The port registers' spread was read at the tree only, on placement
+  parasitics.

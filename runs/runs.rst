@@ -158,3 +158,43 @@ synthesis. Overflow and DRC are blank where the run did not route.
      -
      -
      - 2,859
+   * - :doc:`07_partition_route`
+     - ifc_carrier
+     - 05285a8
+     - clock tree, 25 ps setup margin, port registers balanced
+     - +23.9
+     - 0
+     - +7.5
+     -
+     -
+     - 11,439
+   * - :doc:`07_partition_route`
+     - ifc_carrier
+     - 05285a8
+     - global route, two incremental repair rounds
+     - 0.0
+     - 0.0
+     - +9.5
+     - 0
+     -
+     - 11,439
+   * - :doc:`07_partition_route`
+     - ifc_carrier
+     - 05285a8
+     - detailed route, four passes (database lost in fill)
+     -
+     -
+     -
+     -
+     - 0
+     - 11,439
+   * - :doc:`07_partition_route`
+     - ifc_carrier
+     - 3666262 RTL
+     - detailed placement, plain gates (``ADDER_MAP=0``)
+     - -97.5
+     - -6,909
+     -
+     - 0
+     -
+     -
