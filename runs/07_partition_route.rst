@@ -122,9 +122,20 @@ The stage listed only LVT fillers, while the tap cells and the RTL's unit
 clock gates are RVT. So the routed database of this run was lost. Fill now
 lists the fillers and decaps of all three flavours (a trial on the
 global-route database placed 128,114 of them), and the stage saves
-``10_detail_route_unfilled.odb`` before fill. The same route has been started
-again on 13 threads. Until it ends there are no routed timing figures, no
-extraction, no GDS and no sign-off run of the layout.
+``10_detail_route_unfilled.odb`` before fill.
+
+The same route was started again on 13 threads. Its first three passes gave
+the same counts, but the fourth left 35 violations instead of none, since
+the router's result depends on its thread count. Its later passes left 9,
+and it was still working on those when this record was written::
+
+   [INFO DRT-0195] Start 3rd optimization iteration.  Number of violations = 35.
+   [INFO DRT-0195] Start 4th guides tiles iteration.  Number of violations = 9.
+   [INFO DRT-0195] Start 5th guides tiles iteration.  Number of violations = 9.
+
+So the route stage should run at a pinned 11 threads, which gave 0. Until a
+route is saved there are no routed timing figures, no extraction, no GDS and
+no sign-off run of the layout.
 
 Not checked
 -----------

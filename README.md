@@ -82,9 +82,11 @@ Open (each also in `signoff/pending`):
 - The partition's routed layout. Its detailed route reached 0 violations in
   four passes (2 h 39 min on 11 threads), but fill stopped on a missing RVT
   filler (DPL-0050) before the stage saved the route. Fill is fixed and the
-  stage now saves the route first. The route is running again, so there is
-  no routed timing, extraction, GDS or whole sign-off run yet, and the ECO
-  stage (`flow/carrier/eco.tcl`) has not run.
+  stage now saves the route first. Run again on 13 threads, the route left
+  35 and then 9 violations where 11 threads had left none, so the stage's
+  thread count must be pinned. There is no routed timing, extraction, GDS or
+  whole sign-off run yet, and the ECO stage (`flow/carrier/eco.tcl`) has not
+  run.
 - Clock skew at the port registers. After the tree the partition's port
   registers span 666 to 732 ps around a mean of 686 ps. The latest is inside
   sign-off's 5% of the period but 46 ps after the mean, against the plan's
