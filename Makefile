@@ -82,6 +82,10 @@ $(CARRIER)/7_scan_chains.stamp: $(CARRIER)/6_place.odb
 $(CARRIER)/8_cts.stamp: $(CARRIER)/7_scan_chains.odb flow/clock_balance.tcl
 $(CARRIER)/9_global_route.stamp: $(CARRIER)/8_cts.odb
 $(CARRIER)/10_detail_route.stamp: $(CARRIER)/9_global_route.odb
+# The router's result depends on its thread count: 11 threads routed to no
+# violation, 13 left nine, so its count is pinned.
+ROUTE_THREADS ?= 11
+$(CARRIER)/10_detail_route.odb: private THREADS = $(ROUTE_THREADS)
 $(CARRIER)/6_place.stamp: private STAGE_SETTINGS = --set setup_repair_percent=$(SETUP_REPAIR_PERCENT) \
 	--set setup_repair_passes=$(SETUP_REPAIR_PASSES)
 
@@ -92,7 +96,7 @@ $(CARRIER_STAGES:%=$(CARRIER)/%.stamp): $(CARRIER)/%.stamp: $$(call stage_script
 
 $(CARRIER_STAGES:%=$(CARRIER)/%.odb): $(CARRIER)/%.odb: $(CARRIER)/%.stamp
 	@echo "ifc_carrier: $*"
-	@$(CARRIER_ENV) openroad -no_init -exit -threads $(THREADS) $(call stage_script,$*) \
+	@$(CARRIER_ENV) THREADS=$(THREADS) openroad -no_init -exit -threads $(THREADS) $(call stage_script,$*) \
 	  > $(CARRIER)/logs/$*.log 2>&1 || { tail -n 20 $(CARRIER)/logs/$*.log; exit 1; }
 
 # Picture of the placed partition
