@@ -133,16 +133,39 @@ and it was still working on those when this record was written::
    [INFO DRT-0195] Start 4th guides tiles iteration.  Number of violations = 9.
    [INFO DRT-0195] Start 5th guides tiles iteration.  Number of violations = 9.
 
-So the route stage should run at a pinned 11 threads, which gave 0. Until a
-route is saved there are no routed timing figures, no extraction, no GDS and
-no sign-off run of the layout.
+Two stubborn-tile passes later it reached 0 as well (4 h 11 min in all) and
+saved the route and the fill. The route stage now runs at a pinned 11
+threads, which reached 0 sooner.
+
+.. image:: ifc_carrier_route.png
+   :width: 450
+
+The routed partition (fill cells grey, the three SRAMs on the south edge).
+
+Routed timing
+-------------
+
+With the flow's own extraction (``flow/carrier/extract.tcl``, the kit's
+``rcx_patterns.rules``) in ``func``::
+
+   ROUTED SS: setup WNS -10.3 ps, TNS -24.5 ps, hold WNS -7.1 ps, hold TNS -8.9
+   ROUTED FF: setup WNS 264.5 ps, TNS 0.0 ps, hold WNS -1.7 ps, hold TNS -1.7
+
+   u_projection.u_mac.g_column[0].op_a_im[9]$_DFF_P_/D   -10.28 (VIOLATED)
+   ingest_req_wdata[167]$_DFF_P_/D                        -10.00 (VIOLATED)
+   u_projection.u_mac.g_column[0].op_a_im[6]$_DFF_P_/D    -4.22 (VIOLATED)
+   reset_n$_DFF_P_/D (FF hold)                             -1.67 (VIOLATED)
+
+So routing cost 10 ps of setup against the global route's estimate. The ECO
+stage has started on this database. Its repair found 3 setup and 10 hold
+endpoints, resized 3 cells and added 6 hold buffers, which leaves 30 nets to
+route again; that route, the final views, the GDS and sign-off had not run
+when this record was written.
 
 Not checked
 -----------
 
-- The routed timing, since the database was lost. The global route met
-  setup at SS (0.0 ps) and hold at SS and FF (+11.0 and +9.5 ps).
-- The ECO stage (``flow/carrier/eco.tcl``) and the extraction stage have not
-  run.
+- The ECO stage's route, and the timing after it.
+- Sign-off's own extraction and timing of the routed layout.
 - The port registers' spread was read at the tree only, on placement
   parasitics.

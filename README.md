@@ -17,10 +17,10 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 **Status: not signed off.** The RTL, the reference model and the testbench
 are complete and agree bit for bit, coverage passes at both levels and the
 bench catches 29 of 30 mutants. The partition meets 941 ps at SS through its
-clock tree and global route (setup 0.0 ps, hold +9.5 ps at FF), and its
-detailed route reached 0 violations, but that database was lost when fill
-stopped, and the route is running again. So there is no routed layout, GDS or
-whole sign-off run yet. The top meets timing after placement (-1.9 ps, an
+clock tree and global route (setup 0.0 ps, hold +9.5 ps at FF). It routes
+to 0 violations and misses by 10.3 ps of setup and 7.1 ps of hold after
+routing, which its ECO stage is repairing, so there is no GDS or whole
+sign-off run yet. The top meets timing after placement (-1.9 ps, an
 estimate on the placed abstract) but not after its first clock tree. Figures
 below come from commit 05285a8 (partition tree and routes), 3666262
 (partition placement) and 0bf9b31 and 226bd33 (top) unless a row names
@@ -30,7 +30,7 @@ another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition +13.7 ps after detailed placement (ideal clocks), +23.9 ps after the clock tree with repair, 0.0 ps after global routing with two repair rounds (commit 05285a8), not yet routed; top -1.9 ps after detailed placement (estimate, commit 0bf9b31), -269.7 ps in `clk` after its first clock tree (commit 226bd33) | `runs/03_lvt_and_unit_stages.rst`, `runs/07_partition_route.rst`, `runs/06_top_closure.rst` |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition +13.7 ps after detailed placement (ideal clocks), +23.9 ps after the clock tree with repair, 0.0 ps after global routing with two repair rounds (commit 05285a8), -10.3 ps after detailed routing with the flow's extraction (rerun at f3dc505); top -1.9 ps after detailed placement (estimate, commit 0bf9b31), -269.7 ps in `clk` after its first clock tree (commit 226bd33) | `runs/03_lvt_and_unit_stages.rst`, `runs/07_partition_route.rst`, `runs/06_top_closure.rst` |
 | Hold at SS and FF, 8 ps uncertainty | partition +10.3 ps at SS and +7.5 ps at FF after the clock tree (7,478 hold buffers), +11.0 and +9.5 ps after global routing (commit 05285a8); top -360.5 ps at SS after its first clock tree, where repair ran out of buffers (commit 226bd33) | `runs/07_partition_route.rst`, `runs/06_top_closure.rst` |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
@@ -40,7 +40,7 @@ another run.
 | Idle at most 15%, one carrier at most 40% of full-load power | estimates from the placed netlists (placement parasitics, no clock tree): full load 107.8 mW of standard cells, one carrier 29.2%, idle 5.7%, leakage 4.3 to 5.1 mW | `scripts/power_ratios.sh` |
 | At least 90% of flops behind clock gates | 98.3% of the design (partition 99.2%, the top's own flops 85.9%) | `scripts/level_figures.tcl` |
 | Static drop at most 3% at 1.25 times full load | not run | |
-| DRC, LVS, antennas | not run; the partition's detailed route reached 0 router violations in four passes (commit 05285a8), but the database was lost in fill | `runs/07_partition_route.rst` |
+| DRC, LVS, antennas | not run; the partition's detailed route reaches 0 router violations (commit 05285a8, rerun at f3dc505) | `runs/07_partition_route.rst` |
 | Mutants (26 of 30, 14 of 20 in control) | 29 of 30 and 17 of 20; of the seven earlier survivors three are now caught, and four are argued equivalent in the verification plan (no formal proof) | `runs/bench_mutant_survivors.rst` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains of 7,185 to 7,189 flops through the four partitions and the top with 32 lockup latches, chain 8 of 221 `axi_clk` flops; the gate-level shift simulation passes on all nine chains (stitched placed netlists, commits 969eb34 and 4d8099c) | `scripts/scan_shift.sh` |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
@@ -79,14 +79,14 @@ Open (each also in `signoff/pending`):
   of them on the outputs of the kit's flops, which have only QN. The storage
   that the specification asks for sets most of the flops. Plain gates in
   place of the kit's adder cells made it larger (106,038) and slower.
-- The partition's routed layout. Its detailed route reached 0 violations in
-  four passes (2 h 39 min on 11 threads), but fill stopped on a missing RVT
-  filler (DPL-0050) before the stage saved the route. Fill is fixed and the
-  stage now saves the route first. Run again on 13 threads, the route left
-  35 and then 9 violations where 11 threads had left none, so the stage's
-  thread count must be pinned. There is no routed timing, extraction, GDS or
-  whole sign-off run yet, and the ECO stage (`flow/carrier/eco.tcl`) has not
-  run.
+- The partition's routed layout. Its detailed route reaches 0 violations
+  (`runs/07_partition_route.rst`). With the flow's own extraction it misses
+  setup at SS by 10.3 ps on three endpoints and hold by 7.1 ps at SS and
+  1.7 ps at FF. The ECO stage that repairs them had not finished its route,
+  so there are no final views, GDS or whole sign-off run yet. The first
+  route's database was lost when fill stopped on a missing RVT filler
+  (DPL-0050, fixed), and a rerun on 13 threads took longer than 11, so the
+  route's thread count is now pinned.
 - Clock skew at the port registers. After the tree the partition's port
   registers span 666 to 732 ps around a mean of 686 ps. The latest is inside
   sign-off's 5% of the period but 46 ps after the mean, against the plan's
