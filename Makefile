@@ -60,7 +60,7 @@ $(CARRIER)/logs $(CARRIER)/abstract:
 	@mkdir -p $@
 
 # Synthesis
-$(CARRIER)/1_synth.stamp: $(CARRIER_RTL) flow/synth.tcl flow/config.tcl FORCE | $(CARRIER)/logs
+$(CARRIER)/1_synth.stamp: $(CARRIER_RTL) flow/synth.tcl flow/adders.v flow/adder_polarity.py flow/config.tcl FORCE | $(CARRIER)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "yosys=$(YOSYS_VERSION)" --set adder_map=$(ADDER_MAP)
 
 $(CARRIER)/1_synth.v: $(CARRIER)/1_synth.stamp

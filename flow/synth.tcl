@@ -64,12 +64,25 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # Adders
-# The kit's full-adder map (FAx1, HAxp5) is on unless ADDER_MAP=0. On the
-# partition it gave the same worst slack as plain gates before placement
-# (-798 against -806 ps), 59% less negative slack and 13% less area.
+# The kit's full adder (FAx1) is on unless ADDER_MAP=0. Its outputs are
+# inverted, so each one took two inverters, 9,400 of the partition's 92,000
+# cells. Fed with inverted inputs it drives true outputs, and
+# flow/adder_polarity.py picks that mode for each adder where it saves
+# inverters between adders, flops and ports. Half adders are left to ABC,
+# whose XOR and AND take either polarity, since the kit's half adder needs
+# true inputs for its carry and inverted both of its outputs.
 if {![info exists ::env(ADDER_MAP)] || $::env(ADDER_MAP)} {
-  extract_fa
-  techmap -map $platform/yoSys/cells_adders_$flavour.v
+  extract_fa -fa
+  set adder_json $build_dir/adders.json
+  set adder_selection $build_dir/adders_inverted.sel
+  write_json $adder_json
+  exec python3 flow/adder_polarity.py $adder_json $design $adder_selection >@ stdout
+  file delete $adder_json
+  select -read $adder_selection
+  chtype -set ifc_fa_inverted
+  select -clear
+  techmap -map flow/adders.v -D FULL_ADDER=FAx1_ASAP7_75t_$flavour \
+    -D HALF_ADDER=HAxp5_ASAP7_75t_$flavour
   techmap
   opt -fast -purge
 }

@@ -35,7 +35,7 @@ $(TOP)/logs:
 	mkdir -p $@
 
 # Synthesis
-$(TOP)/1_synth.stamp: $(TOP_SYNTH_RTL) flow/synth.tcl flow/config.tcl FORCE | $(TOP)/logs
+$(TOP)/1_synth.stamp: $(TOP_SYNTH_RTL) flow/synth.tcl flow/adders.v flow/adder_polarity.py flow/config.tcl FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "yosys=$(YOSYS_VERSION)" --set adder_map=$(ADDER_MAP)
 
 $(TOP)/1_synth.v: $(TOP)/1_synth.stamp
