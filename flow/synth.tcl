@@ -64,23 +64,25 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # Adders
-# The kit's full adder (FAx1) is on unless ADDER_MAP=0. Its outputs are
-# inverted, so each one took two inverters, 9,400 of the partition's 92,000
-# cells. Fed with inverted inputs it drives true outputs, and
-# flow/adder_polarity.py picks that mode for each adder where it saves
-# inverters between adders, flops and ports. Half adders are left to ABC,
-# whose XOR and AND take either polarity, since the kit's half adder needs
-# true inputs for its carry and inverted both of its outputs.
+# The kit's full and half adders (FAx1, HAxp5) are on unless ADDER_MAP=0.
+# Their outputs are inverted, and the kit's map put an inverter behind each,
+# 14,100 of the partition's 92,000 cells. A full adder fed with inverted
+# inputs drives true outputs, so flow/adder_polarity.py picks that mode for
+# each full adder where it saves inverters between adders, flops and ports.
+# Half adders keep true inputs, which their carry needs. Left to ABC, they
+# came back as ripple carries 90 ps slower on the ingest sums.
 if {![info exists ::env(ADDER_MAP)] || $::env(ADDER_MAP)} {
-  extract_fa -fa
+  extract_fa
   set adder_json $build_dir/adders.json
   set adder_selection $build_dir/adders_inverted.sel
   write_json $adder_json
   exec python3 flow/adder_polarity.py $adder_json $design $adder_selection >@ stdout
   file delete $adder_json
-  select -read $adder_selection
-  chtype -set ifc_fa_inverted
-  select -clear
+  if {[file size $adder_selection] > 0} {
+    select -read $adder_selection
+    chtype -set ifc_fa_inverted
+    select -clear
+  }
   techmap -map flow/adders.v -D FULL_ADDER=FAx1_ASAP7_75t_$flavour \
     -D HALF_ADDER=HAxp5_ASAP7_75t_$flavour
   techmap
