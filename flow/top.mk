@@ -153,7 +153,7 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
 	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/eco.tcl \
 	  > $(TOP)/logs/8_eco.log 2>&1 || { tail -n 20 $(TOP)/logs/8_eco.log; exit 1; }
 
-$(TOP)/final.stamp: $(TOP)/8_eco.odb flow/top/finish.tcl $(TOP_VIEWS) $(TOP_COMMON) \
+$(TOP)/final.stamp: $(TOP)/8_eco.odb flow/top/finish.tcl flow/top/bump_pads.tcl $(TOP_VIEWS) $(TOP_COMMON) \
 		FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
 
@@ -221,3 +221,9 @@ four-state: $(CARRIER)/1_synth.v $(TOP)/1_synth.v
 .PHONY: flat-timing
 flat-timing: $(CARRIER)/7_scan_chains.v $(TOP)/4_scan_chains.v
 	scripts/flat_timing.sh $^ $(FLAT_SPEF)
+
+# The kit's deck over a window of six bump pads of the top's GDS
+.PHONY: pad-drc
+pad-drc: $(TOP)/final.gds
+	scripts/pad_drc.sh $<
+

@@ -11,6 +11,9 @@ set_dont_use $repair_dont_use
 read_constraints sdc/fortepiano_ifc.sdc
 set_parasitic_model
 
+# Bump pads
+source flow/top/bump_pads.tcl
+
 # Views
 # They are written ahead of extraction, which drops the router's patches.
 write_db $build_dir/final.odb
