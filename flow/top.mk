@@ -227,3 +227,9 @@ flat-timing: $(CARRIER)/7_scan_chains.v $(TOP)/4_scan_chains.v
 pad-drc: $(TOP)/final.gds
 	scripts/pad_drc.sh $<
 
+# Feed points of the top's sign-off drop, under the bump pads. The file is
+# committed, since sign-off runs from a clean checkout.
+.PHONY: bump-sources
+bump-sources: $(TOP)/final.odb
+	DATABASE=$< BUMPS=$(TOP)/reports/bumps.txt OUT=signoff/fortepiano_ifc.bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl

@@ -1,4 +1,5 @@
-include = "signoff/fortepiano_ifc.limits.toml"
+# The bump file holds the drop's feed points, written by make bump-sources.
+include = ["signoff/fortepiano_ifc.limits.toml", "signoff/fortepiano_ifc.bumps.toml"]
 design = "design.json"
 patience = 4
 
