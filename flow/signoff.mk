@@ -45,7 +45,7 @@ signoff-power-ratios: signoff-layout | signoff-level-figures
 
 signoff-summed-drop: signoff-layout | signoff-power-ratios
 	scripts/summed_drop.sh $(CARRIER)/final.odb $(TOP)/final.odb $(CARRIER)/abstract/ifc_carrier_ss.lib \
-	  $(CARRIER)/final.spef $(TOP)/final.spef
+	  $(SIGNOFF_OUT)/ifc_carrier/power/instances.tsv $(TOP)/final.spef
 
 signoff-flat-timing: signoff-layout | signoff-summed-drop
 	scripts/flat_timing.sh $(CARRIER)/final.v $(TOP)/final.v $(CARRIER)/final.spef $(TOP)/final.spef

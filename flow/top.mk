@@ -206,7 +206,8 @@ level-figures: $(CARRIER)/6_place.odb $(TOP)/3_place.odb
 power-ratios: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib
 	scripts/power_ratios.sh $^
 
-summed-drop: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib
+summed-drop: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib \
+		build/signoff/ifc_carrier/power/instances.tsv
 	scripts/summed_drop.sh $^
 
 # Four-state check: no control output of the top unknown after reset, on the

@@ -1,5 +1,5 @@
 # Static drop of one level at full load, a step of scripts/summed_drop.sh
-# STEP=connections|partition|top DATABASE=... OUT=dir [PARASITICS=spef] [PARTITION_LIBERTY=...] openroad -no_init -exit scripts/summed_drop.tcl
+# STEP=connections|partition|top DATABASE=... OUT=dir [PARASITICS=spef] [PARTITION_LIBERTY=...] [POWER_TABLE=...] [BUMPS=...] openroad -no_init -exit scripts/summed_drop.tcl
 
 source flow/config.tcl
 source scripts/activity.tcl
@@ -122,7 +122,6 @@ if {$step eq "connections"} {
 if {$step ni {partition top}} {
   fail "summed_drop: unknown step $step"
 }
-load_power_level $::env(DATABASE)
 
 # Supply of the SS views, which the solver also takes
 set sequential_view [lindex [cell_libraries SS LVT] end]
@@ -132,14 +131,96 @@ close $handle
 if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> supply]} {
   fail "summed_drop: no nom_voltage in $sequential_view"
 }
+
+proc solve_rail {net_name sources voltage_file} {
+  set start [clock seconds]
+  analyze_power_grid -net $net_name -vsrc $sources -voltage_file $voltage_file
+  puts "summed_drop: $net_name solved in [expr {[clock seconds] - $start}] s"
+}
+
+if {$step eq "partition"} {
+  read_db $::env(DATABASE)
+  set block [ord::get_db_block]
+  puts "SUPPLY $supply"
+  set_pdnsim_net_voltage -net VDD -voltage $supply
+  set_pdnsim_net_voltage -net VSS -voltage 0
+
+  # Power of each instance from sign-off's power check
+  # Activity propagated from the registers through the projection's adder
+  # arrays came out at five times the simulated figure, so the partition takes
+  # the power of its simulated final netlist instead. No Liberty is read,
+  # because the solver adds OpenSTA's own figure to the one set here.
+  if {![info exists ::env(POWER_TABLE)]} {
+    fail "summed_drop: POWER_TABLE is not set"
+  }
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [string map {\\ {}} [$inst getName]] $inst
+  }
+  set cell_total 0.0
+  set sram_total 0.0
+  set rows 0
+  foreach line [lrange [read_lines $::env(POWER_TABLE)] 1 end] {
+    lassign [split $line \t] name master internal switching leakage watts
+    if {![dict exists $names $name] || ![string is double -strict $watts]} {
+      fail "summed_drop: $::env(POWER_TABLE): cannot use \"$line\""
+    }
+    set inst [dict get $names $name]
+    if {[dict exists $macro_power $master]} {
+      set watts [expr {$watts + [dict get $macro_power $master]}]
+      set sram_total [expr {$sram_total + $watts * 1e3}]
+    } else {
+      set cell_total [expr {$cell_total + $watts * 1e3}]
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
+    incr rows
+  }
+  if {$rows != [dict size $names]} {
+    fail "summed_drop: $::env(POWER_TABLE) gives $rows of [dict size $names] instances"
+  }
+  set total [expr {$cell_total + $sram_total}]
+  puts [format "POWER partition cells %.4f mW" $cell_total]
+  puts [format "POWER partition sram %.4f mW" $sram_total]
+  set handle [open $::out/partition_power.txt w]
+  foreach copy {0 1 2 3} {
+    puts $handle [format "u_carrier%d %.6f" $copy $total]
+  }
+  close $handle
+
+  # Feeds at the top's vias
+  # Every copy draws the same power, so the copy with the fewest feeds of a
+  # rail is solved.
+  foreach net_name {VDD VSS} voltage [list $supply 0] {
+    set feeds {}
+    foreach line [read_lines $::env(CONNECTIONS)] {
+      lassign $line copy net x y
+      if {$net eq $net_name} {
+        dict lappend feeds $copy "$x, $y, 0.3, $voltage"
+      }
+    }
+    if {[dict size $feeds] != 4} {
+      fail "summed_drop: $::env(CONNECTIONS) feeds $net_name of [dict size $feeds] copies, expected 4"
+    }
+    set worst_copy [lindex [lsort -command {apply {{a b} {
+      expr {[llength [dict get $::feeds $a]] - [llength [dict get $::feeds $b]]}
+    }}} [dict keys $feeds]] 0]
+    set sources $::out/partition_$net_name.vsrc
+    set handle [open $sources w]
+    puts $handle [join [dict get $feeds $worst_copy] \n]
+    close $handle
+    set voltages $::out/partition_$net_name.csv
+    solve_rail $net_name $sources $voltages
+    puts [format "DROP partition %s %s %.3f mV at %.4f mW, %d feeds" $net_name $worst_copy \
+      [expr {1e3 * [worst_drop $voltages $voltage]}] $total [llength [dict get $feeds $worst_copy]]]
+  }
+  exit 0
+}
+
+load_power_level $::env(DATABASE)
 puts "SUPPLY $supply"
 
 # Full load inside symbol 3
 set vcd build/activity/symbol3.vcd
-proc annotate_copy {copy} {
-  return [annotate_run symbol3 $::vcd fortepiano_ifc_tb/dut/u_carrier$copy \
-    build/activity/symbol3.u_carrier$copy.activity]
-}
 
 # SRAMs
 set sram_insts {}
@@ -151,67 +232,6 @@ foreach inst [$block getInsts] {
 }
 if {[llength $sram_insts] == 0} {
   fail "summed_drop: no SRAM found in $::env(DATABASE)"
-}
-
-proc solve_rail {net_name sources voltage_file} {
-  set start [clock seconds]
-  analyze_power_grid -net $net_name -vsrc $sources -voltage_file $voltage_file
-  puts "summed_drop: $net_name solved in [expr {[clock seconds] - $start}] s"
-}
-
-if {$step eq "partition"} {
-  # Power of each copy
-  # The copies see different streams, and the copy that draws most is solved.
-  set best_copy -1
-  set best_power 0.0
-  set cell_power {}
-  foreach copy {0 1 2 3} {
-    annotate_copy $copy
-    set total [lindex [standard_cell_power] 3]
-    lappend cell_power $copy $total
-    puts [format "POWER u_carrier%d cells %.4f mW" $copy $total]
-    if {$total > $best_power} {
-      set best_power $total
-      set best_copy $copy
-    }
-  }
-  if {$best_copy < 0} {
-    fail "summed_drop: no partition copy draws power"
-  }
-  annotate_copy $best_copy
-  set sram_total 0.0
-  foreach {inst watts} $sram_insts {
-    set sram_total [expr {$sram_total + [add_drop_power $inst $watts]}]
-  }
-  puts [format "POWER sram %.4f mW" $sram_total]
-  set handle [open $::out/partition_power.txt w]
-  foreach {copy total} $cell_power {
-    puts $handle [format "u_carrier%d %.6f" $copy [expr {$total + $sram_total}]]
-  }
-  close $handle
-
-  # Feeds at the top's vias
-  foreach net_name {VDD VSS} voltage [list $supply 0] {
-    set sources $::out/partition_$net_name.vsrc
-    set handle [open $sources w]
-    set count 0
-    foreach line [read_lines $::env(CONNECTIONS)] {
-      lassign $line copy net x y
-      if {$copy eq "u_carrier$best_copy" && $net eq $net_name} {
-        puts $handle "$x, $y, 0.3, $voltage"
-        incr count
-      }
-    }
-    close $handle
-    if {$count == 0} {
-      fail "summed_drop: $::env(CONNECTIONS) has no $net_name feed of u_carrier$best_copy"
-    }
-    set voltages $::out/partition_$net_name.csv
-    solve_rail $net_name $sources $voltages
-    puts [format "DROP partition %s u_carrier%d %.3f mV at %.4f mW" $net_name $best_copy \
-      [expr {1e3 * [worst_drop $voltages $voltage]}] [expr {$best_power + $sram_total}]]
-  }
-  exit 0
 }
 
 # Top at its bumps
@@ -270,29 +290,57 @@ foreach net_name {VDD VSS} {
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 
+# Bump pads
+# Each rail is fed over the 16 um footprint of its own pads, at the centres
+# that the grid stage listed. A bump must stand on M9 of its rail.
+if {![info exists ::env(BUMPS)]} {
+  fail "summed_drop: BUMPS is not set"
+}
+set m9 [[ord::get_db_tech] findLayer M9]
+set bumps {VDD {} VSS {}}
+foreach line [read_lines $::env(BUMPS)] {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign $line net_name x y
+  if {$net_name ni {VDD VSS} || ![string is double -strict $x] || ![string is double -strict $y]} {
+    fail "summed_drop: $::env(BUMPS): cannot use \"$line\""
+  }
+  set point_x [expr {round($x * $dbu)}]
+  set point_y [expr {round($y * $dbu)}]
+  set on_metal 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m9 && $point_x >= [$sbox xMin] && $point_x <= [$sbox xMax]
+          && $point_y >= [$sbox yMin] && $point_y <= [$sbox yMax]} {
+        set on_metal 1
+        break
+      }
+    }
+    if {$on_metal} {
+      break
+    }
+  }
+  if {!$on_metal} {
+    fail "summed_drop: the $net_name bump at $x $y stands on no M9 of $net_name"
+  }
+  dict lappend bumps $net_name [list $x $y]
+}
+
 foreach net_name {VDD VSS} voltage [list $supply 0] {
   set sources $::out/top_$net_name.vsrc
   set handle [open $sources w]
-  set bumps 0
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} {
-        continue
-      }
-      set width [expr {[$sbox getDX] / $dbu}]
-      if {abs($width - 16.0) > 0.01 || [$sbox getDX] != [$sbox getDY]} {
-        continue
-      }
-      puts $handle [format "%.4f, %.4f, 16.0, %s" [expr {([$sbox xMin] + [$sbox xMax]) / 2 / $dbu}] \
-        [expr {([$sbox yMin] + [$sbox yMax]) / 2 / $dbu}] $voltage]
-      incr bumps
-    }
+  set bumps_fed 0
+  foreach bump [dict get $bumps $net_name] {
+    lassign $bump x y
+    puts $handle [format "%.4f, %.4f, 16.0, %s" $x $y $voltage]
+    incr bumps_fed
   }
   close $handle
-  if {$bumps == 0} {
-    fail "summed_drop: no 16 um bump pad of $net_name on M9"
+  if {$bumps_fed == 0} {
+    fail "summed_drop: $::env(BUMPS) lists no $net_name bump"
   }
-  puts "BUMPS $net_name $bumps"
+  puts "BUMPS $net_name $bumps_fed"
   set voltages $::out/top_$net_name.csv
   solve_rail $net_name $sources $voltages
   foreach copy {0 1 2 3} {
