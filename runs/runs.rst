@@ -420,3 +420,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 2
      - 4,043
+   * - :doc:`15_bump_pads`
+     - fortepiano_ifc
+     - 5f0d3c0
+     - final views and GDS from the ECO of 16cc083, meshed bump pads (no M9 marker on six pads)
+     - -52.5
+     - -314.2
+     - -31.8
+     -
+     -
+     -

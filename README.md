@@ -20,12 +20,13 @@ partition is routed to GDS, and its whole `signoff run` passes every check
 but the cell count (86,477 against 78,000), with setup +13.3 ps at SS and
 hold +5.2 ps at FF after extraction (`runs/13_partition_rebuild.rst`). The
 top is routed to GDS on those views. Its whole run passes structure,
-crossings, equivalence, register comparison, drop (1.19% and 1.24% against
-1.6%), LVS, gate simulation and mutants. Open at the top are setup
-(-51.7 ps) and hold (-31.8 ps at SS), two slew misses, port skew and clock
-slew on a few pins, two M4 spacing violations beside the banks, the M9 width
-rule at the bump pads, and the levels check, which waits for the partition
-(`runs/14_top_on_new_views.rst`). Timing figures at the top are estimates,
+crossings, equivalence, register comparison, drop, LVS, gate simulation and
+mutants. Fed at its bumps, the top's drop is 1.34% on VDD and 1.55% on VSS
+against 1.6% (run record 15, Bump pads and the drop at the bumps). Open at
+the top are setup (-51.7 ps) and hold (-31.8 ps at SS), two slew misses, port
+skew and clock slew on a few pins, two M4 spacing violations beside the
+banks, a drc run on the GDS with the new bump pads, and the levels check,
+which waits for the partition (`runs/14_top_on_new_views.rst`). Timing figures at the top are estimates,
 since the banks have typical-only views.
 Partition figures come from the layout that commit 6538b76 builds, top figures
 from commit 16cc083 on those partition views, unless a row names another run.
@@ -44,10 +45,10 @@ from commit 16cc083 on those partition views, unless a row names another run.
 | At least 90% of flops behind clock gates | partition 99.2% in the final database; the top's own flops 85.9% after placement, 98.3% of the design | `scripts/level_figures.tcl` |
 | Partition utilization and outline | 51.6% of a 260.5 x 133.9 um core in the final database (standard cells, taps and SRAMs) | `scripts/level_figures.tcl` |
 | Idle at most 15%, one carrier at most 40% of full-load power | from the final databases of both levels with their parasitics (estimate, typical-only SRAM views): full load 115.5 mW of standard cells, one carrier 33.6%, idle 11.6% | `scripts/power_ratios.sh`, `runs/14_top_on_new_views.rst` |
-| Static drop at most 3% at 1.25 times full load | not met: 3.68% on VDD and 3.59% on VSS from the final databases, 3.4% of it inside the partition; sign-off's own drop passes at the partition (0.55%, 0.60% against 0.8%) and at the top (1.19%, 1.24% against 1.6%) | `scripts/summed_drop.sh`, `signoff run` (ir) |
+| Static drop at most 3% at 1.25 times full load | 0.82% on VDD and 0.93% on VSS from the final databases, with the partition at sign-off's simulated power (estimate, typical-only SRAM views); sign-off's own drop passes at the partition (0.55%, 0.60% against 0.8%) and at the top fed at its bumps (1.34%, 1.55% against 1.6%) | `scripts/summed_drop.sh`, `signoff run` (ir) |
 | Clock skew at port registers within 5% of the period | partition 29.8 ps at SS, 34.0 ps at TT, 36.8 ps at FF against 47 ps; top 50.9 ps at SS (2 of 59 port registers), not met | `signoff run` (clocks) |
 | Clock slew at TT at most 60 ps | partition 57.7 ps; top 95.3 ps on 14 of 4,093 pins, not met | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass, router 0 violations, the kit has no antenna rules; top: LVS passes, DRC has 68 M9.W.5 markers at the bump pads, router left 2 M4 spacing violations beside banks 4 and 5 | `signoff run` (drc, lvs, routing) |
+| DRC, LVS, antennas | partition: DRC and LVS pass, router 0 violations, the kit has no antenna rules; top: LVS passes, the bump pads are M9 meshes with no marker from the kit's deck on a window of six pads (`scripts/pad_drc.sh`; the solid pads had 68 M9.W.5 markers), router left 2 M4 spacing violations beside banks 4 and 5 | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 17 of 20 (commit 737efa1); partition 26 of 30 and 16 of 20, top passes (whole runs on the layouts of 6538b76 and 16cc083) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of 6538b76 (8 chains of 1,675 to 1,676 flops, 1,932 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains | `scripts/scan_shift.sh`, `runs/10_top_route.rst` |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
@@ -100,10 +101,10 @@ Open (each also in `signoff/pending`):
   into `mom_data_q`, since the ECO only swaps flavours. Two repair wire
   buffers see 334 ps of slew against 320 ps, port skew is 50.9 ps on 2 of 59
   port registers, clock slew reaches 95.3 ps on 14 pins, the router left two
-  M4 spacing violations beside banks 4 and 5, and the 16 um bump pads break
-  the M9 width rule (68 markers).
+  M4 spacing violations beside banks 4 and 5, and the GDS with the meshed
+  bump pads has not had a whole drc run.
 - Flat timing misses hold by 56.6 ps at SS, 25 ps worse than the top reads
-  through the partition's view, and the summed drop is 3.68% against 3%.
+  through the partition's view.
 - No RTL freeze yet, since the top has not passed its sign-off run.
 - The rank decision and the rank-2 pair choice of the specification's
   algorithm are weak on random channels (review rows M1 and M2).
