@@ -153,7 +153,7 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
 	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/eco.tcl \
 	  > $(TOP)/logs/8_eco.log 2>&1 || { tail -n 20 $(TOP)/logs/8_eco.log; exit 1; }
 
-$(TOP)/final.stamp: $(TOP)/8_eco.odb flow/top/finish.tcl $(TOP_VIEWS) $(TOP_COMMON) \
+$(TOP)/final.stamp: $(TOP)/8_eco.odb flow/top/finish.tcl flow/top/bump_pads.tcl $(TOP_VIEWS) $(TOP_COMMON) \
 		FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
 
@@ -206,7 +206,8 @@ level-figures: $(CARRIER)/6_place.odb $(TOP)/3_place.odb
 power-ratios: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib
 	scripts/power_ratios.sh $^
 
-summed-drop: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib
+summed-drop: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib \
+		build/signoff/ifc_carrier/power/instances.tsv
 	scripts/summed_drop.sh $^
 
 # Four-state check: no control output of the top unknown after reset, on the
@@ -221,3 +222,15 @@ four-state: $(CARRIER)/1_synth.v $(TOP)/1_synth.v
 .PHONY: flat-timing
 flat-timing: $(CARRIER)/7_scan_chains.v $(TOP)/4_scan_chains.v
 	scripts/flat_timing.sh $^ $(FLAT_SPEF)
+
+# The kit's deck over a window of six bump pads of the top's GDS
+.PHONY: pad-drc
+pad-drc: $(TOP)/final.gds
+	scripts/pad_drc.sh $<
+
+# Feed points of the top's sign-off drop, under the bump pads. The file is
+# committed, since sign-off runs from a clean checkout.
+.PHONY: bump-sources
+bump-sources: $(TOP)/final.odb
+	DATABASE=$< BUMPS=$(TOP)/reports/bumps.txt OUT=signoff/fortepiano_ifc.bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
