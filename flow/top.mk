@@ -223,11 +223,6 @@ four-state: $(CARRIER)/1_synth.v $(TOP)/1_synth.v
 flat-timing: $(CARRIER)/7_scan_chains.v $(TOP)/4_scan_chains.v
 	scripts/flat_timing.sh $^ $(FLAT_SPEF)
 
-# The kit's deck over a window of six bump pads of the top's GDS
-.PHONY: pad-drc
-pad-drc: $(TOP)/final.gds
-	scripts/pad_drc.sh $<
-
 # Feed points of the top's sign-off drop, under the bump pads. The file is
 # committed, since sign-off runs from a clean checkout.
 .PHONY: bump-sources

@@ -30,17 +30,19 @@ is wider than 2 um both ways::
    PADS VDD 72 meshes, 72 old pad shapes removed
    PADS VSS 66 meshes, 66 old pad shapes removed
 
-``make pad-drc`` (``scripts/pad_drc.sh``) runs the kit's deck
-(``asap7.lydrc``, with 2 threads in place of its 8) on a window of the GDS
+While the pads were drawn, the kit's deck (``asap7.lydrc``, with 2 threads
+in place of its 8) ran once by hand in KLayout on a window of the GDS
 from (0, 0) to (70, 99.2) um, which holds four VDD and two VSS pads with
 their straps and vias. The window keeps M8, V8, M9 and V9 only. All 258 rules
 of the deck ran, and the 40 of M8, V8, M9 and V9 had shapes to judge::
 
    new GDS:  258 rules ran, 0 markers
-   PASS
+
    old GDS (16cc083):  258 rules ran, 6 markers
      M9.W.5 6
-   FAIL: the pad window has markers
+
+The window script was not kept, since sign-off's drc check runs the same
+deck on the whole GDS, and that run is still to come on the new pads.
 
 A first window kept every layer. The deck had not finished after 30 minutes
 and had grown to 16 GB, so it was stopped. A window whose edge cut a V8 array

@@ -48,7 +48,7 @@ from commit 16cc083 on those partition views, unless a row names another run.
 | Static drop at most 3% at 1.25 times full load | 0.82% on VDD and 0.93% on VSS from the final databases, with the partition at sign-off's simulated power (estimate, typical-only SRAM views); sign-off's own drop passes at the partition (0.55%, 0.60% against 0.8%) and at the top fed at its bumps (1.34%, 1.55% against 1.6%) | `scripts/summed_drop.sh`, `signoff run` (ir) |
 | Clock skew at port registers within 5% of the period | partition 29.8 ps at SS, 34.0 ps at TT, 36.8 ps at FF against 47 ps; top 50.9 ps at SS (2 of 59 port registers), not met | `signoff run` (clocks) |
 | Clock slew at TT at most 60 ps | partition 57.7 ps; top 95.3 ps on 14 of 4,093 pins, not met | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass, router 0 violations, the kit has no antenna rules; top: LVS passes, the bump pads are M9 meshes with no marker from the kit's deck on a window of six pads (`scripts/pad_drc.sh`; the solid pads had 68 M9.W.5 markers), router left 2 M4 spacing violations beside banks 4 and 5 | `signoff run` (drc, lvs, routing) |
+| DRC, LVS, antennas | partition: DRC and LVS pass, router 0 violations, the kit has no antenna rules; top: LVS passes, the bump pads are M9 meshes with no marker from the kit's deck on a window of six pads in a run by hand (the solid pads had 68 M9.W.5 markers); sign-off's drc has not run on them yet, router left 2 M4 spacing violations beside banks 4 and 5 | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 17 of 20 (commit 737efa1); partition 26 of 30 and 16 of 20, top passes (whole runs on the layouts of 6538b76 and 16cc083) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of 6538b76 (8 chains of 1,675 to 1,676 flops, 1,932 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains | `scripts/scan_shift.sh`, `runs/10_top_route.rst` |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
