@@ -111,15 +111,21 @@ proc remove_buffers_by_name {names} {
   }
 }
 
-# Drives load_iterm from source_net through a new buffer at each point (um)
-proc build_chain {prefix source_net load_iterm master_name points} {
+# Drives load_iterms from source_net through a new buffer at each point (um)
+proc build_chain {prefix source_net load_iterms master_name points} {
   set master [[ord::get_db] findMaster $master_name]
   set net $source_net
-  $load_iterm disconnect
+  foreach iterm $load_iterms {
+    $iterm disconnect
+  }
   set index 0
   foreach point $points {
-    lassign $point x y
-    set inst [odb::dbInst_create $::block $master ${prefix}_$index]
+    lassign $point x y cell
+    if {$cell ne ""} {
+      set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] ${prefix}_$index]
+    } else {
+      set inst [odb::dbInst_create $::block $master ${prefix}_$index]
+    }
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
@@ -127,7 +133,9 @@ proc build_chain {prefix source_net load_iterm master_name points} {
     [$inst findITerm Y] connect $net
     incr index
   }
-  $load_iterm connect $net
+  foreach iterm $load_iterms {
+    $iterm connect $net
+  }
   return $index
 }
 
@@ -158,29 +166,31 @@ proc delay_clock_pins {name master_name pins} {
 # (u_clock_ctrl.tvalid_q[3]) at the bottom of the east strip. Below carrier
 # 3 lies only the die's margin, where no row takes a buffer, so the router
 # ran each of them 268 um on M6 unbuffered (50 fF, 174 ps and a 334 ps slew
-# at SS). They now go up the west strip, through the channel between
-# carriers 3 and 2 and down the east strip, with a buffer every 40 to 50 um.
-# The repair buffers of the old wires, which also zigzagged near both ends,
-# go first.
+# at SS). They now go up the west strip and through the channel between
+# carriers 3 and 2, where the wire is shorter and sits higher. The channel
+# has no rows either (the carriers' halos take it whole), so a BUFx12f at
+# its west mouth drives the crossing and one buffer at the east mouth takes
+# it down the east strip. The repair buffers of the old wires, which
+# zigzagged near both ends, go first, and so do the two buffers between the
+# tap's gate and its register, which stand side by side.
 stage_time "carrier 3 TVALIDs"
 remove_buffers_by_name {
   rebuffer8599 wire8484 wire8483 wire14577 wire14575 wire14574 wire8482 wire8481
   rebuffer8594 wire8487 wire8486 wire14573 wire14572 wire14571 wire8485
+  place5174 place5173
 }
 set tap_gate [find_inst _30764_]
-set res_net [[find_inst input826] findITerm Y]
-set chn_net [[find_inst input724] findITerm Y]
-set res_buffers [build_chain eco_res_tvalid3 [$res_net getNet] [$tap_gate findITerm A1] \
+set res_net [[[find_inst input826] findITerm Y] getNet]
+set chn_net [[[find_inst input724] findITerm Y] getNet]
+set res_buffers [build_chain eco_res_tvalid3 $res_net [list [$tap_gate findITerm A1]] \
   BUFx6f_ASAP7_75t_SL {
-    {4.0 100.0} {4.0 141.6}
-    {50.0 141.6} {95.0 141.6} {140.0 141.6} {185.0 141.6} {230.0 141.6} {270.5 141.6}
-    {271.0 100.0} {271.0 55.0}
+    {3.0 105.0} {3.0 141.6 BUFx12f_ASAP7_75t_SL}
+    {271.4 141.6} {271.4 100.0} {271.4 55.0}
   }]
-set chn_buffers [build_chain eco_chn_tvalid3 [$chn_net getNet] [$tap_gate findITerm A2] \
+set chn_buffers [build_chain eco_chn_tvalid3 $chn_net [list [$tap_gate findITerm A2]] \
   BUFx6f_ASAP7_75t_SL {
-    {4.0 45.0} {4.0 90.0} {4.0 142.0}
-    {50.0 142.0} {95.0 142.0} {140.0 142.0} {185.0 142.0} {230.0 142.0} {270.5 142.0}
-    {272.0 100.0} {272.0 55.0}
+    {3.0 50.0} {3.0 96.0} {3.0 142.0 BUFx12f_ASAP7_75t_SL}
+    {271.4 142.0} {272.0 100.0} {272.0 55.0}
   }]
 puts $summary "TVALIDs of carrier 3: $res_buffers and $chn_buffers buffers through the channel above carrier 3"
 
@@ -189,49 +199,76 @@ puts $summary "TVALIDs of carrier 3: $res_buffers and $chn_buffers buffers throu
 delay_clock_pins eco_tvalid3_clock BUFx4_ASAP7_75t_L {{u_clock_ctrl.tvalid_q[3]$_SDFF_PN0_/CLK}}
 
 # Carrier 3 gate enables
-# carrier_in_reset[3] reaches the enables of the carrier 3 gates through
-# decode logic at the top of the east strip (330 um up and back), and its
-# clock came through two more balance stages than the gates' (0.926 ns
-# against 0.632 ns at SS). It now hangs one stage earlier, on the net of
-# clkbuf_balance_276252, about 110 ps earlier at SS. Its short paths into
-# u_clock_ctrl.release_q[3] and write_pointer_q[6] get hold buffers below.
-stage_time "carrier_in_reset[3] clock"
-set reset_clock [sta::sta_to_db_pin [get_pins {carrier_in_reset[3]$_SDFF_PN1_/CLK}]]
-touch [$reset_clock getNet]
-set early_net [[[find_inst clkbuf_balance_276252] findITerm Y] getNet]
-$reset_clock disconnect
-$reset_clock connect $early_net
-touch $early_net
-set split_buffer [find_inst leafsplit_36792]
-set split_net [[$split_buffer findITerm Y] getNet]
-if {[llength [$split_net getITerms]] == 1} {
-  touch [[$split_buffer findITerm A] getNet]
-  odb::dbInst_destroy $split_buffer
-  odb::dbNet_destroy $split_net
+# carrier_in_reset[3] and mom_valid_q[3] reach the enables of the carrier 3
+# gates through an OR3 at the top of the east strip (y 472 um), and its
+# output came back down 280 um through four repair buffers at 50 to 60 ps
+# each. That stretch is buffered again at 45 um. carrier_in_reset[3] is a
+# port register, so its clock stays where it is.
+stage_time "carrier 3 gate enables"
+remove_buffers_by_name {place5168 wire7142 place5167 wire7075}
+set enable_net [[[find_inst place5169] findITerm Y] getNet]
+set enable_loads {}
+foreach name {_29859_ _29853_ _29830_ _29826_ _26443_} {
+  foreach iterm [[find_inst $name] getITerms] {
+    if {[$iterm getNet] eq $enable_net} {
+      lappend enable_loads $iterm
+    }
+  }
 }
+set enable_buffers [build_chain eco_carrier3_enable $enable_net $enable_loads BUFx6f_ASAP7_75t_SL {
+  {276.0 425.0} {276.0 380.0} {276.0 335.0} {276.0 290.0} {276.0 245.0} {275.5 200.0}
+}]
+puts $summary "gate enables of carrier 3: [llength $enable_loads] loads behind $enable_buffers buffers"
 
 # Port registers
-# u_axil_regs.slot_count_q[23] stood 50.9 ps ahead of the mean arrival of
-# the 59 port registers at SS (47 ps allowed). Its leaf, with the other slot
-# and program counters, gets one more buffer, about 25 ps.
+# u_axil_regs.slot_count_q[23] and slot_count_q[31] stood 50.9 and 48.6 ps
+# ahead of the mean arrival of the 59 port registers at SS (47 ps allowed).
+# Each of their leaves gets one more buffer, about 25 ps.
 stage_time "port registers"
-set leaf_pins {}
-foreach pin [get_pins -of_objects [get_nets clkbuf_balance_net_3076531] -filter "direction == input"] {
-  lappend leaf_pins [get_full_name $pin]
+proc leaf_pins {net_name} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    lappend pins [get_full_name $pin]
+  }
+  return $pins
 }
-delay_clock_pins eco_slot_count_clock BUFx4_ASAP7_75t_L $leaf_pins
+delay_clock_pins eco_slot_count_clock BUFx4_ASAP7_75t_L [leaf_pins clkbuf_balance_net_3076531]
+delay_clock_pins eco_slot_count_high_clock BUFx4_ASAP7_75t_L [leaf_pins clkbuf_balance_net_4156639]
 
 # Bank clock slew
-# The leaf of read_enable[5] also clocks bank 4 and 13 lookup response
-# registers, and its BUFx4 gave 95 ps of slew at TT (60 allowed).
+# The leaf of read_enable[5] also clocks bank 4, whose clock pin lies 21 um
+# below the leaf's flops, and its BUFx4 gave 95 ps of slew at TT (60
+# allowed). The bank gets a buffer of its own from the same net, and the
+# leaf's driver becomes a BUFx8.
 set bank_leaf [find_inst clkbuf_balance_4306655]
+set bank_clock [[find_inst u_result_banks.u_bank4.u_macro] findITerm clk]
+touch [$bank_clock getNet]
+set bank_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] eco_bank4_clock]
+$bank_buffer setLocation [um 280.0] [um 240.5]
+$bank_buffer setPlacementStatus PLACED
+[$bank_buffer findITerm A] connect [[$bank_leaf findITerm A] getNet]
+touch [[$bank_leaf findITerm A] getNet]
+set bank_net [odb::dbNet_create $block eco_bank4_clock_net]
+$bank_net setSigType CLOCK
+[$bank_buffer findITerm Y] connect $bank_net
+$bank_clock disconnect
+$bank_clock connect $bank_net
 $bank_leaf swapMaster [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 
 # Routing markers
-# The two M4 spacing markers that the router left beside banks 4 and 5 lie
-# on these nets, which are routed afresh.
+# The router left two M4 spacing markers beside banks 4 and 5 on these
+# nets, and left them again when only their wires were destroyed. A sink of
+# each is taken off and put back, so that the global route gives them new
+# guides as well.
 foreach name {_15737_ net5251} {
-  touch [$block findNet $name]
+  set net [$block findNet $name]
+  touch $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    $iterm disconnect
+    $iterm connect $net
+    break
+  }
 }
 
 # Flavour swaps
@@ -308,6 +345,15 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts $summary "setup: $setup_swaps cells swapped to SLVT"
 
+# Pin swaps would move nets between pins without moving the cell, which the
+# rerouting below does not look for, so repair only sizes and buffers.
+stage_time "setup repair"
+set cells_before [llength [$block getInsts]]
+if {[catch {repair_timing -setup -setup_margin 5 -max_passes 20 -skip_pin_swap} message]} {
+  puts $summary "setup repair stopped: $message"
+}
+puts $summary "setup: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
 # Hold
 # On each path below the target, the data cell with the most setup slack
 # goes to RVT, one cell at a time, while its setup slack at SS stays above
@@ -357,11 +403,34 @@ puts $summary "hold: $hold_swaps cells swapped to RVT"
 
 # Hold buffers
 # Flat timing reads hold on the partition's outputs a few ps worse than the
-# top alone, so the buffers keep 5 ps.
+# top alone, and the session times every changed net without wires. With a
+# 5 ps margin here mom_data_q[322] still read -13 ps after the route, so
+# the buffers keep 10 ps.
+# As at global route, the CON and SN nets of HAxp5 and FAx1 are held while
+# hold is repaired, since a buffer before one of their loads stops repair
+# (ODB-1200).
 stage_time "hold buffers"
+set adder_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(HAxp5|FAx1)_} [[$inst getMaster] getName]]} continue
+  foreach pin {CON SN} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend adder_nets [$net getName]
+    }
+  }
+}
+if {[llength $adder_nets]} {
+  set_dont_touch [get_nets $adder_nets]
+}
 set cells_before [llength [$block getInsts]]
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 5} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 5} message]} {
   puts $summary "hold repair stopped: $message"
+}
+if {[llength $adder_nets]} {
+  unset_dont_touch [get_nets $adder_nets]
 }
 puts $summary "hold: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers"
 
