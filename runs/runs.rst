@@ -420,3 +420,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 2
      - 4,043
+   * - :doc:`15_top_eco`
+     - fortepiano_ifc
+     - 73ca9d9
+     - GDS after the ECO on the routed top, sign-off timing, clocks and routing
+     - -32.6
+     - -245.6
+     - -13.0
+     - 0
+     - 2
+     -
