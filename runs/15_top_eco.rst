@@ -53,11 +53,13 @@ partition views and the partition's GDS marked old::
      - 10.4 GB
 
 The detailed route went through all its passes again and ended as the
-first route did::
+first route did. From the log and the stage's summary::
 
-   [INFO DPL-0005] ... max displacement 131.5 u
    [INFO RSZ-0032] Inserted 198 hold buffers.
+   max displacement          131.5 u
    detailed route: 2 violations
+
+The largest move was a TVALID buffer pushed out of the channel (below).
 
 Carrier 3 TVALIDs
 -----------------
