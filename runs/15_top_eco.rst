@@ -200,9 +200,12 @@ From what the first run showed, ``eco.tcl`` was changed again:
 
 In the session, before the route, setup repair took the worst SS slack from
 -28.5 to -6.0 ps (79 cells resized) and hold repair inserted 778 buffers.
-This version was not routed. Its detailed route waited for memory, because
-another partition route on the machine held 29 GB and left less than the
-18 GB the stage waits for.
+This version was not routed. Its detailed route waited 30 minutes for
+memory, because another partition route on the machine held up to 33 GB and
+left 7 to 11 GB of the 18 GB the stage waits for, and the run was then
+stopped. The build folder still holds the first round's databases, and
+since the stage's stamp already names the new script, the next make runs the
+stage again.
 
 Not done or not checked
 -----------------------
