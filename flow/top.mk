@@ -137,8 +137,7 @@ $(TOP_LATE_STAGES:%=$(TOP)/%.odb): $(TOP)/%.odb: $(TOP)/%.stamp
 	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) $(call top_stage_script,$*) \
 	  > $(TOP)/logs/$*.log 2>&1 || { tail -n 20 $(TOP)/logs/$*.log; exit 1; }
 
-# Parasitics of the routed top, then the timing ECO on them, which edits the
-# routed database and routes the changed nets again
+# Parasitics of the routed top, then the flavour ECO on them
 $(TOP)/7_detail_route.spef: $(TOP)/7_detail_route.odb flow/top/extract.tcl
 	@echo "fortepiano_ifc: extraction"
 	@$(TOP_ENV) STAGE=7_detail_route openroad -no_init -exit -threads $(TOP_THREADS) \

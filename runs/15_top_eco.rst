@@ -3,9 +3,15 @@ Top ECO on the routed database
 
 The top of :doc:`14_top_on_new_views` (16cc083, partition views of 6538b76)
 missed sign-off on setup, hold, two slew pins, the clocks and two M4 markers
-after its ECO stage, which could only swap flavours. The ECO stage
-(``flow/top/eco.tcl``, ``8_eco``) now edits the routed database and routes
-the changed nets again, so it can add, move and resize cells. The banks have
+after its ECO stage, which could only swap flavours. A trial ECO stage
+(``flow/top/eco.tcl`` on branch ``top-eco``, commits 73ca9d9 and 244a81a)
+edits the routed database and routes the changed nets again, so it can add,
+move and resize cells. Its edits name instances and nets of that one
+database (repair buffers such as ``wire14575``, the tap gate ``_30764_``),
+so a top built again, as the new partition netlist of
+:doc:`16_partition_adders` requires, could not run it. The flow on main
+keeps the flavour ECO, and the causes found here are to be fixed in the
+placement and tree stages, where the objects can be found by query. The banks have
 typical-only views, so every timing figure here is an estimate.
 
 The stage
