@@ -2,6 +2,11 @@ include = "signoff/ifc_carrier.limits.toml"
 design = "designs/ifc_carrier.json"
 patience = 3
 
+[vars]
+power_run = "test=workload"
+power_from = "sym3_start_ns"
+power_to = "sym3_end_ns"
+
 [files]
 synth = "build/ifc_carrier/1_synth.v"
 odb = "build/ifc_carrier/final.odb"
@@ -57,9 +62,10 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
 
 # The drop is judged on symbol 3, where the projection array runs with ingest.
+# scripts/power_ratios.sh sets the run and window of each load with -D.
 [power]
 mode = "func"
 corner = "SS"
-workload = "test=workload"
-from_ns = "sym3_start_ns"
-to_ns = "sym3_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
