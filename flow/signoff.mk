@@ -31,8 +31,8 @@ signoff-top: signoff-layout | signoff-carrier
 	signoff run signoff/fortepiano_ifc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fortepiano_ifc
 
 # Own checks on the final databases
-# Power ratios and the summed drop both rerun the bench into build/activity,
-# so they run one after the other.
+# They run one after the other to keep memory down, since the power ratios
+# start six sign-off power runs and the summed drop reruns the bench.
 signoff-level-figures: signoff-layout | signoff-top
 	DATABASE=$(CARRIER)/final.odb FIGURES=$(CARRIER)/reports/level_figures.txt \
 	  openroad -no_init -exit scripts/level_figures.tcl
@@ -40,8 +40,7 @@ signoff-level-figures: signoff-layout | signoff-top
 	  openroad -no_init -exit scripts/level_figures.tcl
 
 signoff-power-ratios: signoff-layout | signoff-level-figures
-	scripts/power_ratios.sh $(CARRIER)/final.odb $(TOP)/final.odb $(CARRIER)/abstract/ifc_carrier_ss.lib \
-	  $(CARRIER)/final.spef $(TOP)/final.spef
+	scripts/power_ratios.sh
 
 signoff-summed-drop: signoff-layout | signoff-power-ratios
 	scripts/summed_drop.sh $(CARRIER)/final.odb $(TOP)/final.odb $(CARRIER)/abstract/ifc_carrier_ss.lib \

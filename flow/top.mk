@@ -193,18 +193,15 @@ clean: clean-top
 
 # Figures that sign-off does not measure, from the placed databases (estimates
 # until the final netlists exist): utilization and SLVT share of each level,
-# the design's share of flops behind clock gates, idle and one-carrier power
-# against full load, and the summed drop of the top and a partition.
-# make signoff runs them on the final databases (flow/signoff.mk).
-.PHONY: level-figures power-ratios summed-drop
+# the design's share of flops behind clock gates, and the summed drop of the
+# top and a partition. make signoff runs them on the final databases
+# (flow/signoff.mk), with the power ratios, which need the final layouts.
+.PHONY: level-figures summed-drop
 level-figures: $(CARRIER)/6_place.odb $(TOP)/3_place.odb
 	DATABASE=$(CARRIER)/6_place.odb FIGURES=$(CARRIER)/reports/level_figures.txt \
 	  openroad -no_init -exit scripts/level_figures.tcl
 	DATABASE=$(TOP)/3_place.odb PARTITION_FIGURES=$(CARRIER)/reports/level_figures.txt \
 	  openroad -no_init -exit scripts/level_figures.tcl
-
-power-ratios: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib
-	scripts/power_ratios.sh $^
 
 summed-drop: $(CARRIER)/6_place.odb $(TOP)/3_place.odb $(CARRIER)/abstract/ifc_carrier_ss.lib \
 		build/signoff/ifc_carrier/power/instances.tsv

@@ -1,5 +1,5 @@
 # Level sessions for power: views, parasitics and bench activity
-# Sourced by power_ratios.tcl and summed_drop.tcl after flow/config.tcl.
+# Sourced by summed_drop.tcl after flow/config.tcl.
 
 # Drivers without parasitics
 proc unannotated_drivers {} {
