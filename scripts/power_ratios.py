@@ -58,17 +58,6 @@ length = {load: top[load]["window"][1] - top[load]["window"][0] for load in top}
 if abs(length["one"] - length["full"]) > 1:
     fail(f"the one-carrier window lasts {length['one']:.1f} ns and the full-load window {length['full']:.1f} ns")
 
-# Each top run must have counted its copies at the partition run meant for it.
-for load, copy in (("full", "full"), ("one", "full"), ("idle", "idle")):
-    counted = None
-    for note in top[load]["notes"]:
-        match = re.search(r"each ifc_carrier counts with the ([\d.]+) mW of its own run", note)
-        if match:
-            counted = float(match.group(1))
-    if counted is None or abs(counted - carrier[copy]["total"]) > 0.01:
-        fail(f"the top's {load} run did not count the partition's {copy} run "
-             f"({counted} against {carrier[copy]['total']:.2f} mW)")
-
 # Copy 0 stands for every copy. In the one-carrier run carrier 0 takes the
 # workload's vectors 173 ns later and carriers 1 to 3 sleep with their clocks
 # gated, as in the idle run.

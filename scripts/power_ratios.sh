@@ -37,35 +37,26 @@ done
 
 # Sign-off's power check of each load
 # A copy is either at full load or idle, so the partition runs the workload
-# and the idle run, and the top all three. Runs of a level go POWER_JOBS (3)
-# at a time on POWER_CORES (1) cores each. A partition run peaks near 6 GB
-# while it compiles its bench, so lower POWER_JOBS on a shared machine.
+# and the idle run, and the top all three. The runs go POWER_JOBS (3) at a
+# time on POWER_CORES (1) cores each. A partition run peaks near 6 GB while
+# it compiles its bench, so lower POWER_JOBS on a shared machine.
 signoff_power() {
   local level=$1 load=$2
-  shift 2
   local from to
   read -r from to <<< "${window[$load]}"
   signoff run "signoff/$level.toml" --only power -j "${POWER_CORES:-1}" --out "$out/${level}_$load" \
-    -D "power_run=${run[$load]}" -D "power_from=$from" -D "power_to=$to" "$@" \
-    > "$out/${level}_$load.log" 2>&1
+    -D "power_run=${run[$load]}" -D "power_from=$from" -D "power_to=$to" > "$out/${level}_$load.log" 2>&1
 }
-
-# The top counts every partition copy at the partition report it is given.
-# In the one-carrier run that is the busy copy's, which only moves the top's
-# macro figure and not its own cells.
-declare -A carrier=([full]=full [one]=full [idle]=idle)
-run_level() {
-  local level=$1
-  shift
-  local jobs=() load job
-  for load in "$@"; do
-    if [ "$level" = fortepiano_ifc ]; then
-      signoff_power "$level" "$load" -D "carrier_report=$out/ifc_carrier_${carrier[$load]}/report.json" &
-    else
-      signoff_power "$level" "$load" &
-    fi
+if [ $reuse -eq 0 ]; then
+  mkdir -p "$out"
+  cases=(ifc_carrier:full ifc_carrier:idle fortepiano_ifc:full fortepiano_ifc:one fortepiano_ifc:idle)
+  jobs=()
+  for index in "${!cases[@]}"; do
+    level=${cases[$index]%:*}
+    load=${cases[$index]#*:}
+    signoff_power "$level" "$load" &
     jobs+=("$!:${level}_$load")
-    if [ ${#jobs[@]} -ge "${POWER_JOBS:-3}" ] || [ "$load" = "${!#}" ]; then
+    if [ ${#jobs[@]} -ge "${POWER_JOBS:-3}" ] || [ "$index" -eq $((${#cases[@]} - 1)) ]; then
       for job in "${jobs[@]}"; do
         wait "${job%%:*}" || {
           tail -n 20 "$out/${job#*:}.log"
@@ -75,11 +66,6 @@ run_level() {
       jobs=()
     fi
   done
-}
-if [ $reuse -eq 0 ]; then
-  mkdir -p "$out"
-  run_level ifc_carrier full idle
-  run_level fortepiano_ifc full one idle
 fi
 
 # Ratios

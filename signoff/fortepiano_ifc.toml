@@ -7,7 +7,6 @@ patience = 4
 power_run = "test=workload"
 power_from = "sym3_start_ns"
 power_to = "sym3_end_ns"
-carrier_report = "build/signoff/ifc_carrier/report.json"
 
 # axi_clk is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "axi_clk"]]
@@ -38,7 +37,6 @@ name = "ifc_carrier"
 lef = "build/ifc_carrier/abstract/ifc_carrier.lef"
 gds = "build/ifc_carrier/final.gds"
 lib = { slow = "build/ifc_carrier/abstract/ifc_carrier_ss.lib", typical = "build/ifc_carrier/abstract/ifc_carrier_tt.lib", fast = "build/ifc_carrier/abstract/ifc_carrier_ff.lib" }
-report = "$carrier_report"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -78,8 +76,7 @@ reason = "both resets assert asynchronously at the pins and are synchronized in 
 
 # The drop is judged on symbol 3, where all four projection arrays run with
 # ingest, the heaviest sustained draw.
-# scripts/power_ratios.sh sets the run and window of each load with -D, and
-# points each partition copy at the partition's run of the same load.
+# scripts/power_ratios.sh sets the run and window of each load with -D.
 [power]
 mode = "func"
 corner = "SS"
