@@ -44,7 +44,7 @@ from commit 16cc083 on those partition views, unless a row names another run.
 | SLVT at most 35% of cells per level | partition 0.6% (610 of 102,818 cells) in the final database; top 0.1% after placement | `scripts/level_figures.tcl` |
 | At least 90% of flops behind clock gates | partition 99.2% in the final database; the top's own flops 85.9% after placement, 98.3% of the design | `scripts/level_figures.tcl` |
 | Partition utilization and outline | 51.6% of a 260.5 x 133.9 um core in the final database (standard cells, taps and SRAMs) | `scripts/level_figures.tcl` |
-| Idle at most 15%, one carrier at most 40% of full-load power | from the final databases of both levels with their parasitics (estimate, typical-only SRAM views): full load 115.5 mW of standard cells, one carrier 33.6%, idle 11.6% | `scripts/power_ratios.sh`, `runs/14_top_on_new_views.rst` |
+| Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final netlists at SS (no glitches): full load 47.9 mW of standard cells, one carrier 39.9%, idle 19.9%, not met (leakage alone is 14.7%) | `scripts/power_ratios.sh`, `runs/15_power_ratios.rst` |
 | Static drop at most 3% at 1.25 times full load | 0.82% on VDD and 0.93% on VSS from the final databases, with the partition at sign-off's simulated power (estimate, typical-only SRAM views); sign-off's own drop passes at the partition (0.55%, 0.60% against 0.8%) and at the top fed at its bumps (1.34%, 1.55% against 1.6%) | `scripts/summed_drop.sh`, `signoff run` (ir) |
 | Clock skew at port registers within 5% of the period | partition 29.8 ps at SS, 34.0 ps at TT, 36.8 ps at FF against 47 ps; top 50.9 ps at SS (2 of 59 port registers), not met | `signoff run` (clocks) |
 | Clock slew at TT at most 60 ps | partition 57.7 ps; top 95.3 ps on 14 of 4,093 pins, not met | `signoff run` (clocks) |
@@ -105,6 +105,10 @@ Open (each also in `signoff/pending`):
   bump pads has not had a whole drc run.
 - Flat timing misses hold by 56.6 ps at SS, 25 ps worse than the top reads
   through the partition's view.
+- Idle power is 19.9% of full load against 15%, on sign-off's simulated
+  activity of the final netlists. Leakage alone is 14.7% of full load (7.0 of
+  47.9 mW at SS), and most of the rest is the top's clock network. One
+  carrier passes at 39.9% (`runs/15_power_ratios.rst`).
 - No RTL freeze yet, since the top has not passed its sign-off run.
 - The rank decision and the rank-2 pair choice of the specification's
   algorithm are weak on random channels (review rows M1 and M2).
@@ -140,7 +144,7 @@ default `/opt/orfs/flow`).
 | `python3 tests/formal/mutant_proof.py N` | equivalence proof of surviving mutant N (12, 14, 15 or 18 of the partition, 28, 90, 92 or 101 of the top), `--control` for a change that must fail |
 | `make place-carrier`, `make route-carrier`, `make final-carrier` | the partition's flow to placement, routing, and final views with GDS |
 | `make place-top`, `make route-top`, `make final-top` | the top's flow to placement, routing, and final views with GDS, on the partition's views |
-| `make scan-shift-carrier`, `make scan-shift-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make power-ratios`, `make summed-drop` | the project's own checks |
+| `make scan-shift-carrier`, `make scan-shift-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make summed-drop`, `make signoff-power-ratios` | the project's own checks |
 | `make signoff` | both levels to GDS, `signoff run` at each level (into `build/signoff/`) and the own checks on the final databases; `make -k signoff` runs every check after a failure |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`--only` for some checks, each with its own `--out`) |
 
