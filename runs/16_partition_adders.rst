@@ -73,3 +73,79 @@ and 77,646 cells in three folders, and the chosen variant gave 76,917 in a
 scratch folder and 76,721 in ``build/``. The count that sign-off judges is
 that of ``build/ifc_carrier/1_synth.v``, 1,279 cells under the limit. The
 cause was not found.
+
+Layout and sign-off
+-------------------
+
+The partition was then built again from synthesis at commit 6f30a9b with
+``make final-carrier abstract-carrier THREADS=8`` (15:21 to 18:00, the
+detailed route on its pinned 8 threads) and signed off with ``signoff run
+signoff/ifc_carrier.toml -j 8 --record`` (35 minutes). No later commit
+touches the partition's inputs.
+
+.. image:: ifc_carrier_final.png
+   :width: 300
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Note
+   * - synthesis
+     -
+     -
+     -
+     - 82,279 instances, 76,721 without buffers and ties
+   * - placement
+     - -6.0
+     -
+     -
+     - utilization 46.8%, no overflow
+   * - clock tree
+     - +3.1
+     - +9.7
+     - +4.0
+     - 2,739 clock buffers, 8,475 hold buffers
+   * - global route, two repair rounds
+     - -3.1
+     - +10.1
+     - +9.9
+     - no overflow
+   * - detailed route
+     -
+     -
+     -
+     - 24,480, 3,557, 2,458, 52, 4, 4, 0 violations in 1 h 43 min, peak 32.5 GB
+   * - ECO and final views
+     - +5.1
+     - +9.5
+     - +1.8
+     - 7 slew drivers to SLVT, 83 cells to RVT, 3 hold endpoints left
+   * - sign-off
+     - +5.1
+     -
+     - -2.4
+     - 24 checks pass, slack and electrical open
+
+The whole run passes size (76,718 logic cells against 78,000), structure,
+design, grid, crossings, parasitics, corners, equiv, macros, lvs, bench,
+exceptions, clocks (port skew 30.7 ps against 47 ps, clock slew 55.1 ps at
+TT against 60 ps), constrained, sdc, routing, coverage, gatesim, drc, power
+(27.0 mW at SS), ir (0.59% against 0.8%), mutants (26 of 30, 16 of 20 in
+control) and rtl. Two checks fail, each on a few pins::
+
+   fail hold/func/FF: -0.002395 ns (at least 0), rst_n to reset_n$_DFF_P_/D; 1 of 27391 endpoints miss
+   fail slew/func/SS: 5 pins over; worst u_projection.u_mac.g_scale[0].g_owner.sum[4]$_DFF_P_/SI 0.3461 ns (at most 0.32)
+
+The hold path runs from ``rst_n`` through its input buffer and a wire buffer,
+both RVT already, so the flavour-only ECO had nothing left to slow it. The
+slew pins sit on long nets that it did not mend. Both need an ECO that adds
+or resizes cells and routes the changed nets again, as the trial on the top
+does (:doc:`15_top_eco`). Setup is 5.1 ps against 13.3 ps on the layout of
+6538b76, and hold at FF 1.8 ps in the flow's own reading. The scan shift
+simulation passes on the final netlist (8 chains of 1,675 to 1,676 flops, 1,932
+cycles), and the final database holds 1.2% SLVT, 50.5% utilization and
+13,300 of 13,405 flops behind clock gates (``scripts/level_figures.tcl``).

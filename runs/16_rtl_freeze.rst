@@ -9,11 +9,13 @@ databases, and coverage passes at both levels. From here on, an RTL change
 needs a reason from a report, a review finding or a failing test, and the
 commit that makes it names that reason.
 
-What is still open at freeze is a matter of the flow and the layout, not
-of the RTL: the top's setup and hold, its slew, clock and drawing items, the
-summed drop and flat timing. The partition's cell count, the last item that
-pointed at the design itself, was brought under its limit by synthesis
-alone (:doc:`16_partition_adders`).
+What is still open at freeze is a matter of the flow and the layout: the
+partition's last hold and slew pins, the top's setup and hold, its slew,
+clock and drawing items, flat timing and the idle power ratio. The
+partition's cell count, which had pointed at the design itself, was brought
+under its limit by synthesis alone (:doc:`16_partition_adders`). Idle power
+(19.9% of full load against 15%, :doc:`15_power_ratios`) is mostly leakage
+of LVT cells, which the flow can trade for slack without an RTL change.
 
 Outlines
 --------
@@ -35,7 +37,7 @@ outline goal (``die_area_um2``).
      - 262.656 x 138.240
      - 36,310
      - 260.496 x 133.920
-     - 51.6% in the final database of 6538b76 (cells, taps and SRAMs over the core)
+     - 50.5% in the final database of 6f30a9b (cells, taps and SRAMs over the core)
    * - ``fortepiano_ifc``
      - 293.760 x 570.240
      - 167,514

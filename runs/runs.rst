@@ -440,3 +440,23 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 2
      -
+   * - :doc:`16_partition_adders`
+     - ifc_carrier
+     - 6f30a9b
+     - detailed placement, full-adder polarity and the kit's half adder
+     - -6.0
+     - -69.1
+     -
+     - 0
+     -
+     - 10,980
+   * - :doc:`16_partition_adders`
+     - ifc_carrier
+     - 6f30a9b
+     - GDS, whole sign-off run (setup SS, hold FF)
+     - +5.1
+     - 0
+     - -2.4
+     - 0
+     - 0
+     - 13,257
