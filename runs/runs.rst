@@ -460,3 +460,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      - 13,257
+   * - :doc:`17_top_on_adder_views`
+     - fortepiano_ifc
+     - 3ef415b
+     - GDS, sign-off timing, clocks, routing and drop (setup SS, hold SS)
+     - -63.0
+     - -422.6
+     - -34.0
+     - 0
+     - 3
+     - 2,517
