@@ -160,10 +160,10 @@ default `/opt/orfs/flow`).
 `make ci` runs the model's checks, `signoff run --only lock,design,bench,mutants`
 at the top and `--only lock,design,bench` at the partition, the partition's
 flow through global placement with its floorplan check, and `signoff run
---early` on the placed partition and on the top's netlist. It took 27
-minutes on 6 cores (35 on 3) in its last runs, longer than the 20 minutes
-aimed at, because the top's mutant check takes most of it (19 minutes on
-3 cores).
+--early` on the placed partition and on the top's netlist. It took 30
+minutes on 6 cores of a shared machine at commit 3ef415b (25 to 27 on an
+idle one), longer than the 20 minutes aimed at, because the top's mutant
+check takes most of it (19 minutes on 3 cores).
 
 ## Layout of the repository
 
