@@ -230,6 +230,155 @@ take no budget, since they have no clock outside. Each must reach its first
 synchronizer stage within 941 ps of the pin, counted without clock latency,
 and takes no hold check.
 
+Stream inputs across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream inputs pass one port buffer at the top and go straight to the
+partition's pins, so their port registers are inside the partitions. The top
+counts their 380 ps from the mean arrival at its own registers, since a
+partition's view has no registers to count from, and the partition counts
+the same 380 ps from its own mean. The two only agree when the top's
+registers are clocked together with the partition's, and even then the top
+adds a few things that the partition alone does not see:
+
+- the top derates its whole clock path late up to its reference register
+  and early up to the partition's ``clk`` pin, because the two paths share
+  nothing but the ``clk`` port, while the partition has already derated its
+  own reference late from its pin inward,
+- the port buffer and the wire to the partition's pin.
+
+For example, ``chn_tvalid`` of carrier 3 holds +15.2 ps of setup at SS in the
+partition's final database and -135.3 ps at the top routed on its views
+(run record *Stream and lookup budgets on the routed top*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Setup at SS (ps)
+   * - partition alone, 380 ps from its own mean
+     - +15.2
+   * - top's registers clocked after the partition's (top mean 859.0 ps,
+       partition pin 260.2 ps at its midpoint plus 496.8 ps inside)
+     - -102.0
+   * - top's reference register derated late (914.0 against 859.0 ps)
+     - -55.0
+   * - partition pin derated early (241.3 against 260.2 ps)
+     - -18.9
+   * - late derate that the partition already takes on its own reference
+       (568.9 against its mean of 527.9 ps)
+     - +41.0
+   * - port buffer and wire at the top
+     - -21.1
+   * - slews and the view's tables
+     - +5.6
+   * - at the top
+     - -135.3
+
+Every stream input of every carrier loses the same way, by 126 to 161 ps,
+because the cause is the clock and not the logic behind the pin. Take away
+each carrier's skew between the levels and the loss is 41 to 59 ps, within
+3 ps of the same figure on all four carriers (worst on ``res_tlast`` and
+``res_tuser``). The top's delay line can only be set to within half a stage,
+12.8 ps at SS, of the partition's registers, so the partition times its
+stream inputs with 460 ps of input delay in ``func``, which covers 59 ps plus
+that half stage with 8 ps to spare. Their minimum input delay stays 0. At FF
+the top reads +63 to +95 ps of hold on these pins, and a balanced top would
+still leave +25 ps or more. The other partition inputs come from the top's
+registers and would hold +22 ps or more at the top without the skew, and the
+TREADY outputs hold +321 ps or more of setup there, so every other pin keeps
+380 ps.
+
+The skew between the levels does not belong in the partition's budget. On
+this top it comes from the way the tree stage sets its target for the top's
+registers, which is the partition pin's late arrival plus the view's
+insertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - At SS (ps)
+   * - the view states the midpoint of its earliest and latest register
+       (536.7 ps), not their mean (496.8 ps)
+     - 39.9
+   * - the pin is counted at its late arrival, not its midpoint
+     - 19.5
+   * - the top's registers after the line trim, against its target
+     - 4.7
+   * - the top's registers after the route, against the tree
+     - 29.5
+   * - the pins after the route
+     - 0.7
+   * - average of the four carriers
+     - 94.4
+
+Carrier 3's pin is 7.6 ps earlier than the average, which gives its 102.0 ps.
+At FF the same skew is 37.8 ps. The tree stage has to build the top's
+registers to the pin's midpoint plus the partition's register mean, and
+leave room for what the route adds. Until it does, every partition input
+misses setup at SS on the top of record 19: the stream inputs by up to
+135.3 ps, ``cfg_*`` by 39.1 ps, ``rst_n`` by 36.8 ps and the scan inputs in
+``func`` by 77.0 ps. The same skew costs hold on the partitions' outputs
+(``mom_data`` at -20.7 ps at SS), which a balanced top would gain back, while
+the partitions' ``sts_*`` outputs of carrier 3 (+29.8 ps of setup at SS)
+would then need repair at the top.
+
+In the partition's final database the tighter budget leaves these misses at
+SS, with hold at FF unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Setup at 380 ps
+     - Setup at 460 ps
+     - Endpoints below 0
+   * - ``chn_tvalid``
+     - +15.2
+     - -64.8
+     - ``pwr_sleep_ack``, the data registers' clock gate (-31.7),
+       ``chn_tready`` (-21.2)
+   * - ``res_tvalid``
+     - +22.1
+     - -57.9
+     - ``pwr_sleep_ack``
+   * - ``chn_tdata``
+     - +40.8
+     - -39.2
+     - 8 of 96 data registers
+   * - ``chn_tlast``
+     - +51.8
+     - -28.2
+     - ``chn_tready``
+   * - ``res_tdata``, ``res_tlast``, ``res_tuser``
+     - +84.9, +151.7, +143.5
+     - +4.9, +71.7, +63.5
+     -
+
+The data registers' paths carry up to ten hold buffers (about 340 ps at SS)
+for hold at FF, which is +37 ps or more at the pin, so repair can take out
+two of them on each failing bit. The clock gate and ``chn_tready`` need a
+stronger ``NOR2`` in front of the gate's enable and the hold buffer at the
+pin removed, which costs about 9 ps of the 46 ps of hold at FF. The
+acknowledge is the hard one. Both TVALIDs enter the seven-term AND of
+``pwr_sleep_ack`` at its far end, four gates from the flop, and three hold
+buffers that the other paths into the tree needed sit behind them (about
+180 ps of gates and 78 ps of buffers at SS). Repair cannot recover 65 ps
+there, so the RTL now lets the pins meet only the last gate. The other five
+terms are registered one cycle ahead in ``sleep_idle_q``, and the
+acknowledge register takes it with the beats taken in that cycle
+(``res_valid_q`` and ``chn_valid_q``) and the two pins. The acknowledge then
+follows idle one cycle later, which the sleep handshake allows, since the
+specification orders its steps but gives no latency. On the synthesized
+netlist with ideal clocks and wires the pins now pass an ``OR4`` and an
+inverter (52 ps at SS) where they passed four gates (129 ps). That gains
+77 ps of setup at SS, more than the 64.8 ps missed on the final database,
+but hold at FF on the pins falls by 24 ps, so repair will keep or add hold
+buffers there and take some of the gain back. No layout has been run with
+the change, and the bench's sleep run does not yet put a TVALID into a
+handshake between slots (run record Sleep acknowledge behind one gate).
+
 Clocks
 ------
 
@@ -318,11 +467,67 @@ reads the word in cycle 14, with no handshake on the response.
 
 The detector spends most of its cycle on its own address logic, so the port
 gives it 610 ps of the 941 ps each way. The request and response registers sit
-beside the pins on the east edge, next to the bank column. On the earlier
-top of the trial ECO, ``lu_req_valid`` held 12.3 ps of setup at SS and missed
-hold at FF by 19.4 ps, on paths of 155 ps and 69 ps from its pin (run record
-*Top ECO on the routed database*, Hold). These are estimates, because the
-banks have typical-only views.
+beside the pins on the east edge, next to the bank column.
+
+The request inputs have little room on either side. On the top of record 19,
+timed one corner a session as sign-off does, ``lu_req_valid`` into
+``u_lookup.request_valid_q`` reads -23.0 ps of setup at SS and -1.8 ps of
+hold at FF, and ``lu_req_carrier[1]`` into ``u_lookup.bank[2]`` reads
+-61.3 ps of setup (run record *Stream and lookup budgets on the routed top*).
+The budget counts from the reference register, so the latest request is
+launched at that register's late clock arrival and the earliest (0 ps) at
+its early one, while the capture register is timed at the other extreme.
+Both clock paths run through the ``clk`` port, the 14 stages of the delay
+line and the first levels of the tree, but OpenSTA gives a launch from an
+input delay's reference pin no reconvergence credit (the reports show 0.0),
+so the shared part is counted both ways: 56.6 ps at SS and 42.6 ps at FF.
+Hold at FF then needs 86 ps on a request path of about 40 ps, and a hold
+buffer takes about twice as long at SS as at FF (a ``BUFx2`` 20 to 23 ps
+against 11 to 12 ps), where the path has no room left. That is why hold
+repair stops with RSZ-0064. The flow's own sessions load both corners, and
+with both loaded the SDC picks one reference register for both
+(``u_classifier.queue_entry[8][92]`` on this top), so the flow reads this
+hold at FF 2.5 ps worse than sign-off does (-4.3 against -1.8 ps).
+
+The same reference form charges every input with the reference's derate and
+credits every output with it, because OpenSTA derates the reference like a
+launching clock in both cases. The budgets are meant to count from the mean
+arrival itself, and the detector's clock does not pass through the block's
+delay line, so we propose to count the lookup port's budgets from
+``mean_clock_arrival`` as a number, with ``-max`` at 610 ps plus the mean and
+``-min`` at the mean for the inputs, and ``-max`` at 610 ps less the mean and
+``-min`` at minus the mean for the outputs. Timed so on the same top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - From the reference register (ps)
+     - From the mean (ps)
+   * - request inputs, setup at SS
+     - -61.3 (``bank[2]``), -23.0 (``request_valid_q``)
+     - -6.2 (``bank[2]``), +22.5 elsewhere
+   * - request inputs, hold at FF
+     - -1.8
+     - +28.8
+   * - response outputs, setup at SS
+     - +91.6
+     - +36.6
+   * - response outputs, hold at FF
+     - +62.1
+     - +31.6
+
+The two bank registers that take ``lu_req_carrier`` are clocked 49 ps before
+the other request registers at SS (749.3 against 798.6 ps early), and the
+tree should put them on the request registers' branch, which closes their
+last 6.2 ps and leaves them about 55 ps of hold at FF. The number is right only with
+one corner loaded, as in sign-off, since ``set_input_delay`` holds one value
+for every corner. The flow's two-corner sessions would keep the reference
+register, which is the harder reading for the inputs and the easier one for
+the outputs, so the flow's own figures for this port would not match
+sign-off's. Whether sign-off's port check reads a delay given as a number
+as the same budget has not been checked. These figures rest on the banks'
+typical-only views and are estimates.
 
 Supply and bumps
 ----------------
