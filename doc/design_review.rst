@@ -226,9 +226,18 @@ and the changed sections of the specification. INR is per receive antenna.
        wins rank 2, and the direction is zero or the interferer is
        projected out (43 of 78 PRGs at 40 dB).
      - high
-     - Open. Proposed: leave out beams whose gain is below 2^-8 of the
-       largest, and pairs whose det(G2) is below 2^-12 of g1 g2.
-     - none yet
+     - A beam whose gain is at most 8 bits shorter than ``tr(G)`` scores
+       n = 0, and a pair scores u' = 0 when a layer is such a beam or
+       ``L(v) <= L(g1) + L(g2) - 8`` (the specification's guards). In the
+       model the proposed 2^-12 of g1 g2 still lost 32 of 142 PRGs, since
+       the 12-bit cuts leave v an error of about 2^-10 of g1 g2. On
+       line-of-sight channels the direction was lost in 116 to 123 of about
+       130 rank-1 PRGs from 47 to 19 dB, and is now lost in none (record
+       18). Random channels leave nothing out. The scorer adds no step, and the
+       partition grows by 100 cells to 77,896 against 78,000.
+     - ``rank1_channel`` in the modulations run, which fails on the scorer
+       without the guards, model study ``--rank1-channels``, guard
+       self-tests
    * - V3
      - On correlated channels (0.9 at the handset, 0.3 within a
        polarization, 30 dB) the true rank-2 pair wins in 5 of 100 PRGs and
@@ -236,10 +245,18 @@ and the changed sections of the specification. INR is per receive antenna.
        magnifies the rounding of T', of the 181/256 rotation and of the
        12-bit cuts.
      - high
-     - Open. Rounding T' to nearest, a finer rotation constant and wider
-       mantissas brought the true pair to 71 of 100 in the review's own
-       script. Until then the study's limit is uncorrelated channels.
-     - none yet
+     - Open. On two such draws of the model (every two receive antennas
+       at 0.9, or 0.9 to the power of their distance, 29 dB) the true pair
+       wins in 153 and 174 of 200 rank-2 PRGs and 13 and 11 of 200 rank-1
+       PRGs read rank 2, while a floating-point pair score on the same R
+       and H finds every pair. The review's 5 of 100 was not reproduced.
+       Rounding T' to nearest alone gives 153 and 175 pairs, and a rotation
+       constant of 46341/2^16 alone 152 and 176 (record 18). The 12-bit
+       mantissas of the pair path set the limit, with 176, 186 and 196 true
+       pairs at 13, 14 and 16 bits on the first draw, at an estimated 1,200
+       cells a bit against the 104 left. Until then the study's limit is
+       uncorrelated channels.
+     - model study of record 18 (its script is not kept)
    * - V4
      - The margins behind the default of 8 rest on the model's generator
        (namp, yshift), which the text does not define. A noise-free rank-2

@@ -297,9 +297,9 @@ before the maxima. With ``L(x)`` the bit length of an integer x of at least
   least 1 as above and ``tr G = G[0][0] + G[1][1] + G[2][2] + G[3][3]``
   (28 bits, never negative). Its n is then taken as 0.
 * A pair is left out when one of its two layers is a beam left out, or when
-  ``L(v) <= L(g1) + L(g2) - 8``, with v clamped to at least 1 and g1, g2 the
-  mantissas of its G group after the shared shift. Its u' is then taken
-  as 0.
+  ``L(v) <= L(g1) + L(g2) - 8``, with v clamped to at least 1 before its
+  cut and g1, g2 the mantissas of its G group after the shared shift. Its
+  u' is then taken as 0.
 
 A left-out hypothesis still takes part in its maximum with a score of 0, so
 ties still go to the lowest index, and a best pair with u' of 0 fails the

@@ -869,6 +869,356 @@ unit takes the trace as a free input, and the mutant proofs' line numbers
 follow the new RTL, but only the control of mutant 18 was run again. The test
 was studied on the generator's uncorrelated channels only, at ``hshift`` 1
 and with no channel estimation error. Rounding of T' still limits both tests
-below about 60 LSB rms per residual component with little noise. Guards for
-rank-1 channels (row V2) and more precision on the pair path, which
-correlated channels need (row V3), are not worked out.
+below about 60 LSB rms per residual component with little noise. The guards
+for rank-1 channels (row V2) and the precision that correlated channels need
+(row V3) follow below.
+
+Guards for rank-1 channels
+--------------------------
+
+On a channel of rank 1, ``H = h a^T``, every beam sees the antenna response h
+and no pair has a G2 of full rank (review row V2). The generator now draws
+such channels for a carrier with ``channel`` 1, as one line-of-sight path
+with the port phases of a random beam, so that 11 of the 32 beams are
+orthogonal to it. On main's rule the null beams won rank 1, with g clamped to
+1 and n holding only the rounding of T', and pairs of singular G2 won rank 2
+on u and v that were rounding alone. Either way the direction missed the
+interferer.
+
+We first tried the review's proposal in the model, beams below 2^-8 of the
+largest gain and pairs whose ``det(G2)`` is below 2^-12 of ``g1 g2``, as bit
+lengths so that the scorer needs no new product. The largest gain is known
+only after the last pair, so the beams are held against ``tr(G)``, which is
+their mean and is formed in the scorer's TRACE state anyway. Two faults
+remained. A pair whose layers were both weak beams had a small, unshifted G
+group, whose v passed against its own ``g1 g2``. And the 12-bit cuts leave v
+an error of about 2^-10 of ``g1 g2``, which passes a limit of 2^-12. Lost
+directions with rank-1 channels at namp 2 and yshift 9, QPSK:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair guard
+     - Rank 1 sent
+     - Rank 2 sent
+   * - ``L(v) <= L(g1) + L(g2) - 12``
+     - 32 of 142
+     - 45 of 190
+   * - ``L(v) <= L(g1) + L(g2) - k``, k from 6 to 10
+     - 23
+     - 32
+   * - ``L(v) <= L(g1) + L(g2) - 12``, or a layer left out
+     - 22
+     - 32
+   * - ``L(v) <= L(g1) + L(g2) - 10``, or a layer left out
+     - 1
+     - 0
+   * - ``L(v) <= L(g1) + L(g2) - 8``, or a layer left out
+     - 0
+     - 0
+
+The specification now
+takes the last row: a beam is left out when ``L(g) <= L(tr G) - 8`` and scores
+n = 0, and a pair when a layer is left out or ``L(v) <= L(g1) + L(g2) - 8``
+and scores u' = 0. A left-out hypothesis still takes part in its maximum, so
+ties keep the lowest index, and a best pair with u' = 0 fails the noise test.
+
+``python3 model/test_model.py --rank1-channels``, 200 PRGs per row on rank-1
+channels with random modulation. PRGs whose sent beams are orthogonal to the
+channel never reach the antennas and are not counted. A direction is lost
+when it holds less than half the received interference. Each cell gives
+main's model (816b3c2) and this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - namp
+     - yshift
+     - INR (dB)
+     - Rank sent
+     - Reached
+     - Read as rank 2
+     - Direction lost
+   * - 2
+     - 9
+     - 47
+     - 1
+     - 132
+     - 31 / 0
+     - 119 / 0
+   * - 2
+     - 9
+     - 49
+     - 2
+     - 191
+     - 43 / 0
+     - 172 / 0
+   * - 2
+     - 10
+     - 42
+     - 1
+     - 130
+     - 17 / 0
+     - 116 / 0
+   * - 2
+     - 10
+     - 42
+     - 2
+     - 184
+     - 30 / 0
+     - 160 / 0
+   * - 16
+     - 9
+     - 31
+     - 1
+     - 132
+     - 31 / 0
+     - 119 / 0
+   * - 16
+     - 9
+     - 32
+     - 2
+     - 191
+     - 45 / 0
+     - 171 / 0
+   * - 16
+     - 11
+     - 19
+     - 1
+     - 131
+     - 13 / 0
+     - 123 / 0
+   * - 16
+     - 11
+     - 20
+     - 2
+     - 181
+     - 24 / 0
+     - 161 / 0
+
+Most PRGs of main's rule were lost at rank 1, on a null beam. On a rank-1
+channel a rank-2 interferer reaches the antennas as one stream, so rank 1 is
+the right answer for both. The review's own draw, 43 of 78 PRGs at 40 dB, is
+not in the repository, so its figure was not reproduced as such.
+
+On the generator's random channels the guards left out no beam and no pair in
+2,000 PRGs, and ``--confusion`` at ``yshift`` 9 to 14 prints the same table,
+row for row, with either model. No earlier case changed a word. The new case
+``rank1_channel`` (8 PRGs on each carrier, rank 1 and 2 at namp 2, rank 1 at
+yshift 11 and namp 16, random at namp 8) differs from main's model in 30 of
+its 32 words, and its slot now ends the modulations run.
+
+The scorer takes ``L(tr G)`` in TRACE from the trace it already forms. Where
+the two layers of a pair are compared, each layer's cut gain exponent is held
+against that limit, and a left-out layer is treated as a zero n and leaves the
+layer compare with n = 0. The group stage adds the two mantissa shifts of the
+G group, which are 12 less the mantissas' lengths, and they travel with the
+pair beside its P group. As u leaves the pair cut, v is in the cut's first
+stage with its bit length, so u' is zeroed there when ``L(v)`` plus both
+shifts is 16 or less. No step is added, so a PRG still takes 69 of its 96
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Partition cells
+     - Partition flops
+   * - noise test (816b3c2)
+     - 77,796
+     - 13,591
+   * - guards (5b89093)
+     - 77,896
+     - 13,617
+
+Sign-off's size check on the new netlist::
+
+   PASS  size         2 of 2 items passed, 21 s
+   figures: synth_cells=83583 logic_cells=77896 registers=13617
+   cells: 77896 cells (at most 78000), buffers and ties aside; 52000 planned
+
+The guards cost 100 cells and 26 flops, which leaves 104 cells under the
+ceiling. Sign-off's bench check passes 15 of 15 items at the partition and
+16 of 16 at the top with ``bench_prg_cycles=96``, the runs adding up to 29.7
+and 27.3 s. With main's scorer and the new cases, the partition's modulations
+run fails in ``rank1_channel`` with 30 errors, one for each changed word::
+
+   ERROR cycle 74178: lookup carrier 1 PRG 0 returned 3025e0734, expected 300e79ab4
+
+Timing was checked on the synthesized partition only, as before (OpenSTA at
+SS, ideal clocks, no wires, before any repair, ``sdc/ifc_carrier.sdc`` in
+``func``), on netlists of main's RTL and of this one made by the same flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - WNS (ps)
+     - Worst guard endpoint (ps)
+     - Scorer endpoints failing
+   * - noise test (816b3c2)
+     - -215.7, pair column ``column_sum[55]`` from ``column_b``
+     -
+     - 18
+   * - guards (5b89093)
+     - -255.4, pair column ``column_sum[55]`` from ``column_u``
+     - +262.0, ``layer_use_sign``
+     - 19
+
+The 17 pair column endpoints fail in both, now from ``column_u``, the
+operand select, where they started at ``column_b``. ``use_sign`` of the
+compare reads -25.4 ps where it read -23.2 ps, and ``force_better`` at
+-1.7 ps is the new one. The winner's n, now masked, keeps +79 ps. We tried
+taking the pair's span with ``column_v`` instead of ``column_u``, to keep
+``column_u``'s load as it was, and the netlist came out with the same count
+and the same WNS to 0.01 ps, so the simpler form stayed. Whether the flow's
+repair closes the pair column as it did before is unchecked until the
+partition is placed.
+
+
+Precision on correlated channels
+--------------------------------
+
+Review row V3 found the pair choice failing on correlated channels. Its script
+is not in the repository, so we drew our own channels near its description,
+with a script on copies of the model in the build folder (not kept). H is
+``Rrx^1/2 W Rtx^1/2`` with W complex Gaussian, Rtx 0.3 between the two ports
+of each polarization and 0 across, and Rrx 0.9 between every two antennas
+(draw U) or 0.9 to the power of their distance (draw E). H is scaled to 591
+rms per component, as ``hshift`` 1 gives, and rounded, and QPSK interferers
+are sent at namp 16 and ``yshift`` 9, about 29 dB. Each draw has 200 PRGs a
+rank with random indices. Main's model and this one give the same figures,
+so the guards do not touch these channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - U, true pair of 200
+     - U, rank 1 read as 2
+     - E, true pair of 200
+     - E, rank 1 read as 2
+   * - this model
+     - 153
+     - 13
+     - 174
+     - 11
+   * - T' rounded to nearest
+     - 153
+     - 7
+     - 175
+     - 8
+   * - odd rotations by 46341/2^16
+     - 152
+     - 15
+     - 176
+     - 6
+   * - both
+     - 153
+     - 7
+     - 177
+     - 4
+   * - T without the shift of 15
+     - 154
+     - 9
+     - 175
+     - 9
+   * - pair mantissas of 13 bits
+     - 176
+     - 10
+     - 192
+     - 3
+   * - pair mantissas of 14 bits
+     - 186
+     - 8
+     - 195
+     - 3
+   * - pair mantissas of 16 bits
+     - 196
+     - 10
+     - 198
+     - 3
+   * - floating-point ``tr(G2^-1 P2)`` on R and H
+     - 200
+     -
+     - 200
+     -
+
+The wider mantissas apply to the shared cut of both groups and to the cuts of
+u and v, with the pair guard moved by two bits per bit. The two cheap changes
+hardly move the pair choice. The limit is the 12-bit pair path, where a
+near-singular G2 leaves v and u as small differences of cut products.
+
+On the standard study, ``--confusion`` at ``yshift`` 9 to 14 (rank 1 read as
+2, rank 2 read as 1 and wrong pair, in percent, and 0 everywhere at
+``yshift`` 9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - namp
+     - yshift
+     - This model
+     - T' rounded to nearest
+     - Odd rotations by 46341/2^16
+   * - 2
+     - 12
+     - 9.6 / 0.2 / 0.5
+     - 3.0 / 0 / 0
+     - 9.6 / 0.2 / 0.5
+   * - 2
+     - 13
+     - 34.4 / 0.8 / 1.6
+     - 19.8 / 0.6 / 0.4
+     - 34.4 / 0.8 / 1.6
+   * - 2
+     - 14
+     - 58.0 / 3.6 / 15.2
+     - 44.4 / 1.9 / 5.4
+     - 58.1 / 3.6 / 15.1
+   * - 16
+     - 11
+     - 2.0 / 0 / 0
+     - 0.4 / 0 / 0
+     - 1.9 / 0 / 0
+   * - 16
+     - 12
+     - 3.5 / 0.2 / 0
+     - 0 / 0 / 0
+     - 3.6 / 0.2 / 0
+   * - 16
+     - 13
+     - 5.4 / 4.1 / 2.1
+     - 0.9 / 3.4 / 0.6
+     - 5.4 / 4.1 / 2.1
+   * - 16
+     - 14
+     - 6.0 / 35.2 / 16.9
+     - 1.8 / 42.0 / 9.0
+     - 6.0 / 35.2 / 16.6
+
+Rounding T' to nearest is the preset of 2^14 in the T accumulators that the
+noise test's section describes, which should cost only a few cells, but it
+was not synthesized. It takes most of the rounding limit of the rank tests
+away on uncorrelated channels and gives up rank 2 in 42% of PRGs at about
+2 dB where it was 35%, and it changes the expected words of every case. It
+does nothing for row V3, so it is not part of this change. The rotation
+constant changes nothing and would widen the eight rotated terms of the MAC.
+Wider pair mantissas are what V3 needs. At the prices of the pieces above, a
+13x13 column costs 241 cells more than a 12x12 one, and the pair column's two
+halves, the layer column and the compare's two columns all take these
+mantissas, so we estimate over 1,200 cells a bit with the registers and cut
+lanes, against the 104 left. This was not synthesized. Row V3 stays open, and the
+study's limit stays at uncorrelated channels.
+
+
+Not run
+~~~~~~~
+
+Gate-level simulation, equivalence, coverage and the mutant draw were not run
+on the guards' RTL, and no layout of it exists. The score unit's formal
+harness and the proof of mutant 18 were not run again, although mutant 18's
+edit now names its new line. The guards were studied on line-of-sight
+channels of rank 1 and the correlated draws above, all without channel
+estimation error. Neither of the review's own draws for V2 and V3 was
+reproduced.

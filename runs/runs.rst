@@ -550,3 +550,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      -
      -
      - 11,202
+   * - :doc:`18_rank_rule`
+     - ifc_carrier
+     - 5b89093
+     - synthesis with the guards, ideal wires, before repair; size passes, 77,896 of 78,000
+     - -255.4
+     - -11,460
+     -
+     -
+     -
+     - 11,210

@@ -23,10 +23,14 @@ eigenvalue ratio, which clears review rows M1 and M2 in the model study
 passes the bench at both levels (`runs/18_rank_rule.rst`). Its review found
 three new high-severity cases (rows V1 to V3). For V1 the rule now also has a
 noise test on the covariance trace, in the model and the RTL, which takes a
-rank-1 interferer at 11 dB read as rank 2 from 93.5% to 3.5% of PRGs. V2 and
-V3 stay open. Synthesis is now the same byte for byte in every folder, and
-the partition with the new rule and its noise test has 77,796 cells against
-78,000 (`runs/18_synthesis.rst`, `runs/18_rank_rule.rst`). No layout of the
+rank-1 interferer at 11 dB read as rank 2 from 93.5% to 3.5% of PRGs. For V2
+the rule leaves out beams and pairs too weak against the channel's gain to be
+scored, which takes the lost directions on line-of-sight channels of rank 1
+from about 90% of PRGs to none. V3 stays open, since it needs wider mantissas
+on the pair path than the partition has room for. Synthesis is now the same
+byte for byte in every folder, and the partition with the new rule, its noise
+test and its guards has 77,896 cells against 78,000 (`runs/18_synthesis.rst`,
+`runs/18_rank_rule.rst`). No layout of the
 new rule exists yet.
 The layouts in the table are of the RTL before the rank rule: the partition
 of 6f30a9b and the top of 3ef415b on its views, unless a row names another
@@ -44,7 +48,7 @@ estimate, since the banks have typical-only views.
 | Hold at SS and FF, 8 ps uncertainty | partition -2.4 ps at FF on one endpoint (`rst_n` into `reset_n`), met at SS and TT; top -34.0 ps at SS, -21.3 ps at FF (estimate, no hold buffers after the route) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
-| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,536 after synthesis, 77,796 without buffers and ties, against 78,000, with the rank rule's noise test on the reproducible synthesis (the same netlist in every folder; 76,975 before the noise test); 76,718 in the layout of 6f30a9b | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
+| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,583 after synthesis, 77,896 without buffers and ties, against 78,000, with the rank rule's noise test and guards on the reproducible synthesis (the same netlist in every folder; 76,975 before the noise test, 77,796 before the guards); 76,718 in the layout of 6f30a9b | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
 | Top cells (ceiling 24,000) | 18,023 after synthesis, 16,768 without buffers and ties | `signoff run` (size) |
 | SLVT at most 35% of cells per level | partition 1.2% in the final database of 6f30a9b, and 2.2% after the ECO stage's flavour recovery on the layout of 64d628f (RVT 68.8%, LVT 29.0%); top 0.1% after placement (commit 16cc083) | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
 | At least 90% of flops behind clock gates | partition 99.2% (13,300 of 13,405) in the final database; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
@@ -111,12 +115,12 @@ Closed:
   shared machine.
 
 Open (each also in `signoff/pending`):
-- The rank rule's review rows V2 (channels of rank 1) and V3 (correlated
-  channels) are high-severity and open. Row V1 (a rank-1 interferer below
-  about 15 dB INR per antenna read as rank 2) has its noise test in the RTL
-  at 821 cells, which leaves the partition 204 cells under its ceiling, so a
-  fix for V2 or V3 needs savings first. Gate-level simulation, equivalence,
-  the mutant draw and a layout of the noise test have not run
+- The rank rule's review row V3 (correlated channels) is high-severity and
+  open. Its limit is the 12-bit mantissas of the pair path, and wider ones
+  would cost over 1,200 cells a bit (an estimate) against the 104 left under
+  the partition's ceiling after the noise test of V1 (821 cells) and the
+  guards of V2 (100 cells). Gate-level simulation, equivalence, the mutant
+  draw and a layout of the noise test and the guards have not run
   (`runs/18_rank_rule.rst`).
 - No layout of the new rank rule. The partition at the new outline
   (64d628f, old rule) did not finish its ECO stage: for one added buffer
