@@ -221,10 +221,11 @@ Cases
 -----
 
 All cases use the default thresholds, and all but ``tiny_channel``,
-``tiny_ranks``, ``tiny_layers``, ``faint_residual``, ``near_noise`` and
-``rank1_channel`` use ``hshift`` 1 and ``yshift`` 9. Only ``rank1_channel``
-has rank-1 channels. No component of any case exceeds 1,579, so
-nothing saturates. Vectors arrive at one every four cycles, so a slot of a
+``tiny_ranks``, ``tiny_layers``, ``faint_residual``, ``near_noise``,
+``rank1_channel`` and ``guard_edges`` use ``hshift`` 1 and ``yshift`` 9. Only
+``rank1_channel`` and ``guard_edges`` have rank-1 channels. No component of
+any case exceeds 1,891 (in ``guard_edges``, 1,579 in the others), so nothing
+saturates. Vectors arrive at one every four cycles, so a slot of a
 carrier lasts at least ``14 * 4 * vectors per burst`` cycles.
 
 .. list-table::
@@ -306,6 +307,13 @@ carrier lasts at least ``14 * 4 * vectors per burst`` cycles.
      - 8 PRGs a carrier on rank-1 channels, rank 1 and rank 2 with ``namp``
        2 on carriers 0 and 1, rank 1 at ``yshift`` 11 with ``namp`` 16 on
        carrier 2, random rank and modulation with ``namp`` 8 on carrier 3
+     - 32
+     - 10,752
+   * - ``guard_edges``
+     - 1
+     - 8 PRGs a carrier, random rank and modulation, rank-1 channels with
+       ``hshift`` 8, 10 and 7 on carriers 0, 1 and 3 and a random one with
+       ``hshift`` 10 on carrier 2, ``yshift`` 0 to 3, ``namp`` 0 to 2
      - 32
      - 10,752
    * - ``errors``
@@ -418,13 +426,15 @@ the rows of the design review that the run covers.
      - R1, R6
    * - modulations
      - ``sweep_rank1``, ``sweep_rank2``, ``tiny_channel``, ``tiny_ranks``,
-       ``tiny_layers``, ``faint_residual``, ``near_noise``, ``rank1_channel``
+       ``tiny_layers``, ``faint_residual``, ``near_noise``, ``rank1_channel``,
+       ``guard_edges``
      - each modulation at rank 1 and rank 2, rank-2 direction, a tie of
        scores and an exact power quotient, the ``tiny_channel`` slot sent
        twice so that each PRG passes through both divider lanes, then
        ``tiny_ranks`` on carrier 0, ``tiny_layers`` on all four,
        ``faint_residual`` on carrier 0, ``near_noise`` for the noise test
-       of the rank rule, and ``rank1_channel`` for the guards
+       of the rank rule, and ``rank1_channel`` and ``guard_edges`` for the
+       guards
      - R5, S3, S4
    * - disable
      - ``small_counts``
@@ -619,6 +629,10 @@ coding.
        of the interferer wherever it reaches the antennas. On 200 random
        channels nothing is left out, and at both limits equality leaves the
        hypothesis out
+     - V2
+   * - guard limits
+     - every limit of the guards moved by one bit either way changes a word
+       of ``guard_edges``
      - V2
 
 The other checks hold the packing, the generator's known values, the

@@ -103,6 +103,15 @@ CASES = {
         carrier(prg_count=8, rank=1, yshift=11, namp=16, channel=1),
         carrier(prg_count=8, channel=1),
     ]),
+    # Small rank-1 and random channels whose gains and pair determinants often sit one bit
+    # from the guards' limits. With this seed a limit moved by one bit either way changes
+    # 2 to 4 words.
+    "guard_edges": dict(seed=0x6E08, slots=1, carriers=[
+        carrier(prg_count=8, channel=1, hshift=8, yshift=3, namp=2),
+        carrier(prg_count=8, channel=1, hshift=10, yshift=0, namp=0),
+        carrier(prg_count=8, hshift=10, yshift=3, namp=2),
+        carrier(prg_count=8, channel=1, hshift=7, yshift=2, namp=1),
+    ]),
     "errors": dict(seed=0xE770, slots=3, carriers=[
         carrier(prg_count=2),
         carrier(prg_count=4, half_last=1),

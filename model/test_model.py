@@ -18,8 +18,8 @@ import make_cases
 
 CASE_DIR = os.path.join(HERE, "..", "tests", "cases")
 QUICK_CASES = ["small_counts", "sweep_rank1", "sweep_rank2", "tiny_channel", "tiny_ranks",
-               "tiny_layers", "faint_residual", "near_noise", "rank1_channel", "errors",
-               "late_channel"]
+               "tiny_layers", "faint_residual", "near_noise", "rank1_channel", "guard_edges",
+               "errors", "late_channel"]
 
 
 def identity_channel(gain):
@@ -677,6 +677,20 @@ class Cases(unittest.TestCase):
                     branches.add("product %s" % winner["noise_test"])
         self.assertGreaterEqual(overruled, 10)
         self.assertEqual(branches, {"outside", "inside", "product True", "product False"})
+
+
+    def test_guard_edges_move_with_limits(self):
+        # Every limit of the guards moved by one bit either way must change a word of the case.
+        case = make_cases.CASES["guard_edges"]
+        jobs = [(case["seed"], 1, index, cfg) for index, cfg in enumerate(case["carriers"])]
+        expected = [make_cases.carrier_words(job) for job in jobs]
+        try:
+            for beam, pair in ((7, 8), (9, 8), (8, 7), (8, 9)):
+                model.BEAM_GUARD, model.PAIR_GUARD = beam, pair
+                moved = [make_cases.carrier_words(job) for job in jobs]
+                self.assertNotEqual(moved, expected, (beam, pair))
+        finally:
+            model.BEAM_GUARD, model.PAIR_GUARD = 8, 8
 
 
 # Classification study

@@ -1039,11 +1039,25 @@ Sign-off's size check on the new netlist::
 
 The guards cost 100 cells and 26 flops, which leaves 104 cells under the
 ceiling. Sign-off's bench check passes 15 of 15 items at the partition and
-16 of 16 at the top with ``bench_prg_cycles=96``, the runs adding up to 29.7
-and 27.3 s. With main's scorer and the new cases, the partition's modulations
+16 of 16 at the top with ``bench_prg_cycles=96``, the runs adding up to 31.0
+and 30.5 s at a load average of about 18 (29.7 and 27.3 s before
+``guard_edges`` below was added). With main's scorer and the new cases, the partition's modulations
 run fails in ``rank1_channel`` with 30 errors, one for each changed word::
 
    ERROR cycle 74178: lookup carrier 1 PRG 0 returned 3025e0734, expected 300e79ab4
+
+``rank1_channel`` leaves beams and pairs out far from the limits, so it would
+not see a limit off by one bit. We drew small rank-1 and random channels
+(``hshift`` 2 to 10, ``yshift`` 0 to 9, namp 0 to 8) whose gains and pair
+determinants often sit at the limits, and ran 1,920 PRGs of them through the
+partition's bench binary with its modulations run (``+case`` and ``+case2``
+on cases written to the build folder). The model left out 10,258 beams and,
+with both layers kept, 7,252 pairs, and 2,823 beams and 904 pairs had a bit
+length at the limit or one above it. Every word matched, and main's scorer
+failed each of the six runs. From one such draw the case ``guard_edges`` (8
+PRGs a carrier) now follows ``rank1_channel`` in the modulations run. Moving
+either limit by one bit either way changes 2 to 4 of its words, which a
+self-test holds, and main's model differs from it in 17 words.
 
 Timing was checked on the synthesized partition only, as before (OpenSTA at
 SS, ideal clocks, no wires, before any repair, ``sdc/ifc_carrier.sdc`` in

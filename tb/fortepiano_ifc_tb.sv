@@ -1422,8 +1422,13 @@ module fortepiano_ifc_tb;
     configure_sources();
     run_slots(0, 1, traffic_mask());
 
-    // Rank-1 channels, whose null beams and singular pairs the guards leave out
+    // Rank-1 channels, whose null beams and singular pairs the guards leave out, then gains
+    // one bit from the guards' limits
     load_case("rank1_channel");
+    program_case();
+    configure_sources();
+    run_slots(0, 1, traffic_mask());
+    load_case("guard_edges");
     program_case();
     configure_sources();
     run_slots(0, 1, traffic_mask());
