@@ -235,9 +235,9 @@ and the changed sections of the specification. INR is per receive antenna.
        130 rank-1 PRGs from 47 to 19 dB, and is now lost in none (record
        18). Random channels leave nothing out. The scorer adds no step, and the
        partition grows by 100 cells to 77,896 against 78,000.
-     - ``rank1_channel`` in the modulations run, which fails on the scorer
-       without the guards, model study ``--rank1-channels``, guard
-       self-tests
+     - ``rank1_channel`` and ``guard_edges`` in the modulations run, which
+       fail on the scorer without the guards, model study
+       ``--rank1-channels``, guard self-tests
    * - V3
      - On correlated channels (0.9 at the handset, 0.3 within a
        polarization, 30 dB) the true rank-2 pair wins in 5 of 100 PRGs and
