@@ -678,7 +678,6 @@ class Cases(unittest.TestCase):
         self.assertGreaterEqual(overruled, 10)
         self.assertEqual(branches, {"outside", "inside", "product True", "product False"})
 
-
     def test_guard_edges_move_with_limits(self):
         # Every limit of the guards moved by one bit either way must change a word of the case.
         case = make_cases.CASES["guard_edges"]
