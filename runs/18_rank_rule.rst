@@ -1016,7 +1016,8 @@ G group, which are 12 less the mantissas' lengths, and they travel with the
 pair beside its P group. As u leaves the pair cut, v is in the cut's first
 stage with its bit length, so u' is zeroed there when ``L(v)`` plus both
 shifts is 16 or less. No step is added, so a PRG still takes 69 of its 96
-cycles.
+cycles, as a scorer-level simulation in the build folder counted on main's
+RTL and on this one.
 
 .. list-table::
    :header-rows: 1
