@@ -917,10 +917,9 @@ directions with rank-1 channels at namp 2 and yshift 9, QPSK:
      - 0
      - 0
 
-The specification now
-takes the last row: a beam is left out when ``L(g) <= L(tr G) - 8`` and scores
-n = 0, and a pair when a layer is left out or ``L(v) <= L(g1) + L(g2) - 8``
-and scores u' = 0. A left-out hypothesis still takes part in its maximum, so
+The specification now takes the last row: a beam is left out when
+``L(g) <= L(tr G) - 8`` and scores n = 0, and a pair when a layer is left out
+or ``L(v) <= L(g1) + L(g2) - 8`` and scores u' = 0. A left-out hypothesis still takes part in its maximum, so
 ties keep the lowest index, and a best pair with u' = 0 fails the noise test.
 
 ``python3 model/test_model.py --rank1-channels``, 200 PRGs per row on rank-1
@@ -1006,12 +1005,12 @@ On the generator's random channels the guards left out no beam and no pair in
 row for row, with either model. No earlier case changed a word. The new case
 ``rank1_channel`` (8 PRGs on each carrier, rank 1 and 2 at namp 2, rank 1 at
 yshift 11 and namp 16, random at namp 8) differs from main's model in 30 of
-its 32 words, and its slot now ends the modulations run.
+its 32 words, and its slot follows ``near_noise`` in the modulations run.
 
 The scorer takes ``L(tr G)`` in TRACE from the trace it already forms. Where
 the two layers of a pair are compared, each layer's cut gain exponent is held
-against that limit, and a left-out layer is treated as a zero n and leaves the
-layer compare with n = 0. The group stage adds the two mantissa shifts of the
+against that limit, and a left-out layer counts as a zero n in the layer
+compare and leaves it with n = 0. The group stage adds the two mantissa shifts of the
 G group, which are 12 less the mantissas' lengths, and they travel with the
 pair beside its P group. As u leaves the pair cut, v is in the cut's first
 stage with its bit length, so u' is zeroed there when ``L(v)`` plus both
@@ -1042,8 +1041,9 @@ The guards cost 100 cells and 26 flops, which leaves 104 cells under the
 ceiling. Sign-off's bench check passes 15 of 15 items at the partition and
 16 of 16 at the top with ``bench_prg_cycles=96``, the runs adding up to 31.0
 and 30.5 s at a load average of about 18 (29.7 and 27.3 s before
-``guard_edges`` below was added). With main's scorer and the new cases, the partition's modulations
-run fails in ``rank1_channel`` with 30 errors, one for each changed word::
+``guard_edges`` below was added). With main's scorer and the new cases, the
+partition's modulations run fails in ``rank1_channel`` with 30 errors, one
+for each changed word::
 
    ERROR cycle 74178: lookup carrier 1 PRG 0 returned 3025e0734, expected 300e79ab4
 
@@ -1083,7 +1083,8 @@ SS, ideal clocks, no wires, before any repair, ``sdc/ifc_carrier.sdc`` in
 The 17 pair column endpoints fail in both, now from ``column_u``, the
 operand select, where they started at ``column_b``. ``use_sign`` of the
 compare reads -25.4 ps where it read -23.2 ps, and ``force_better`` at
--1.7 ps is the new one. The winner's n, now masked, keeps +79 ps. We tried
+-1.7 ps is the new one. The layer winner's registers, where n is now masked,
+keep +79 ps, where they had +182 ps. We tried
 taking the pair's span with ``column_v`` instead of ``column_u``, to keep
 ``column_u``'s load as it was, and the netlist came out with the same count
 and the same WNS to 0.01 ps, so the simpler form stayed. Whether the flow's
@@ -1223,8 +1224,8 @@ Wider pair mantissas are what V3 needs. At the prices of the pieces above, a
 13x13 column costs 241 cells more than a 12x12 one, and the pair column's two
 halves, the layer column and the compare's two columns all take these
 mantissas, so we estimate over 1,200 cells a bit with the registers and cut
-lanes, against the 104 left. This was not synthesized. Row V3 stays open, and the
-study's limit stays at uncorrelated channels.
+lanes, against the 104 left. This was not synthesized. Row V3 stays open,
+and the study's limit stays at uncorrelated channels.
 
 
 Not run
@@ -1236,4 +1237,5 @@ harness and the proof of mutant 18 were not run again, although mutant 18's
 edit now names its new line. The guards were studied on line-of-sight
 channels of rank 1 and the correlated draws above, all without channel
 estimation error. Neither of the review's own draws for V2 and V3 was
-reproduced.
+reproduced, and the guards have not been reviewed by anyone outside this
+change.
