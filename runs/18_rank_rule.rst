@@ -917,10 +917,11 @@ directions with rank-1 channels at namp 2 and yshift 9, QPSK:
      - 0
      - 0
 
-The specification now takes the last row: a beam is left out when
+The specification now takes the last row. A beam is left out when
 ``L(g) <= L(tr G) - 8`` and scores n = 0, and a pair when a layer is left out
-or ``L(v) <= L(g1) + L(g2) - 8`` and scores u' = 0. A left-out hypothesis still takes part in its maximum, so
-ties keep the lowest index, and a best pair with u' = 0 fails the noise test.
+or ``L(v) <= L(g1) + L(g2) - 8`` and scores u' = 0. A left-out hypothesis
+still takes part in its maximum, so ties keep the lowest index, and a best
+pair with u' = 0 fails the noise test.
 
 ``python3 model/test_model.py --rank1-channels``, 200 PRGs per row on rank-1
 channels with random modulation. PRGs whose sent beams are orthogonal to the
@@ -1010,13 +1011,13 @@ its 32 words, and its slot follows ``near_noise`` in the modulations run.
 The scorer takes ``L(tr G)`` in TRACE from the trace it already forms. Where
 the two layers of a pair are compared, each layer's cut gain exponent is held
 against that limit, and a left-out layer counts as a zero n in the layer
-compare and leaves it with n = 0. The group stage adds the two mantissa shifts of the
-G group, which are 12 less the mantissas' lengths, and they travel with the
-pair beside its P group. As u leaves the pair cut, v is in the cut's first
+compare and leaves it with n = 0. The group stage adds the two mantissa shifts
+of the G group, which are 12 less the mantissas' lengths, and they travel with
+the pair beside its P group. As u leaves the pair cut, v is in the cut's first
 stage with its bit length, so u' is zeroed there when ``L(v)`` plus both
 shifts is 16 or less. No step is added, so a PRG still takes 69 of its 96
-cycles, as a scorer-level simulation in the build folder counted on main's
-RTL and on this one.
+cycles, as a scorer-level simulation in the build folder counted on main's RTL
+and on this one.
 
 .. list-table::
    :header-rows: 1
