@@ -11,6 +11,7 @@ CI_OUT := build/signoff/ci
 
 ci:
 	python3 model/test_model.py
+	python3 model/test_projection.py
 	signoff run signoff/fortepiano_ifc.toml --only lock,design,bench,mutants \
 	  -j $(SIGNOFF_CORES) --out $(CI_OUT)/fortepiano_ifc
 	signoff run signoff/ifc_carrier.toml --only lock,design,bench \
