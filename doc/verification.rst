@@ -222,8 +222,9 @@ Cases
 
 All cases use the default thresholds, and all but ``tiny_channel``,
 ``tiny_ranks``, ``tiny_layers``, ``faint_residual``, ``near_noise``,
-``rank1_channel`` and ``guard_edges`` use ``hshift`` 1 and ``yshift`` 9. Only
-``rank1_channel`` and ``guard_edges`` have rank-1 channels. No component of
+``rank1_channel``, ``guard_edges`` and ``guard_corners`` use ``hshift`` 1 and
+``yshift`` 9. Only ``rank1_channel``, ``guard_edges`` and ``guard_corners``
+have rank-1 channels. No component of
 any case exceeds 1,891 (in ``guard_edges``, 1,579 in the others), so nothing
 saturates. Vectors arrive at one every four cycles, so a slot of a
 carrier lasts at least ``14 * 4 * vectors per burst`` cycles.
@@ -314,6 +315,13 @@ carrier lasts at least ``14 * 4 * vectors per burst`` cycles.
      - 8 PRGs a carrier, random rank and modulation, rank-1 channels with
        ``hshift`` 8, 10 and 7 on carriers 0, 1 and 3 and a random one with
        ``hshift`` 10 on carrier 2, ``yshift`` 0 to 3, ``namp`` 0 to 2
+     - 32
+     - 10,752
+   * - ``guard_corners``
+     - 1
+     - 8 PRGs a carrier, random rank and modulation on rank-1 channels
+       without noise, ``hshift`` 3 and ``yshift`` 14 on carriers 0 and 2,
+       ``hshift`` 9 and ``yshift`` 2 on carriers 1 and 3
      - 32
      - 10,752
    * - ``errors``
@@ -427,14 +435,14 @@ the rows of the design review that the run covers.
    * - modulations
      - ``sweep_rank1``, ``sweep_rank2``, ``tiny_channel``, ``tiny_ranks``,
        ``tiny_layers``, ``faint_residual``, ``near_noise``, ``rank1_channel``,
-       ``guard_edges``
+       ``guard_edges``, ``guard_corners``
      - each modulation at rank 1 and rank 2, rank-2 direction, a tie of
        scores and an exact power quotient, the ``tiny_channel`` slot sent
        twice so that each PRG passes through both divider lanes, then
        ``tiny_ranks`` on carrier 0, ``tiny_layers`` on all four,
        ``faint_residual`` on carrier 0, ``near_noise`` for the noise test
-       of the rank rule, and ``rank1_channel`` and ``guard_edges`` for the
-       guards
+       of the rank rule, and ``rank1_channel``, ``guard_edges`` and
+       ``guard_corners`` for the guards
      - R5, S3, S4
    * - disable
      - ``small_counts``
@@ -545,7 +553,14 @@ Model checks
 
 ``python3 model/test_model.py`` runs the self-checks of the model in about
 5 s. The ones below check the intent of the arithmetic rather than its
-coding.
+coding. ``python3 model/test_projection.py`` holds a second implementation of
+the hypothesis search, from the covariance word and H to the direction,
+written from the specification alone. In about 4 s it compares the model's
+index, rank, best hypotheses, kept hypotheses and pairs, cut pair scores,
+rank tests and direction with its own on 400 random and edge inputs, 80 of
+the generator's PRGs and every PRG of ``rank1_channel``, ``guard_edges`` and
+``guard_corners``. With ``--count 100000`` it compares 100,000 inputs, which
+gave no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -634,6 +649,11 @@ coding.
      - every limit of the guards moved by one bit either way changes a word
        of ``guard_edges``
      - V2
+   * - guard corners (second implementation)
+     - in ``guard_corners`` a left-out hypothesis 0 wins the tie of n = 0 in
+       four PRGs, and at least five rank-2 winners have a layer whose g is 0
+       or below under an 8-bit ``tr G``
+     - V11
 
 The other checks hold the packing, the generator's known values, the
 rotation table, the moment cut, the accumulator, the power code and its

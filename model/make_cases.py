@@ -112,6 +112,14 @@ CASES = {
         carrier(prg_count=8, hshift=10, yshift=3, namp=2),
         carrier(prg_count=8, channel=1, hshift=7, yshift=2, namp=1),
     ]),
+    # Rank-1 channels where the guards' corner rules decide. On carriers 0 and 2 the residual is
+    # faint, so in four PRGs every kept beam has n = 0 and hypothesis 0 wins the tie although it
+    # is left out. On carriers 1 and 3 tr G has 8 bits, and a beam whose g is 0 or below is kept
+    # only because g is clamped to 1 before its length is taken.
+    "guard_corners": dict(seed=0x6103, slots=1, carriers=[
+        carrier(prg_count=8, channel=1, hshift=3, yshift=14, namp=0),
+        carrier(prg_count=8, channel=1, hshift=9, yshift=2, namp=0),
+    ] * 2),
     "errors": dict(seed=0xE770, slots=3, carriers=[
         carrier(prg_count=2),
         carrier(prg_count=4, half_last=1),

@@ -19,7 +19,7 @@ import make_cases
 CASE_DIR = os.path.join(HERE, "..", "tests", "cases")
 QUICK_CASES = ["small_counts", "sweep_rank1", "sweep_rank2", "tiny_channel", "tiny_ranks",
                "tiny_layers", "faint_residual", "near_noise", "rank1_channel", "guard_edges",
-               "errors", "late_channel"]
+               "guard_corners", "errors", "late_channel"]
 
 
 def identity_channel(gain):

@@ -411,22 +411,41 @@ class Worked(unittest.TestCase):
         self.assertEqual(search(fields, h, guards=False)["rank"], 1)
 
 
-class GuardCases(unittest.TestCase):
+class GuardCorners(unittest.TestCase):
+    def test_left_out_beam_wins_tie(self):
+        winners = []
+        for fields, h in case_inputs("guard_corners"):
+            out = search(fields, h)
+            if out["rank"] == 1 and not out["beam_kept"][out["index"]]:
+                winners.append(out["index"])
+        self.assertEqual(winners, [0] * 4)
+
+    def test_clamped_gain_keeps_layer(self):
+        # A winning pair with a layer of g <= 0 under an 8-bit tr G would lose its rank if the
+        # length were taken before the clamp.
+        count = 0
+        for fields, h in case_inputs("guard_corners"):
+            out = search(fields, h)
+            if out["rank"] == 2 and out["trace"].bit_length() == 8:
+                layers = [beam_of(codes) for codes in pair_codes(out["index"])]
+                count += min(out["raw_gains"][b] for b in layers) <= 0
+        self.assertGreaterEqual(count, 5)
+
     def test_cases_against_model(self):
-        for name in ("rank1_channel", "guard_edges"):
+        for name in ("rank1_channel", "guard_edges", "guard_corners"):
             for fields, h in case_inputs(name):
                 self.assertEqual(compare(fields, h), [], name)
 
     def test_cases_fail_without_guards(self):
         changed = []
-        for name in ("rank1_channel", "guard_edges"):
+        for name in ("rank1_channel", "guard_edges", "guard_corners"):
             count = 0
             for fields, h in case_inputs(name):
                 guarded = search(fields, h)
                 bare = search(fields, h, guards=False)
                 count += (guarded["index"], guarded["rank"]) != (bare["index"], bare["rank"])
             changed.append(count)
-        self.assertEqual(changed, [30, 17])
+        self.assertEqual(changed, [30, 17, 19])
 
 
 class AgainstModel(unittest.TestCase):

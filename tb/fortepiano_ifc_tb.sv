@@ -1423,12 +1423,17 @@ module fortepiano_ifc_tb;
     run_slots(0, 1, traffic_mask());
 
     // Rank-1 channels, whose null beams and singular pairs the guards leave out, then gains
-    // one bit from the guards' limits
+    // one bit from the guards' limits, then a left-out beam that wins a tie and gains clamped
+    // to 1 against an 8-bit tr G
     load_case("rank1_channel");
     program_case();
     configure_sources();
     run_slots(0, 1, traffic_mask());
     load_case("guard_edges");
+    program_case();
+    configure_sources();
+    run_slots(0, 1, traffic_mask());
+    load_case("guard_corners");
     program_case();
     configure_sources();
     run_slots(0, 1, traffic_mask());
