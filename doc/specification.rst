@@ -283,35 +283,51 @@ best pair is found by the same compare, the lowest index winning a tie.
 Guards
 ~~~~~~
 
-On a channel of rank 1, ``H = h a^T`` as a single line-of-sight path gives,
-every beam sees the same antenna response h and every pair has
-``det(G2) = 0``. A beam orthogonal to a then has g of 0 up to the rounding
-of the odd rotations, while its n holds the rounding of T', so its score can
-beat the true one and the direction comes out as rounding. A pair's u and v
-are likewise rounding alone, and a pair that wins rank 2 projects the
-interferer out of its own direction. Two guards leave such hypotheses out
-before the maxima. With ``L(x)`` the bit length of an integer x of at least
-0, and ``L(0) = 0``:
+On a channel of rank 1 (``H = h a^T``, as a single line-of-sight path
+gives), every rank-1 hypothesis w sees the antenna response h scaled by
+``a^T w``, and every pair has ``det(G2) = 0``. A hypothesis with
+``a^T w = 0`` then has g of 0 up to the rounding of the odd rotations, while
+its n holds the rounding of T', so its score can beat the true one and the
+direction comes out as rounding. A pair's u and v are likewise rounding
+alone, and a pair that wins rank 2 projects the interferer out of its own
+direction. Two guards leave such hypotheses out before the maxima. With
+``L(x)`` the bit length of an integer x of at least 0, and ``L(0) = 0``:
 
-* A beam is left out when ``L(g) <= L(tr G) - 8``, with g clamped to at
-  least 1 as above and ``tr G = G[0][0] + G[1][1] + G[2][2] + G[3][3]``
-  (28 bits, never negative). Its n is then taken as 0.
-* A pair is left out when one of its two layers is a beam left out, or when
-  ``L(v) <= L(g1) + L(g2) - 8``, with v clamped to at least 1 before its
-  cut and g1, g2 the mantissas of its G group after the shared shift. Its
-  u' is then taken as 0.
+* A rank-1 hypothesis is left out when ``L(g) <= L(tr G) - 8``, with g
+  clamped to at least 1 as above and
+  ``tr G = G[0][0] + G[1][1] + G[2][2] + G[3][3]`` (28 bits, never
+  negative). Its n is then taken as 0.
+* A pair is left out when either of its layers is a rank-1 hypothesis that
+  is left out, or when ``L(v) <= L(g1) + L(g2) - 8``, with v clamped to at
+  least 1 before its cut and g1, g2 the mantissas of its G group after the
+  shared shift. Its cut u (u' below) is then taken as 0.
+
+Each layer of a pair is a rank-1 hypothesis. Pair ``32 + 2m + n`` has
+hypothesis ``4m + n`` as layer 1 and hypothesis ``4((m + 4) mod 8) + n + 2``
+as layer 2, whose codes ``[0, m + 4, 2n + 4, 2n + m + 8]`` equal those of
+w2 mod 8. Pair 32, for example, has layers 0 and 18.
 
 A left-out hypothesis still takes part in its maximum with a score of 0, so
-ties still go to the lowest index, and a best pair with u' of 0 fails the
-noise test below, which gives rank 1. For example, with ``tr G`` of 2,000,000
-(21 bits) a beam is kept from g of 8,192 (14 bits) up, and a pair whose g1
-and g2 mantissas both have 12 bits is kept from v of 65,536 (17 bits) up.
+ties still go to the lowest index. When every kept rank-1 hypothesis has n
+of 0, all rank-1 scores tie and hypothesis 0 wins, even when it is left out.
+A best pair with u' of 0 fails the noise test below, which gives rank 1. For
+example, with ``tr G`` of 2,000,000 (21 bits) a hypothesis is kept from g of
+8,192 (14 bits) up, and a pair whose g1 and g2 mantissas both have 12 bits
+is kept from v of 65,536 (17 bits) up. Below a ``tr G`` of 256 no hypothesis
+is left out by its gain.
 
-The beams' g average to ``tr G`` over the 32 rank-1 hypotheses, up to the
-rounding of odd rotations, so the largest beam is always kept and the limit
-lies between 2^-9 and 2^-7 of the mean gain. The pair limit lies between
-2^-8 and 2^-6 of ``g1 g2``, above the error of up to about 2^-10 of
-``g1 g2`` that the 12-bit mantissas leave in v.
+The g of the 32 rank-1 hypotheses average to ``tr G``, up to the rounding of
+odd rotations, so the largest is always kept, and the limit on g lies
+between 2^-8 and 2^-7 of the mean gain. The limit on v lies between 2^-8 and
+2^-6 of ``g1 g2``. The 12-bit mantissas leave an error of up to about 2^-10
+of ``g1 g2`` in v, which is below it, but the odd rotations leave more.
+Their 181/256 and their floors move each of g1, g2, gr and gi by up to about
+2^-12 of ``tr G`` plus 8, and so v by up to about
+``2^-10 * tr G * (g1 + g2)``, all taken before the shared shift. On a rank-1
+channel a pair whose weaker layer has less than about a sixth of ``tr G``
+can therefore pass the limit on v by this error alone. This happens when a
+lies between the codebook's beams, and for any a when ``tr G`` is below
+about 2^13.
 
 Rank rule
 ~~~~~~~~~
