@@ -285,3 +285,96 @@ and the changed sections of the specification. INR is per receive antenna.
      - The scorer takes 69 of the 96 cycles (record 18). The workload run
        measures the interval at the ports.
      - ``workload`` (``FIGURE prg_cycles``)
+
+Review of the guards
+--------------------
+
+The guards of row V2 change the rank rule again, so they were reviewed the
+same way, by a reviewer who had no part in them, from the requirements and
+the changed sections of the specification. The reviewer worked cases by hand
+and in a second implementation of the hypothesis search written from the
+text alone. It agrees with the model on 100,000 random and edge inputs, in
+index, rank, kept hypotheses and pairs, cut pair scores, rank tests and
+direction. The standard study (``--confusion``) is the same row for row with
+and without the guards, and nothing is left out on 3,000 uncorrelated
+full-scale channels. On the correlated channels of V3 some pair is left out
+in 15 and 53 of 3,000 channels, each pair's det(G2) being below 2^-6 of its
+``g1 g2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V8
+     - A rank-1 channel whose port response lies between the codebook's
+       beams. With ``H = h a^T`` rounded, h = (1000, 1000i, -700 + 700i,
+       500 - 800i), port phases of 0, 0, -22.5 and -292.5 degrees and a
+       noiseless QPSK interferer on hypothesis 0, pair 38 (layers 12 and 30
+       at 2% and 13% of ``tr G``) has v of 26,487 against a limit of 16,384
+       where det(G2) is 0. It passes both rank tests and wins rank 2, and
+       its direction holds none of the interferer. Main's rule gives rank 1
+       there. On dual-polarized line-of-sight channels with random phases,
+       42 of 758 rank-1 PRGs read rank 2 and lose the direction this way
+       (195 without the guards), and 60 of 999 with four free port phases
+       (264). The generator's rank-1 channels lie on the beams' grid, where
+       it does not happen.
+     - high
+     - Open. The odd rotations move v by about ``2^-10 tr G (g1 + g2)``,
+       which the limit on v, taken against ``g1 g2`` alone, does not
+       cover. The specification's guards now say so. Also leaving a pair
+       out when ``L(v 2^(2 sG)) <= L(tr G) + L(max(g1, g2) 2^sG) - 10``
+       lost none of the 758 and 999 PRGs in the second implementation, and
+       the sent hypothesis still won in all 1,000 PRGs of the generator's
+       random channels. It is not tried in the model's study, in the RTL or
+       against the cell ceiling.
+     - worked case in ``python3 model/test_projection.py``, which holds
+       today's outcome
+   * - V9
+     - Small channels. Below a ``tr G`` of about 2^13 the floors of the odd
+       rotations (up to 8 LSB in each g) decide v, and below 256 nothing is
+       left out. On the generator's rank-1 channels at ``hshift`` 7, 8 and
+       9 (median ``tr G`` 2,650, 674 and 176), 42 of 240, 97 of 234 and 158
+       of 234 PRGs read rank 2 with the guards, against 39, 66 and 106
+       without them. At ``hshift`` 6 and below at most 1 does.
+     - medium
+     - Open. The specification's guards now give both limits. The limit
+       of V8 does not help here (95 and 162 at ``hshift`` 8 and 9). A
+       margin for the floors in the limit on v is not tried.
+     - ``guard_corners`` (carriers 1 and 3) and ``guard_edges`` hold the
+       RTL to the model in this range
+   * - V10
+     - The text called a rank-1 hypothesis a beam, while the codebook's
+       beams are the eight ``v_m``, and left the reader to find which
+       hypothesis each layer of a pair is (layer 2 of pair 32 is hypothesis
+       18). It used u' before defining it, put the limit on g between 2^-9
+       and 2^-7 of the mean gain where it lies between 2^-8 and 2^-7, held
+       the limit on v above the error in v although only the 12-bit cuts
+       are below it (V8), and did not say that a left-out hypothesis 0 wins
+       when every kept n is 0.
+     - low
+     - Reworded in the specification's guards, with the layers of each
+       pair, the tie, and the ``tr G`` of 256 below which nothing is left
+       out.
+     - second implementation in ``python3 model/test_projection.py``
+   * - V11
+     - No case decided the tie that a left-out hypothesis wins, or the
+       clamp of g before its length. A scorer that dropped left-out
+       hypotheses from the maximum, or took the length of g before clamping
+       it, matched every case's words (second implementation with each
+       change, on every PRG of every case). Dropping left-out pairs from
+       their maximum cannot be seen at the ports, since a best pair with u'
+       of 0 gives rank 1 either way.
+     - medium
+     - Case ``guard_corners``: hypothesis 0 wins the tie while left out in
+       4 PRGs, and 5 rank-2 winners have a layer whose g of 0 or below is
+       kept by the clamp under an 8-bit ``tr G``. With main's scorer the
+       modulations run fails with 66 errors, the 30, 17 and 19 words in
+       which main's model differs in ``rank1_channel``, ``guard_edges`` and
+       ``guard_corners``. The bench passes at both levels.
+     - ``guard_corners`` in the modulations run, guard self-tests of the
+       second implementation
