@@ -298,8 +298,8 @@ index, rank, kept hypotheses and pairs, cut pair scores, rank tests and
 direction. The standard study (``--confusion``) is the same row for row with
 and without the guards, and nothing is left out on 3,000 uncorrelated
 full-scale channels. On the correlated channels of V3 some pair is left out
-in 15 and 53 of 3,000 channels, each pair's det(G2) being below 2^-6 of its
-``g1 g2``.
+in 15 and 53 of 3,000 channels, so a rank-2 interferer on that pair would
+read rank 1.
 
 .. list-table::
    :header-rows: 1

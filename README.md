@@ -26,8 +26,12 @@ noise test on the covariance trace, in the model and the RTL, which takes a
 rank-1 interferer at 11 dB read as rank 2 from 93.5% to 3.5% of PRGs. For V2
 the rule leaves out beams and pairs too weak against the channel's gain to be
 scored, which takes the lost directions on line-of-sight channels of rank 1
-from about 90% of PRGs to none. V3 stays open, since it needs wider mantissas
-on the pair path than the partition has room for. Synthesis is now the same
+on the beams' grid from about 90% of PRGs to none. The review of these guards
+(rows V8 to V11) found that between the beams a pair of weak layers still
+passes, in 42 of 758 dual-polarized line-of-sight PRGs against 195 without
+the guards (V8), and that on small channels they raise rank 2 (V9). V3 stays
+open, since it needs wider mantissas on the pair path than the partition has
+room for. Synthesis is now the same
 byte for byte in every folder, and the partition with the new rule, its noise
 test and its guards has 77,896 cells against 78,000 (`runs/18_synthesis.rst`,
 `runs/18_rank_rule.rst`). No layout of the
@@ -115,6 +119,9 @@ Closed:
   shared machine.
 
 Open (each also in `signoff/pending`):
+- The guards' review rows V8 (rank-1 channels between the beams, high) and
+  V9 (tr G below about 2^13, medium) are open. V8 has a proposed limit
+  against tr G that is tried only in the review's second implementation.
 - The rank rule's review row V3 (correlated channels) is high-severity and
   open. Its limit is the 12-bit mantissas of the pair path, and wider ones
   would cost over 1,200 cells a bit (an estimate) against the 104 left under
