@@ -298,9 +298,14 @@ direction. Two guards leave such hypotheses out before the maxima. With
   ``tr G = G[0][0] + G[1][1] + G[2][2] + G[3][3]`` (28 bits, never
   negative). Its n is then taken as 0.
 * A pair is left out when either of its layers is a rank-1 hypothesis that
-  is left out, or when ``L(v) <= L(g1) + L(g2) - 8``, with v clamped to at
-  least 1 before its cut and g1, g2 the mantissas of its G group after the
-  shared shift. Its cut u (u' below) is then taken as 0.
+  is left out, when ``L(v) <= L(g1) + L(g2) - 8``, or when
+
+  ``L(v) + 2 * sG <= max(L(tr G) - 10, 3) + L(gmax)``
+
+  Here v is clamped to at least 1 before its cut, g1 and g2 are the
+  mantissas of the pair's G group after the shared shift sG, and gmax is the
+  larger g of the pair's two layers as rank-1 hypotheses, clamped to at
+  least 1, before any shift. Its cut u (u' below) is then taken as 0.
 
 Each layer of a pair is a rank-1 hypothesis. Pair ``32 + 2m + n`` has
 hypothesis ``4m + n`` as layer 1 and hypothesis ``4((m + 4) mod 8) + n + 2``
@@ -310,24 +315,37 @@ w2 mod 8. Pair 32, for example, has layers 0 and 18.
 A left-out hypothesis still takes part in its maximum with a score of 0, so
 ties still go to the lowest index. When every kept rank-1 hypothesis has n
 of 0, all rank-1 scores tie and hypothesis 0 wins, even when it is left out.
-A best pair with u' of 0 fails the noise test below, which gives rank 1. For
-example, with ``tr G`` of 2,000,000 (21 bits) a hypothesis is kept from g of
-8,192 (14 bits) up, and a pair whose g1 and g2 mantissas both have 12 bits
-is kept from v of 65,536 (17 bits) up. Below a ``tr G`` of 256 no hypothesis
-is left out by its gain.
+A best pair with u' of 0 fails the noise test below, which gives rank 1.
+Every compare of the guards is on integers and strict, so a length equal to
+its limit leaves the hypothesis out. For example, with ``tr G`` of 2,000,000
+(21 bits) a hypothesis is kept from g of 8,192 (14 bits) up. A pair whose g1
+and g2 mantissas both have 12 bits is kept from v of 65,536 (17 bits) up.
+With sG of 9 and a gmax of 21 bits, the limit against ``tr G`` alone would
+keep it from v of 16,384 (15 bits), so there the limit against ``g1 g2``
+decides. Below a ``tr G`` of 256 no hypothesis is left out by its gain.
 
 The g of the 32 rank-1 hypotheses average to ``tr G``, up to the rounding of
 odd rotations, so the largest is always kept, and the limit on g lies
-between 2^-8 and 2^-7 of the mean gain. The limit on v lies between 2^-8 and
-2^-6 of ``g1 g2``. The 12-bit mantissas leave an error of up to about 2^-10
-of ``g1 g2`` in v, which is below it, but the odd rotations leave more.
-Their 181/256 and their floors move each of g1, g2, gr and gi by up to about
-2^-12 of ``tr G`` plus 8, and so v by up to about
-``2^-10 * tr G * (g1 + g2)``, all taken before the shared shift. On a rank-1
-channel a pair whose weaker layer has less than about a sixth of ``tr G``
-can therefore pass the limit on v by this error alone. This happens when a
-lies between the codebook's beams, and for any a when ``tr G`` is below
-about 2^13.
+between 2^-8 and 2^-7 of the mean gain. The limit on v against g1 g2 lies
+between 2^-8 and 2^-6 of ``g1 g2``, which covers the error of up to about
+2^-10 of ``g1 g2`` that the 12-bit mantissas leave in v. The odd rotations
+leave more, in the units of G before the shared shift. Their 181/256 moves
+each of g1, g2, gr and gi by up to about 2^-12 of ``tr G``, and so v by up to
+about ``2^-10 * tr G * (g1 + g2)``. Their floors move each by up to 8, and v
+by up to about ``2^5 * gmax``. In those units the last limit asks that
+``v * 2^(2 sG)`` exceeds between 2^-10 and 2^-8 of ``tr G * gmax``, and at
+least between 2^3 and 2^4 of gmax, which sets the limit below a ``tr G`` of
+8,192.
+
+Without the limit against ``tr G``, a channel of rank 1 whose antenna
+response a lies between the codebook's beams lets a pair whose weaker layer
+has 1% to 4% of ``tr G`` pass on the error of the 181/256 alone. Without its
+floor of 2^3, small channels lose most: the floors of the rotations decide v
+there, and a pair left out on the other limits only hands the best place to
+another pair whose v is rounding as well. The floor sits at the floors'
+usual error rather than their largest, because a floor of 2^4 also leaves out
+most true pairs below a ``tr G`` of about 64. With the floor, a layer whose g
+is clamped to 1 always leaves its pair out.
 
 Rank rule
 ~~~~~~~~~
