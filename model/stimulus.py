@@ -41,6 +41,18 @@ def saturate12(value):
 
 CHANNEL_RANDOM = 0
 CHANNEL_RANK1 = 1
+CHANNEL_BETWEEN = 2
+
+# round(256 cos(2 pi k / 32))
+COSINE = [256, 251, 237, 213, 181, 142, 98, 50, 0, -50, -98, -142, -181, -213, -237, -251,
+          -256, -251, -237, -213, -181, -142, -98, -50, 0, 50, 98, 142, 181, 213, 237, 251]
+
+
+def turn(x, y, k):
+    """(x + iy) exp(-2 pi i k / 32), each part scaled by 1/256 and rounded down."""
+    cosine = COSINE[k % 32]
+    sine = COSINE[(k + 24) % 32]
+    return ((x * cosine + y * sine) >> 8, (y * cosine - x * sine) >> 8)
 
 
 def draw_channel(stream, carrier_cfg):
@@ -60,6 +72,13 @@ def draw_channel(stream, carrier_cfg):
         re = stream.rs(12) >> hshift
         im = stream.rs(12) >> hshift
         response.append((re, im))
+    if carrier_cfg.get("channel") == CHANNEL_BETWEEN:
+        # port phases in steps of 1/32 of a turn, mostly off the codebook's grid
+        phases = [0] + [stream.rnd(32) for _ in range(3)]
+        for a in range(4):
+            for b in range(4):
+                channel[a][b] = turn(response[a][0], response[a][1], phases[b])
+        return channel
     codes = layer_codes(stream.rnd(32))[0]
     for a in range(4):
         for b in range(4):

@@ -207,6 +207,19 @@ module ifc_tb_carrier #(
     endcase
   endfunction
 
+  // Rotation by -2 pi k / 32, with a cosine table of 256 and each part rounded down
+  localparam int COSINE[32] = '{256, 251, 237, 213, 181, 142, 98, 50, 0, -50, -98, -142, -181, -213, -237, -251,
+                                -256, -251, -237, -213, -181, -142, -98, -50, 0, 50, 98, 142, 181, 213, 237, 251};
+
+  function automatic void turn(input int x, input int y, input int k, output int re, output int im);
+    int cosine;
+    int sine;
+    cosine = COSINE[k % 32];
+    sine = COSINE[(k + 24) % 32];
+    re = (x * cosine + y * sine) >>> 8;
+    im = (y * cosine - x * sine) >>> 8;
+  endfunction
+
   function automatic logic [95:0] pack(input int re [4], input int im [4]);
     logic [95:0] word;
     for (int a = 0; a < 4; a++) begin
@@ -223,6 +236,7 @@ module ifc_tb_carrier #(
     int re [4];
     int im [4];
     int beam [4];
+    int phase [4];
 
     for (int p = 0; p < prg_count; p++) begin
       if (channel_kind == 0) begin
@@ -238,13 +252,23 @@ module ifc_tb_carrier #(
           re[a] = rs(12) >>> hshift;
           im[a] = rs(12) >>> hshift;
         end
-        index = rnd(32);
-        m = index / 4;
-        n = index % 4;
-        beam = '{0, m, 2 * n, 2 * n + m};
-        for (int a = 0; a < 4; a++)
-          for (int b = 0; b < 4; b++)
-            rotate(re[a], im[a], -beam[b], h_re[p][a][b], h_im[p][a][b]);
+        if (channel_kind == 2) begin
+          // or by port phases in steps of 1/32 of a turn, between the beams
+          phase[0] = 0;
+          for (int b = 1; b < 4; b++)
+            phase[b] = rnd(32);
+          for (int a = 0; a < 4; a++)
+            for (int b = 0; b < 4; b++)
+              turn(re[a], im[a], phase[b], h_re[p][a][b], h_im[p][a][b]);
+        end else begin
+          index = rnd(32);
+          m = index / 4;
+          n = index % 4;
+          beam = '{0, m, 2 * n, 2 * n + m};
+          for (int a = 0; a < 4; a++)
+            for (int b = 0; b < 4; b++)
+              rotate(re[a], im[a], -beam[b], h_re[p][a][b], h_im[p][a][b]);
+        end
       end
       prg_rank[p] = (rank_setting == 0) ? 1 + rnd(2) : rank_setting;
       prg_modulation[p] = (modulation_setting == 4) ? rnd(4) : modulation_setting;
