@@ -10,9 +10,13 @@ PAIRS = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 DEFAULT_KAPPA_THRESHOLDS = [0x4A3D, 0x5666, 0x58D5, 0x6CCD]
 DEFAULT_RANK2_THRESHOLD = 8
 
-# score guards, in bits of length below tr(G) for a beam and below g1 g2 for a pair
+# score guards, in bits of length: a beam's g below tr(G), a pair's v below g1 g2,
+# and v in the units of G below tr(G) times its larger layer gain, but never below
+# 2^3 times that gain
 BEAM_GUARD = 8
 PAIR_GUARD = 8
+TRACE_GUARD = 10
+FLOOR_GUARD = 3
 
 CLASS_NOISE = 0
 CLASS_QPSK = 1
@@ -227,10 +231,19 @@ def beam_guard(g_value, gain_trace):
     return max(g_value, 1).bit_length() > gain_trace.bit_length() - BEAM_GUARD
 
 
-def pair_guard(terms):
-    """False for a pair whose det(G2) is too small against g1 g2 to be scored."""
+def pair_guard(terms, gain_trace, layer_gain):
+    """False for a pair whose det(G2) cannot be told from the rounding of G2.
+
+    layer_gain is the larger g of the pair's two layers, clamped to at least 1.
+    """
     g1, g2 = terms["g_terms"][:2]
-    return max(terms["v"], 1).bit_length() > g1.bit_length() + g2.bit_length() - PAIR_GUARD
+    v_length = max(terms["v"], 1).bit_length()
+    if v_length <= g1.bit_length() + g2.bit_length() - PAIR_GUARD:
+        return False
+    # The odd rotations leave v an error of about 2^-10 tr(G) (g1 + g2), and their
+    # floors one of about 2^5 max(g1, g2), both in the units of G.
+    margin = max(gain_trace.bit_length() - TRACE_GUARD, FLOOR_GUARD)
+    return v_length + 2 * terms["g_shift"] > margin + layer_gain.bit_length()
 
 
 def better(candidate, best):
@@ -314,7 +327,9 @@ def project(fields, channel, rank2_threshold=DEFAULT_RANK2_THRESHOLD):
     for index in range(32, 48):
         terms = pair_terms(port_cov, gram, index)
         first, second = pair_layers(index)
-        terms["kept"] = beam_kept[first] and beam_kept[second] and pair_guard(terms)
+        layer_gain = max(gains[first], gains[second], 1)
+        terms["kept"] = (beam_kept[first] and beam_kept[second]
+                         and pair_guard(terms, gain_trace, layer_gain))
         pairs.append(terms)
         shift = terms["p_shift"] + terms["g_shift"]
         u_cut = cut_mantissa(max(terms["u"], 0) << shift, 12) if terms["kept"] else 0

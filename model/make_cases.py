@@ -103,14 +103,14 @@ CASES = {
         carrier(prg_count=8, rank=1, yshift=11, namp=16, channel=1),
         carrier(prg_count=8, channel=1),
     ]),
-    # Small rank-1 and random channels whose gains and pair determinants often sit one bit
-    # from the guards' limits. With this seed a limit moved by one bit either way changes
-    # 2 to 4 words.
-    "guard_edges": dict(seed=0x6E08, slots=1, carriers=[
+    # Small and large rank-1 channels, on the beams' grid and between the beams, whose gains and
+    # pair determinants often sit one bit from the guards' limits. With this seed each of the
+    # four limits moved by one bit either way changes 1 to 3 words.
+    "guard_edges": dict(seed=0x6E02, slots=1, carriers=[
         carrier(prg_count=8, channel=1, hshift=8, yshift=3, namp=2),
-        carrier(prg_count=8, channel=1, hshift=10, yshift=0, namp=0),
-        carrier(prg_count=8, hshift=10, yshift=3, namp=2),
-        carrier(prg_count=8, channel=1, hshift=7, yshift=2, namp=1),
+        carrier(prg_count=8, channel=2, hshift=1, namp=2),
+        carrier(prg_count=8, channel=2, hshift=4, yshift=6, namp=2),
+        carrier(prg_count=8, channel=2, hshift=6, yshift=4, namp=1),
     ]),
     # Rank-1 channels where the guards' corner rules decide. On carriers 0 and 2 the residual is
     # faint, so in four PRGs every kept beam has n = 0 and hypothesis 0 wins the tie although it
@@ -120,6 +120,15 @@ CASES = {
         carrier(prg_count=8, channel=1, hshift=3, yshift=14, namp=0),
         carrier(prg_count=8, channel=1, hshift=9, yshift=2, namp=0),
     ] * 2),
+    # Rank-1 channels whose port phases lie between the codebook's beams. The odd rotations
+    # then leave some pair of weak layers a v well above the limit against g1 g2, and with
+    # this seed seven PRGs read rank 2 unless v is also held against tr(G).
+    "between_beams": dict(seed=0xB700, slots=1, carriers=[
+        carrier(prg_count=8, rank=1, namp=2, channel=2),
+        carrier(prg_count=8, rank=1, modulation=0, namp=0, channel=2),
+        carrier(prg_count=8, rank=1, yshift=10, namp=8, channel=2),
+        carrier(prg_count=8, channel=2),
+    ]),
     "errors": dict(seed=0xE770, slots=3, carriers=[
         carrier(prg_count=2),
         carrier(prg_count=4, half_last=1),

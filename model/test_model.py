@@ -5,6 +5,7 @@ import argparse
 import cmath
 import math
 import os
+import random
 import sys
 import unittest
 from multiprocessing import Pool
@@ -19,7 +20,7 @@ import make_cases
 CASE_DIR = os.path.join(HERE, "..", "tests", "cases")
 QUICK_CASES = ["small_counts", "sweep_rank1", "sweep_rank2", "tiny_channel", "tiny_ranks",
                "tiny_layers", "faint_residual", "near_noise", "rank1_channel", "guard_edges",
-               "guard_corners", "errors", "late_channel"]
+               "guard_corners", "between_beams", "errors", "late_channel"]
 
 
 def identity_channel(gain):
@@ -413,17 +414,32 @@ class RankRule(unittest.TestCase):
             self.assertTrue(all(pair["kept"] for pair in winner["pairs"]))
 
     def test_guard_limits(self):
-        # A beam needs a longer gain than L(tr G) - 8, and a pair L(v) > L(g1) + L(g2) - 8.
+        # A beam needs a longer gain than L(tr G) - 8, and a pair L(v) > L(g1) + L(g2) - 8 and
+        # L(v) + 2 sG > max(L(tr G) - 10, 3) + L(g) of its larger layer gain.
         self.assertTrue(model.beam_guard(1 << 12, (1 << 20) - 1))
         self.assertFalse(model.beam_guard((1 << 12) - 1, (1 << 20) - 1))
         self.assertFalse(model.beam_guard(-5, 1 << 8))
         self.assertTrue(model.beam_guard(-5, (1 << 8) - 1))
-        terms = dict(v=1 << 16, g_terms=[1 << 11, 1 << 11, 0, 0])
-        self.assertTrue(model.pair_guard(terms))
+        terms = dict(v=1 << 16, g_shift=0, g_terms=[1 << 11, 1 << 11, 0, 0])
+        self.assertTrue(model.pair_guard(terms, 1 << 12, 1 << 11))
         terms["v"] = (1 << 16) - 1
-        self.assertFalse(model.pair_guard(terms))
+        self.assertFalse(model.pair_guard(terms, 1 << 12, 1 << 11))
         terms["v"] = -3
-        self.assertFalse(model.pair_guard(terms))
+        self.assertFalse(model.pair_guard(terms, 1 << 12, 1 << 11))
+
+        # 21-bit tr G, sG of 9 and a 21-bit layer gain: kept from L(v) = 15
+        terms = dict(v=1 << 14, g_shift=9, g_terms=[1 << 11, 100, 0, 0])
+        self.assertTrue(model.pair_guard(terms, (1 << 21) - 1, 1 << 20))
+        self.assertFalse(model.pair_guard(dict(terms, v=(1 << 14) - 1), (1 << 21) - 1, 1 << 20))
+        self.assertFalse(model.pair_guard(terms, 1 << 21, 1 << 20))
+        self.assertFalse(model.pair_guard(terms, (1 << 21) - 1, 1 << 21))
+
+        # the floor: below a 14-bit tr G, v needs L(v) + 2 sG > 3 + L(g)
+        terms = dict(v=1 << 12, g_shift=0, g_terms=[1 << 8, 1 << 8, 0, 0])
+        for trace in (0, 1 << 10, (1 << 13) - 1):
+            self.assertTrue(model.pair_guard(terms, trace, 1 << 8))
+            self.assertFalse(model.pair_guard(dict(terms, v=(1 << 12) - 1), trace, 1 << 8))
+        self.assertFalse(model.pair_guard(terms, 1 << 13, 1 << 8))
 
     def test_rank2_near_noise_keeps_rank(self):
         winners = self.sweep(range(32, 48), 12, 16, 1618)
@@ -683,13 +699,18 @@ class Cases(unittest.TestCase):
         case = make_cases.CASES["guard_edges"]
         jobs = [(case["seed"], 1, index, cfg) for index, cfg in enumerate(case["carriers"])]
         expected = [make_cases.carrier_words(job) for job in jobs]
+        names = ("BEAM_GUARD", "PAIR_GUARD", "TRACE_GUARD", "FLOOR_GUARD")
+        saved = {name: getattr(model, name) for name in names}
         try:
-            for beam, pair in ((7, 8), (9, 8), (8, 7), (8, 9)):
-                model.BEAM_GUARD, model.PAIR_GUARD = beam, pair
-                moved = [make_cases.carrier_words(job) for job in jobs]
-                self.assertNotEqual(moved, expected, (beam, pair))
+            for name in names:
+                for step in (-1, 1):
+                    setattr(model, name, saved[name] + step)
+                    moved = [make_cases.carrier_words(job) for job in jobs]
+                    setattr(model, name, saved[name])
+                    self.assertNotEqual(moved, expected, (name, step))
         finally:
-            model.BEAM_GUARD, model.PAIR_GUARD = 8, 8
+            for name, value in saved.items():
+                setattr(model, name, value)
 
 
 # Classification study
@@ -809,10 +830,184 @@ def rank1_channels(jobs):
                                                   reached, rank2, lost))
 
 
+# Guard studies
+# Each study runs the same draws under four rules: no guards, the limit on v against
+# g1 g2 alone, that and the limit against tr(G), and the model's own.
+
+GUARD_RULES = [
+    ("none", dict(BEAM_GUARD=64, PAIR_GUARD=64, TRACE_GUARD=64, FLOOR_GUARD=-64)),
+    ("g1 g2 only", dict(BEAM_GUARD=8, PAIR_GUARD=8, TRACE_GUARD=64, FLOOR_GUARD=-64)),
+    ("tr G", dict(BEAM_GUARD=8, PAIR_GUARD=8, TRACE_GUARD=10, FLOOR_GUARD=-64)),
+    ("model", dict(BEAM_GUARD=model.BEAM_GUARD, PAIR_GUARD=model.PAIR_GUARD,
+                   TRACE_GUARD=model.TRACE_GUARD, FLOOR_GUARD=model.FLOOR_GUARD)),
+]
+
+
+def project_under(rules, fields, channel):
+    saved = {name: getattr(model, name) for name in rules}
+    try:
+        for name, value in rules.items():
+            setattr(model, name, value)
+        return model.project(fields, channel)
+    finally:
+        for name, value in saved.items():
+            setattr(model, name, value)
+
+
+def direction_lost(winner, layers):
+    direction = [complex(*d) for d in winner["d"]]
+    length = sum(abs(d) ** 2 for d in direction)
+    power = sum(abs(x) ** 2 for layer in layers for x in layer)
+    captured = sum(abs(sum(d.conjugate() * x for d, x in zip(direction, layer))) ** 2
+                   for layer in layers)
+    return length == 0 or captured < 0.5 * length * power
+
+
+def between_beams_channel(rng, dual_polarized):
+    # H = h a^T rounded, with |h| from 0.3 to 1 of a scale and the port phases a off
+    # the codebook's grid
+    scale = rng.choice((300, 1000, 1400))
+    response = [cmath.rect(scale * rng.uniform(0.3, 1), rng.uniform(0, 2 * math.pi))
+                for _ in range(4)]
+    if dual_polarized:
+        tilt = rng.uniform(0, 2 * math.pi)
+        polarization = rng.uniform(0, 2 * math.pi)
+        phases = [0, tilt, polarization, polarization + tilt]
+    else:
+        phases = [0] + [rng.uniform(0, 2 * math.pi) for _ in range(3)]
+    channel = []
+    for a in range(4):
+        row = []
+        for b in range(4):
+            value = response[a] * cmath.exp(1j * phases[b])
+            row.append((round(value.real), round(value.imag)))
+        channel.append(row)
+    return channel
+
+
+def received_bursts(rng, channel, index, amplitude, noise):
+    bursts = []
+    for _ in range(4):
+        burst = []
+        for _ in range(24):
+            ports = [(0, 0)] * 4
+            for codes in model.layer_codes(index):
+                symbol = (rng.choice((-amplitude, amplitude)), rng.choice((-amplitude, amplitude)))
+                for b in range(4):
+                    ports[b] = model.cadd(ports[b], model.rot(symbol[0], symbol[1], codes[b]))
+            vector = []
+            for a in range(4):
+                total = (0, 0)
+                for b in range(4):
+                    total = model.cadd(total, model.cmul(channel[a][b], ports[b]))
+                re = (total[0] >> 11) + rng.randint(-noise, noise)
+                im = (total[1] >> 11) + rng.randint(-noise, noise)
+                vector.append((stimulus.saturate12(re), stimulus.saturate12(im)))
+            burst.append(vector)
+        bursts.append(burst)
+    return bursts
+
+
+def between_beams_study(job):
+    dual_polarized, seed, count = job
+    rng = random.Random(seed)
+    reached = 0
+    counts = [[0, 0] for _ in GUARD_RULES]
+    for _ in range(count):
+        channel = between_beams_channel(rng, dual_polarized)
+        index = rng.randrange(32)
+        bursts = received_bursts(rng, channel, index, rng.choice((64, 512)),
+                                 rng.choice((0, 2, 8)))
+        layers = received_layers(dict(H=channel, index=index))
+        power = sum(abs(x) ** 2 for x in layers[0])
+        if power < 1e-2 * sum(abs(complex(*h)) ** 2 for row in channel for h in row):
+            continue
+        reached += 1
+        fields = covariance_of(bursts)
+        for k, (_, rules) in enumerate(GUARD_RULES):
+            winner = project_under(rules, fields, channel)
+            counts[k][0] += winner["rank"] == 2
+            counts[k][1] += direction_lost(winner, layers)
+    return job, reached, counts
+
+
+def between_beams(jobs, count):
+    runs = [(dual, 3000 + 100 * dual + part, count // 4)
+            for dual in (True, False) for part in range(4)]
+    with Pool(jobs) as pool:
+        results = pool.map(between_beams_study, runs)
+    print("port phases       PRGs  " + "  ".join("%-18s" % name for name, _ in GUARD_RULES))
+    for dual in (True, False):
+        reached = 0
+        counts = [[0, 0] for _ in GUARD_RULES]
+        for (job_dual, _, _), part_reached, part_counts in results:
+            if job_dual != dual:
+                continue
+            reached += part_reached
+            for total, part in zip(counts, part_counts):
+                total[0] += part[0]
+                total[1] += part[1]
+        print("%-15s %6d  " % ("dual-polarized" if dual else "four free", reached)
+              + "  ".join("%4d rank 2 %4d lost" % tuple(total) for total in counts))
+
+
+def small_channel_study(job):
+    rank, channel_kind, hshift, seed = job
+    cfg = dict(rank=rank, modulation=stimulus.MODULATION_RANDOM, hshift=hshift,
+               yshift=max(0, 10 - hshift), namp=2, channel=channel_kind)
+    stream = stimulus.Xorshift32(seed)
+    traces = []
+    reached = 0
+    counts = [[0, 0] for _ in GUARD_RULES]
+    for _ in range(240):
+        prg = stimulus.draw_prg(stream, cfg)
+        bursts = draw_bursts(stream, prg, cfg)
+        layers = received_layers(prg)
+        power = sum(abs(x) ** 2 for layer in layers for x in layer)
+        gain = sum(re * re + im * im for row in prg["H"] for re, im in row)
+        traces.append(gain)
+        if power < 1e-3 * gain:
+            continue
+        reached += 1
+        fields = covariance_of(bursts)
+        for k, (_, rules) in enumerate(GUARD_RULES):
+            winner = project_under(rules, fields, prg["H"])
+            counts[k][0] += winner["rank"] == 2
+            if channel_kind == stimulus.CHANNEL_RANDOM:
+                counts[k][1] += winner["index"] == prg["index"]
+            else:
+                counts[k][1] += direction_lost(winner, layers)
+    return job, sorted(traces)[len(traces) // 2], reached, counts
+
+
+def small_channels(jobs, levels):
+    # PRGs whose sent layers miss the antennas are not counted. On random channels the
+    # second figure counts the sent hypothesis, on rank-1 channels the lost directions.
+    kinds = {stimulus.CHANNEL_RANK1: "rank 1", stimulus.CHANNEL_BETWEEN: "between",
+             stimulus.CHANNEL_RANDOM: "random"}
+    runs = []
+    for channel_kind, rank in ((stimulus.CHANNEL_RANK1, 1), (stimulus.CHANNEL_BETWEEN, 1),
+                               (stimulus.CHANNEL_RANDOM, 1), (stimulus.CHANNEL_RANDOM, 2)):
+        for hshift in levels:
+            runs.append((rank, channel_kind, hshift, 4000 + 16 * channel_kind + 4 * rank + hshift))
+    with Pool(jobs) as pool:
+        results = pool.map(small_channel_study, runs)
+    print("channel  rank  hshift  median tr G  reached  "
+          + "  ".join("%-16s" % name for name, _ in GUARD_RULES))
+    for (rank, channel_kind, hshift, _), trace, reached, counts in results:
+        word = "sent" if channel_kind == stimulus.CHANNEL_RANDOM else "lost"
+        print("%-7s %5d %7d %12d %8d  " % (kinds[channel_kind], rank, hshift, trace, reached)
+              + "  ".join("%4d rank 2 %4d %s" % (total[0], total[1], word) for total in counts))
+
+
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--confusion", action="store_true")
     parser.add_argument("--rank1-channels", action="store_true")
+    parser.add_argument("--between-beams", action="store_true")
+    parser.add_argument("--small-channels", action="store_true")
+    parser.add_argument("--count", type=int, default=2000)
+    parser.add_argument("--hshift", type=int, nargs="+", default=[1, 6, 7, 8, 9, 10, 11])
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--yshift", type=int, nargs="+", default=[9, 10, 11, 12])
     args, rest = parser.parse_known_args()
@@ -820,5 +1015,9 @@ if __name__ == "__main__":
         confusion(args.jobs, args.yshift)
     elif args.rank1_channels:
         rank1_channels(args.jobs)
+    elif args.between_beams:
+        between_beams(args.jobs, args.count)
+    elif args.small_channels:
+        small_channels(args.jobs, args.hshift)
     else:
         unittest.main(argv=[sys.argv[0]] + rest)

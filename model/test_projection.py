@@ -17,6 +17,8 @@ import stimulus
 PAIR_INDEX = [(0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3)]
 RANK2_THRESHOLD = 8
 GUARD_BITS = 8
+TRACE_BITS = 10
+FLOOR_BITS = 3
 
 
 # Arithmetic
@@ -173,8 +175,11 @@ def search(fields, h, threshold=RANK2_THRESHOLD, guards=True):
         u = max(g2 * n1 + g1 * n2 - 2 * (gr * nr + gi * ni), 0)
         v = max(g1 * g2 - gr * gr - gi * gi, 1)
         d = max(n1 * n2 - nr * nr - ni * ni, 0)
+        margin = max(trace.bit_length() - TRACE_BITS, FLOOR_BITS)
+        layer_gain = max(raw[beam_of(first)], raw[beam_of(second)], 1)
         out = guards and (not kept[beam_of(first)] or not kept[beam_of(second)]
-                          or v.bit_length() <= g1.bit_length() + g2.bit_length() - GUARD_BITS)
+                          or v.bit_length() <= g1.bit_length() + g2.bit_length() - GUARD_BITS
+                          or v.bit_length() + 2 * sg <= margin + layer_gain.bit_length())
         pairs.append(dict(u=0 if out else cut(u << (sp + sg)), v=cut(v << (2 * sg)),
                           d=cut(d << (2 * sp)), kept=not out))
     best2 = 0
@@ -342,11 +347,13 @@ def full_scale_rank1(index):
 
 
 class Worked(unittest.TestCase):
-    def test_zero_channel_keeps_everything(self):
+    def test_zero_channel_keeps_beams(self):
+        # g and v clamped to 1 fall below the floor of the limit on v, so every pair is out
         h = [[(0, 0)] * 4 for _ in range(4)]
         out = search([100] * 4 + [0] * 12, h)
         self.assertEqual(out["trace"], 0)
-        self.assertTrue(all(out["beam_kept"]) and all(out["pair_kept"]))
+        self.assertTrue(all(out["beam_kept"]))
+        self.assertFalse(any(out["pair_kept"]))
         self.assertEqual((out["index"], out["rank"]), (0, 1))
 
     def test_beam_limit_example(self):
@@ -396,18 +403,36 @@ class Worked(unittest.TestCase):
         # H = h a^T rounded, h = (1000, 1000i, -700 + 700i, 500 - 800i) and port phases of
         # 0, 0, -22.5 and -292.5 degrees, between the beams. Pair 38 has layers 12 and 30 at 2%
         # and 13% of tr G, and the odd rotations leave it v = 26,487 where det(G2) is 0. It
-        # passes the limit of 16,384 and wins rank 2, with none of the interferer along d.
+        # passes the limit of 16,384 against g1 g2, and without the limit against tr G it wins
+        # rank 2 with none of the interferer along d.
+        global TRACE_BITS, FLOOR_BITS
         h = [[(1000, 0), (1000, 0), (924, -383), (383, 924)],
              [(0, 1000), (0, 1000), (383, 924), (-924, 383)],
              [(-700, 700), (-700, 700), (-379, 915), (-915, -379)],
              [(500, -800), (500, -800), (156, -930), (930, 156)]]
         fields = outer_fields(received(random.Random(1), h, 0, 512, 0))
+        received_layer = [sum(complex(*h[a][b]) for b in range(4)) for a in range(4)]
+
+        def along(out):
+            inner = sum(complex(*d).conjugate() * y for d, y in zip(out["d"], received_layer))
+            return abs(inner) ** 2 / (out["dnorm2"] * sum(abs(y) ** 2 for y in received_layer))
+
+        # tr G has 24 bits, sG is 9 and layer 30 has a 21-bit g, so v needs L(v) + 18 > 14 + 21
         out = search(fields, h)
+        self.assertEqual(out["trace"].bit_length(), 24)
+        self.assertEqual(out["rank"], 1)
+        self.assertFalse(out["pair_kept"][6])
+        self.assertGreater(along(out), 0.9)
+
+        saved = TRACE_BITS, FLOOR_BITS
+        TRACE_BITS, FLOOR_BITS = 64, -64
+        try:
+            out = search(fields, h)
+        finally:
+            TRACE_BITS, FLOOR_BITS = saved
         self.assertEqual((out["index"], out["rank"]), (38, 2))
         self.assertTrue(out["pair_kept"][6])
-        received_layer = [sum(complex(*h[a][b]) for b in range(4)) for a in range(4)]
-        along = sum(complex(*d).conjugate() * y for d, y in zip(out["d"], received_layer))
-        self.assertLess(abs(along) ** 2, 1e-3 * out["dnorm2"] * sum(abs(y) ** 2 for y in received_layer))
+        self.assertLess(along(out), 1e-3)
         self.assertEqual(search(fields, h, guards=False)["rank"], 1)
 
 
@@ -420,32 +445,31 @@ class GuardCorners(unittest.TestCase):
                 winners.append(out["index"])
         self.assertEqual(winners, [0] * 4)
 
-    def test_clamped_gain_keeps_layer(self):
-        # A winning pair with a layer of g <= 0 under an 8-bit tr G would lose its rank if the
-        # length were taken before the clamp.
+    def test_clamped_gain_keeps_beam(self):
+        # A rank-1 winner of g <= 0 under an 8-bit tr G would be left out if the length were
+        # taken before the clamp.
         count = 0
         for fields, h in case_inputs("guard_corners"):
             out = search(fields, h)
-            if out["rank"] == 2 and out["trace"].bit_length() == 8:
-                layers = [beam_of(codes) for codes in pair_codes(out["index"])]
-                count += min(out["raw_gains"][b] for b in layers) <= 0
+            if out["rank"] == 1 and out["trace"].bit_length() == 8:
+                count += out["raw_gains"][out["index"]] <= 0
         self.assertGreaterEqual(count, 5)
 
     def test_cases_against_model(self):
-        for name in ("rank1_channel", "guard_edges", "guard_corners"):
+        for name in ("rank1_channel", "guard_edges", "guard_corners", "between_beams"):
             for fields, h in case_inputs(name):
                 self.assertEqual(compare(fields, h), [], name)
 
     def test_cases_fail_without_guards(self):
         changed = []
-        for name in ("rank1_channel", "guard_edges", "guard_corners"):
+        for name in ("rank1_channel", "guard_edges", "guard_corners", "between_beams"):
             count = 0
             for fields, h in case_inputs(name):
                 guarded = search(fields, h)
                 bare = search(fields, h, guards=False)
                 count += (guarded["index"], guarded["rank"]) != (bare["index"], bare["rank"])
             changed.append(count)
-        self.assertEqual(changed, [30, 17, 19])
+        self.assertEqual(changed, [30, 18, 17, 17])
 
 
 class AgainstModel(unittest.TestCase):

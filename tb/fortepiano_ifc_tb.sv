@@ -1424,7 +1424,7 @@ module fortepiano_ifc_tb;
 
     // Rank-1 channels, whose null beams and singular pairs the guards leave out, then gains
     // one bit from the guards' limits, then a left-out beam that wins a tie and gains clamped
-    // to 1 against an 8-bit tr G
+    // to 1 against an 8-bit tr G, then rank-1 channels between the beams
     load_case("rank1_channel");
     program_case();
     configure_sources();
@@ -1434,6 +1434,10 @@ module fortepiano_ifc_tb;
     configure_sources();
     run_slots(0, 1, traffic_mask());
     load_case("guard_corners");
+    program_case();
+    configure_sources();
+    run_slots(0, 1, traffic_mask());
+    load_case("between_beams");
     program_case();
     configure_sources();
     run_slots(0, 1, traffic_mask());
