@@ -185,6 +185,7 @@ module ifc_proj_score (
   // less 8, which on the cut exponent reads e_g <= L(tr G) - 20.
   logic signed [6:0] gain_limit;
   logic [1:0]        beam_kept;
+  logic [5:0]        trace_room;
 
   always_ff @(posedge clk) begin
     if (state == TRACE) begin
@@ -196,6 +197,9 @@ module ifc_proj_score (
       gain_limit <= 7'(trace_length) - 7'sd20;
     end
   end
+
+  // max(L(tr G) - 10, 3) + 24 for the pair guard
+  assign trace_room = (gain_limit > -7'sd7) ? 6'(gain_limit + 7'sd34) : 6'd27;
 
   // pair (m, n) of this cycle, P on even steps and G on odd ones
   logic       issue;
@@ -569,6 +573,7 @@ module ifc_proj_score (
   logic signed [12:0] pair_ni;
   logic [5:0]         p_shift;
   logic [5:0]         pair_span;
+  logic [4:0]         pair_trace;
   logic [11:0]        pair_g1;
   logic [11:0]        pair_g2;
   logic signed [12:0] pair_gr;
@@ -583,6 +588,8 @@ module ifc_proj_score (
       logic [11:0]     second;
       logic [12:0]     real_part;
       logic [12:0]     imaginary_part;
+      logic [5:0]      longer_gain;
+      logic signed [7:0] room;
       for (int i = 0; i < 4; i++) begin
         logic [5:0] gap;
         gap       = group_longest - group_length[i];
@@ -592,8 +599,13 @@ module ifc_proj_score (
       second         = form_mantissa[1] >> amount[1];
       real_part      = {1'b0, group_cross[0] >> amount[2]} ^ {13{group_negative[0]}};
       imaginary_part = {1'b0, group_cross[1] >> amount[3]} ^ {13{group_negative[1]}};
+      // With M = sG + 12 and the longer gain's length before the shift, the
+      // limit against tr(G) reads L(v) > trace_room + longer_gain - 2 M.
+      longer_gain = (group_length[0] > group_length[1]) ? group_length[0] : group_length[1];
+      room        = 8'(trace_room) + 8'(longer_gain) - 8'({group_longest, 1'b0});
       if (group_g) begin
         pair_span  <= {&beam_kept, 5'(amount[0]) + 5'(amount[1])};
+        pair_trace <= (room < 0) ? 5'd0 : 5'(room);
         pair_g1    <= first;
         pair_g2    <= second;
         pair_gr    <= real_part;
@@ -773,16 +785,21 @@ module ifc_proj_score (
   localparam int CARRY = 61;
 
   logic [2:0][CARRY-1:0] carried;
-  logic [1:0][5:0]       carried_span;
+  logic [1:0][4:0]       carried_limit;
 
   always_ff @(posedge clk) begin
     if (column_u) begin
-      carried[0]      <= {pair_index, pair_delta, pair_n1, pair_n2, pair_nr, pair_ni};
-      carried_span[0] <= pair_span;
+      logic [4:0] span_limit;
+      span_limit = (pair_span[4:0] > 5'd16) ? 5'd0 : 5'd16 - pair_span[4:0];
+      carried[0] <= {pair_index, pair_delta, pair_n1, pair_n2, pair_nr, pair_ni};
+      if (!pair_span[5])
+        carried_limit[0] <= 5'd31;
+      else
+        carried_limit[0] <= (span_limit > pair_trace) ? span_limit : pair_trace;
     end
     if (product_valid && product_kind == KIND_U) begin
-      carried[1]      <= carried[0];
-      carried_span[1] <= carried_span[0];
+      carried[1]       <= carried[0];
+      carried_limit[1] <= carried_limit[0];
     end
     if (pair_cut_valid && pair_kind == KIND_U)
       carried[2] <= carried[1];
@@ -791,15 +808,16 @@ module ifc_proj_score (
   // rank-2 candidates (u', v') with the exponent of u' taken as e_u + sP - sG
   // and that of v' as e_v, which leaves the score u' / v' as it is
   // A pair is left out, its u' taken as 0, when one of its beams is left
-  // out or when L(v) <= L(g1) + L(g2) - 8 on the G group's mantissas, whose
-  // lengths are 12 less their shifts. v follows u by one cycle, so its length
-  // is in the cut's first stage as u leaves it.
+  // out or when L(v) is at most the larger of its two limits, 16 less the
+  // shifts of g1 and g2 and the limit against tr(G), carried as one length
+  // (31 for a left-out beam). v follows u by one cycle, so its length is in
+  // the cut's first stage as u leaves it.
   logic [11:0]       held_u;
   logic signed [6:0] held_u_exp;
   logic              rank2_feed;
   logic              pair_kept;
 
-  assign pair_kept = carried_span[1][5] && 6'(pair_length) + 6'(carried_span[1][4:0]) > 6'd16;
+  assign pair_kept = pair_length > 6'(carried_limit[1]);
 
   always_ff @(posedge clk) begin
     if (pair_cut_valid && pair_kind == KIND_U) begin
