@@ -254,7 +254,7 @@ and the changed sections of the specification. INR is per receive antenna.
        constant of 46341/2^16 alone 152 and 176 (record 18). The 12-bit
        mantissas of the pair path set the limit, with 176, 186 and 196 true
        pairs at 13, 14 and 16 bits on the first draw, at an estimated 1,200
-       cells a bit against the 104 left. Until then the study's limit is
+       cells a bit against the 55 now left. Until then the study's limit is
        uncorrelated channels.
      - model study of record 18 (its script is not kept)
    * - V4
@@ -324,16 +324,22 @@ read rank 1.
        (264). The generator's rank-1 channels lie on the beams' grid, where
        it does not happen.
      - high
-     - Open. The odd rotations move v by about ``2^-10 tr G (g1 + g2)``,
-       which the limit on v, taken against ``g1 g2`` alone, does not
-       cover. The specification's guards now say so. Also leaving a pair
-       out when ``L(v 2^(2 sG)) <= L(tr G) + L(max(g1, g2) 2^sG) - 10``
-       lost none of the 758 and 999 PRGs in the second implementation, and
-       the sent hypothesis still won in all 1,000 PRGs of the generator's
-       random channels. It is not tried in the model's study, in the RTL or
-       against the cell ceiling.
-     - worked case in ``python3 model/test_projection.py``, which holds
-       today's outcome
+     - A pair is also left out when
+       ``L(v) + 2 sG <= max(L(tr G) - 10, 3) + L(gmax)``, gmax being the
+       larger g of its two layers (the specification's guards), since the odd
+       rotations move v by about ``2^-10 tr G (g1 + g2)``. In the model study
+       (``--between-beams``, 2,000 draws of each kind) rank 2 on such
+       channels goes from 119 of 1,788 dual-polarized and 92 of 1,978
+       free-phase PRGs (513 and 515 without the guards) to none, and no
+       direction is lost. The worked case now gives rank 1 with the
+       interferer along d. The standard study is the same row for row, and
+       on random channels every sent hypothesis still wins at ``hshift`` 1.
+       The scorer forms the limit in its group stage and carries it with the
+       pair as one 5-bit length. It adds no step (69 of 96 cycles), and the
+       partition grows by 49 cells to 77,945 against 78,000 (record 19).
+     - ``between_beams`` in the modulations run, whose 7 rank-2 words the
+       earlier scorer fails, ``guard_edges``, worked case and guard
+       self-tests, model study ``--between-beams``
    * - V9
      - Small channels. Below a ``tr G`` of about 2^13 the floors of the odd
        rotations (up to 8 LSB in each g) decide v, and below 256 nothing is
@@ -342,11 +348,26 @@ read rank 1.
        of 234 PRGs read rank 2 with the guards, against 39, 66 and 106
        without them. At ``hshift`` 6 and below at most 1 does.
      - medium
-     - Open. The specification's guards now give both limits. The limit
-       of V8 does not help here (95 and 162 at ``hshift`` 8 and 9). A
-       margin for the floors in the limit on v is not tried.
-     - ``guard_corners`` (carriers 1 and 3) and ``guard_edges`` hold the
-       RTL to the model in this range
+     - The limit of V8 never asks v for less than 2^3 to 2^4 of gmax (its
+       floor of 3), which sets it below a ``tr G`` of 8,192. In the model
+       study (``--small-channels``) rank 2 on the generator's rank-1
+       channels at ``hshift`` 7 to 11 (median ``tr G`` 2,800 to 16) falls
+       to 5, 5, 0, 1 and 0 of about 190 PRGs, against 39, 73, 141, 129 and
+       103 with the earlier guards and 29, 67, 107, 130 and 104 without any.
+       Between the beams at ``hshift`` 6 to 10 it is 29 to 117 of 240, below
+       the 75 to 162 without guards. On random channels rank 1 read as rank
+       2 is unchanged up to ``hshift`` 9 and is 111 against 104 of 240 at
+       ``hshift`` 10, the one setting in which the guards still raise it.
+       Rank 2 keeps its count up to ``hshift`` 10, and at ``hshift`` 11
+       (H entries of -1 and 0) falls from 170 to 79 of 240. A floor of 4
+       removed rank 2 on rank-1 channels entirely but left out most true
+       pairs below a ``tr G`` of about 64. On small rank-1 channels the
+       rank-1 choice still loses the direction in 27 to 77 of about 190
+       PRGs at ``hshift`` 7 to 9, which no limit on v changes. The floor
+       costs no cells beyond those of V8 (record 19).
+     - ``guard_edges``, whose words move with the floor either way,
+       ``guard_corners`` (carriers 1 and 3), model study
+       ``--small-channels``, guard self-tests
    * - V10
      - The text called a rank-1 hypothesis a beam, while the codebook's
        beams are the eight ``v_m``, and left the reader to find which
@@ -371,10 +392,10 @@ read rank 1.
        of 0 gives rank 1 either way.
      - medium
      - Case ``guard_corners``: hypothesis 0 wins the tie while left out in
-       4 PRGs, and 5 rank-2 winners have a layer whose g of 0 or below is
-       kept by the clamp under an 8-bit ``tr G``. With main's scorer the
-       modulations run fails with 66 errors, the 30, 17 and 19 words in
-       which main's model differs in ``rank1_channel``, ``guard_edges`` and
-       ``guard_corners``. The bench passes at both levels.
+       4 PRGs, and 7 rank-1 winners have a g of 0 or below that the clamp
+       keeps under an 8-bit ``tr G``. Its 5 rank-2 winners of that kind are
+       gone since the floor of V9 leaves out every pair with a layer of g
+       1. The bench passes at both levels, and record 19 gives the errors
+       of main's scorer.
      - ``guard_corners`` in the modulations run, guard self-tests of the
        second implementation

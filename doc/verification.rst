@@ -54,7 +54,9 @@ The diagonal term of a score uses the real part of ``P[b][b]``, since the
 rounding of ``T'`` leaves a small imaginary part there. The layer channels
 ``h1`` and ``h2`` reach -9,888 to 9,886 with a full-scale H, which is why they
 have 15 bits. The cases draw H with ``hshift`` 1, which bounds them to -4,944
-to 4,942, so full-scale H is covered only by the projection's unit runs.
+to 4,942 on random channels and channels on a beam and to about 5,800 in
+magnitude between the beams (``between_beams`` reaches 4,679), so full-scale
+H is covered only by the projection's unit runs.
 
 Stimulus generator
 ------------------
@@ -104,7 +106,13 @@ p = 0 to ``prg_count - 1`` in order. For each PRG:
    carrier's ``channel`` is 1, H has rank 1 instead: the response
    ``h_a = (rs(12) >>> hshift, rs(12) >>> hshift)`` for a = 0 to 3, then a
    beam ``rnd(32)`` with codes ``k_b`` as a rank-1 hypothesis, and
-   ``H[a][b] = rot(h_a, -k_b)``.
+   ``H[a][b] = rot(h_a, -k_b)``. When ``channel`` is 2, the same response
+   is followed by three port phases ``p_b = rnd(32)`` for b = 1 to 3, with
+   ``p_0 = 0``, and H[a][b] is h_a turned by ``-2 pi p_b / 32``. With
+   ``c_k = round(256 cos(2 pi k / 32))`` and ``s_k = c_((k + 24) mod 32)``,
+   that is ``((x c + y s) >>> 8, (y c - x s) >>> 8)`` for ``h_a = (x, y)``,
+   c and s of ``p_b``. Such a channel has rank 1 with its port response
+   mostly between the codebook's beams.
 2. The rank, ``1 + rnd(2)`` when the case's rank is 0 (random), else the
    case's rank. No draw is made for a fixed rank.
 3. The modulation, ``rnd(4)`` when the case's modulation is 4 (random), else
@@ -201,7 +209,8 @@ per line:
      - ``RANK2_THRESHOLD``
    * - 39 + c
      - ``channel``
-     - 0 for a random H, 1 for a rank-1 H
+     - 0 for a random H, 1 for a rank-1 H on a beam, 2 for a rank-1 H
+       between the beams
 
 A carrier with ``enabled`` 1 and ``prg_count`` 0 is enabled but gets no
 traffic. The testbench writes ``CARRIER_CFG`` with ``prg_count`` and
@@ -222,11 +231,10 @@ Cases
 
 All cases use the default thresholds, and all but ``tiny_channel``,
 ``tiny_ranks``, ``tiny_layers``, ``faint_residual``, ``near_noise``,
-``rank1_channel``, ``guard_edges`` and ``guard_corners`` use ``hshift`` 1 and
-``yshift`` 9. Only ``rank1_channel``, ``guard_edges`` and ``guard_corners``
-have rank-1 channels. No component of
-any case exceeds 1,891 (in ``guard_edges``, 1,579 in the others), so nothing
-saturates. Vectors arrive at one every four cycles, so a slot of a
+``rank1_channel``, ``guard_edges``, ``guard_corners`` and ``between_beams``
+use ``hshift`` 1 and ``yshift`` 9. Only ``rank1_channel``, ``guard_edges``,
+``guard_corners`` and ``between_beams`` have rank-1 channels. No component of
+any case exceeds 1,579, so nothing saturates. Vectors arrive at one every four cycles, so a slot of a
 carrier lasts at least ``14 * 4 * vectors per burst`` cycles.
 
 .. list-table::
@@ -312,9 +320,10 @@ carrier lasts at least ``14 * 4 * vectors per burst`` cycles.
      - 10,752
    * - ``guard_edges``
      - 1
-     - 8 PRGs a carrier, random rank and modulation, rank-1 channels with
-       ``hshift`` 8, 10 and 7 on carriers 0, 1 and 3 and a random one with
-       ``hshift`` 10 on carrier 2, ``yshift`` 0 to 3, ``namp`` 0 to 2
+     - 8 PRGs a carrier, random rank and modulation, a rank-1 channel on a
+       beam with ``hshift`` 8 and ``yshift`` 3 on carrier 0, rank-1 channels
+       between the beams with ``hshift`` 1, 4 and 6 and ``yshift`` 9, 6 and
+       4 on carriers 1 to 3, ``namp`` 1 or 2
      - 32
      - 10,752
    * - ``guard_corners``
@@ -322,6 +331,14 @@ carrier lasts at least ``14 * 4 * vectors per burst`` cycles.
      - 8 PRGs a carrier, random rank and modulation on rank-1 channels
        without noise, ``hshift`` 3 and ``yshift`` 14 on carriers 0 and 2,
        ``hshift`` 9 and ``yshift`` 2 on carriers 1 and 3
+     - 32
+     - 10,752
+   * - ``between_beams``
+     - 1
+     - 8 PRGs a carrier on rank-1 channels between the beams, rank 1 with
+       ``namp`` 2 on carrier 0, rank-1 QPSK without noise on carrier 1,
+       rank 1 at ``yshift`` 10 with ``namp`` 8 on carrier 2, random rank and
+       modulation with ``namp`` 8 on carrier 3
      - 32
      - 10,752
    * - ``errors``
@@ -435,14 +452,14 @@ the rows of the design review that the run covers.
    * - modulations
      - ``sweep_rank1``, ``sweep_rank2``, ``tiny_channel``, ``tiny_ranks``,
        ``tiny_layers``, ``faint_residual``, ``near_noise``, ``rank1_channel``,
-       ``guard_edges``, ``guard_corners``
+       ``guard_edges``, ``guard_corners``, ``between_beams``
      - each modulation at rank 1 and rank 2, rank-2 direction, a tie of
        scores and an exact power quotient, the ``tiny_channel`` slot sent
        twice so that each PRG passes through both divider lanes, then
        ``tiny_ranks`` on carrier 0, ``tiny_layers`` on all four,
        ``faint_residual`` on carrier 0, ``near_noise`` for the noise test
-       of the rank rule, and ``rank1_channel``, ``guard_edges`` and
-       ``guard_corners`` for the guards
+       of the rank rule, and ``rank1_channel``, ``guard_edges``,
+       ``guard_corners`` and ``between_beams`` for the guards
      - R5, S3, S4
    * - disable
      - ``small_counts``
@@ -558,9 +575,9 @@ the hypothesis search, from the covariance word and H to the direction,
 written from the specification alone. In about 4 s it compares the model's
 index, rank, best hypotheses, kept hypotheses and pairs, cut pair scores,
 rank tests and direction with its own on 400 random and edge inputs, 80 of
-the generator's PRGs and every PRG of ``rank1_channel``, ``guard_edges`` and
-``guard_corners``. With ``--count 100000`` it compares 100,000 inputs, which
-gave no mismatch.
+the generator's PRGs and every PRG of ``rank1_channel``, ``guard_edges``,
+``guard_corners`` and ``between_beams``. With ``--count 100000`` it compares
+100,000 inputs, which gave no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -642,18 +659,24 @@ gave no mismatch.
      - on 24 rank-1 channels exactly 11 beams and every pair are left out
        and every winner is rank 1, with a direction that holds at least 90%
        of the interferer wherever it reaches the antennas. On 200 random
-       channels nothing is left out, and at both limits equality leaves the
+       channels nothing is left out, and at every limit equality leaves the
        hypothesis out
-     - V2
+     - V2, V8, V9
    * - guard limits
-     - every limit of the guards moved by one bit either way changes a word
-       of ``guard_edges``
-     - V2
+     - each of the four limits of the guards (8 on g, 8 on v against
+       ``g1 g2``, 10 against ``tr G`` and the floor of 3) moved by one bit
+       either way changes a word of ``guard_edges``
+     - V2, V8, V9
    * - guard corners (second implementation)
      - in ``guard_corners`` a left-out hypothesis 0 wins the tie of n = 0 in
-       four PRGs, and at least five rank-2 winners have a layer whose g is 0
-       or below under an 8-bit ``tr G``
+       four PRGs, and at least five rank-1 winners have a g of 0 or below
+       under an 8-bit ``tr G``
      - V11
+   * - pair between the beams (second implementation)
+     - the worked case of row V8 leaves pair 38 out on the limit against
+       ``tr G`` and gives rank 1 with at least 90% of the interferer along
+       d, and without that limit rank 2 with none of it
+     - V8
 
 The other checks hold the packing, the generator's known values, the
 rotation table, the moment cut, the accumulator, the power code and its
@@ -1208,6 +1231,26 @@ standard deviation) even along the true direction. With the true direction
 the model classifies 41% to 43% of 64QAM and 54% to 60% of 256QAM PRGs
 correctly, close to the chain's own figures. 16QAM is right 79% to 84% of the
 time along the true direction.
+
+Rank-1 channels
+---------------
+
+Three options of the same script study the guards on channels of rank 1,
+each on its own draws. ``--rank1-channels`` uses the generator's channels on
+a beam at full scale and counts the PRGs whose direction holds less than half
+of the interferer. ``--between-beams`` draws ``H = h a^T`` with ``|h|`` from 0.3
+to 1 of 300, 1,000 or 1,400 and port phases off the codebook's grid (a
+dual-polarized pattern, or three free phases), a rank-1 QPSK interferer at
+64 or 512 and noise of 0, 2 or 8 LSB. ``--small-channels`` uses the
+generator's channels on a beam, between the beams and random, at ``hshift``
+1 and 6 to 11 with ``yshift`` of ``10 - hshift`` (0 at most) and ``namp`` 2.
+The last two run every draw with no guards, with the limit on v against
+``g1 g2`` alone, with the limit against ``tr G`` added, and with the model's
+own rule, and count PRGs whose sent layers reach the antennas. With the
+model's rule no rank-1 PRG reads rank 2 between the beams at full scale, and
+on small channels rank 2 is no more common than without guards except on
+random channels at ``hshift`` 10 (111 against 104 of 240). Both take under a
+minute on two processes.
 
 The expected words of the cases follow the specification as written, so these
 outcomes are part of what the testbench checks.

@@ -560,3 +560,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      -
      -
      - 11,210
+   * - :doc:`19_guard_review`
+     - ifc_carrier
+     - 33fd828
+     - synthesis with the guards' limit against tr G, ideal wires, before repair; size passes, 77,945 of 78,000
+     - -215.0
+     - -10,806
+     -
+     -
+     -
+     - 11,199

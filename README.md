@@ -28,13 +28,16 @@ the rule leaves out beams and pairs too weak against the channel's gain to be
 scored, which takes the lost directions on line-of-sight channels of rank 1
 on the beams' grid from about 90% of PRGs to none. The review of these guards
 (rows V8 to V11) found that between the beams a pair of weak layers still
-passes, in 42 of 758 dual-polarized line-of-sight PRGs against 195 without
-the guards (V8), and that on small channels they raise rank 2 (V9). V3 stays
+passed (V8), and that on small channels the guards raised rank 2 (V9). A
+limit on the pair's determinant against tr G, with a floor, now takes rank 2
+between the beams in the model study from 119 of 1,788 dual-polarized
+line-of-sight PRGs to none, and on small line-of-sight channels from up to
+143 of about 190 to at most 5 (`runs/19_guard_review.rst`). V3 stays
 open, since it needs wider mantissas on the pair path than the partition has
 room for. Synthesis is now the same
 byte for byte in every folder, and the partition with the new rule, its noise
-test and its guards has 77,896 cells against 78,000 (`runs/18_synthesis.rst`,
-`runs/18_rank_rule.rst`). No layout of the
+test and its guards has 77,945 cells against 78,000 (`runs/18_synthesis.rst`,
+`runs/18_rank_rule.rst`, `runs/19_guard_review.rst`). No layout of the
 new rule exists yet.
 The layouts in the table are of the RTL before the rank rule: the partition
 of 6f30a9b and the top of 3ef415b on its views, unless a row names another
@@ -52,7 +55,7 @@ estimate, since the banks have typical-only views.
 | Hold at SS and FF, 8 ps uncertainty | partition -2.4 ps at FF on one endpoint (`rst_n` into `reset_n`), met at SS and TT; top -34.0 ps at SS, -21.3 ps at FF (estimate, no hold buffers after the route) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
-| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,583 after synthesis, 77,896 without buffers and ties, against 78,000, with the rank rule's noise test and guards on the reproducible synthesis (the same netlist in every folder; 76,975 before the noise test, 77,796 before the guards); 76,718 in the layout of 6f30a9b | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
+| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,592 after synthesis, 77,945 without buffers and ties, against 78,000, with the rank rule's noise test and guards on the reproducible synthesis (the same netlist in every folder; 76,975 before the noise test, 77,796 before the guards, 77,896 before their limit against tr G); 76,718 in the layout of 6f30a9b | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
 | Top cells (ceiling 24,000) | 18,023 after synthesis, 16,768 without buffers and ties | `signoff run` (size) |
 | SLVT at most 35% of cells per level | partition 1.2% in the final database of 6f30a9b, and 2.2% after the ECO stage's flavour recovery on the layout of 64d628f (RVT 68.8%, LVT 29.0%); top 0.1% after placement (commit 16cc083) | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
 | At least 90% of flops behind clock gates | partition 99.2% (13,300 of 13,405) in the final database; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
@@ -119,14 +122,16 @@ Closed:
   shared machine.
 
 Open (each also in `signoff/pending`):
-- The guards' review rows V8 (rank-1 channels between the beams, high) and
-  V9 (tr G below about 2^13, medium) are open. V8 has a proposed limit
-  against tr G that is tried only in the review's second implementation.
+- The guards' limit against tr G (review rows V8 and V9) has not been
+  reviewed outside its change. On random channels at hshift 10 (tr G about
+  48) its floor still raises rank 2 by 7 of 240 PRGs, and between the beams
+  on small channels 29 to 117 of 240 rank-1 PRGs still read rank 2, fewer
+  than without guards (`runs/19_guard_review.rst`).
 - The rank rule's review row V3 (correlated channels) is high-severity and
   open. Its limit is the 12-bit mantissas of the pair path, and wider ones
-  would cost over 1,200 cells a bit (an estimate) against the 104 left under
+  would cost over 1,200 cells a bit (an estimate) against the 55 left under
   the partition's ceiling after the noise test of V1 (821 cells) and the
-  guards of V2 (100 cells). Gate-level simulation, equivalence, the mutant
+  guards of V2, V8 and V9 (149 cells). Gate-level simulation, equivalence, the mutant
   draw and a layout of the noise test and the guards have not run
   (`runs/18_rank_rule.rst`).
 - No layout of the new rank rule. The partition at the new outline
