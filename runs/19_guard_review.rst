@@ -392,8 +392,9 @@ Its 47 errors are exactly the words in which the earlier model differs from
 the new one: 7 in ``between_beams``, 9 in ``guard_edges``, 11 in
 ``guard_corners``, 17 in ``tiny_layers``, 1 in ``tiny_ranks`` and 1 in
 ``tiny_channel``, whose slot is sent twice. The limits moved by one bit
-either way change 1 to 3 words of the new ``guard_edges`` each, and lint
-(Verilator ``-Wall``) gives the same 15 warnings as before.
+either way change 1 to 3 words of the new ``guard_edges`` each. Lint
+(Verilator ``-Wall``) gives the same 15 warnings as before, and sign-off's
+design check passes at both levels (14 of 14 items each).
 
 Not checked
 ~~~~~~~~~~~
