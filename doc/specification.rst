@@ -333,17 +333,17 @@ leave more, in the units of G before the shared shift. Their 181/256 moves
 each of g1, g2, gr and gi by up to about 2^-12 of ``tr G``, and so v by up to
 about ``2^-10 * tr G * (g1 + g2)``. Their floors move each by up to 8, and v
 by up to about ``2^5 * gmax``. In those units the last limit asks that
-``v * 2^(2 sG)`` exceeds between 2^-10 and 2^-8 of ``tr G * gmax``, and at
-least between 2^3 and 2^4 of gmax, which sets the limit below a ``tr G`` of
-8,192.
+``v * 2^(2 sG)`` is at least between 2^-10 and 2^-8 of ``tr G * gmax``, and
+never less than between 2^3 and 2^4 of gmax, which sets the limit below a
+``tr G`` of 8,192.
 
 Without the limit against ``tr G``, a channel of rank 1 whose antenna
 response a lies between the codebook's beams lets a pair whose weaker layer
-has 1% to 4% of ``tr G`` pass on the error of the 181/256 alone. Without its
-floor of 2^3, small channels lose most: the floors of the rotations decide v
+has 1% to 4% of ``tr G`` pass on the error of the 181/256 alone. Without the
+floor of 3, small channels lose most: the floors of the rotations decide v
 there, and a pair left out on the other limits only hands the best place to
 another pair whose v is rounding as well. The floor sits at the floors'
-usual error rather than their largest, because a floor of 2^4 also leaves out
+usual error rather than their largest, because a floor of 4 also leaves out
 most true pairs below a ``tr G`` of about 64. With the floor, a layer whose g
 is clamped to 1 always leaves its pair out.
 
