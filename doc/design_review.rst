@@ -226,9 +226,18 @@ and the changed sections of the specification. INR is per receive antenna.
        wins rank 2, and the direction is zero or the interferer is
        projected out (43 of 78 PRGs at 40 dB).
      - high
-     - Open. Proposed: leave out beams whose gain is below 2^-8 of the
-       largest, and pairs whose det(G2) is below 2^-12 of g1 g2.
-     - none yet
+     - A beam whose gain is at most 8 bits shorter than ``tr(G)`` scores
+       n = 0, and a pair scores u' = 0 when a layer is such a beam or
+       ``L(v) <= L(g1) + L(g2) - 8`` (the specification's guards). In the
+       model the proposed 2^-12 of g1 g2 still lost 32 of 142 PRGs, since
+       the 12-bit cuts leave v an error of about 2^-10 of g1 g2. On
+       line-of-sight channels the direction was lost in 116 to 123 of about
+       130 rank-1 PRGs from 47 to 19 dB, and is now lost in none (record
+       18). Random channels leave nothing out. The scorer adds no step, and the
+       partition grows by 100 cells to 77,896 against 78,000.
+     - ``rank1_channel`` and ``guard_edges`` in the modulations run, which
+       fail on the scorer without the guards, model study
+       ``--rank1-channels``, guard self-tests
    * - V3
      - On correlated channels (0.9 at the handset, 0.3 within a
        polarization, 30 dB) the true rank-2 pair wins in 5 of 100 PRGs and
@@ -236,10 +245,18 @@ and the changed sections of the specification. INR is per receive antenna.
        magnifies the rounding of T', of the 181/256 rotation and of the
        12-bit cuts.
      - high
-     - Open. Rounding T' to nearest, a finer rotation constant and wider
-       mantissas brought the true pair to 71 of 100 in the review's own
-       script. Until then the study's limit is uncorrelated channels.
-     - none yet
+     - Open. On two such draws of the model (every two receive antennas
+       at 0.9, or 0.9 to the power of their distance, 29 dB) the true pair
+       wins in 153 and 174 of 200 rank-2 PRGs and 13 and 11 of 200 rank-1
+       PRGs read rank 2, while a floating-point pair score on the same R
+       and H finds every pair. The review's 5 of 100 was not reproduced.
+       Rounding T' to nearest alone gives 153 and 175 pairs, and a rotation
+       constant of 46341/2^16 alone 152 and 176 (record 18). The 12-bit
+       mantissas of the pair path set the limit, with 176, 186 and 196 true
+       pairs at 13, 14 and 16 bits on the first draw, at an estimated 1,200
+       cells a bit against the 55 now left. Until then the study's limit is
+       uncorrelated channels.
+     - model study of record 18 (its script is not kept)
    * - V4
      - The margins behind the default of 8 rest on the model's generator
        (namp, yshift), which the text does not define. A noise-free rank-2
@@ -268,3 +285,117 @@ and the changed sections of the specification. INR is per receive antenna.
      - The scorer takes 69 of the 96 cycles (record 18). The workload run
        measures the interval at the ports.
      - ``workload`` (``FIGURE prg_cycles``)
+
+Review of the guards
+--------------------
+
+The guards of row V2 change the rank rule again, so they were reviewed the
+same way, by a reviewer who had no part in them, from the requirements and
+the changed sections of the specification. The reviewer worked cases by hand
+and in a second implementation of the hypothesis search written from the
+text alone. It agrees with the model on 100,000 random and edge inputs, in
+index, rank, kept hypotheses and pairs, cut pair scores, rank tests and
+direction. The standard study (``--confusion``) is the same row for row with
+and without the guards, and nothing is left out on 3,000 uncorrelated
+full-scale channels. On the correlated channels of V3 some pair is left out
+in 15 and 53 of 3,000 channels, so a rank-2 interferer on that pair would
+read rank 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V8
+     - A rank-1 channel whose port response lies between the codebook's
+       beams. With ``H = h a^T`` rounded, h = (1000, 1000i, -700 + 700i,
+       500 - 800i), port phases of 0, 0, -22.5 and -292.5 degrees and a
+       noiseless QPSK interferer on hypothesis 0, pair 38 (layers 12 and 30
+       at 2% and 13% of ``tr G``) has v of 26,487 against a limit of 16,384
+       where det(G2) is 0. It passes both rank tests and wins rank 2, and
+       its direction holds none of the interferer. Main's rule gives rank 1
+       there. On dual-polarized line-of-sight channels with random phases,
+       42 of 758 rank-1 PRGs read rank 2 and lose the direction this way
+       (195 without the guards), and 60 of 999 with four free port phases
+       (264). The generator's rank-1 channels lie on the beams' grid, where
+       it does not happen.
+     - high
+     - A pair is also left out when
+       ``L(v) + 2 sG <= max(L(tr G) - 10, 3) + L(gmax)``, gmax being the
+       larger g of its two layers (the specification's guards), since the odd
+       rotations move v by about ``2^-10 tr G (g1 + g2)``. In the model study
+       (``--between-beams``, 2,000 draws of each kind) rank 2 on such
+       channels goes from 119 of 1,788 dual-polarized and 92 of 1,978
+       free-phase PRGs (513 and 515 without the guards) to none, and no
+       direction is lost. The worked case now gives rank 1 with the
+       interferer along d. The standard study is the same row for row, and
+       on random channels every sent hypothesis still wins at ``hshift`` 1.
+       The scorer forms the limit in its group stage and carries it with the
+       pair as one 5-bit length. It adds no step (69 of 96 cycles), and the
+       partition grows by 49 cells to 77,945 against 78,000 (record 19).
+     - ``between_beams`` in the modulations run, whose 7 rank-2 words the
+       earlier scorer fails, ``guard_edges``, worked case and guard
+       self-tests, model study ``--between-beams``
+   * - V9
+     - Small channels. Below a ``tr G`` of about 2^13 the floors of the odd
+       rotations (up to 8 LSB in each g) decide v, and below 256 nothing is
+       left out. On the generator's rank-1 channels at ``hshift`` 7, 8 and
+       9 (median ``tr G`` 2,650, 674 and 176), 42 of 240, 97 of 234 and 158
+       of 234 PRGs read rank 2 with the guards, against 39, 66 and 106
+       without them. At ``hshift`` 6 and below at most 1 does.
+     - medium
+     - The limit of V8 never asks v for less than 2^3 to 2^4 of gmax (its
+       floor of 3), which sets it below a ``tr G`` of 8,192. In the model
+       study (``--small-channels``) rank 2 on the generator's rank-1
+       channels at ``hshift`` 7 to 11 (median ``tr G`` 2,800 to 16) falls
+       to 5, 5, 0, 1 and 0 of about 190 PRGs, against 39, 73, 141, 129 and
+       103 with the earlier guards and 29, 67, 107, 130 and 104 without any.
+       Between the beams at ``hshift`` 6 to 10 it is 29 to 117 of 240, below
+       the 75 to 162 without guards. On random channels rank 1 read as rank
+       2 is unchanged up to ``hshift`` 9 and is 111 against 104 of 240 at
+       ``hshift`` 10, the one setting in which the guards still raise it.
+       Rank 2 keeps its count up to ``hshift`` 10, and at ``hshift`` 11
+       (H entries of -1 and 0) falls from 170 to 79 of 240. A floor of 4
+       removed rank 2 on rank-1 channels entirely but left out most true
+       pairs below a ``tr G`` of about 64. On small rank-1 channels the
+       rank-1 choice still loses the direction in 27 to 77 of about 190
+       PRGs at ``hshift`` 7 to 9, which no limit on v changes. The floor
+       costs no cells beyond those of V8 (record 19).
+     - ``guard_edges``, whose words move with the floor either way,
+       ``guard_corners`` (carriers 1 and 3), model study
+       ``--small-channels``, guard self-tests
+   * - V10
+     - The text called a rank-1 hypothesis a beam, while the codebook's
+       beams are the eight ``v_m``, and left the reader to find which
+       hypothesis each layer of a pair is (layer 2 of pair 32 is hypothesis
+       18). It used u' before defining it, put the limit on g between 2^-9
+       and 2^-7 of the mean gain where it lies between 2^-8 and 2^-7, held
+       the limit on v above the error in v although only the 12-bit cuts
+       are below it (V8), and did not say that a left-out hypothesis 0 wins
+       when every kept n is 0.
+     - low
+     - Reworded in the specification's guards, with the layers of each
+       pair, the tie, and the ``tr G`` of 256 below which nothing is left
+       out.
+     - second implementation in ``python3 model/test_projection.py``
+   * - V11
+     - No case decided the tie that a left-out hypothesis wins, or the
+       clamp of g before its length. A scorer that dropped left-out
+       hypotheses from the maximum, or took the length of g before clamping
+       it, matched every case's words (second implementation with each
+       change, on every PRG of every case). Dropping left-out pairs from
+       their maximum cannot be seen at the ports, since a best pair with u'
+       of 0 gives rank 1 either way.
+     - medium
+     - Case ``guard_corners``: hypothesis 0 wins the tie while left out in
+       4 PRGs, and 7 rank-1 winners have a g of 0 or below that the clamp
+       keeps under an 8-bit ``tr G``. Its 5 rank-2 winners of that kind are
+       gone since the floor of V9 leaves out every pair with a layer of g
+       1. The bench passes at both levels, and record 19 gives the errors
+       of main's scorer.
+     - ``guard_corners`` in the modulations run, guard self-tests of the
+       second implementation

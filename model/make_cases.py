@@ -18,7 +18,7 @@ CARRIER_FIELDS = ["prg_count", "half_last", "rank", "modulation", "hshift", "ysh
 # hshift 1 keeps the layer channel of every hypothesis within its 14 bits, and
 # yshift 9 keeps a rank-2 interferer clear of saturation.
 BASE = dict(prg_count=0, half_last=0, rank=0, modulation=4, hshift=1, yshift=9, namp=8,
-            enabled=1, diag=0, a3re=0, a3im=0)
+            enabled=1, diag=0, a3re=0, a3im=0, channel=0)
 
 
 def carrier(**fields):
@@ -120,6 +120,41 @@ CASES = {
         NO_TRAFFIC,
         NO_TRAFFIC,
     ]),
+    # Line-of-sight channels of rank 1, where most beams and every pair see the interferer
+    # through one antenna response. Null beams and singular pairs then win on rounding alone
+    # unless the guards leave them out.
+    "rank1_channel": dict(seed=0x1C4A, slots=1, carriers=[
+        carrier(prg_count=8, rank=1, namp=2, channel=1),
+        carrier(prg_count=8, rank=2, namp=2, channel=1),
+        carrier(prg_count=8, rank=1, yshift=11, namp=16, channel=1),
+        carrier(prg_count=8, channel=1),
+    ]),
+    # Small and large rank-1 channels, on the beams' grid and between the beams, whose gains and
+    # pair determinants often sit one bit from the guards' limits. With this seed each of the
+    # four limits moved by one bit either way changes 1 to 3 words.
+    "guard_edges": dict(seed=0x6E02, slots=1, carriers=[
+        carrier(prg_count=8, channel=1, hshift=8, yshift=3, namp=2),
+        carrier(prg_count=8, channel=2, hshift=1, namp=2),
+        carrier(prg_count=8, channel=2, hshift=4, yshift=6, namp=2),
+        carrier(prg_count=8, channel=2, hshift=6, yshift=4, namp=1),
+    ]),
+    # Rank-1 channels where the guards' corner rules decide. On carriers 0 and 2 the residual is
+    # faint, so in four PRGs every kept beam has n = 0 and hypothesis 0 wins the tie although it
+    # is left out. On carriers 1 and 3 tr G has 8 bits, and a beam whose g is 0 or below is kept
+    # only because g is clamped to 1 before its length is taken.
+    "guard_corners": dict(seed=0x6103, slots=1, carriers=[
+        carrier(prg_count=8, channel=1, hshift=3, yshift=14, namp=0),
+        carrier(prg_count=8, channel=1, hshift=9, yshift=2, namp=0),
+    ] * 2),
+    # Rank-1 channels whose port phases lie between the codebook's beams. The odd rotations
+    # then leave some pair of weak layers a v well above the limit against g1 g2, and with
+    # this seed seven PRGs read rank 2 unless v is also held against tr(G).
+    "between_beams": dict(seed=0xB700, slots=1, carriers=[
+        carrier(prg_count=8, rank=1, namp=2, channel=2),
+        carrier(prg_count=8, rank=1, modulation=0, namp=0, channel=2),
+        carrier(prg_count=8, rank=1, yshift=10, namp=8, channel=2),
+        carrier(prg_count=8, channel=2),
+    ]),
     "errors": dict(seed=0xE770, slots=3, carriers=[
         carrier(prg_count=2),
         carrier(prg_count=4, half_last=1),
@@ -155,6 +190,7 @@ def config_lines(case):
     lines += [cfg["diag"] for cfg in case["carriers"]]
     lines += [cfg["a3re"] for cfg in case["carriers"]]
     lines += [cfg["a3im"] for cfg in case["carriers"]]
+    lines += [cfg["channel"] for cfg in case["carriers"]]
     return lines
 
 

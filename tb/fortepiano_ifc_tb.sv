@@ -399,8 +399,8 @@ module fortepiano_ifc_tb;
     for (int i = 0; i < 64; i++)
       case_words[i] = 32'hFFFF_FFFF;
     $readmemh(path, case_words);
-    if (case_words[50] === 32'hFFFF_FFFF || case_words[51] !== 32'hFFFF_FFFF)
-      fail({"case file does not hold 51 words: ", path});
+    if (case_words[54] === 32'hFFFF_FFFF || case_words[55] !== 32'hFFFF_FFFF)
+      fail({"case file does not hold 55 words: ", path});
 
     case_seed = case_words[0];
     case_slots = case_words[1];
@@ -512,17 +512,21 @@ module fortepiano_ifc_tb;
       case (c)
         0: u_source0.configure(case_seed, bench_seed, case_slots, prg_count[c], half_last[c], case_words[base + 2],
                                case_words[base + 3], case_words[base + 4], case_words[base + 5], case_words[base + 6],
-                               case_words[39 + c], case_words[43 + c], case_words[47 + c]);
+                               case_words[39 + c], case_words[43 + c], case_words[47 + c],
+                               case_words[51 + c]);
         1: u_source1.configure(case_seed, bench_seed, case_slots, prg_count[c], half_last[c], case_words[base + 2],
                                case_words[base + 3], case_words[base + 4], case_words[base + 5], case_words[base + 6],
-                               case_words[39 + c], case_words[43 + c], case_words[47 + c]);
+                               case_words[39 + c], case_words[43 + c], case_words[47 + c],
+                               case_words[51 + c]);
         2: u_source2.configure(case_seed, bench_seed, case_slots, prg_count[c], half_last[c], case_words[base + 2],
                                case_words[base + 3], case_words[base + 4], case_words[base + 5], case_words[base + 6],
-                               case_words[39 + c], case_words[43 + c], case_words[47 + c]);
+                               case_words[39 + c], case_words[43 + c], case_words[47 + c],
+                               case_words[51 + c]);
         default: u_source3.configure(case_seed, bench_seed, case_slots, prg_count[c], half_last[c],
                                      case_words[base + 2], case_words[base + 3], case_words[base + 4],
                                      case_words[base + 5], case_words[base + 6], case_words[42],
-                                     case_words[46], case_words[50]);
+                                     case_words[46], case_words[50],
+                                     case_words[54]);
       endcase
     end
   endtask
@@ -1509,6 +1513,26 @@ module fortepiano_ifc_tb;
 
     // A synthetic pair whose noise test passes by 80 in a y of 2^27
     load_case("noise_tie");
+    program_case();
+    configure_sources();
+    run_slots(0, 1, traffic_mask());
+
+    // Rank-1 channels, whose null beams and singular pairs the guards leave out, then gains
+    // one bit from the guards' limits, then a left-out beam that wins a tie and gains clamped
+    // to 1 against an 8-bit tr G, then rank-1 channels between the beams
+    load_case("rank1_channel");
+    program_case();
+    configure_sources();
+    run_slots(0, 1, traffic_mask());
+    load_case("guard_edges");
+    program_case();
+    configure_sources();
+    run_slots(0, 1, traffic_mask());
+    load_case("guard_corners");
+    program_case();
+    configure_sources();
+    run_slots(0, 1, traffic_mask());
+    load_case("between_beams");
     program_case();
     configure_sources();
     run_slots(0, 1, traffic_mask());

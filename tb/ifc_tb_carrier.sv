@@ -45,6 +45,7 @@ module ifc_tb_carrier #(
   int diag;
   int antenna3_re;
   int antenna3_im;
+  int channel_kind;
 
   // Random streams
   logic [31:0] data_state;
@@ -147,7 +148,8 @@ module ifc_tb_carrier #(
   task automatic configure(input logic [31:0] seed, input logic [31:0] bench_seed, input int slots, input int count,
                            input int half,
                            input int rank, input int modulation, input int h_shift, input int y_shift,
-                           input int amplitude, input int diag_amplitude, input int a3re, input int a3im);
+                           input int amplitude, input int diag_amplitude, input int a3re, input int a3im,
+                           input int kind);
     prg_count = count;
     half_last = half;
     rank_setting = rank;
@@ -158,6 +160,7 @@ module ifc_tb_carrier #(
     diag = diag_amplitude;
     antenna3_re = a3re;
     antenna3_im = a3im;
+    channel_kind = kind;
     case_seed = seed;
     case_slots = (slots > 0) ? slots : 1;
     clean_sent = 0;
@@ -220,6 +223,19 @@ module ifc_tb_carrier #(
     endcase
   endfunction
 
+  // Rotation by -2 pi k / 32, with a cosine table of 256 and each part rounded down
+  localparam int COSINE[32] = '{256, 251, 237, 213, 181, 142, 98, 50, 0, -50, -98, -142, -181, -213, -237, -251,
+                                -256, -251, -237, -213, -181, -142, -98, -50, 0, 50, 98, 142, 181, 213, 237, 251};
+
+  function automatic void turn(input int x, input int y, input int k, output int re, output int im);
+    int cosine;
+    int sine;
+    cosine = COSINE[k % 32];
+    sine = COSINE[(k + 24) % 32];
+    re = (x * cosine + y * sine) >>> 8;
+    im = (y * cosine - x * sine) >>> 8;
+  endfunction
+
   function automatic logic [95:0] pack(input int re [4], input int im [4]);
     logic [95:0] word;
     for (int a = 0; a < 4; a++) begin
@@ -235,12 +251,39 @@ module ifc_tb_carrier #(
     int n;
     int re [4];
     int im [4];
+    int beam [4];
+    int phase [4];
 
     for (int p = 0; p < prg_count; p++) begin
-      for (int a = 0; a < 4; a++) begin
-        for (int b = 0; b < 4; b++) begin
-          h_re[p][a][b] = rs(12) >>> hshift;
-          h_im[p][a][b] = rs(12) >>> hshift;
+      if (channel_kind == 0) begin
+        for (int a = 0; a < 4; a++) begin
+          for (int b = 0; b < 4; b++) begin
+            h_re[p][a][b] = rs(12) >>> hshift;
+            h_im[p][a][b] = rs(12) >>> hshift;
+          end
+        end
+      end else begin
+        // rank 1: one antenna response, rotated over the ports by the negated codes of a beam
+        for (int a = 0; a < 4; a++) begin
+          re[a] = rs(12) >>> hshift;
+          im[a] = rs(12) >>> hshift;
+        end
+        if (channel_kind == 2) begin
+          // or by port phases in steps of 1/32 of a turn, between the beams
+          phase[0] = 0;
+          for (int b = 1; b < 4; b++)
+            phase[b] = rnd(32);
+          for (int a = 0; a < 4; a++)
+            for (int b = 0; b < 4; b++)
+              turn(re[a], im[a], phase[b], h_re[p][a][b], h_im[p][a][b]);
+        end else begin
+          index = rnd(32);
+          m = index / 4;
+          n = index % 4;
+          beam = '{0, m, 2 * n, 2 * n + m};
+          for (int a = 0; a < 4; a++)
+            for (int b = 0; b < 4; b++)
+              rotate(re[a], im[a], -beam[b], h_re[p][a][b], h_im[p][a][b]);
         end
       end
       if (diag > 0) begin

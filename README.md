@@ -25,9 +25,9 @@ no route. The top has not closed on these views: after its route it reads
 setup -136.2 ps at SS, set by the stream TVALID inputs into the partitions,
 which keep too little of their budget inside the partition, and hold -31.9 ps
 at FF on the lookup request inputs (`runs/19_top_on_early_noise_views.rst`).
-The rank rule's rows V2, V3, V8 and V9 (rank-1 channels, correlated channels)
-are worked on branch `rank-v2`, not yet on main, since that RTL needs a new
-layout. Timing at the top is an estimate, since the banks have typical-only
+The rank rule's guards for rows V2, V8 and V9 (rank-1 channels) are now in
+the RTL, bit-exact with the model (`runs/19_guard_review.rst`), and row V3
+(correlated channels) stays open; that RTL is not yet laid out. Timing at the top is an estimate, since the banks have typical-only
 views. The figures below name their run and commit. The partition's come
 from its layout built with the flow of fa5d894 (run record 19), whose RTL,
 constraints and stage scripts are those of this commit; the top's come from
@@ -42,7 +42,7 @@ its route on those views (run record 19) or, where a row says so, from
 | Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+4.9 ps at FF, run record 19); top +6.5 ps at SS and -12.3 ps at FF on the lookup request inputs after its ECO (estimate, run record 19) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
-| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,536 after synthesis, 77,796 without buffers and ties, against 78,000, with the rank rule's noise test on the reproducible synthesis (the same netlist in every folder; 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
+| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,592 after synthesis, 77,945 without buffers and ties, against 78,000, with the rank rule's noise test and guards on the reproducible synthesis (the same netlist in every folder; 76,975 before the noise test, 77,796 before the guards, 77,896 before their limit against tr G); 76,718 in the layout of 6f30a9b | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
 | Top cells (ceiling 24,000) | 18,023 after synthesis, 16,768 without buffers and ties | `signoff run` (size) |
 | SLVT at most 35% of cells per level | partition 2.3% in the final database of run record 19 (RVT 68.0%, LVT 29.7%); top 0.1% after placement (commit 16cc083) | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
 | At least 90% of flops behind clock gates | partition 99.2% (13,486 of 13,591) in the final database of run record 19; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
@@ -112,14 +112,16 @@ Closed:
   machine shared with a layout run.
 
 Open (each also in `signoff/pending`):
-- The rank rule's review rows V2 (channels of rank 1) and V3 (correlated
-  channels) are high-severity and open on main. Row V1 (a rank-1 interferer
-  below about 15 dB INR per antenna read as rank 2) has its noise test in the
-  RTL and the layout (821 cells). Branch `rank-v2` carries guards for V2 with
-  the review's rows V8 and V9 mended (77,945 cells against 78,000, bench at
-  both levels), reviewed independently, and V3's cheap parts measured
-  without gain; it is not merged, because it needs a layout of its own
-  (`runs/19_guard_review.rst` on that branch).
+- The guards' limit against tr G (review rows V8 and V9) has not been
+  reviewed outside its change. On random channels at hshift 10 (tr G about
+  48) its floor still raises rank 2 by 7 of 240 PRGs, and between the beams
+  on small channels 29 to 117 of 240 rank-1 PRGs still read rank 2, fewer
+  than without guards (`runs/19_guard_review.rst`).
+- The rank rule's review row V3 (correlated channels) is high-severity and
+  open. Its limit is the 12-bit mantissas of the pair path, and wider ones
+  would cost over 1,200 cells a bit (an estimate) against the 55 left under
+  the partition's ceiling after the noise test of V1 (821 cells) and the
+  guards of V2, V8 and V9 (149 cells) (`runs/18_rank_rule.rst`).
 - The partition's own mutant draw on the new scorer catches 25 of 30
   against 26. Of its five survivors, two are proved equivalent by the
   project's own proofs and three are argued equivalent, among them 28, which
@@ -200,7 +202,8 @@ default `/opt/orfs/flow`).
 | `make ci` | the test command, as run by CI |
 | `scripts/run_bench.sh` | builds the testbench with Verilator and runs every run |
 | `python3 model/test_model.py` | the model's own checks |
-| `python3 tests/formal/mutant_proof.py N` | equivalence proof of surviving mutant N (12, 14, 18 or 29 of the partition, 28, 90, 92 or 101 of the top), `--control` for a change that must fail |
+| `python3 model/test_projection.py` | a second implementation of the hypothesis search, from the specification alone, against the model (`--count N` for N random and edge inputs) |
+| `python3 tests/formal/mutant_proof.py N` | equivalence proof of surviving mutant N (12, 14, 15 or 18 of the partition, 28, 90, 92 or 101 of the top), `--control` for a change that must fail |
 | `make place-carrier`, `make route-carrier`, `make final-carrier` | the partition's flow to placement, routing, and final views with GDS |
 | `make place-top`, `make route-top`, `make final-top` | the top's flow to placement, routing, and final views with GDS, on the partition's views |
 | `make scan-shift-carrier`, `make scan-shift-top`, `make loc-carrier`, `make loc-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make summed-drop`, `make signoff-power-ratios` | the project's own checks |
