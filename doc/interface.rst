@@ -339,7 +339,10 @@ takes from a partition next to the partition's east pins.
    * - ``pwr_sleep_ack``
      - out
      - 1
-     - the partition is asleep, with both TREADYs low
+     - the partition takes the request: both TREADYs fall on the next edge,
+       and stay low while it is high; the top closes the carrier gate from
+       its own register of the acknowledge, so both TREADYs are low before the
+       gate closes
    * - ``scan_en``
      - in
      - 1

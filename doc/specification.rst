@@ -720,9 +720,10 @@ Sleep
 
 A carrier is put to sleep when it has been idle between slots for 16 cycles:
 no slot in progress, no moment result waiting, and no TVALID on its streams.
-The top raises ``pwr_sleep_req``. The partition, if still idle, drops both
-TREADYs and raises ``pwr_sleep_ack``, and the top then closes the carrier
-gate. A TVALID on either stream, seen at the top's pins, opens the gate and
+The top raises ``pwr_sleep_req``. The partition, if still idle, raises
+``pwr_sleep_ack`` and drops both TREADYs on the next edge, and the top then
+closes the carrier gate from its own register of the acknowledge, so both
+TREADYs are low before the gate closes. A TVALID on either stream, seen at the top's pins, opens the gate and
 drops ``pwr_sleep_req``. The partition drops ``pwr_sleep_ack`` and raises its
 TREADYs again. A TVALID that arrives during the handshake cancels it. A
 sleeping carrier keeps its state.
