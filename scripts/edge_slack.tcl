@@ -1,5 +1,5 @@
-# Worst setup at SS and hold at FF of the top's partition edges and lookup ports, one line a group
-# LEVEL=fortepiano_ifc [BUILD_DIR=...] [VIEW_DIR=...] DATABASE=5_cts.odb [MODE=func] openroad -no_init -exit scripts/edge_slack.tcl
+# Worst setup and hold of the top's partition edges and lookup ports, one line a group
+# LEVEL=fortepiano_ifc [BUILD_DIR=...] [VIEW_DIR=...] DATABASE=5_cts.odb [MODE=func] [CORNER=SS|FF] openroad -no_init -exit scripts/edge_slack.tcl
 
 source flow/config.tcl
 set ::env(SIGNOFF_MODE) func
@@ -12,11 +12,28 @@ set view_dir $build_dir/partition
 if {[info exists ::env(VIEW_DIR)]} {
   set view_dir $::env(VIEW_DIR)
 }
+# Both corners as in the flow, setup read at SS and hold at FF, or one corner
+# as at sign-off, both checks read at that corner.
 set_thread_count $threads
-read_corner_libraries [dict create SS $view_dir/ifc_carrier_ss.lib FF $view_dir/ifc_carrier_ff.lib]
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+  set setup_corner $corner
+  set hold_corner $corner
+  set corners [list $corner]
+  source $platform/liberty_suppressions.tcl
+  define_corners $corner
+  foreach file [concat [cell_libraries $corner $repair_flavours] $macro_libraries \
+      $view_dir/ifc_carrier_[string tolower $corner].lib] {
+    read_liberty -corner $corner $file
+  }
+} else {
+  set setup_corner SS
+  set hold_corner FF
+  set corners {SS FF}
+  read_corner_libraries [dict create SS $view_dir/ifc_carrier_ss.lib FF $view_dir/ifc_carrier_ff.lib]
+}
 read_db $build_dir/$::env(DATABASE)
 set_dont_use $repair_dont_use
-read_constraints sdc/fortepiano_ifc.sdc
 set_parasitic_model
 
 # Parasitics as the stage that wrote the database had them
@@ -28,7 +45,11 @@ if {[grt::have_routes]} {
   estimate_parasitics -placement
   set parasitics placement
 }
-puts "edge slack: $::env(DATABASE), $::env(SIGNOFF_MODE), parasitics from $parasitics"
+
+# The SDC measures the mean clock arrival as it is read, so it comes after the
+# parasitics, as at sign-off.
+read_constraints sdc/fortepiano_ifc.sdc
+puts "edge slack: $::env(DATABASE), $::env(SIGNOFF_MODE), corners [join $corners {, }], parasitics from $parasitics"
 
 proc partition_pins {patterns} {
   set pins {}
@@ -65,6 +86,7 @@ set groups [list \
   scan to [partition_pins {scan_in* scan_en}] \
   pwr_sleep_req to [partition_pins pwr_sleep_req] \
   lu_req from [get_ports lu_req_*] \
+  lu_rsp to [get_ports {lu_ready lu_rsp_*}] \
   mom_data through [partition_pins {mom_data* mom_valid}] \
   sts through [partition_pins sts_*] \
   tready through [partition_pins {chn_tready res_tready}] \
@@ -75,14 +97,14 @@ foreach {name direction pins} $groups {
   if {![llength $pins]} {
     fail "edge slack: no pin in group $name"
   }
-  puts [format "%-14s setup SS %s" $name [worst max SS $direction $pins]]
-  puts [format "%-14s hold FF  %s" $name [worst min FF $direction $pins]]
+  puts [format "%-14s setup %s %s" $name $setup_corner [worst max $setup_corner $direction $pins]]
+  puts [format "%-14s hold %s  %s" $name $hold_corner [worst min $hold_corner $direction $pins]]
 }
 
 # Skew between the levels
 # The partitions' registers stand at their clk pin's midpoint plus the
 # register mean written beside the view.
-foreach corner {SS FF} {
+foreach corner $corners {
   set file $view_dir/ifc_carrier_[string tolower $corner]_clock.txt
   set handle [open $file]
   if {![regexp {register mean ([-0-9.]+) ps} [read $handle] -> mean]} {
@@ -100,7 +122,7 @@ foreach corner {SS FF} {
   puts [format "levels %s: top registers %.1f ps, partition registers %.1f ps, top %+.1f ps from them" \
     $corner $top $partition [expr {$top - $partition}]]
 }
-foreach corner {SS FF} {
+foreach corner $corners {
   puts [format "whole top %s: setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
