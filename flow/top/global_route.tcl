@@ -96,6 +96,48 @@ foreach box $partition_boxes top $channel_tops bottom $channel_bottoms {
 }
 puts "stream crossings: M2 to M5 blocked in $channels channels"
 
+# Partition side edges
+# The partition's M6 obstruction reaches its east and west edges, while the
+# top routes M7 over it. On the routed top a net came down from the last M7
+# track over carrier 2's east edge, 32 nm inside it, and the M6 landing of its
+# via (27 nm each side of the cut) overlapped the obstruction, the one short
+# that the detailed route and the ECO both kept. The global route had given
+# the net M7 and M6 in the cell that straddles the edge, where only M7 is free
+# over the partition. M7 is blocked along those edges from 0.6 um inside, more
+# than one routing cell (0.57 um), to 0.06 um outside, where a landing keeps
+# one M6 spacing from the obstruction.
+set m7 [$tech findLayer M7]
+set band_inside [expr {round(0.6 * $dbu)}]
+set band_outside [expr {round(0.06 * $dbu)}]
+set side_bands 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ifc_carrier"} continue
+  if {[$inst getOrient] ne "R0"} {
+    fail "[$inst getName] is placed [$inst getOrient], and the side bands expect R0"
+  }
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[[$obstruction getTechLayer] getName] ne "M6"} continue
+    set bottom [expr {$y + [$obstruction yMin]}]
+    set top [expr {$y + [$obstruction yMax]}]
+    if {$x + [$obstruction xMax] == [$box xMax]} {
+      odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $band_inside}] $bottom \
+        [expr {[$box xMax] + $band_outside}] $top
+      incr side_bands
+    }
+    if {$x + [$obstruction xMin] == [$box xMin]} {
+      odb::dbObstruction_create $block $m7 [expr {[$box xMin] - $band_outside}] $bottom \
+        [expr {[$box xMin] + $band_inside}] $top
+      incr side_bands
+    }
+  }
+}
+if {$side_bands != 8} {
+  fail "found $side_bands partition side edges under M6, expected 8"
+}
+puts "partition side edges: M7 blocked along $side_bands edges"
+
 proc stage_time {label} {
   puts "[clock format [clock seconds] -format %H:%M:%S] $label"
 }
