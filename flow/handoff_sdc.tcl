@@ -17,7 +17,10 @@ foreach corner {SS FF} {
 }
 
 # The SDC picks the reference pin of its port budgets as it is read, so it
-# is read on the extracted wires with both corners loaded, as at sign-off.
+# is read on the extracted wires. Both corners are loaded, as in the flow, so
+# that one file serves both. The lookup budgets then keep the reference pin
+# with its offset from the mean taken off, and count from the mean exactly in
+# setup at SS and hold at FF, as sign-off's sessions of one corner do.
 set ::env(SIGNOFF_MODE) $mode
 read_constraints sdc/$level.sdc
 
@@ -36,6 +39,8 @@ set notes {
   {The first synchronizer stage may go metastable, so the resets take no hold check.}
   {^set_timing_derate -cell_delay .*fakeram}
   {The SRAM views are typical only (0.7 V, 25 C), so their delays take 10% at every corner.}
+  {^set_(input|output)_delay .*lu_}
+  {The lookup budgets count from the mean clock arrival itself. Each delay is the budget moved by the reference register's offset from the mean, taken at its late arrival at SS for -max and at its early arrival at FF for -min, so that setup at SS and hold at FF count from the mean exactly.}
   {^set_(input|output)_delay .*-reference_pin}
   {Port budgets count from the clock pin of the register nearest the block's mean clock arrival.}
 }

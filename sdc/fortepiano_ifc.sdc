@@ -76,10 +76,54 @@ if {$mode eq "shift"} {
   set other_budget 380
 }
 
+# Lookup port
+# The detector's clock does not pass through this block's delay line, so the
+# lookup budgets count from the mean arrival itself. From a reference register
+# they counted the port, the delay line and the first tree levels, which that
+# register shares with the request registers, twice (57 ps at SS, 43 ps at FF),
+# since OpenSTA gives an input delay's reference pin no reconvergence credit.
+# With one corner loaded, as at sign-off, the delays are numbers. With several,
+# as in the flow, one number cannot serve means that lie about 290 ps apart, so
+# the reference register stays and each delay moves by its offset from the
+# mean, taken at its late arrival at the slowest corner for -max and at its
+# early arrival at the fastest for -min. Setup at SS and hold at FF then count
+# from the mean exactly, and the other two checks differ from a reading of one
+# corner by the change of that offset between the corners (20 to 23 ps).
+proc set_lookup_budget {clock budget ports} {
+  set reference [at_mean_arrival $clock]
+  set inputs [get_ports -filter "direction == input" $ports]
+  set outputs [get_ports -filter "direction == output" $ports]
+  if {[llength $reference] == 2} {
+    set_port_budget $reference $budget $ports
+    return
+  }
+
+  set corners [get_scenes *]
+  if {[llength $corners] == 1} {
+    set mean [mean_clock_arrival $clock]
+    set_input_delay -clock $clock -max [expr {$budget + $mean}] $inputs
+    set_input_delay -clock $clock -min $mean $inputs
+    set_output_delay -clock $clock -max [expr {$budget - $mean}] $outputs
+    set_output_delay -clock $clock -min [expr {-$mean}] $outputs
+    return
+  }
+
+  set means [lmap corner $corners {mean_clock_arrival $clock $corner}]
+  set slow_mean [tcl::mathfunc::max {*}$means]
+  set fast_mean [tcl::mathfunc::min {*}$means]
+  set pin [lindex $reference end]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  set_input_delay {*}$reference -max [expr {$budget + $slow_mean - $late}] $inputs
+  set_input_delay {*}$reference -min [expr {$fast_mean - $early}] $inputs
+  set_output_delay {*}$reference -max [expr {$budget + $late - $slow_mean}] $outputs
+  set_output_delay {*}$reference -min [expr {$early - $fast_mean}] $outputs
+}
+
 # clk interfaces
 set core [at_mean_arrival clk]
 set_port_budget $core $stream_budget {cc*}
-set_port_budget $core $lookup_budget {lu_*}
+set_lookup_budget clk $lookup_budget {lu_*}
 set_port_budget $core $other_budget {scan_en}
 set_port_budget $core $other_budget {
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
