@@ -153,6 +153,12 @@ proc route_and_report {label} {
   global_route -congestion_iterations 30 -verbose -resistance_aware -critical_nets_percentage 5 \
     -congestion_report_file [report_file route_congestion_$label.rpt]
   estimate_parasitics -global_routing
+  # The port budgets count from the mean clock arrival, which the SDC
+  # measures as it is read, so it is read again on this route's wires. Read
+  # only at the start of the stage, without wires, it chose a reference
+  # register that the route left 28 ps early, and the stream inputs read
+  # 28 ps better than on the route itself.
+  read_constraints sdc/fortepiano_ifc.sdc
   set setup [sta::worst_slack -max -corner SS]
   set hold_ss [sta::worst_slack -min -corner SS]
   set hold_ff [sta::worst_slack -min -corner FF]
