@@ -131,6 +131,34 @@ foreach name $crossings {
   set_dont_touch $driver
   lappend fixed [sta::sta_to_db_inst $driver]
 }
+
+# Lookup request registers
+# The request inputs keep the least setup at SS of any port, since their
+# 610 ps count from the mean clock arrival and the wire from the pins takes
+# much of the rest. Left free, the placer drew the two registers of
+# lu_req_carrier towards the bank decode, 180 um north of the pins, where the
+# tree clocked them 27 ps before the mean. Every request register is held
+# west of the bank column at its pin's height through global placement.
+set bank_west [[$block getCoreArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x34"} {
+    set bank_west [expr {min($bank_west, [[$inst getBBox] xMin])}]
+  }
+}
+set request_x [expr {$bank_west - round(3 * $dbu)}]
+set request_registers {}
+foreach port [get_ports lu_req_*] {
+  set pin_y [[[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox] yCenter]
+  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]]
+    if {![is_register $inst] || [$inst getName] in $request_registers} continue
+    $inst setLocation $request_x $pin_y
+    lappend fixed $inst
+    lappend request_registers [$inst getName]
+  }
+}
+puts "lookup request registers: [llength $request_registers] held beside the pins"
+
 foreach inst $fixed {
   $inst setPlacementStatus FIRM
 }
