@@ -123,10 +123,11 @@ read on the final database, with both corners and the SPEF loaded. It holds
 numbers only, so it can be read without the sign-off tool. Times are in ps
 and capacitances in fF. The port budgets count from the clock pin of the
 register nearest the block's mean clock arrival (``-reference_pin``), so they
-follow the block's clock tree in the chip's timing too. Each exception keeps
-its reason as a comment. The flow's own ``final.sdc`` is the func mode written
-before extraction, and picks another reference register, so it is not handed
-off.
+follow the block's clock tree in the chip's timing too. The lookup delays
+carry that register's offset from the mean as well (Lookup port). Each
+exception keeps its reason as a comment. The flow's own ``final.sdc`` is the
+func mode written before extraction, and picks another reference register,
+so it is not handed off.
 
 Hand-off files
 --------------
@@ -479,65 +480,95 @@ The detector spends most of its cycle on its own address logic, so the port
 gives it 610 ps of the 941 ps each way. The request and response registers sit
 beside the pins on the east edge, next to the bank column.
 
-The request inputs have little room on either side. On the top of record 19,
-timed one corner a session as sign-off does, ``lu_req_valid`` into
-``u_lookup.request_valid_q`` reads -23.0 ps of setup at SS and -1.8 ps of
-hold at FF, and ``lu_req_carrier[1]`` into ``u_lookup.bank[2]`` reads
--61.3 ps of setup (run record *Stream and lookup budgets on the routed top*).
-The budget counts from the reference register, so the latest request is
-launched at that register's late clock arrival and the earliest (0 ps) at
-its early one, while the capture register is timed at the other extreme.
-Both clock paths run through the ``clk`` port, the 14 stages of the delay
-line and the first levels of the tree, but OpenSTA gives a launch from an
-input delay's reference pin no reconvergence credit (the reports show 0.0),
-so the shared part is counted both ways: 56.6 ps at SS and 42.6 ps at FF.
-Hold at FF then needs 86 ps on a request path of about 40 ps, and a hold
-buffer takes about twice as long at SS as at FF (a ``BUFx2`` 20 to 23 ps
-against 11 to 12 ps), where the path has no room left. That is why hold
-repair stops with RSZ-0064. The flow's own sessions load both corners, and
-with both loaded the SDC picks one reference register for both
-(``u_classifier.queue_entry[8][92]`` on this top), so the flow reads this
-hold at FF 2.5 ps worse than sign-off does (-4.3 against -1.8 ps).
+The request inputs have the least room of any port. Their budget counts
+from the mean clock arrival at the top's registers like every other (Pins
+and budgets), but not from a reference register nearest that mean. Such a
+register shares the ``clk`` port, the delay line and the first tree levels
+with the request registers, and OpenSTA gives a launch from an input delay's
+reference pin no reconvergence credit, so the shared part was counted both
+ways, 56.6 ps at SS and 42.6 ps at FF on the top routed on the noise-test
+partition. Hold at FF then asked for more delay than setup at SS could
+spare, and the ECO's hold repair stopped with RSZ-0064 (run record *Top on
+the noise-test partition's final views*). The detector's clock does not pass
+through the block's delay line either, so the lookup budgets count from the
+mean arrival itself.
 
-The same reference form charges every input with the reference's derate and
-credits every output with it, because OpenSTA derates the reference like a
-launching clock in both cases. The budgets are meant to count from the mean
-arrival itself, and the detector's clock does not pass through the block's
-delay line, so we propose to count the lookup port's budgets from
-``mean_clock_arrival`` as a number, with ``-max`` at 610 ps plus the mean and
-``-min`` at the mean for the inputs, and ``-max`` at 610 ps less the mean and
-``-min`` at minus the mean for the outputs. Timed so on the same top:
+With one corner loaded, as at sign-off, the SDC gives the delays as numbers:
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - From the reference register (ps)
-     - From the mean (ps)
-   * - request inputs, setup at SS
-     - -61.3 (``bank[2]``), -23.0 (``request_valid_q``)
-     - -6.2 (``bank[2]``), +22.5 elsewhere
-   * - request inputs, hold at FF
-     - -1.8
-     - +28.8
-   * - response outputs, setup at SS
-     - +91.6
-     - +36.6
-   * - response outputs, hold at FF
-     - +62.1
-     - +31.6
+   * - Delay
+     - Inputs
+     - Outputs
+   * - ``-max``
+     - 610 ps plus the mean
+     - 610 ps less the mean
+   * - ``-min``
+     - the mean
+     - minus the mean
 
-The two bank registers that take ``lu_req_carrier`` are clocked 49 ps before
-the other request registers at SS (749.3 against 798.6 ps early), and the
-tree should put them on the request registers' branch, which closes their
-last 6.2 ps and leaves them about 55 ps of hold at FF. The number is right only with
-one corner loaded, as in sign-off, since ``set_input_delay`` holds one value
-for every corner. The flow's two-corner sessions would keep the reference
-register, which is the harder reading for the inputs and the easier one for
-the outputs, so the flow's own figures for this port would not match
-sign-off's. Whether sign-off's port check reads a delay given as a number
-as the same budget has not been checked. These figures rest on the banks'
-typical-only views and are estimates.
+The flow loads SS and FF together, and one number cannot serve both, since
+the two means lie about 300 ps apart (738.8 and 434.1 ps at global route on
+the noise-test views). There the SDC keeps the reference register and moves
+each delay by that register's offset from the mean, taken at its late
+arrival at SS for ``-max`` and at its early arrival at FF for ``-min``. For
+example, on the routed top the reference's late arrival at SS lay 56.3 ps
+after the mean, so the inputs' ``-max`` came out at 553.7 ps from that
+register. Setup at SS and hold at FF then count from the mean exactly, in
+the flow as at sign-off. Setup at FF and hold at SS differ between the two
+by the change of that offset from one corner to the other, 20 to 23 ps. The
+flow reads the inputs' hold at SS and the outputs' setup at FF that much too
+low, and the inputs' setup at FF and the outputs' hold at SS that much too
+high, so sign-off has the last word on those four. The hand-off SDC is
+written with both corners loaded and carries the second form, with a note
+above the lookup lines. The mean and the offset are measured as the SDC is
+read, so every stage that repairs or reports reads it again on its own
+wires.
+
+Left free, the placer drew the two registers of ``lu_req_carrier``
+(``u_lookup.bank[1]`` and ``bank[2]``) towards the bank decode, 180 um north
+of the pins, where the tree clocked them 27 ps before the mean after global
+route. The placement stage therefore holds every request register west of
+the bank column at its pin's height through global placement. The request
+paths are then short, and hold at FF rather than setup at SS is their closer
+check, which hold repair can mend from the setup that is left.
+
+At global route on the noise-test partition's final views (run record *Top
+lookup budgets and the M6 short at a partition edge*), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Flow, SS and FF loaded
+     - One corner a session
+   * - request inputs, setup at SS
+     - +87.7
+     - +87.7
+   * - request inputs, hold at FF
+     - +4.6
+     - +4.6
+   * - request inputs, hold at SS
+     - +17.0
+     - +40.3
+   * - request inputs, setup at FF
+     - +214.0
+     - +194.3
+   * - response outputs, setup at SS
+     - +23.3
+     - +23.3
+   * - response outputs, hold at FF
+     - +35.7
+     - +35.7
+   * - response outputs, hold at SS
+     - +87.7
+     - +64.4
+   * - response outputs, setup at FF
+     - +127.9
+     - +147.5
+
+These figures rest on the banks' typical-only views and are estimates.
 
 Supply and bumps
 ----------------

@@ -684,6 +684,26 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      -
      -
+   * - :doc:`20_top_lookup_and_edge`
+     - fortepiano_ifc
+     - bb780b9
+     - detailed route of the ECO'd top's global route with M7 blocked along the partitions' side edges, one net rerouted
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - :doc:`20_top_lookup_and_edge`
+     - fortepiano_ifc
+     - db2828d
+     - global route on the final noise-test views with the lookup budgets from the mean, the edge band and the request registers held at the pins, placed again (hold FF)
+     - -22.3
+     - -170.4
+     - +2.7
+     - 0
+     -
+     -
    * - :doc:`19_sleep_handshake_bench`
      - fortepiano_ifc, ifc_carrier
      - d63fcaf
