@@ -594,9 +594,34 @@ sees the handshake through the TREADYs alone and checks the following:
 * Each planned edge was met, so that a change in the sources' timing cannot
   move the sweep off the handshake unnoticed.
 
-The bench does not see the acknowledge itself. The interface's rule that
-both TREADYs are low while ``pwr_sleep_ack`` is high, and the carrier gate's
-own cycles, are therefore not checked here.
+Sign-off's bench may not reach inside the design, so it does not see the
+acknowledge itself. A monitor (``scripts/sleep_monitor.sv``) that
+``scripts/run_bench.sh`` binds into the testbench reads it at each partition
+copy's own ports instead, by hierarchical name: ``clk``, ``rst_n``,
+``pwr_sleep_ack``, both TVALIDs and both TREADYs of ``dut.u_carrier0`` to
+``dut.u_carrier3``. The partition stays a module with these ports in the
+netlists of both levels, so the names hold there too. At each rising edge of
+the partition's clock the monitor takes the values that the edge samples,
+and it fails a run when:
+
+* either TREADY is high at an edge at which ``pwr_sleep_ack`` is high and
+  was already high at the partition's previous edge,
+* a beat is taken at an edge while ``pwr_sleep_ack`` is high, and the
+  acknowledge does not fall at that same edge,
+* the carrier gate withholds a rising edge of ``clk`` from the partition
+  while either TREADY is high, since the source then hands over a beat that
+  the partition never takes.
+
+TREADY is still high in the acknowledge's first cycle, so a TVALID that
+arrives in that cycle is taken at the edge that ends it. The sweep's
+residual TVALID at edge 0 (carrier 0) does this, and the interface lets the
+beat cancel the handshake, so the second check asks only that it does. Nothing is
+judged before the partition's reset pin has been low at two of its edges,
+because the acknowledge is reset from the registered copy of the pin. A
+failure names the carrier and the cycle and ends the run in ``BENCH FAIL``,
+and the monitor prints nothing in a passing run. It is not part of
+``signoff run``, so sign-off's gate-level, coverage and mutant checks run
+without it.
 
 Resets from a random start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

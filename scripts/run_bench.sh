@@ -32,6 +32,7 @@ bench=(
   tb/ifc_tb_lookup.sv
   tb/ifc_tb_axil.sv
   tb/fortepiano_ifc_tb.sv
+  scripts/sleep_monitor.sv
 )
 
 obj=$build/obj

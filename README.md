@@ -200,7 +200,7 @@ default `/opt/orfs/flow`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, as run by CI |
-| `scripts/run_bench.sh` | builds the testbench with Verilator and runs every run |
+| `scripts/run_bench.sh` | builds the testbench with Verilator, with the sleep monitor bound in (`scripts/sleep_monitor.sv`), and runs every run |
 | `python3 model/test_model.py` | the model's own checks |
 | `python3 model/test_projection.py` | a second implementation of the hypothesis search, from the specification alone, against the model (`--count N` for N random and edge inputs) |
 | `python3 tests/formal/mutant_proof.py N` | equivalence proof of surviving mutant N (12, 14, 15 or 18 of the partition, 28, 90, 92 or 101 of the top), `--control` for a change that must fail |
@@ -213,7 +213,8 @@ default `/opt/orfs/flow`).
 | `signoff run signoff/NAME.toml` | sign-off of one level (`--only` for some checks, each with its own `--out`) |
 
 `make ci` runs the model's checks, `signoff run --only lock,design,bench,mutants`
-at the top and `--only lock,design,bench` at the partition, the partition's
+at the top and `--only lock,design,bench` at the partition, the bench again
+with the sleep monitor (`scripts/run_bench.sh`), the partition's
 flow through global placement with its floorplan check, and `signoff run
 --early` on the placed partition and on the top's netlist. It took 30
 minutes on 6 cores of a shared machine at commit 3ef415b (25 to 27 on an
