@@ -203,7 +203,7 @@ default `/opt/orfs/flow`).
 | `scripts/run_bench.sh` | builds the testbench with Verilator, with the sleep monitor bound in (`scripts/sleep_monitor.sv`), and runs every run |
 | `python3 model/test_model.py` | the model's own checks |
 | `python3 model/test_projection.py` | a second implementation of the hypothesis search, from the specification alone, against the model (`--count N` for N random and edge inputs) |
-| `python3 tests/formal/mutant_proof.py N` | equivalence proof of surviving mutant N (12, 14, 15 or 18 of the partition, 28, 90, 92 or 101 of the top), `--control` for a change that must fail |
+| `python3 tests/formal/mutant_proof.py N` | equivalence proof of surviving mutant N (12, 14, 18 or 29 of the partition, 28, 90, 92 or 101 of the top), `--control` for a change that must fail |
 | `make place-carrier`, `make route-carrier`, `make final-carrier` | the partition's flow to placement, routing, and final views with GDS |
 | `make place-top`, `make route-top`, `make final-top` | the top's flow to placement, routing, and final views with GDS, on the partition's views |
 | `make scan-shift-carrier`, `make scan-shift-top`, `make loc-carrier`, `make loc-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make summed-drop`, `make signoff-power-ratios` | the project's own checks |
