@@ -247,7 +247,7 @@ Cases
 -----
 
 All cases use the default thresholds, and all but ``tiny_channel``,
-``tiny_ranks``, ``tiny_layers``, ``faint_residual``, ``weak_pair``,
+``tiny_ranks``, ``tiny_layers``, ``tiny_cross``, ``faint_residual``, ``weak_pair``,
 ``near_noise``, ``noise_tie``, ``rank1_channel``, ``guard_edges``,
 ``guard_corners`` and ``between_beams`` use ``hshift`` 1 and ``yshift`` 9.
 Only ``rank1_channel``, ``guard_edges``, ``guard_corners`` and
@@ -314,6 +314,11 @@ slot of a carrier lasts at least ``14 * 4 * vectors per burst`` cycles.
    * - ``tiny_layers``
      - 1
      - all four at 8 PRGs, with the channel and settings of ``tiny_ranks``
+     - 32
+     - 10,752
+   * - ``tiny_cross``
+     - 1
+     - as ``tiny_layers``, with another seed
      - 32
      - 10,752
    * - ``faint_residual``
@@ -406,7 +411,9 @@ and are clamped, and PRG 0 wins at rank 2 and PRG 1 at rank 1. The
 ``tiny_layers`` case puts the same small terms on every carrier, since each
 carrier has its own score unit, and in its PRG 4 of carrier 0 the two layers
 of the best rank-1 pair (hypotheses 6 and 20) have the same cut n and g, so
-the tie is settled inside the pair. In ``faint_residual`` the
+the tie is settled inside the pair. ``tiny_cross`` takes seed 0x33D, at
+which the imaginary part of a pair's cross term settles at least one PRG of
+every carrier, so a lost sign of that part shows wherever the carrier. In ``faint_residual`` the
 antenna sums are shifted by 12, which leaves residual components of -1 and 0.
 Every diagonal covariance field is then 0, T' rounds down to -1 wherever T is
 slightly negative, and the diagonal of P has entries of both signs. In PRGs 0
@@ -510,13 +517,15 @@ the rows of the design review that the run covers.
      - R1, R6
    * - modulations
      - ``sweep_rank1``, ``sweep_rank2``, ``tiny_channel``, ``tiny_ranks``,
-       ``tiny_layers``, ``faint_residual``, ``long_carry``, ``weak_pair``,
+       ``tiny_layers``, ``tiny_cross``, ``faint_residual``, ``long_carry``,
+       ``weak_pair``,
        ``near_noise``, ``noise_tie``, ``rank1_channel``, ``guard_edges``,
        ``guard_corners``, ``between_beams``
      - each modulation at rank 1 and rank 2, rank-2 direction, a tie of
        scores and an exact power quotient, the ``tiny_channel`` slot sent
        twice so that each PRG passes through both divider lanes, then
-       ``tiny_ranks`` on carrier 0, ``tiny_layers`` on all four,
+       ``tiny_ranks`` on carrier 0, ``tiny_layers`` and ``tiny_cross`` on
+       all four,
        ``faint_residual``, ``long_carry`` and ``weak_pair`` on carrier 0,
        ``near_noise`` and ``noise_tie`` for the noise test of the rank rule,
        and ``rank1_channel``, ``guard_edges``, ``guard_corners`` and
@@ -884,6 +893,16 @@ Mutant 1 placed at each of the 115 carry terms of the Re(c) adder that reach
 its 45 bits fails at 86 of them, and at the other 29, all in levels 0 to 3,
 the run passes. The drawn term is one of the 86, but a mutant at one of the
 29 would survive.
+
+On the RTL with the guards (06dc167) the check reads 28 of 30. Its new
+survivor 9 sets the sign of Im(c) in carrier 1's cut as mutant 8 did, one
+stage later, and the guards changed the words of ``tiny_layers`` so that no
+winner of carrier 1 there depends on that sign any more. The case
+``tiny_cross`` was found by a search of the generator's seeds with the
+mutant written into a copy of the model's pair terms, and sign-off's own
+mutated bench fails on it::
+
+   ERROR cycle 10973: lookup carrier 1 PRG 7 returned 2b25b1b2a, expected 2b6e000aa
 
 The control draw has four survivors and passes at 16 of 20. Mutants 90 and
 92 are those of the earlier draw and 102 is its 101 (``write_prg``), all as

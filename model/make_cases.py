@@ -76,6 +76,11 @@ CASES = {
     "tiny_layers": dict(seed=0x47F, slots=1, carriers=[
         carrier(prg_count=8, hshift=11, yshift=0, namp=0),
     ] * 4),
+    # The same channel with another seed, at which the imaginary part of a pair's cross term
+    # settles at least one PRG on every carrier, so a sign of it lost in the cut shows.
+    "tiny_cross": dict(seed=0x33D, slots=1, carriers=[
+        carrier(prg_count=8, hshift=11, yshift=0, namp=0),
+    ] * 4),
     # Antenna sums shifted by 12 leave residual components of -1 and 0, so every diagonal
     # covariance field is 0 and T' rounds down to -1 where T is slightly negative. The diagonal
     # of P then has entries of both signs and negative traces, and many n are clamped to 0.
