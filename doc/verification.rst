@@ -1173,6 +1173,9 @@ carriers in the runs workload, one_carrier, resets, errors, late_channel,
 small_counts, modulations, disable, lookups and sleep: one write waited one
 cycle (in disable) and all others none, and every start came 70 edges after
 its handoff. Sign-off's mutated bench passes modulations with the mutant.
+On the RTL with the guards and the two-register acknowledge, the same count
+over all twelve runs, the sleep sweep included, found 1,334 starts on the
+four carriers, all 70 edges after their handoff.
 
 Mutant 29 inverts bit 2 of the second layer's n in ``layer_n`` at its
 register's input, so the bit is stored inverted by a load and toggles on

@@ -715,3 +715,16 @@ routed area. Overflow and DRC are blank where the run did not route.
      -
      -
      - 11,199
+   * - :doc:`20_sleep_monitor_and_mutants`
+     - fortepiano_ifc, ifc_carrier
+     - b18938a
+     - bench on the RTL with the sleep monitor at the partition's ports,
+       twelve runs pass and four hand-made RTL faults fail; partition mutant
+       draw unchanged at 25 of 30 and 16 of 20, top draw 28 of 30 on
+       06dc167 and 29 of 30 with the case ``tiny_cross``, 16 of 20
+     -
+     -
+     -
+     -
+     -
+     -

@@ -52,7 +52,7 @@ its route on those views (run record 19) or, where a row says so, from
 | Clock skew at port registers within 5% of the period | partition 30.7 ps at SS against 47 ps; top 41.4 ps | `signoff run` (clocks) |
 | Clock slew at TT at most 60 ps | partition 55.1 ps; top 55.8 ps | `signoff run` (clocks) |
 | DRC, LVS, antennas | partition: DRC and LVS pass, router 0 violations, the kit has no antenna rules; top: LVS passed on 16cc083, the bump pads are now M9 meshes with no marker from the kit's deck on a window of six pads in a run by hand (the solid pads had 68 M9.W.5 markers), sign-off's drc and lvs have not run on 3ef415b, the router left 3 M4 spacing violations beside banks 6 and 7 | `signoff run` (drc, lvs, routing) |
-| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test; partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
+| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of 6f30a9b (8 chains of 1,675 to 1,676 flops, 1,932 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains; one launch-on-capture pattern on the final netlists of 6f30a9b and 3ef415b captures through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
@@ -159,13 +159,12 @@ Open (each also in `signoff/pending`):
   and the balance below the gates took idle clock power from 2.23 to
   0.92 mW and gated flops to 90.9%, but lost setup and overflowed global
   route, so it was recorded and not merged (`runs/18_top_clock.rst`).
-- Sleep handshake: no bench run on main sends a TVALID in the cycles around
-  a sleep handshake, and the partition's `pwr_sleep_ack` is high for one
-  cycle while TREADY is still high, where the interface document describes
-  the acknowledge as asleep with both TREADYs low. A sweep of TVALID around
-  the sleep point, with port checks, passes on main's RTL at both levels on
-  branch `sleepbench` and waits for its gate-level, coverage and mutant
-  runs. The text or the acknowledge must change.
+- Sleep handshake: the sleep run puts a TVALID at each edge around the
+  handshake, and a monitor that `scripts/run_bench.sh` binds into the bench
+  checks the acknowledge, both TREADYs and the carrier gate at each
+  partition's own ports (run record 20). Sign-off's bench may not reach
+  inside the design, so the monitor runs on the RTL alone and is not part of
+  the gate-level or mutant checks.
 - Power: idle 20.5% and one carrier 40.4% of full load, on the layouts of
   6f30a9b and 3ef415b (`runs/power_reports.rst`).
 - Flat timing and the partition's Liberty views as handed off disagree by
@@ -175,10 +174,12 @@ Open (each also in `signoff/pending`):
   FF; the hand-off and the top have not been rebuilt on them.
 - Mutants that survive: at the top 28 of the new draw (proved equivalent
   by the project's proof, which sign-off does not read) and 90, 92, 99 and
-  102 in control (listed misses); at the partition 4, 11, 13, 15, 28 and 29
-  of the draw on the new scorer, of which 13 and 29 are proved equivalent by
-  the project's proofs (`runs/bench_mutant_survivors.rst`,
-  `runs/10_partition_mutants.rst`).
+  102 in control (listed misses); at the partition 11, 13, 15, 28 and 29
+  of the draw on the new scorer, unchanged on the RTL with the guards and
+  the two-register acknowledge, of which 13 and 29 are proved equivalent by
+  the project's proofs and 11, 15 and 28 are argued equivalent
+  (`runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst`, run
+  record 20).
 - Test: the top's launch-on-capture pattern ran without delays only, since
   Icarus would need about four times the partition's 2.9 GB and 27 minutes
   of annotation; no transition-fault coverage is claimed, because ABC's
