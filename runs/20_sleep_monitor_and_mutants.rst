@@ -140,7 +140,8 @@ and none of this draw lies in the acknowledge's registers::
            note: survivor 29 (all): rtl/ifc_proj_score.sv:892: bit 14 of the value after 'if (first_feed) begin' inverted, in the logic of u_projection.u_score.layer_n
 
 The control draw catches 16 of 20 (survivors 100, 107, 108 and 109) and
-passes. The sleep monitor is not part of sign-off's bench, so it cannot
+passes. The same check on the bench with ``tiny_cross`` (b18938a, 751 s)
+gives the same figures and survivors. The sleep monitor is not part of sign-off's bench, so it cannot
 catch anything here, and no drawn mutant touches the handshake.
 
 Every survivor is a change that no legal input shows at the partition's
@@ -280,8 +281,5 @@ Not checked
   stays. Sign-off reads none of the project's proofs.
 * ``make ci`` was not run whole. Its new step, ``scripts/run_bench.sh``, was
   run alone and adds a Verilator build and about 34 s of runs.
-* The partition's draw was not run again after ``tiny_cross``. Its five
-  survivors are those above, and the case adds no stimulus that any of them
-  needs.
 * Coverage and the gate-level check were not run on the new case.
 * The earlier-TREADY variant was traced only on the sleep run of seed 8.
