@@ -748,3 +748,23 @@ routed area. Overflow and DRC are blank where the run did not route.
      -
      -
      -
+   * - :doc:`20_partition_guards`
+     - ifc_carrier
+     - 700e9df
+     - global route (hold FF)
+     - +0.1
+     - 0.0
+     - +10.0
+     - 0
+     -
+     -
+   * - :doc:`20_partition_guards`
+     - ifc_carrier
+     - 700e9df
+     - final views after the flavour-only ECO, whole sign-off run open on the mutant draw alone (hold FF)
+     - +5.1
+     - 0.0
+     - +5.6
+     - 0
+     - 0
+     - 13,465
