@@ -34,8 +34,12 @@ puts "clock nets: non-default rule taken off $ndr_nets nets"
 # The partition's heavier M2 and M3 adjustments (0.55 and 0.4) left the top's
 # first route overflowing after 12 extra iterations, while the platform's 0.25
 # on every layer, which set_parasitic_model gives, routed the placement with
-# none. The top keeps 0.25 until its detailed route shows where pin access
-# fails.
+# none. With M7 blocked along the partitions' side edges, the route of the
+# guards' partition views ended with 4 vertical overflows on M3, M5 and M7 in
+# the strip where the channel between carriers 1 and 2 meets it. The
+# partitions' and banks' signal pins are on M4, so only M5 to M7 keep 0.15,
+# which lets the long vertical wires leave M3 there.
+set_global_routing_layer_adjustment M5-M7 0.15
 
 # Bank edges
 # The router's last violation was an M2 wire of a repair buffer running north
