@@ -768,3 +768,23 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      - 13,465
+   * - :doc:`20_top_on_guards_partition`
+     - fortepiano_ifc
+     - 43c9a7f
+     - global route on the guards' partition views, one repair round (hold FF)
+     - -17.9
+     - -131.4
+     - +4.1
+     - 0
+     -
+     -
+   * - :doc:`20_top_on_guards_partition`
+     - fortepiano_ifc
+     - 43c9a7f
+     - ECO routed and extracted, incremental route stalled, failed its targets (hold FF)
+     - -0.2
+     - -0.2
+     - +2.0
+     - 0
+     - 180
+     -

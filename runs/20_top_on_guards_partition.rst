@@ -1,0 +1,106 @@
+Top on the guards' partition
+============================
+
+The top ran through ``make`` from floorplan to its final views on the final
+views of :doc:`20_partition_guards`, with the flow of that record's commit
+plus the changes of :doc:`20_top_lookup_and_edge` (lookup budgets from the
+mean, request registers held by their pins, M7 blocked along the partitions'
+side edges, the SDC read again on each route's wires) and the tree target at
+the partitions' register mean (:doc:`19_top_tree_target`). It ran on 8
+threads, 4 for the ECO. The banks have typical-only views, so every figure
+is an estimate.
+
+Two flow changes were made during the run:
+
+- The first global route overflowed by 4 (one vertical overflow each on M3,
+  M5 and M7, two on M3) in the strip at x = 262 to 273 um, where the channel
+  between carriers 1 and 2 meets it, on the stream crossings, scan and
+  tree nets of carrier 1. The M7 band along the partitions' east edges had
+  taken the last M7 track beside them. M5 to M7 now keep an adjustment of
+  0.15 instead of 0.25, since no signal pin of the partitions or the banks
+  lies above M4, and the route then had no overflow.
+- The ECO's incremental route of its 39 hold buffers stalled at 180
+  violations (shorts and end-of-line spacing on M2, M3 and M5, 140 of them on
+  four nets) in the strip along the partitions' east edges, unchanged from
+  its 5th to its 64th iteration, and the stage failed. The top's ECO now
+  stops that route after 20 iterations and, if violations remain, runs the
+  flavour fixes once more on its parasitics, destroys every signal wire and
+  routes again from the incremental route's guides.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - noise-test views (record 19)
+     - this run
+   * - die
+     - 286.038 x 561.600 um, 160,639 um2
+     - the same
+   * - after the tree, setup SS / hold FF
+     - -95.8 ps setup in the stage summary
+     - 0.0 / +5.1 ps
+   * - clock and hold buffers after the tree
+     - 1,736 and 5,021
+     - 1,573 and 3,988
+   * - top registers against the partitions' registers at SS
+     - +102.0 ps after the route
+     - -9.2 ps after the route
+   * - global route, setup SS / hold FF, overflow
+     - -96.1 / -16.5 ps, 0
+     - -17.9 / +4.1 ps, 0 (one repair round; 4 before the adjustment)
+   * - detailed route, violations, time, peak
+     - 1 short, 38 min, 14.7 GB
+     - 0, 21 min, 12.6 GB
+   * - extracted, setup SS / hold SS / hold FF (ECO's reading)
+     -
+     - -112.9 / -36.7 / -34.1 ps
+   * - ECO
+     - setup -137.4 ps, hold FF -12.3 ps, 1 short, failed
+     - setup -0.2 ps SS, hold +2.0 ps FF, 180 violations, failed (first attempt)
+
+At global route the worst setup paths were the classifier's own
+(``u_classifier.a2_piece[22]`` into ``prep_piece_cross_q[35]``, -17.9 ps).
+Read one corner a session on the routed database, every partition edge and
+lookup group had margin at SS::
+
+   stream         setup SS    28.5  u_carrier3/chn_tlast
+   lu_req         setup SS    76.9  u_lookup.request_prg_q[5]$_DFF_P_/D
+   lu_rsp         setup SS    41.2  lu_rsp_data[2]
+   mom_data       hold SS     15.6  mom_data_q[383]$_DFF_P_/D
+   levels SS: top registers 719.8 ps, partition registers 729.0 ps, top -9.2 ps from them
+
+The stream inputs, which set the top's slack at -137.4 ps on the noise-test
+views, now keep 28.5 ps, since the partition times them at 460 ps and the
+top's registers sit at the partitions' register mean.
+
+ECO stage
+---------
+
+Recovery moved 19,508 cells to slower flavours (70.4% RVT) and kept setup
+at -113.0 ps, where the extracted route had left it. The flavour fixes
+brought setup to -0.3 ps and hold at FF to -12.7 ps, so the stage repaired
+with 39 hold buffers and routed them::
+
+   after recovery: SS: setup WNS -113.0 ps ...; FF: ... hold WNS -16.4 ps ...
+   flavour fixes: 1 faster for slew, 88 faster for setup, 14 slower for hold, 6 taken back
+   after flavour fixes: SS: setup WNS -0.3 ps ...; FF: ... hold WNS -12.7 ps ...
+   placement: 39 cells added, 2 resized or moved, 0 removed
+   detailed route stopped on DRT-1231, wires of 1 more nets destroyed
+   detailed route: 180 violations
+   after route, extracted: SS: setup WNS -0.2 ps ...; FF: ... hold WNS 2.0 ps ...
+
+The -112.9 ps read on the extracted route before the ECO was not traced to
+its path; 88 flavour swaps mended it, so it lay on few paths.
+
+The rerun of the stage with the route from the guides had not finished when
+this record was written.
+
+Not done
+--------
+
+- No final top database exists at this commit, so the top's sign-off run,
+  the power ratios, flat timing, the hand-off views and the top's scan and
+  launch-on-capture runs on this pair have not run.

@@ -12,52 +12,51 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 
 ![ifc_carrier final database: SRAM row on the south edge near the east end, units coloured where register names survive](runs/ifc_carrier_final.png)
 
-*The partition `ifc_carrier` routed, filled and through its ECO, with the rank rule and its noise test (run record `runs/19_partition_noise_test.rst`). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
+*The partition `ifc_carrier` routed, filled and through its ECO, with the rank rule's noise test and guards (run record `runs/20_partition_guards.rst`). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
 
-**Status: not signed off.** The partition with the rank rule and its noise
-test (review rows M1, M2 and V1) is routed at the outline goal, 254.880 x
-136.080 um (34,684 um2) at 53.5%, and in its whole sign-off run every check
-passes but the mutant draw (25 of 30 caught against 26, with the five
-survivors proved or argued equivalent), so that level is open on that one
-check (`runs/19_partition_noise_test.rst`, `runs/bench_mutant_survivors.rst`).
-The ECO stage recovered leakage to 68% RVT by flavour swaps alone and needed
-no route. The top has not closed on these views: after its route it reads
-setup -136.2 ps at SS, set by the stream TVALID inputs into the partitions,
-which keep too little of their budget inside the partition, and hold -31.9 ps
-at FF on the lookup request inputs (`runs/19_top_on_early_noise_views.rst`).
-The rank rule's guards for rows V2, V8 and V9 (rank-1 channels) are now in
-the RTL, bit-exact with the model (`runs/19_guard_review.rst`), and row V3
-(correlated channels) stays open; that RTL is not yet laid out. Timing at the top is an estimate, since the banks have typical-only
-views. The figures below name their run and commit. The partition's come
-from its layout built with the flow of fa5d894 (run record 19), whose RTL,
-constraints and stage scripts are those of this commit; the top's come from
-its route on those views (run record 19) or, where a row says so, from
-3ef415b.
+**Status: not signed off.** The partition with the rank rule, its noise test
+and its guards for rank-1 channels (review rows M1, M2, V1, V2, V8 and V9)
+is routed at the outline goal, 254.880 x 136.080 um (34,684 um2) at 53.5%,
+and in its whole sign-off run every check passes but the mutant draw (25 of
+30 caught against 26; two survivors are proved equivalent by the project's
+own proofs and three argued equivalent), so that level is open on that one
+check (`runs/20_partition_guards.rst`, `runs/20_sleep_monitor_and_mutants.rst`).
+The top on these views routed clean with setup -17.9 ps at SS and hold
++4.1 ps at FF at global route, its stream and lookup paths now with margin,
+but its first ECO failed when the incremental route of 39 hold buffers
+stalled at 180 violations; the ECO now routes again from the guides when
+that happens, and no final top, top sign-off, power ratios or flat timing
+exist for this pair at this commit (`runs/20_top_on_guards_partition.rst`).
+Row V3 (correlated channels) of the rank rule stays open. Timing at the top
+is an estimate, since the banks have typical-only views. The figures below
+name their run and commit. The partition's come from its layout built from
+the RTL, constraints and flow of 700e9df, which are those of this commit;
+the top's come from the runs their rows name.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+2.6 ps at SS, layout of run record 19); top -137.4 ps at SS after its ECO (estimate), set by the partitions' stream inputs; the classifier gate enables of 3ef415b (-63.0 ps) now come from registers | `signoff run` (slack), `runs/19_partition_noise_test.rst`, `runs/19_top_on_noise_partition.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+4.9 ps at FF, run record 19); top +6.5 ps at SS and -12.3 ps at FF on the lookup request inputs after its ECO (estimate, run record 19) | `signoff run` (slack) |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+5.1 ps at SS, layout of run record 20, 700e9df); top on the guards' partition -17.9 ps at SS at global route and -0.2 ps after its first ECO, which failed on routing (estimate, run record 20) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/20_top_on_guards_partition.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top +4.1 ps at FF at global route and +2.0 ps after its first ECO (estimate, run record 20) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
-| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,592 after synthesis, 77,945 without buffers and ties, against 78,000, with the rank rule's noise test and guards on the reproducible synthesis (the same netlist in every folder; 76,975 before the noise test, 77,796 before the guards, 77,896 before their limit against tr G); 76,718 in the layout of 6f30a9b | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
+| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,635 after synthesis by sign-off's size check, against 78,000 without buffers and ties, with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
 | Top cells (ceiling 24,000) | 18,023 after synthesis, 16,768 without buffers and ties | `signoff run` (size) |
-| SLVT at most 35% of cells per level | partition 2.3% in the final database of run record 19 (RVT 68.0%, LVT 29.7%); top 0.1% after placement (commit 16cc083) | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
-| At least 90% of flops behind clock gates | partition 99.2% (13,486 of 13,591) in the final database of run record 19; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
-| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 19); top floorplan on these views 286.038 x 561.600 um (160,639 um2) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/19_partition_noise_test.rst`, `runs/19_top_on_early_noise_views.rst` |
+| SLVT at most 35% of cells per level | partition 2.4% in the final database of run record 20 (RVT 67.4%, LVT 30.2%); top 0.1% after placement (commit 16cc083) | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
+| At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
+| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top floorplan on these views 286.038 x 561.600 um (160,639 um2), no final top database at this commit | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
 | Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the partition of 6f30a9b and the top of 3ef415b at SS (no glitches): full load 47.80 mW of standard cells, one carrier 40.4%, idle 20.5%, neither met; leakage is 7.05 mW of idle's 9.80 and the top's clock network 2.26 mW; the ECO stage halves the partition's leakage at SS (1.10 to 0.52 mW on 6f30a9b, in its session), not yet on a signed-off layout | `make power-reports`, `runs/power_reports.rst`, `runs/18_eco_stage.rst` |
 | Static drop at most 3% at 1.25 times full load | 0.86% on VDD and 0.92% on VSS summed over both levels (partition of 6f30a9b, top of 3ef415b, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.585% and 0.591% against 0.8%, top 1.34% and 0.84% against 1.6% fed at its bumps | `make ir-maps`, `runs/ir_maps.rst` |
-| Clock skew at port registers within 5% of the period | partition 30.7 ps at SS against 47 ps; top 41.4 ps | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 55.1 ps; top 55.8 ps | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass, router 0 violations, the kit has no antenna rules; top: LVS passed on 16cc083, the bump pads are now M9 meshes with no marker from the kit's deck on a window of six pads in a run by hand (the solid pads had 68 M9.W.5 markers), sign-off's drc and lvs have not run on 3ef415b, the router left 3 M4 spacing violations beside banks 6 and 7 | `signoff run` (drc, lvs, routing) |
+| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 41.4 ps (3ef415b) | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 55.8 ps (3ef415b) | `signoff run` (clocks) |
+| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: LVS passed on 16cc083, the bump pads are now M9 meshes with no marker from the kit's deck on a window of six pads in a run by hand (the solid pads had 68 M9.W.5 markers), sign-off's drc and lvs have not run on 3ef415b, the router left 3 M4 spacing violations beside banks 6 and 7 | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of 6f30a9b (8 chains of 1,675 to 1,676 flops, 1,932 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains; one launch-on-capture pattern on the final netlists of 6f30a9b and 3ef415b captures through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
 | Flat timing across the hierarchy | partition of 6f30a9b and top of 3ef415b with each copy's SPEF: func SS setup -63.0 ps, hold -77.3 ps at SS and -38.6 ps at FF (`lu_req_*` port paths), paths across the partitions' edges 20 to 32 ps worse in hold than on the partition's Liberty views as handed off; views from `flow/timing_view.tcl` agree within 5 ps in setup and hold at SS and FF but for two setup paths at FF (7.4 ps), with `make view-timing` not yet rerun on them; not met | `make view-timing`, `runs/18_handoff_views.rst` |
-| Coverage 90% of lines and branches | partition 99.5% of lines and 98.6% of branches (whole run on 6f30a9b), 99.8% and 99.6% on the RTL with the noise test; top 98.6% and 97.6% (commit 860b716) | `signoff run` (coverage) |
+| Coverage 90% of lines and branches | partition 99.9% of lines and 99.8% of branches (whole run of run record 20); top 98.6% and 97.6% (commit 860b716) | `signoff run` (coverage) |
 
 ## What is closed and what is open
 
@@ -91,9 +90,11 @@ Closed:
   layout of 6f30a9b was the timer's own worst-slack figure gone stale after
   swaps between path searches, so the stage takes its figures from path
   searches.
-- The partition with the noise test, routed at the outline goal: in its
-  whole sign-off run every check passes but the mutant draw, slack and
-  electrical among them (`runs/19_partition_noise_test.rst`).
+- The partition with the noise test, the guards and the two-register
+  sleep acknowledge, routed at the outline goal: in its whole sign-off run
+  every check passes but the mutant draw, slack, electrical, drc and lvs
+  among them (`runs/20_partition_guards.rst`, figures in
+  `runs/signoff.csv`).
 - The top's flow to GDS (`runs/17_top_on_adder_views.rst`), whose clocks and
   drop fed at the bump pads pass on 3ef415b.
 - Hand-off: `make handoff` writes GDS, LEF, Liberty at SS, TT and FF,
@@ -108,7 +109,7 @@ Closed:
   (`flow/*/scan_chains.tcl`, `scripts/`), and `make signoff`, which builds
   both levels to GDS and runs sign-off and these scripts on the final
   databases (checked with `make -n` only).
-- CI (`make ci`) passes at commit 899e109, in 28 minutes on 6 cores of a
+- CI (`make ci`) passes at commit 9a9ce72, in 32 minutes on 6 cores of a
   machine shared with a layout run.
 
 Open (each also in `signoff/pending`):
@@ -122,43 +123,34 @@ Open (each also in `signoff/pending`):
   would cost over 1,200 cells a bit (an estimate) against the 55 left under
   the partition's ceiling after the noise test of V1 (821 cells) and the
   guards of V2, V8 and V9 (149 cells) (`runs/18_rank_rule.rst`).
-- The partition's own mutant draw on the new scorer catches 25 of 30
-  against 26. Of its five survivors, two are proved equivalent by the
-  project's own proofs and three are argued equivalent, among them 28, which
-  needs a three-cycle bank hold-off that the bank's request spacing never
-  gives. The top's draw, which CI runs, passes.
-- The partition's port registers reach -25.5 to +29.7 ps about the
-  register mean after the route, inside sign-off's 47 ps, but the tree's own
-  feed step did not act on this tree, and hold at FF has 4.9 ps of margin
-  where flat timing reads a few ps worse inside the top
-  (`runs/19_partition_noise_test.rst`).
-- The top on the noise-test partition's final views (estimates on the
-  banks' typical-only views) reads setup -136.2 ps at SS after its route,
-  set by the stream TVALID inputs into the partitions: the partition keeps
-  too little of their 380 ps budget for the clock derate between the top's
-  launch and the partition's deep tree, so the fix is a tighter budget on
-  those pins in the partition and a new partition layout. The partition
-  now times them at 460 ps, and its sleep acknowledge lets them meet only
-  its last gate, which gains 77 ps of setup on the synthesized netlist
-  (run record Sleep acknowledge behind one gate); that layout has not been
-  run yet. Hold reads
-  -31.9 ps at FF, worst on the lookup request inputs. The top's flow now
-  places the wake taps in the strip with one buffer per TVALID crossing on
-  M6, blocks the M3 tracks beside the banks that gave the M4 markers, and
-  its gate enables come from registers (`runs/19_top_on_early_noise_views.rst`).
-  Its ECO recovered leakage to 69% RVT and mended hold but for the lookup
-  inputs (-12.3 ps at FF), kept setup at -137.4 ps and left one M6 short at
-  a partition edge, so it failed its targets and no final top exists
-  (`runs/19_top_on_noise_partition.rst`). Branch `budgets` holds the
-  analysis and a 460 ps budget on the partition's stream pins for the next
-  partition layout, and a sleep acknowledge taken through two registers so
-  the TVALID pins meet only its last gates; about 102 ps of the loss is the
-  top tree's target between the levels, which branch `toptree` aims at the
-  partitions' register mean (setup -19.1 ps at SS at global route against
-  -96.1 ps, not yet routed). Both wait for the next partition layout. A clock structure with unit gates at the root
-  and the balance below the gates took idle clock power from 2.23 to
-  0.92 mW and gated flops to 90.9%, but lost setup and overflowed global
-  route, so it was recorded and not merged (`runs/18_top_clock.rst`).
+- The partition's own mutant draw catches 25 of 30 against 26, on the
+  scorer of the rank rule and again on the RTL with the guards and the
+  two-register acknowledge. Of its five survivors, 13 and 29 are proved
+  equivalent by the project's own proofs, which sign-off does not read, the
+  proof of 11 and 15 (the projection's clock gate held open) stays
+  undecided after an hour, and 28 needs a direction start moved by an odd
+  number of edges, which no run gives (`runs/20_sleep_monitor_and_mutants.rst`).
+  No legal input shows any of them at the ports, so this check cannot pass
+  by tests, and the partition's whole run ends open on it alone. The top's
+  draw, which CI runs, passes.
+- The partition's hold at FF has 5.6 ps of margin, where flat timing reads
+  a few ps worse inside the top (`runs/20_partition_guards.rst`).
+- The top on the guards' partition views (estimates on the banks'
+  typical-only views): with the lookup budgets counted from the mean, the
+  request registers held by their pins, M7 blocked along the partitions'
+  side edges and the tree aimed at the partitions' register mean, it routed
+  clean with setup -17.9 ps at SS and hold +4.1 ps at FF at global route,
+  and its stream inputs keep 28.5 ps at SS where they read -137.4 ps on the
+  noise-test views (`runs/20_top_on_guards_partition.rst`,
+  `runs/20_top_lookup_and_edge.rst`).
+  Its first ECO ended at setup -0.2 ps at SS and hold +2.0 ps at FF with
+  180 routing violations left by a stalled incremental route, so it failed
+  its targets; the stage now routes every signal wire again from the guides
+  in that case, and its rerun had not finished at this commit.
+- A clock structure with unit gates at the root and the balance below the
+  gates took idle clock power from 2.23 to 0.92 mW and gated flops to
+  90.9%, but lost setup and overflowed global route, so it was recorded and
+  not merged (`runs/18_top_clock.rst`).
 - Sleep handshake: the sleep run puts a TVALID at each edge around the
   handshake, and a monitor that `scripts/run_bench.sh` binds into the bench
   checks the acknowledge, both TREADYs and the carrier gate at each
