@@ -1,0 +1,101 @@
+# fortepiano_ifc ECO, every signal wire routed again
+#
+# Runs on the ECO's routed database when its incremental route leaves
+# violations. On the guards' partition views the route of 39 hold buffers
+# stalled at 180 violations in the strip along the partitions' east edges,
+# 140 of them on four nets, from its 5th to its 64th iteration. The whole
+# design is then routed afresh from a new global route with the global-route
+# stage's settings, and judged on a fresh extraction.
+
+source flow/config.tcl
+set ::env(SIGNOFF_MODE) merged
+set ::clock_tree_built 1
+
+set view_dir $build_dir/partition
+set_thread_count $threads
+read_corner_libraries [dict create SS $view_dir/ifc_carrier_ss.lib FF $view_dir/ifc_carrier_ff.lib]
+read_db $build_dir/8_eco_routed.odb
+set_dont_use $repair_dont_use
+read_constraints sdc/fortepiano_ifc.sdc
+set_parasitic_model
+set_global_routing_layer_adjustment M5-M7 0.15
+
+set block [ord::get_db_block]
+set summary [open [report_file eco_reroute_summary.txt] w]
+proc note {line} {
+  puts $::summary $line
+  flush $::summary
+  puts $line
+}
+proc stage_time {label} {
+  puts "[clock format [clock seconds] -format %H:%M:%S -gmt 1] $label"
+}
+proc worst {delay corner} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+  return [sta::time_sta_ui [$path_end slack]]
+}
+proc timing_line {label} {
+  return [format "%s SS: setup WNS %.1f ps, hold WNS %.1f ps; FF: setup WNS %.1f ps, hold WNS %.1f ps" \
+    $label [worst max SS] [worst min SS] [worst max FF] [worst min FF]]
+}
+
+# Parasitics of the stalled route
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/8_eco.spef
+}
+read_constraints sdc/fortepiano_ifc.sdc
+note [timing_line "stalled route:"]
+
+# New route
+stage_time "global route"
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+note "route: wires of all $destroyed signal nets destroyed"
+global_route -congestion_iterations 30 -verbose -resistance_aware -critical_nets_percentage 5 \
+  -congestion_report_file [report_file eco_reroute_congestion.rpt]
+
+stage_time "detailed route"
+set_thread_count 8
+detailed_route -output_drc [report_file eco_reroute_drc.rpt] -drc_report_iter_step 5 -verbose 1
+set violations [detailed_route_num_drvs]
+note "detailed route: $violations violations"
+global_connect
+
+# The database is written ahead of extraction, which drops the router's
+# patches from it.
+save_stage 8_eco_rerouted.odb
+
+stage_time "extraction"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/8_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/8_eco.spef
+}
+read_constraints sdc/fortepiano_ifc.sdc
+note [timing_line "after the new route, extracted:"]
+
+set problems {}
+foreach corner {SS FF} {
+  if {[worst max $corner] < 0.0} {
+    lappend problems [format "setup %.1f ps at %s" [worst max $corner] $corner]
+  }
+  if {[worst min $corner] < 0.0} {
+    lappend problems [format "hold %.1f ps at %s" [worst min $corner] $corner]
+  }
+}
+if {$violations > 0} {
+  lappend problems "$violations routing violations"
+}
+close $summary
+if {[llength $problems]} {
+  fail "ECO route missed its targets: [join $problems {, }]"
+}
+file rename -force $build_dir/8_eco_rerouted.odb $build_dir/8_eco.odb
