@@ -110,6 +110,21 @@ run to the views does not write it (``make final-carrier`` does), and
 failed drc and lvs for that reason alone; every other check gave the same
 result.
 
+Scan on the final netlist
+-------------------------
+
+The shift simulation (``scripts/scan_shift.sh``) passed on the final
+netlist, 8 chains of 1,702 to 1,703 flops over 1,959 cycles at 10 ns. The
+launch-on-capture pattern (``scripts/loc_capture.sh``) with the final
+netlist's SS delays from its own parasitics ran for 51 minutes::
+
+   loc: PASS, 13431 captured bits equal the zero-delay reference, 190 unknown
+
+Every bit that the delay-annotated run knows equals the zero-delay run. Its
+190 unknown bits were not traced here; on the layout of 6f30a9b the unknown
+bits were those that depend on the SRAM models' data in a cycle without chip
+enable.
+
 Not done
 --------
 

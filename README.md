@@ -52,7 +52,7 @@ the top's come from the runs their rows name.
 | Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 55.8 ps (3ef415b) | `signoff run` (clocks) |
 | DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: LVS passed on 16cc083, the bump pads are now M9 meshes with no marker from the kit's deck on a window of six pads in a run by hand (the solid pads had 68 M9.W.5 markers), sign-off's drc and lvs have not run on 3ef415b, the router left 3 M4 spacing violations beside banks 6 and 7 | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
-| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of 6f30a9b (8 chains of 1,675 to 1,676 flops, 1,932 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains; one launch-on-capture pattern on the final netlists of 6f30a9b and 3ef415b captures through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
+| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains; one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
 | Flat timing across the hierarchy | partition of 6f30a9b and top of 3ef415b with each copy's SPEF: func SS setup -63.0 ps, hold -77.3 ps at SS and -38.6 ps at FF (`lu_req_*` port paths), paths across the partitions' edges 20 to 32 ps worse in hold than on the partition's Liberty views as handed off; views from `flow/timing_view.tcl` agree within 5 ps in setup and hold at SS and FF but for two setup paths at FF (7.4 ps), with `make view-timing` not yet rerun on them; not met | `make view-timing`, `runs/18_handoff_views.rst` |
