@@ -157,7 +157,7 @@ $(TOP)/7_detail_route.spef: $(TOP)/7_detail_route.odb flow/top/extract.tcl
 	  || { tail -n 20 $(TOP)/logs/7_extract.log; exit 1; }
 
 $(TOP)/8_eco.stamp: $(TOP)/7_detail_route.odb $(TOP)/7_detail_route.spef flow/top/eco.tcl flow/eco.tcl \
-		flow/top/eco_reroute.tcl \
+		flow/top/eco_reroute.tcl flow/top/eco_rerouted.tcl \
 		$(TOP_VIEWS) $(TOP_COMMON) FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)" --set eco_threads=$(ECO_THREADS)
 
@@ -167,7 +167,10 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
 	  > $(TOP)/logs/8_eco.log 2>&1 || { tail -n 3 $(TOP)/logs/8_eco.log; \
 	  echo "fortepiano_ifc: eco, every wire routed again"; \
 	  $(TOP_ENV) THREADS=$(ECO_THREADS) openroad -no_init -exit -threads $(ECO_THREADS) flow/top/eco_reroute.tcl \
-	  > $(TOP)/logs/8_eco_reroute.log 2>&1 || { tail -n 20 $(TOP)/logs/8_eco_reroute.log; exit 1; }; }
+	  > $(TOP)/logs/8_eco_reroute.log 2>&1 || { tail -n 20 $(TOP)/logs/8_eco_reroute.log; exit 1; }; \
+	  echo "fortepiano_ifc: eco, second pass"; \
+	  $(TOP_ENV) THREADS=$(ECO_THREADS) openroad -no_init -exit -threads $(ECO_THREADS) flow/top/eco_rerouted.tcl \
+	  > $(TOP)/logs/8_eco_rerouted.log 2>&1 || { tail -n 20 $(TOP)/logs/8_eco_rerouted.log; exit 1; }; }
 
 $(TOP)/final.stamp: $(TOP)/8_eco.odb flow/top/finish.tcl flow/top/bump_pads.tcl $(TOP_VIEWS) $(TOP_COMMON) \
 		FORCE | $(TOP)/logs

@@ -5,7 +5,8 @@
 # stalled at 180 violations in the strip along the partitions' east edges,
 # 140 of them on four nets, from its 5th to its 64th iteration. The whole
 # design is then routed afresh from a new global route with the global-route
-# stage's settings, and judged on a fresh extraction.
+# stage's settings and extracted, and flow/top/eco_rerouted.tcl mends its
+# timing as a second ECO pass.
 
 source flow/config.tcl
 set ::env(SIGNOFF_MODE) merged
@@ -75,27 +76,14 @@ save_stage 8_eco_rerouted.odb
 stage_time "extraction"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/8_eco.spef
+write_spef $build_dir/8_eco_rerouted.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/8_eco.spef
+  read_spef -corner $corner $build_dir/8_eco_rerouted.spef
 }
 read_constraints sdc/fortepiano_ifc.sdc
 note [timing_line "after the new route, extracted:"]
 
-set problems {}
-foreach corner {SS FF} {
-  if {[worst max $corner] < 0.0} {
-    lappend problems [format "setup %.1f ps at %s" [worst max $corner] $corner]
-  }
-  if {[worst min $corner] < 0.0} {
-    lappend problems [format "hold %.1f ps at %s" [worst min $corner] $corner]
-  }
-}
-if {$violations > 0} {
-  lappend problems "$violations routing violations"
-}
 close $summary
-if {[llength $problems]} {
-  fail "ECO route missed its targets: [join $problems {, }]"
+if {$violations > 0} {
+  fail "ECO route: $violations routing violations"
 }
-file rename -force $build_dir/8_eco_rerouted.odb $build_dir/8_eco.odb
