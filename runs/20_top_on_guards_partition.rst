@@ -59,7 +59,7 @@ Stages
      - -112.9 / -36.7 / -34.1 ps
    * - ECO
      - setup -137.4 ps, hold FF -12.3 ps, 1 short, failed
-     - setup -0.2 ps SS, hold +2.0 ps FF, 180 violations, failed (first attempt)
+     - first pass 180 violations and failed; fresh route 0 violations at setup -34.4 ps; second pass 0 violations, setup 0.0 ps at SS, hold +6.3 ps at SS and FF
 
 At global route the worst setup paths were the classifier's own
 (``u_classifier.a2_piece[22]`` into ``prep_piece_cross_q[35]``, -17.9 ps).
@@ -95,8 +95,43 @@ with 39 hold buffers and routed them::
 The -112.9 ps read on the extracted route before the ECO was not traced to
 its path; 88 flavour swaps mended it, so it lay on few paths.
 
-The rerun of the stage with the route from the guides had not finished when
-this record was written.
+The stage was run again with its incremental route stopped after 20
+iterations. It reached the same state (the recovery and the repair repeat
+exactly at 4 threads) and failed the same way. A fallback inside the ECO
+script was never reached, since ``flow/eco.tcl`` exits on a missed target,
+so the fallback is now a script of its own that make runs when the stage
+fails: ``flow/top/eco_reroute.tcl`` destroys every signal wire of the ECO's
+routed database, routes it afresh from a new global route with the
+global-route stage's settings and extracts it::
+
+   stalled route: SS: setup WNS -0.2 ps, hold WNS 8.2 ps; FF: setup WNS 16.2 ps, hold WNS 2.0 ps
+   route: wires of all 30083 signal nets destroyed
+   detailed route: 0 violations
+   after the new route, extracted: SS: setup WNS -34.4 ps, hold WNS -5.5 ps; FF: setup WNS 18.7 ps, hold WNS -0.6 ps
+
+The fresh route was clean in 22 minutes on 8 threads, but it moved setup by
+34 ps, far more than the few ps that a route kept on its guides gives. Two
+tries to give that script flavour swaps of its own before the route crashed
+OpenSTA (signal 11) and were taken out. A second pass of the ECO stage on
+the fresh route (``flow/top/eco_rerouted.tcl``) then mends its timing::
+
+   flavour fixes: 0 faster for slew, 30 faster for setup, 0 slower for hold, 0 taken back
+   after flavour fixes: SS: setup WNS 0.0 ps ... hold WNS -5.5 ps ...; FF: ... hold WNS -0.6 ps ...
+   hold repair: 18 cells added
+
+Its incremental route of the 18 hold buffers converged in five iterations
+(150, 95, 6, 3, 0 violations), and the stage met its targets::
+
+   recovery: 662 swaps kept, 27736 cells: RVT 72.8% LVT 26.0% SLVT 1.2%
+   detailed route: 0 violations
+   after route, extracted: SS: setup WNS 0.0 ps ... hold WNS 6.3 ps ...; FF: setup WNS 18.7 ps ... hold WNS 6.3 ps ...
+   cells: 27754 cells: RVT 72.7% LVT 26.0% SLVT 1.3%
+
+The fresh route and the second pass were run by hand in the order that the
+ECO recipe of ``flow/top.mk`` now gives them, from the failed stage's saved
+database, and the stage's stamp was then written again with the scripts'
+final text, so that make took the result as current. A clean checkout runs
+the same three scripts in one make step.
 
 Not done
 --------
