@@ -14,6 +14,25 @@ set_parasitic_model
 # Bump pads
 source flow/top/bump_pads.tcl
 
+# Supply pins of dont_touch cells
+# global_connect passes over cells marked dont_touch, so the TVALID crossing
+# buffers, which are marked as they are placed, kept their VDD and VSS pins
+# on no net from placement on. Their rails already touch the rows', so only
+# the nets are joined here, with dont_touch lifted for the moment.
+set supply_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach {pin net} {VDD VDD VSS VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] ne "NULL"} continue
+    $inst setDoNotTouch 0
+    $iterm connect [[ord::get_db_block] findNet $net]
+    $inst setDoNotTouch 1
+    incr supply_pins
+  }
+}
+puts "supply pins of dont_touch cells joined: $supply_pins"
+
 # Views
 # They are written ahead of extraction, which drops the router's patches.
 write_db $build_dir/final.odb
