@@ -3,13 +3,13 @@ include = ["signoff/fortepiano_ifc.limits.toml", "signoff/fortepiano_ifc.bumps.t
 design = "design.json"
 patience = 4
 
+# axi_clk is clk divided by two outside the block, with aligned rising edges
+related_clocks = [["clk", "axi_clk"]]
+
 [vars]
 power_run = "test=workload"
 power_from = "sym3_start_ns"
 power_to = "sym3_end_ns"
-
-# axi_clk is clk divided by two outside the block, with aligned rising edges
-related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/fortepiano_ifc/1_synth.v"
