@@ -133,9 +133,57 @@ database, and the stage's stamp was then written again with the scripts'
 final text, so that make took the result as current. A clean checkout runs
 the same three scripts in one make step.
 
+Final stage and sign-off
+------------------------
+
+The final stage read setup 0.0 ps at SS and hold +6.2 ps at SS and +6.3 ps
+at FF. The first whole ``signoff run`` of the top on it failed its grid
+check: the eight TVALID crossing buffers, marked dont_touch as they are
+placed, had their VDD and VSS pins on no net, since ``global_connect``
+passes over dont_touch cells. The final stage now joins them, and the whole
+run on the new final database gave (check lines as printed)::
+
+   PASS  grid         7 of 7 items passed
+   FAIL  electrical   13 of 14 items passed   (nothing fails under the pending row: removed)
+   FAIL  slack        36 of 37 items passed   (nothing fails under the pending row: removed)
+   FAIL  crossings    2 of 3 items passed
+   OPEN  clocks       13 of 16 items passed
+         fail port_skew/func/SS/clk: 0.04722 ns (at most 0.04705), u_axil_regs.slot_count_q[52]$_SDFFE_PN0P_/CLK at 0.7076, mean 0.7548
+         fail slew/func/TT: 118.12 ps (at most 60), prg_count[48]$_SDFFE_PP0P_/CLK; 30 of 4122 pins over
+   FAIL  routing      6 of 7 items passed     (nothing fails under the pending row: removed)
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        4 of 4 items passed
+   ERROR ir           0 of 2 items passed
+         error drop/VDD: power.sources: ['M9', 9.38, 3.12] lies on no wire of VDD
+
+Three of these were the configuration's, not the layout's. The crossings
+check found 424 crossings between ``clk`` and ``axi_clk`` unlisted, because
+``related_clocks`` had slipped under the ``[vars]`` table when that table
+was added, so the two clocks were taken as unrelated. Moved back to the top
+level, the check passes on its own::
+
+   PASS  crossings    3 of 3 items passed
+
+The bump sources still described the die of 3ef415b. Written again for
+this die by ``make bump-sources``, the drop check ran with the power check
+in a run of its own and fails::
+
+   fail drop/VDD: 1.8259 % (at most 1.6), 11.5 mV at u_carrier0 (133.92, 491.217)
+   fail drop/VSS: 2.1751 % (at most 1.6), 13.7 mV at u_result_banks.u_bank3.u_macro (279.379, 301.584)
+
+The clock-pin slew comes from the ECO's fresh route of every wire: the tree
+stage built the clock nets with a non-default rule that global route takes
+off, and nothing repaired the clock nets after the fresh route.
+
+TOP_SIGNOFF_TAIL
+
 Not done
 --------
 
-- No final top database exists at this commit, so the top's sign-off run,
-  the power ratios, flat timing, the hand-off views and the top's scan and
-  launch-on-capture runs on this pair have not run.
+- The clock-pin slew and the port skew were not mended; a clock repair
+  after the fresh route, or a route kept on its guides, is the next step.
+- The drop at the bumps was not worked on for the smaller die.
+- The hand-off views (``make handoff``), ``make view-timing``, the IR maps
+  and the top's scan shift and launch-on-capture runs have not run on this
+  pair.

@@ -788,3 +788,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 180
      -
+   * - :doc:`20_top_on_guards_partition`
+     - fortepiano_ifc
+     - 5ee8365
+     - final views after the fresh route and the second ECO pass, sign-off's slack, electrical, routing and lvs pass (hold FF)
+     - 0.0
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     -

@@ -21,12 +21,14 @@ and in its whole sign-off run every check passes but the mutant draw (25 of
 30 caught against 26; two survivors are proved equivalent by the project's
 own proofs and three argued equivalent), so that level is open on that one
 check (`runs/20_partition_guards.rst`, `runs/20_sleep_monitor_and_mutants.rst`).
-The top on these views routed clean with setup -17.9 ps at SS and hold
-+4.1 ps at FF at global route, its stream and lookup paths now with margin,
-but its first ECO failed when the incremental route of 39 hold buffers
-stalled at 180 violations; the ECO now routes again from the guides when
-that happens, and no final top, top sign-off, power ratios or flat timing
-exist for this pair at this commit (`runs/20_top_on_guards_partition.rst`).
+The top on these views is routed at its outline goal (286.038 x 561.600 um,
+160,639 um2) and passes sign-off's slack, electrical, routing, lvs, grid,
+gatesim and power checks, with its stream and lookup paths now inside
+their budgets; it is open on port skew (0.17 ps over on one register) and
+clock-pin slew at TT after its ECO routed every wire afresh, on static drop
+at its bumps (1.83% and 2.18% against its 1.6% share), and on the
+partition's mutant draw, which its levels check inherits
+(`runs/20_top_on_guards_partition.rst`). TOP_RUN_NOTE
 Row V3 (correlated channels) of the rank rule stays open. Timing at the top
 is an estimate, since the banks have typical-only views. The figures below
 name their run and commit. The partition's come from its layout built from
@@ -37,19 +39,19 @@ the top's come from the runs their rows name.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+5.1 ps at SS, layout of run record 20, 700e9df); top on the guards' partition -17.9 ps at SS at global route and -0.2 ps after its first ECO, which failed on routing (estimate, run record 20) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/20_top_on_guards_partition.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top +4.1 ps at FF at global route and +2.0 ps after its first ECO (estimate, run record 20) | `signoff run` (slack) |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+5.1 ps at SS, layout of run record 20, 700e9df); top on the guards' partition met by sign-off's slack check on its final database (0.0 ps at SS in the flow's own reading; estimate, run record 20) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/20_top_on_guards_partition.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top met by sign-off (+6.2 ps in the flow's own reading; estimate, run record 20) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
 | Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,635 after synthesis by sign-off's size check, against 78,000 without buffers and ties, with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
 | Top cells (ceiling 24,000) | 18,023 after synthesis, 16,768 without buffers and ties | `signoff run` (size) |
 | SLVT at most 35% of cells per level | partition 2.4% in the final database of run record 20 (RVT 67.4%, LVT 30.2%); top 0.1% after placement (commit 16cc083) | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
 | At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
-| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top floorplan on these views 286.038 x 561.600 um (160,639 um2), no final top database at this commit | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
+| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
 | Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the partition of 6f30a9b and the top of 3ef415b at SS (no glitches): full load 47.80 mW of standard cells, one carrier 40.4%, idle 20.5%, neither met; leakage is 7.05 mW of idle's 9.80 and the top's clock network 2.26 mW; the ECO stage halves the partition's leakage at SS (1.10 to 0.52 mW on 6f30a9b, in its session), not yet on a signed-off layout | `make power-reports`, `runs/power_reports.rst`, `runs/18_eco_stage.rst` |
 | Static drop at most 3% at 1.25 times full load | 0.86% on VDD and 0.92% on VSS summed over both levels (partition of 6f30a9b, top of 3ef415b, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.585% and 0.591% against 0.8%, top 1.34% and 0.84% against 1.6% fed at its bumps | `make ir-maps`, `runs/ir_maps.rst` |
-| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 41.4 ps (3ef415b) | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 55.8 ps (3ef415b) | `signoff run` (clocks) |
+| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 47.22 ps against 47.05 ps on one register, not met (run record 20) | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 118.1 ps on 30 of 4,122 pins after the ECO's fresh route, not met (run record 20) | `signoff run` (clocks) |
 | DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: LVS passed on 16cc083, the bump pads are now M9 meshes with no marker from the kit's deck on a window of six pads in a run by hand (the solid pads had 68 M9.W.5 markers), sign-off's drc and lvs have not run on 3ef415b, the router left 3 M4 spacing violations beside banks 6 and 7 | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains; one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
@@ -95,8 +97,12 @@ Closed:
   every check passes but the mutant draw, slack, electrical, drc and lvs
   among them (`runs/20_partition_guards.rst`, figures in
   `runs/signoff.csv`).
-- The top's flow to GDS (`runs/17_top_on_adder_views.rst`), whose clocks and
-  drop fed at the bump pads pass on 3ef415b.
+- The top's flow to GDS on the guards' partition views
+  (`runs/20_top_on_guards_partition.rst`): sign-off's slack, electrical,
+  routing, lvs, grid, gatesim, power, crossings and equiv checks pass on its
+  final database. Its ECO stage routes every wire afresh and runs a second
+  pass when the incremental route stalls (`flow/top/eco_reroute.tcl`,
+  `flow/top/eco_rerouted.tcl`).
 - Hand-off: `make handoff` writes GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, a stand-alone SDC per mode and the database of each level
   with a manifest; `make power-reports` splits each level's power at full,
@@ -136,17 +142,18 @@ Open (each also in `signoff/pending`):
 - The partition's hold at FF has 5.6 ps of margin, where flat timing reads
   a few ps worse inside the top (`runs/20_partition_guards.rst`).
 - The top on the guards' partition views (estimates on the banks'
-  typical-only views): with the lookup budgets counted from the mean, the
-  request registers held by their pins, M7 blocked along the partitions'
-  side edges and the tree aimed at the partitions' register mean, it routed
-  clean with setup -17.9 ps at SS and hold +4.1 ps at FF at global route,
-  and its stream inputs keep 28.5 ps at SS where they read -137.4 ps on the
-  noise-test views (`runs/20_top_on_guards_partition.rst`,
-  `runs/20_top_lookup_and_edge.rst`).
-  Its first ECO ended at setup -0.2 ps at SS and hold +2.0 ps at FF with
-  180 routing violations left by a stalled incremental route, so it failed
-  its targets; the stage now routes every signal wire again from the guides
-  in that case, and its rerun had not finished at this commit.
+  typical-only views): the lookup budgets count from the mean, the request
+  registers are held by their pins, M7 is blocked along the partitions'
+  side edges and the tree aims at the partitions' register mean, so the
+  stream inputs keep 28.5 ps at SS where they read -137.4 ps on the
+  noise-test views. Its ECO's incremental route stalled at 180 violations,
+  so the stage now routes every wire afresh and runs a second pass, which
+  met its targets (setup 0.0 ps at SS, hold +6.2 ps, no violation). Open on
+  that database: port skew 47.22 ps against 47.05 ps on one AXI4-Lite
+  register, clock-pin slew up to 118 ps at TT on 30 of 4,122 pins after
+  the fresh route (no clock repair followed it), and static drop 1.83% on
+  VDD and 2.18% on VSS at the bumps against its 1.6% share
+  (`runs/20_top_on_guards_partition.rst`, `runs/20_top_lookup_and_edge.rst`).
 - A clock structure with unit gates at the root and the balance below the
   gates took idle clock power from 2.23 to 0.92 mW and gated flops to
   90.9%, but lost setup and overflowed global route, so it was recorded and
@@ -177,8 +184,6 @@ Open (each also in `signoff/pending`):
   of annotation; no transition-fault coverage is claimed, because ABC's
   `&fftest` found no pattern on the partition in 300 s
   (`runs/18_launch_on_capture.rst`).
-- Outline goal of the top: its floorplan on the new partition is
-  160,639 um2 against 161,000, with no signed-off top layout yet.
 - The twelve bench runs take about 33 s at each level, and CI about 30
   minutes on 6 shared cores, most of it the top's mutant check, against the
   20 minutes aimed at.
