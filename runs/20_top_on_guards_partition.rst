@@ -176,7 +176,8 @@ The clock-pin slew comes from the ECO's fresh route of every wire: the tree
 stage built the clock nets with a non-default rule that global route takes
 off, and nothing repaired the clock nets after the fresh route.
 
-TOP_SIGNOFF_TAIL
+The whole run's drc and mutant checks were still running when this record
+was written, so their results are not given here.
 
 Not done
 --------

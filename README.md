@@ -28,7 +28,10 @@ their budgets; it is open on port skew (0.17 ps over on one register) and
 clock-pin slew at TT after its ECO routed every wire afresh, on static drop
 at its bumps (1.83% and 2.18% against its 1.6% share), and on the
 partition's mutant draw, which its levels check inherits
-(`runs/20_top_on_guards_partition.rst`). TOP_RUN_NOTE
+(`runs/20_top_on_guards_partition.rst`).
+The top's figures come from its final database built with the flow of
+5ee8365 (the final stage's supply joins included) on the partition views of
+700e9df.
 Row V3 (correlated channels) of the rank rule stays open. Timing at the top
 is an estimate, since the banks have typical-only views. The figures below
 name their run and commit. The partition's come from its layout built from
