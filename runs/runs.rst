@@ -798,3 +798,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      -
+   * - :doc:`20_power_ratios`
+     - fortepiano_ifc, ifc_carrier
+     - 5ee8365
+     - power ratios on the final pair, idle 14.9% and one carrier 36.2% of full load, met
+     -
+     -
+     -
+     -
+     -
+     -

@@ -51,7 +51,7 @@ the top's come from the runs their rows name.
 | SLVT at most 35% of cells per level | partition 2.4% in the final database of run record 20 (RVT 67.4%, LVT 30.2%); top 0.1% after placement (commit 16cc083) | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
 | At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
 | Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
-| Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the partition of 6f30a9b and the top of 3ef415b at SS (no glitches): full load 47.80 mW of standard cells, one carrier 40.4%, idle 20.5%, neither met; leakage is 7.05 mW of idle's 9.80 and the top's clock network 2.26 mW; the ECO stage halves the partition's leakage at SS (1.10 to 0.52 mW on 6f30a9b, in its session), not yet on a signed-off layout | `make power-reports`, `runs/power_reports.rst`, `runs/18_eco_stage.rst` |
+| Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 20 at SS (no glitches, SRAMs estimated): full load 45.33 mW of standard cells, idle 14.9% and one carrier 36.2%, both met, idle by 0.1 points; the top's clock network is 2.22 mW of idle's 6.78 | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
 | Static drop at most 3% at 1.25 times full load | 0.86% on VDD and 0.92% on VSS summed over both levels (partition of 6f30a9b, top of 3ef415b, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.585% and 0.591% against 0.8%, top 1.34% and 0.84% against 1.6% fed at its bumps | `make ir-maps`, `runs/ir_maps.rst` |
 | Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 47.22 ps against 47.05 ps on one register, not met (run record 20) | `signoff run` (clocks) |
 | Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 118.1 ps on 30 of 4,122 pins after the ECO's fresh route, not met (run record 20) | `signoff run` (clocks) |
@@ -167,8 +167,9 @@ Open (each also in `signoff/pending`):
   partition's own ports (run record 20). Sign-off's bench may not reach
   inside the design, so the monitor runs on the RTL alone and is not part of
   the gate-level or mutant checks.
-- Power: idle 20.5% and one carrier 40.4% of full load, on the layouts of
-  6f30a9b and 3ef415b (`runs/power_reports.rst`).
+- Power: idle is 14.9% of full load against 15% on the final pair, so it
+  has 0.1 points to spare, and the top's clock network is a third of it
+  (`runs/20_power_ratios.rst`).
 - Flat timing and the partition's Liberty views as handed off disagree by
   20 to 32 ps in hold across the partitions' edges (`runs/18_handoff_views.rst`).
   The views that `flow/timing_view.tcl` now writes carry the block's early
