@@ -43,7 +43,7 @@ the top's come from the runs their rows name.
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+5.1 ps at SS, layout of run record 20, 700e9df); top on the guards' partition met by sign-off's slack check on its final database (0.0 ps at SS in the flow's own reading; estimate, run record 20) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/20_top_on_guards_partition.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top met by sign-off (+6.2 ps in the flow's own reading; estimate, run record 20) | `signoff run` (slack) |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top met by sign-off (+6.2 ps; estimate, run record 20) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
 | Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,635 after synthesis by sign-off's size check, against 78,000 without buffers and ties, with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
@@ -55,13 +55,13 @@ the top's come from the runs their rows name.
 | Static drop at most 3% at 1.25 times full load | 0.86% on VDD and 0.92% on VSS summed over both levels (partition of 6f30a9b, top of 3ef415b, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.585% and 0.591% against 0.8%, top 1.34% and 0.84% against 1.6% fed at its bumps | `make ir-maps`, `runs/ir_maps.rst` |
 | Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 47.22 ps against 47.05 ps on one register, not met (run record 20) | `signoff run` (clocks) |
 | Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 118.1 ps on 30 of 4,122 pins after the ECO's fresh route, not met (run record 20) | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: LVS passed on 16cc083, the bump pads are now M9 meshes with no marker from the kit's deck on a window of six pads in a run by hand (the solid pads had 68 M9.W.5 markers), sign-off's drc and lvs have not run on 3ef415b, the router left 3 M4 spacing violations beside banks 6 and 7 | `signoff run` (drc, lvs, routing) |
+| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: DRC (the deck on 331 of the die's 1,653 windows, as sign-off draws them) and LVS pass on its final database of run record 20, router 0 violations | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains; one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
 | Flat timing across the hierarchy | partition of 6f30a9b and top of 3ef415b with each copy's SPEF: func SS setup -63.0 ps, hold -77.3 ps at SS and -38.6 ps at FF (`lu_req_*` port paths), paths across the partitions' edges 20 to 32 ps worse in hold than on the partition's Liberty views as handed off; views from `flow/timing_view.tcl` agree within 5 ps in setup and hold at SS and FF but for two setup paths at FF (7.4 ps), with `make view-timing` not yet rerun on them; not met | `make view-timing`, `runs/18_handoff_views.rst` |
-| Coverage 90% of lines and branches | partition 99.9% of lines and 99.8% of branches (whole run of run record 20); top 98.6% and 97.6% (commit 860b716) | `signoff run` (coverage) |
+| Coverage 90% of lines and branches | partition 99.9% of lines and 99.8% of branches, top 99.9% and 99.6% (whole runs of run record 20) | `signoff run` (coverage) |
 
 ## What is closed and what is open
 
