@@ -60,7 +60,7 @@ the top's come from the runs their rows name.
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains; one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
-| Flat timing across the hierarchy | partition of 6f30a9b and top of 3ef415b with each copy's SPEF: func SS setup -63.0 ps, hold -77.3 ps at SS and -38.6 ps at FF (`lu_req_*` port paths), paths across the partitions' edges 20 to 32 ps worse in hold than on the partition's Liberty views as handed off; views from `flow/timing_view.tcl` agree within 5 ps in setup and hold at SS and FF but for two setup paths at FF (7.4 ps), with `make view-timing` not yet rerun on them; not met | `make view-timing`, `runs/18_handoff_views.rst` |
+| Flat timing across the hierarchy | final pair of run record 20 with each copy's SPEF: func met at SS (setup 0.0 ps, hold +3.6 ps) and FF (setup +21.0 ps, hold +5.6 ps); shift at SS fails, setup -3,390 ps on 212 endpoints from `scan_en` into clock-gate enables and hold -1.9 ps on one register, not met | `scripts/flat_timing.sh` |
 | Coverage 90% of lines and branches | partition 99.9% of lines and 99.8% of branches, top 99.9% and 99.6% (whole runs of run record 20) | `signoff run` (coverage) |
 
 ## What is closed and what is open
@@ -170,11 +170,11 @@ Open (each also in `signoff/pending`):
 - Power: idle is 14.9% of full load against 15% on the final pair, so it
   has 0.1 points to spare, and the top's clock network is a third of it
   (`runs/20_power_ratios.rst`).
-- Flat timing and the partition's Liberty views as handed off disagree by
-  20 to 32 ps in hold across the partitions' edges (`runs/18_handoff_views.rst`).
-  The views that `flow/timing_view.tcl` now writes carry the block's early
-  path and derated checks and agree within 5 ps but for two setup paths at
-  FF; the hand-off and the top have not been rebuilt on them.
+- Flat timing on the final pair meets `func` at SS and FF, but `shift` at
+  SS reads -3,390 ps from `scan_en` into clock-gate enables (its 4 ns shift
+  budget plus about 2.5 ns of buffered fan-out) and -1.9 ps of hold on one
+  register, where sign-off's shift mode on the views passes; `make
+  view-timing` and the hand-off views were not rerun on this pair.
 - Mutants that survive: at the top 28 of the new draw (proved equivalent
   by the project's proof, which sign-off does not read) and 90, 92, 99 and
   102 in control (listed misses); at the partition 11, 13, 15, 28 and 29
