@@ -29,13 +29,16 @@ clock-pin slew at TT after its ECO routed every wire afresh, on static drop
 at its bumps (1.83% and 2.18% against its 1.6% share), and on the
 partition's mutant draw, which its levels check inherits
 (`runs/20_top_on_guards_partition.rst`).
-The top's figures come from its final database built with the flow of
-5ee8365 (the final stage's supply joins included) on the partition views of
-700e9df.
+On that pair idle power is 14.9% and one carrier 36.2% of full load, both
+met (`runs/20_power_ratios.rst`), and flat timing meets `func` at SS and FF
+but not `shift`. The top's figures come from its final database built with
+the flow of 5ee8365 (the final stage's supply joins included) on the
+partition views of 700e9df.
 Row V3 (correlated channels) of the rank rule stays open. Timing at the top
 is an estimate, since the banks have typical-only views. The figures below
 name their run and commit. The partition's come from its layout built from
-the RTL, constraints and flow of 700e9df, which are those of this commit;
+the RTL, constraints and stage scripts of 700e9df, which are the partition's
+at this commit;
 the top's come from the runs their rows name.
 
 ## Targets and results
@@ -118,8 +121,8 @@ Closed:
   (`flow/*/scan_chains.tcl`, `scripts/`), and `make signoff`, which builds
   both levels to GDS and runs sign-off and these scripts on the final
   databases (checked with `make -n` only).
-- CI (`make ci`) passes at commit 9a9ce72, in 32 minutes on 6 cores of a
-  machine shared with a layout run.
+- CI (`make ci`) passes at commit caf604c, in 29 minutes on 6 cores of a
+  machine shared with sign-off runs.
 
 Open (each also in `signoff/pending`):
 - The guards' limit against tr G (review rows V8 and V9) has not been
@@ -167,7 +170,7 @@ Open (each also in `signoff/pending`):
   partition's own ports (run record 20). Sign-off's bench may not reach
   inside the design, so the monitor runs on the RTL alone and is not part of
   the gate-level or mutant checks.
-- Power: idle is 14.9% of full load against 15% on the final pair, so it
+- Power (met, listed for its margin): idle is 14.9% of full load against 15% on the final pair, so it
   has 0.1 points to spare, and the top's clock network is a third of it
   (`runs/20_power_ratios.rst`).
 - Flat timing on the final pair meets `func` at SS and FF, but `shift` at
