@@ -65,6 +65,10 @@ if [ $# -eq 2 ]; then
 else
   grep -h "^PARASITICS" "$logs/flat_timing_SS.log" | sed 's/^PARASITICS /parasitics: /'
 fi
+for corner in "${corners[@]}"; do
+  grep -h "^SCAN_EN $corner " "$logs/flat_timing_$corner.log" | sed 's/^SCAN_EN /scan_en: /' | grep . \
+    || fail "no scan_en figure at $corner"
+done
 cat "$logs/flat_timing_SS.log" "$logs/flat_timing_FF.log" | grep "^TIMING " \
   | awk '
     {

@@ -165,9 +165,21 @@ foreach mode {func shift} {
   # shift, and none of its SI paths was timed. The case analysis is moved to
   # the scan flops' SE pins, and the gates' SE then carries scan_en as a
   # timed signal.
+  # scan_en itself changes only while the clocks are stopped, at least 20 ns
+  # before the next edge (the integration notes' test protocol, asserted in
+  # scripts/loc_tb.sv). Its paths into the gates' test enables are bounded at
+  # that figure from its pin rather than timed against one shift period, and
+  # they take no hold check.
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 $flop_scan_enables
+    set_max_delay -ignore_clock_latency 20000 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+
+    # With SE high every scan flop loads SI, so its D pin captures nothing in
+    # shift. The kit's scan flops check hold on D under any SE, and the D
+    # paths are timed in func, which capture uses.
+    set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
   }
 
   set paths [report_file flat_timing_${mode}_$corner.txt]
@@ -224,6 +236,14 @@ foreach mode {func shift} {
       ${check}_violators [sta::endpoint_violation_count $side]
   }
   puts "TIMING $mode $corner $figures unconstrained $unconstrained bounded $bounded"
+  if {$mode eq "shift"} {
+    set settle [lindex [find_timing_paths -from [get_ports scan_en] -path_delay max -sort_by_slack] 0]
+    if {$settle eq ""} {
+      fail "flat_timing: no path from scan_en in shift"
+    }
+    puts [format "SCAN_EN %s arrival %.1f ps at %s, bound 20000 ps" $corner \
+      [sta::time_sta_ui [$settle data_arrival_time]] [get_full_name [get_property $settle endpoint]]]
+  }
 
   # Paths that scripts/view_timing.sh found on the partition's Liberty views,
   # timed here again through the same pins

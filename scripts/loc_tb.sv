@@ -18,6 +18,19 @@ module loc_tb;
   logic [Chains-1:0]  scan_in = '0;
   wire  [Chains-1:0]  scan_out;
 
+  // scan_en settling
+  // Flat timing bounds scan_en's paths at ScanEnSettle, so no clock edge may
+  // follow a change of scan_en sooner.
+  localparam real ScanEnSettle = 20.0;
+  realtime scan_en_changed = -1.0e6;
+  always @(posedge scan_en or negedge scan_en) scan_en_changed = $realtime;
+  always @(posedge clk or posedge axi_clk) begin
+    if ($realtime - scan_en_changed < ScanEnSettle) begin
+      $display("loc: FAIL, clock edge %0.3f ns after scan_en changed", $realtime - scan_en_changed);
+      $fatal(1);
+    end
+  end
+
   // Fixed input values
   // Data inputs hold one pseudo-random word and the valids are high, so the
   // port registers and the ingest paths capture something other than zero.

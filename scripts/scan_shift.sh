@@ -51,9 +51,10 @@ yosys -q -l "$work/models.log" -p "${commands}write_verilog -noattr $work/cells.
 
 # Netlists
 # Tap cells have no pins and no model, so their instances are dropped.
+# The copies are numbered, since both levels' netlists may be named final.v.
 netlists=()
 for netlist in "$carrier_netlist" ${top_netlist:+"$top_netlist"}; do
-  copy=$work/$(basename "$netlist")
+  copy=$work/netlist${#netlists[@]}.v
   grep -Ev '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* \S+ \(\);\s*$' "$netlist" > "$copy"
   netlists+=("$copy")
 done
