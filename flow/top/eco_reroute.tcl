@@ -3,10 +3,9 @@
 # Runs on the ECO's routed database when its incremental route leaves
 # violations. On the guards' partition views the route of 39 hold buffers
 # stalled at 180 violations in the strip along the partitions' east edges,
-# 140 of them on four nets, from its 5th to its 64th iteration. The whole
-# design is then routed afresh from a new global route with the global-route
-# stage's settings and extracted, and flow/top/eco_rerouted.tcl mends its
-# timing as a second ECO pass.
+# 140 of them on four nets, from its 5th to its 64th iteration. Every signal
+# wire but the clock's is then routed afresh and extracted, and
+# flow/top/eco_rerouted.tcl mends its timing as a second ECO pass.
 
 source flow/config.tcl
 set ::env(SIGNOFF_MODE) merged
@@ -48,19 +47,32 @@ read_constraints sdc/fortepiano_ifc.sdc
 note [timing_line "stalled route:"]
 
 # New route
+# The clock nets keep their wires. Routed afresh on the guards' partition
+# views, 30 clock pins read up to 118 ps at TT against sign-off's 60 ps,
+# since nothing after this stage resizes the tree. Every other signal wire
+# is destroyed inside an incremental global route, which routes them again
+# around the clock wires.
 stage_time "global route"
+global_route -start_incremental
 set destroyed 0
+set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-note "route: wires of all $destroyed signal nets destroyed"
-global_route -congestion_iterations 30 -verbose -resistance_aware -critical_nets_percentage 5 \
-  -congestion_report_file [report_file eco_reroute_congestion.rpt]
+if {$clock_nets < 1000} {
+  fail "route: found only $clock_nets clock nets"
+}
+note "route: wires of $destroyed signal nets destroyed, $clock_nets clock nets kept"
+global_route -end_incremental
 
 stage_time "detailed route"
 set_thread_count 8

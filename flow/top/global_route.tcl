@@ -217,8 +217,91 @@ while {($setup < 0.0 || $hold < 0.0) && $rounds < $repair_rounds} {
 }
 stage_time "done after $rounds repair rounds"
 
+# Clock pins
+# Sign-off holds clock pins to 60 ps at TT. On the routed top of run record
+# 20, 30 pins read up to 118 ps there, behind BUFx4 balance buffers whose
+# sinks spread over 60 um of the strip. Slews at SS read 1.2 to 1.5 times
+# those at TT, so the driver of every clock pin over 60 ps at SS on this
+# route moves two drive strengths up its ladder in each of up to four
+# rounds, within its flavour, and the placement is then legalized and routed
+# again. A driver whose own slew is under two thirds of the limit is left,
+# since its sinks are slow from the wire.
+set clock_slew_limit 60.0
+set drive_ladders {
+  BUF {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f x24}
+  ICG {x1 x2 x3 x4 x5}
+}
+proc larger_master {master} {
+  if {![regexp {^(BUF|ICG)(x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> family drive flavour]} {
+    return ""
+  }
+  set ladder [dict get $::drive_ladders $family]
+  set index [lsearch -exact $ladder $drive]
+  if {$index < 0 || $index == [llength $ladder] - 1} {
+    return ""
+  }
+  set index [expr {min($index + 2, [llength $ladder] - 1)}]
+  set larger [[ord::get_db] findMaster ${family}[lindex $ladder $index]_ASAP7_75t_$flavour]
+  return [expr {$larger eq "NULL" ? "" : $larger}]
+}
+proc slow_clock_pins {pins} {
+  set slow {}
+  foreach pin $pins {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      lappend slow $pin
+    }
+  }
+  return $slow
+}
+proc worst_clock_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set clock_pins [concat [get_pins -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]]
+if {[llength $clock_pins] < 1000} {
+  fail "clock pins: found only [llength $clock_pins]"
+}
+set slow_before [llength [slow_clock_pins $clock_pins]]
+set slew_before [worst_clock_slew $clock_pins]
+set clock_resized 0
+for {set round 0} {$round < 4} {incr round} {
+  set drivers [dict create]
+  foreach pin [slow_clock_pins $clock_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      if {[get_property $driver slew_max] < $::clock_slew_limit * 2 / 3} continue
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    set master [larger_master [$inst getMaster]]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  if {!$resized} break
+  incr clock_resized $resized
+}
+if {$clock_resized} {
+  detailed_placement
+  grt::clear_route_guides
+  lassign [route_and_report clock] setup hold
+}
+set clock_line [format "clock pins over %.0f ps at SS: %d before, %d after %d drivers resized; worst %.1f ps before, %.1f ps after" \
+  $clock_slew_limit $slow_before [llength [slow_clock_pins $clock_pins]] $clock_resized \
+  $slew_before [worst_clock_slew $clock_pins]]
+puts $clock_line
+
 set summary [open [report_file route_summary.txt] w]
 puts $summary "repair rounds: $rounds"
+puts $summary $clock_line
 foreach corner {SS FF} {
   puts $summary [format "global route %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] \

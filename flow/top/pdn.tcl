@@ -39,13 +39,22 @@ set bump_y0 [bump_origin $die_height $bump_pitch $pad_size]
 # strap's centre line. M9 straps are centred on their rail's bumps, and the
 # M8 straps of VDD include every row of VDD bumps. The partitions share one
 # x, so the M7 straps cross every partition's M6 straps at the same points.
-set strap_width_top 1.6
-set strap_width_m7 0.544
-set m7_pitch 10.8
+#
+# The drop at the bumps (static, at full load) read 1.83% on VDD and 2.18% on
+# VSS with 0.544 um M7 straps at a 10.8 um pitch and 1.6 um on M8 and M9,
+# against the top's 1.6% share. Sign-off feeds a partition's current into its
+# M6 straps near its centre, so most of the drop lay in the M6 and M7 between
+# that line and the nearest crossings, and in the M5 and M6 under the banks.
+# M7 at half the pitch and 0.416 um, with M8 and M9 at 1.9 um, read 1.23% and
+# 1.37% on the same placement at 2.0 um, for about 8% more of M7's tracks.
+# M8 and M9 stay under the kit's 2 um limit.
+set strap_width_top 1.9
+set strap_width_m7 0.416
+set m7_pitch 5.4
 # The bank column lies under a column of VSS bumps, about 28 um east of the
 # nearest VDD bumps, so its VDD comes sideways on M8. With M8 at the bump
 # pitch the banks dropped 5.6% on VDD and 2.1% on VSS. M8 carries no signal,
-# so its straps run at an eighth of the bump pitch. Their spacing of 1.5 um
+# so its straps run at an eighth of the bump pitch. Their spacing of 1.2 um
 # keeps clear of the kit's 1 um rule for wide M8.
 set m8_pitch [expr {$bump_pitch / 8}]
 
