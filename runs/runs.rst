@@ -808,3 +808,33 @@ routed area. Overflow and DRC are blank where the run did not route.
      -
      -
      -
+   * - :doc:`21_top_grid_and_clock_pins`
+     - fortepiano_ifc
+     - 14ea28c
+     - global route after the clock drivers (12 resized), no overflow (hold FF)
+     - -13.9
+     - -97.3
+     - +1.2
+     - 0
+     -
+     -
+   * - :doc:`21_top_grid_and_clock_pins`
+     - fortepiano_ifc
+     - 14ea28c
+     - ECO, incremental route stalled, then every signal wire but the clock's routed afresh
+     - -6.3
+     -
+     - +3.1
+     - 0
+     - 0
+     -
+   * - :doc:`21_top_grid_and_clock_pins`
+     - fortepiano_ifc
+     - 14ea28c
+     - final views after the second ECO pass; sign-off passes 26 checks, drop 1.263% and 1.417% at the bumps, open on clocks and levels
+     - 0.0
+     - 0.0
+     - +3.1
+     - 0
+     - 0
+     -

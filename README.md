@@ -21,19 +21,18 @@ and in its whole sign-off run every check passes but the mutant draw (25 of
 30 caught against 26; two survivors are proved equivalent by the project's
 own proofs and three argued equivalent), so that level is open on that one
 check (`runs/20_partition_guards.rst`, `runs/20_sleep_monitor_and_mutants.rst`).
-The top on these views is routed at its outline goal (286.038 x 561.600 um,
-160,639 um2) and passes sign-off's slack, electrical, routing, lvs, grid,
-gatesim and power checks, with its stream and lookup paths now inside
-their budgets; it is open on port skew (0.17 ps over on one register) and
-clock-pin slew at TT after its ECO routed every wire afresh, on static drop
-at its bumps (1.83% and 2.18% against its 1.6% share), and on the
-partition's mutant draw, which its levels check inherits
-(`runs/20_top_on_guards_partition.rst`).
-On that pair idle power is 14.9% and one carrier 36.2% of full load, both
-met (`runs/20_power_ratios.rst`), and flat timing meets `func` at SS and FF
-but not `shift`. The top's figures come from its final database built with
-the flow of 5ee8365 (the final stage's supply joins included) on the
-partition views of 700e9df.
+The top on these views was rebuilt with a denser grid and its clock
+drivers sized at global route (`runs/21_top_grid_and_clock_pins.rst`). It is
+routed at its outline goal (286.038 x 561.600 um, 160,639 um2), and its
+whole sign-off run passes 26 checks, slack, electrical, routing, drc, lvs,
+mutants, coverage and power among them. Its drop at the bumps is now 1.263%
+on VDD and 1.417% on VSS against its 1.6% share. It is open on port skew
+(52.1 ps against 47.05 ps on one scan-out register), on clock-pin slew at
+TT (67.4 ps against 60 ps on 8 of 4,122 pins) and on the partition's mutant
+draw, which its levels check inherits. On that pair flat timing meets
+`shift` at SS and FF and `func` at FF, and misses `func` setup at SS by
+0.2 ps on one endpoint. The top's figures come from its final database
+built with the flow of 14ea28c on the partition views of 700e9df.
 Row V3 (correlated channels) of the rank rule stays open. Timing at the top
 is an estimate, since the banks have typical-only views. The figures below
 name their run and commit. The partition's come from its layout built from
@@ -45,8 +44,8 @@ the top's come from the runs their rows name.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+5.1 ps at SS, layout of run record 20, 700e9df); top on the guards' partition met by sign-off's slack check on its final database (0.0 ps at SS in the flow's own reading; estimate, run record 20) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/20_top_on_guards_partition.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top met by sign-off (+6.2 ps; estimate, run record 20) | `signoff run` (slack) |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+5.1 ps at SS, layout of run record 20, 700e9df); top met by sign-off's slack check on its final database (0.0 ps at SS in the flow's own reading; estimate, run record 21, 14ea28c) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/21_top_grid_and_clock_pins.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top met by sign-off (+3.1 ps at SS; estimate, run record 21) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
 | Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,635 after synthesis by sign-off's size check, against 78,000 without buffers and ties, with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
@@ -55,15 +54,15 @@ the top's come from the runs their rows name.
 | At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
 | Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
 | Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 20 at SS (no glitches, SRAMs estimated): full load 45.33 mW of standard cells, idle 14.9% and one carrier 36.2%, both met, idle by 0.1 points; the top's clock network is 2.22 mW of idle's 6.78 | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
-| Static drop at most 3% at 1.25 times full load | 0.86% on VDD and 0.92% on VSS summed over both levels (partition of 6f30a9b, top of 3ef415b, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.585% and 0.591% against 0.8%, top 1.34% and 0.84% against 1.6% fed at its bumps | `make ir-maps`, `runs/ir_maps.rst` |
-| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 47.22 ps against 47.05 ps on one register, not met (run record 20) | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 118.1 ps on 30 of 4,122 pins after the ECO's fresh route, not met (run record 20) | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: DRC (the deck on 331 of the die's 1,653 windows, as sign-off draws them) and LVS pass on its final database of run record 20, router 0 violations | `signoff run` (drc, lvs, routing) |
+| Static drop at most 3% at 1.25 times full load | 0.86% on VDD and 0.92% on VSS summed over both levels (partition of 6f30a9b, top of 3ef415b, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.585% and 0.591% against 0.8%, top 1.263% on VDD and 1.417% on VSS against 1.6% fed at its bumps (run record 21; 1.83% and 2.18% on the grid of run record 20) | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
+| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 52.1 ps against 47.05 ps on `u_axil_regs.slot_count_q[52]`, the last flop of scan chain 6, not met (run record 21) | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 67.4 ps on 8 of 4,122 pins, on tree nets that reach registers up to 77 um from their driver, not met (run record 21; 118.1 ps on 30 pins in run record 20) | `signoff run` (clocks) |
+| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 21, router 0 violations | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
-| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), passed on the earlier stitched placed top (commit 4d8099c) and has not run on the top's new chains; one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
+| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), and on the top's final netlist of run record 21 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
-| Flat timing across the hierarchy | final pair of run record 20 with each copy's SPEF: func met at SS (setup 0.0 ps, hold +3.6 ps) and FF (setup +21.0 ps, hold +5.6 ps); shift at SS fails, setup -3,390 ps on 212 endpoints from `scan_en` into clock-gate enables and hold -1.9 ps on one register, not met | `scripts/flat_timing.sh` |
+| Flat timing across the hierarchy | final pair of run record 21 with each copy's SPEF: func setup -0.2 ps at SS on one endpoint (`u_carrier3/cfg_prg_count_q[0]`, 0.0 ps on the partition's view), hold +0.7 ps at SS, setup +18.8 ps and hold +5.6 ps at FF; shift met at SS (setup +837.7 ps, hold +9.6 ps) and FF, with `scan_en` bounded at the 20 ns that the test protocol allows after it changes (13.9 ns at SS); not met by 0.2 ps | `scripts/flat_timing.sh` |
 | Coverage 90% of lines and branches | partition 99.9% of lines and 99.8% of branches, top 99.9% and 99.6% (whole runs of run record 20) | `signoff run` (coverage) |
 
 ## What is closed and what is open
@@ -104,11 +103,11 @@ Closed:
   among them (`runs/20_partition_guards.rst`, figures in
   `runs/signoff.csv`).
 - The top's flow to GDS on the guards' partition views
-  (`runs/20_top_on_guards_partition.rst`): sign-off's slack, electrical,
-  routing, lvs, grid, gatesim, power, crossings and equiv checks pass on its
-  final database. Its ECO stage routes every wire afresh and runs a second
-  pass when the incremental route stalls (`flow/top/eco_reroute.tcl`,
-  `flow/top/eco_rerouted.tcl`).
+  (`runs/21_top_grid_and_clock_pins.rst`): its whole sign-off run passes
+  26 checks on its final database, the drop at its bumps among them since
+  its M7 straps run at half the pitch. Its ECO stage routes every signal
+  wire but the clock's afresh and runs a second pass when the incremental
+  route stalls (`flow/top/eco_reroute.tcl`, `flow/top/eco_rerouted.tcl`).
 - Hand-off: `make handoff` writes GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, a stand-alone SDC per mode and the database of each level
   with a manifest; `make power-reports` splits each level's power at full,
@@ -147,19 +146,18 @@ Open (each also in `signoff/pending`):
   draw, which CI runs, passes.
 - The partition's hold at FF has 5.6 ps of margin, where flat timing reads
   a few ps worse inside the top (`runs/20_partition_guards.rst`).
-- The top on the guards' partition views (estimates on the banks'
-  typical-only views): the lookup budgets count from the mean, the request
-  registers are held by their pins, M7 is blocked along the partitions'
-  side edges and the tree aims at the partitions' register mean, so the
-  stream inputs keep 28.5 ps at SS where they read -137.4 ps on the
-  noise-test views. Its ECO's incremental route stalled at 180 violations,
-  so the stage now routes every wire afresh and runs a second pass, which
-  met its targets (setup 0.0 ps at SS, hold +6.2 ps, no violation). Open on
-  that database: port skew 47.22 ps against 47.05 ps on one AXI4-Lite
-  register, clock-pin slew up to 118 ps at TT on 30 of 4,122 pins after
-  the fresh route (no clock repair followed it), and static drop 1.83% on
-  VDD and 2.18% on VSS at the bumps against its 1.6% share
-  (`runs/20_top_on_guards_partition.rst`, `runs/20_top_lookup_and_edge.rst`).
+- The top of run record 21 (estimates on the banks' typical-only views)
+  passes every check of its whole sign-off run but clocks and levels. Port
+  skew reads 52.1 ps against 47.05 ps on the last flop of scan chain 6, and
+  clock-pin slew 67.4 ps at TT against 60 ps on 8 of 4,122 pins, behind
+  tree nets that reach registers up to 77 um from their driver, which the
+  driver sizing at global route cannot mend. A post-route stage that split
+  those nets and delayed the early register routed clean in 13 minutes and
+  brought both within their limits in its own reading, but moved setup to
+  -43.7 ps at SS and hold to -24.6 ps at FF, so it was not taken into the
+  flow (`runs/21_top_grid_and_clock_pins.rst`). The ECO's incremental route
+  still stalls in the strip (184 violations around the `scan_en` nets), and
+  the stage then routes every signal wire but the clock's again.
 - A clock structure with unit gates at the root and the balance below the
   gates took idle clock power from 2.23 to 0.92 mW and gated flops to
   90.9%, but lost setup and overflowed global route, so it was recorded and
@@ -173,11 +171,13 @@ Open (each also in `signoff/pending`):
 - Power (met, listed for its margin): idle is 14.9% of full load against 15% on the final pair, so it
   has 0.1 points to spare, and the top's clock network is a third of it
   (`runs/20_power_ratios.rst`).
-- Flat timing on the final pair meets `func` at SS and FF, but `shift` at
-  SS reads -3,390 ps from `scan_en` into clock-gate enables (its 4 ns shift
-  budget plus about 2.5 ns of buffered fan-out) and -1.9 ps of hold on one
-  register, where sign-off's shift mode on the views passes; `make
-  view-timing` and the hand-off views were not rerun on this pair.
+- Flat timing on the final pair of run record 21 misses `func` setup at SS
+  by 0.2 ps on one partition input, which the top reads at 0.0 ps on the
+  partition's view. `scan_en` takes 13.9 ns at SS from its pin to the last
+  clock-gate test enable, through a chain of about 40 buffers, within the
+  20 ns that the test protocol allows (`scripts/flat_timing.sh`). Timed on
+  the views, hold on the stream TVALIDs into `u_clock_ctrl.tvalid_q` reads
+  up to 12.8 ps better than flat timing (`make view-timing`).
 - Mutants that survive: at the top 28 of the new draw (proved equivalent
   by the project's proof, which sign-off does not read) and 90, 92, 99 and
   102 in control (listed misses); at the partition 11, 13, 15, 28 and 29
