@@ -4,8 +4,9 @@ Integration notes
 ``fortepiano_ifc`` is placed as one hard macro. Inside it the four copies of
 the partition ``ifc_carrier`` stand in a column on the west edge, carrier 0
 at the north, and a strip on the east edge holds the shared logic and the
-eight result banks. The top of commit 3ef415b has a die of 293.76 x 570.24 um
-on the partitions of commit 6f30a9b (262.656 x 138.24 um each). Signals use
+eight result banks. The top of run record *Top grid at the bumps and its
+clock pins* (flow of 14ea28c) has a die of 286.038 x 561.600 um on the
+partitions of 700e9df (254.880 x 136.080 um each). Signals use
 M1 to M7, and M8 and M9 carry power only. Every port and register is
 described in :doc:`interface`. This page gives what the chip around the block
 must provide.
@@ -191,9 +192,10 @@ Every input goes straight to a register beside its pin, and every output
 leaves one. A budget is the part of the cycle that belongs to the logic
 outside the block. It is counted from the clock edge at the boundary, that is
 the mean arrival of the port's clock at the block's port registers. Sign-off
-holds every port register within 47 ps (5% of the period) of that mean, and
-the top of 3ef415b reads 41.4 ps (run record *Top on the views of the
-adder-polarity partition*). The minimum delay outside is 0 for every port.
+holds every port register within 47 ps (5% of the period) of that mean.
+The top of 14ea28c reads 52.1 ps on one register, the last flop of scan
+chain 6, which is a port register only through ``scan_out[6]``, and is open
+on it. The minimum delay outside is 0 for every port.
 The block keeps the rest of the cycle less its 28 ps setup uncertainty:
 
 .. list-table::
@@ -425,9 +427,9 @@ master must therefore run on ``axi_clk``, or on ``clk`` with its transfers
 qualified to the ``axi_clk`` phase, so that its outputs change only after a
 rising edge of ``axi_clk``. In scan shift both clocks run at 10 ns.
 
-The block's clocks at the top of 3ef415b reach a slew of 55.8 ps at TT
-against 60 ps. Their timing rests on the result banks' typical-only views, so
-it is an estimate.
+The block's clocks at the top of 14ea28c reach a slew of 67.4 ps at TT on 8
+of 4,122 clock pins, against 60 ps (open). Their timing rests on the result
+banks' typical-only views, so it is an estimate.
 
 Resets
 ------
@@ -578,7 +580,7 @@ The block is fed through bumps over its whole area. VDD bumps stand every
 in y. The array is centred on the die. Each bump lands on a 16 um pad on its
 own rail's M9 strap, drawn as a mesh of five 1.6 um M9 lines each way at a
 3.6 um pitch, because the PDK allows M9 at most 2 um wide. The die of
-3ef415b holds 72 VDD and 66 VSS bumps.
+14ea28c holds 66 VDD and 55 VSS bumps.
 
 .. list-table::
    :header-rows: 1
@@ -588,13 +590,13 @@ own rail's M9 strap, drawn as a mesh of five 1.6 um M9 lines each way at a
      - Straps
    * - M9
      - power
-     - 1.6 um, 50 um pitch, each on its rail's column of bumps
+     - 1.9 um, 50 um pitch, each on its rail's column of bumps
    * - M8
      - power
-     - 1.6 um, 6.25 um pitch (an eighth of the bump pitch)
+     - 1.9 um, 6.25 um pitch (an eighth of the bump pitch)
    * - M7
      - power and signals
-     - 0.544 um, 10.8 um pitch, crossing every partition's M6 straps
+     - 0.416 um, 5.4 um pitch, crossing every partition's M6 straps
    * - M5, M6
      - power and signals
      - 5.4 um pitch, in the east strip
@@ -603,8 +605,9 @@ The drop limit of 3% per rail at 1.25 times full-load power is 2.4% at full
 load. The block takes 1.6% of it from the bumps to the partitions' pins and
 0.8% inside a partition. The drop is judged from the bumps inward, so the
 block's figures take the supply at each bump as ideal, and whatever the
-package and the chip lose before the bumps comes on top. Sign-off read 1.54% at the top fed at its
-bumps (3ef415b) and 0.59% in the partition (6f30a9b). Both figures rest on
+package and the chip lose before the bumps comes on top. Sign-off reads 1.263% on VDD and
+1.417% on VSS at the top fed at its bumps (14ea28c), and 0.428% and 0.459%
+in the partition (700e9df). Both figures rest on
 the SRAMs' typical-only power and are estimates. At full load the standard
 cells draw 47.9 mW, from sign-off's simulated activity of the final netlists
 of 6538b76 and 16cc083 at SS without glitches (run record *Power ratios on
@@ -632,12 +635,19 @@ follows its functional enable in capture.
      - ``scan_in[i]`` on the north edge, chain i of carriers 0, 1, 2 and 3,
        then band i of the top's own ``clk`` flops from the south, to
        ``scan_out[i]`` on the south edge
-     - 1,675 to 1,676 flops in each partition (6f30a9b), 7,189 in all for
-       chain 0 on the stitched top of 4d8099c
+     - 1,702 to 1,703 flops in each partition (700e9df), 7,291 to 7,295
+       in all on the top of 14ea28c
    * - 8
      - ``axi_clk``
      - every ``axi_clk`` flop, both pins on the north edge
-     - 221 flops on the stitched top of 4d8099c
+     - 219 flops on the top of 14ea28c
+
+``scan_en`` changes only while the clocks are stopped, and the next clock
+edge must come at least 20 ns later. From its pin to the last clock-gate
+test enable it takes 13.9 ns at SS and 8.8 ns at FF on the top of 14ea28c,
+through a chain of about 40 buffers that the flow's repair built. Flat
+timing bounds its paths at those 20 ns, and the launch-on-capture testbench
+fails on an edge that comes sooner.
 
 The scan flops (SDFH) have only an inverted output, so the chains invert, and
 the shift simulation reports each chain's parity along with its length.
@@ -645,15 +655,15 @@ Where a chain leaves a partition it passes a lockup latch (DLLx1) on the
 top's ungated ``clk``, 32 in all, one behind each of each carrier's eight
 ``scan_out`` pins. No chain ends on a synchronizer's first stage.
 
-The shift simulation passes on the partition's final netlist of 6f30a9b
-(8 chains over 1,932 cycles, run record *Partition cells: adder polarity*)
-and passed on all nine chains of the top of 4d8099c (7,445 cycles, run record
-*Top placed on the partition's real outline*). It has not run on the chains
-of the current top, so the top's lengths above are those of 4d8099c.
+The shift simulation passes on the partition's final netlist of 700e9df (8
+chains of 1,702 to 1,703 flops, 1,959 cycles) and on the final netlist of
+the top of 14ea28c, whose chains 0 to 7 hold 7,291 to 7,295 flops and chain 8
+holds 219 (7,552 cycles at 10 ns).
 
 One launch-on-capture pattern has been simulated on the final netlists of the
 partition of 6f30a9b and the top of 3ef415b (run record *Launch-on-capture
-pattern on the final netlists*). Capture with ``scan_en`` low clocks only the
+pattern on the final netlists*), and again on the partition of 700e9df and the
+top of 14ea28c. Capture with ``scan_en`` low clocks only the
 flops whose gates are enabled, and the captured state agrees with the one
 worked out from the kit's Liberty functions at both levels. On the partition
 it also agrees with a run on OpenSTA's SS delays. No transition-fault coverage
@@ -671,38 +681,29 @@ list:
    * - Item
      - Figure
      - Reason
-   * - partition hold
-     - -2.4 ps at FF on one endpoint (``rst_n`` into ``reset_n``)
-     - the input and wire buffers are already RVT, so a flavour swap has
-       nothing left, and the path needs a delay cell and an incremental route
-   * - partition slew
-     - 5 pins over 320 ps at SS, worst 346 ps
-     - needs a larger driver or a buffer and an incremental route
-   * - top setup and hold
-     - setup -63.0 ps at SS (33 endpoints), hold -34.0 ps at SS and
-       -21.3 ps at FF (estimate)
-     - setup into the classifier's clock-gate enables and hold on the
-       partitions' ``mom_data`` outputs, which the flavour-only ECO cannot
-       mend
-   * - top slew
-     - 320.7 ps against 320 ps at SS on one pin (estimate)
-     - as for the top's setup and hold
-   * - top routing
-     - three M4 spacing violations beside banks 6 and 7
-     - left by the router against the banks' obstructions
-   * - top DRC
-     - not run on the GDS of 3ef415b
-     - the meshed bump pads passed the PDK's deck only on a window of six pads
+   * - partition mutants
+     - 25 of 30 caught against 26
+     - of the five survivors, two are proved equivalent by the project's own
+       proofs and three are argued equivalent, so no test can show them at
+       the ports
    * - levels
      - needs a partition run that ends in SIGNOFF PASS
-     - the partition is open on hold and slew
+     - the partition is open on its mutant draw alone
+   * - top clocks
+     - port skew 52.1 ps against 47.05 ps on one register, clock-pin slew
+       67.4 ps at TT against 60 ps on 8 of 4,122 pins (estimate)
+     - tree nets in the strip reach registers and gates up to 77 um from
+       their driver, and the scan-out register of chain 6 is clocked early
    * - flat timing
-     - setup -36.9 ps, hold -56.6 ps at SS (6538b76 and 16cc083)
-     - not rerun on the current layouts
-   * - idle power
-     - 19.9% of full load against 15%
-     - leakage alone is 14.7%, most of it in the four sleeping partitions
-   * - die areas
-     - partition 36,310 um2 against 34,700 um2, top 167,514 um2 against
-       161,000 um2
-     - a layout at the outline of the RTL freeze is still being built
+     - setup -0.2 ps at SS in ``func`` on one partition input
+     - the top's own timing on the partition's view reads 0.0 ps there
+   * - launch-on-capture
+     - the top's pattern runs without delays only
+     - a delay-annotated run of the top is beyond this machine's memory
+       share
+   * - sleep handshake
+     - the monitor at the partition's ports runs on the RTL only
+     - sign-off's bench may not reach inside the design
+
+Figures at the top are estimates, since the result banks have typical-only
+views.

@@ -1459,7 +1459,9 @@ runs with ``clk`` in shift and stays low in capture, so chain 8 must come
 back as it was loaded. Every data input holds one fixed word and every
 valid is high, and the resets are inactive. The bits that follow the chain
 length at ``scan_out`` must repeat the shift-out stream, which checks the
-chain itself.
+chain itself. The testbench also stops with a failure if a clock edge comes
+within 20 ns of a change of ``scan_en``, which is the bound that flat timing
+puts on ``scan_en``'s paths in shift. A copy with a 10 ns wait failed there.
 
 The pattern comes from a 32-bit LFSR for each chain, started from a seed
 (``+seed``). Of the first 40 seeds, 19 leave every gate of the partition

@@ -155,5 +155,24 @@ SPEF for each copy) reads setup -0.2 ps at SS in ``func`` on one endpoint,
 where the top's own timing on the partition's SS view reads 0.0 ps. Hold is
 +0.7 ps at SS and +5.6 ps at FF, and ``shift`` is met at both corners.
 
+Other checks on the pair
+------------------------
+
+On the final pair, ``scripts/power_ratios.sh`` reads 45.336 mW of standard
+cells at full load, 16.421 mW with one carrier (36.2%) and 6.781 mW idle
+(14.96%, against 15%), of which the top's clock network takes 2.226 mW; the
+pair of record 20 read 14.9%. The scan shift simulation passes on the top's
+final netlist (9 chains, 7,552 cycles at 10 ns), and one launch-on-capture
+pattern without delays agrees with the capture worked out from Liberty on
+57,926 of its 58,570 bits (the rest depend on SRAM data). ``make handoff``
+and ``make view-timing`` ran on the pair. The hand-off SDC reads the same
+worst slacks as the project's SDC. Timed on the partition's views, the
+paths agree with flat timing within 2 ps on average in every group but hold
+at SS on the port paths, which the views read 10.3 ps better on average and
+12.8 ps at most (``cc2_chn_tvalid`` into ``u_clock_ctrl.tvalid_q[2]``: 18.5 ps
+on the views, 5.7 ps flat). The largest single difference elsewhere is
+setup at FF from ``u_carrier1/res_tready`` to ``cc1_res_tready``, 7.7 ps
+better flat.
+
 Not done here: the clock slew and port skew stay open, and the top's hold at
 SS keeps 3.1 ps.

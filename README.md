@@ -53,13 +53,13 @@ the top's come from the runs their rows name.
 | SLVT at most 35% of cells per level | partition 2.4% in the final database of run record 20 (RVT 67.4%, LVT 30.2%); top 0.1% after placement (commit 16cc083) | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
 | At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
 | Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
-| Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 20 at SS (no glitches, SRAMs estimated): full load 45.33 mW of standard cells, idle 14.9% and one carrier 36.2%, both met, idle by 0.1 points; the top's clock network is 2.22 mW of idle's 6.78 | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
-| Static drop at most 3% at 1.25 times full load | 0.86% on VDD and 0.92% on VSS summed over both levels (partition of 6f30a9b, top of 3ef415b, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.585% and 0.591% against 0.8%, top 1.263% on VDD and 1.417% on VSS against 1.6% fed at its bumps (run record 21; 1.83% and 2.18% on the grid of run record 20) | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
+| Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 21 at SS (no glitches, SRAMs estimated): full load 45.34 mW of standard cells, idle 6.78 mW (14.96%) and one carrier 16.42 mW (36.2%), both met, idle by 0.04 points (14.9% on the pair of run record 20) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
+| Static drop at most 3% at 1.25 times full load | 0.86% on VDD and 0.92% on VSS summed over both levels (partition of 6f30a9b, top of 3ef415b, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.428% on VDD and 0.459% on VSS against 0.8% (run record 20), top 1.263% on VDD and 1.417% on VSS against 1.6% fed at its bumps (run record 21; 1.83% and 2.18% on the grid of run record 20) | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
 | Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 52.1 ps against 47.05 ps on `u_axil_regs.slot_count_q[52]`, the last flop of scan chain 6, not met (run record 21) | `signoff run` (clocks) |
 | Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 67.4 ps on 8 of 4,122 pins, on tree nets that reach registers up to 77 um from their driver, not met (run record 21; 118.1 ps on 30 pins in run record 20) | `signoff run` (clocks) |
 | DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 21, router 0 violations | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
-| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), and on the top's final netlist of run record 21 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
+| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), and on the top's final netlist of run record 21 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlist of run record 21 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
 | Flat timing across the hierarchy | final pair of run record 21 with each copy's SPEF: func setup -0.2 ps at SS on one endpoint (`u_carrier3/cfg_prg_count_q[0]`, 0.0 ps on the partition's view), hold +0.7 ps at SS, setup +18.8 ps and hold +5.6 ps at FF; shift met at SS (setup +837.7 ps, hold +9.6 ps) and FF, with `scan_en` bounded at the 20 ns that the test protocol allows after it changes (13.9 ns at SS); not met by 0.2 ps | `scripts/flat_timing.sh` |
@@ -168,16 +168,18 @@ Open (each also in `signoff/pending`):
   partition's own ports (run record 20). Sign-off's bench may not reach
   inside the design, so the monitor runs on the RTL alone and is not part of
   the gate-level or mutant checks.
-- Power (met, listed for its margin): idle is 14.9% of full load against 15% on the final pair, so it
-  has 0.1 points to spare, and the top's clock network is a third of it
-  (`runs/20_power_ratios.rst`).
+- Power (met, listed for its margin): idle is 14.96% of full load against
+  15% on the final pair of run record 21, so it has 0.04 points to spare,
+  and the top's clock network is 2.23 of its 6.78 mW
+  (`runs/21_top_grid_and_clock_pins.rst`, `runs/20_power_ratios.rst`).
 - Flat timing on the final pair of run record 21 misses `func` setup at SS
   by 0.2 ps on one partition input, which the top reads at 0.0 ps on the
   partition's view. `scan_en` takes 13.9 ns at SS from its pin to the last
   clock-gate test enable, through a chain of about 40 buffers, within the
   20 ns that the test protocol allows (`scripts/flat_timing.sh`). Timed on
-  the views, hold on the stream TVALIDs into `u_clock_ctrl.tvalid_q` reads
-  up to 12.8 ps better than flat timing (`make view-timing`).
+  the views, hold at SS on the top's port paths reads 10.3 ps better on
+  average than flat timing, and 12.8 ps on the stream TVALIDs into
+  `u_clock_ctrl.tvalid_q` (`make view-timing`).
 - Mutants that survive: at the top 28 of the new draw (proved equivalent
   by the project's proof, which sign-off does not read) and 90, 92, 99 and
   102 in control (listed misses); at the partition 11, 13, 15, 28 and 29
