@@ -92,10 +92,40 @@ reads 67.4 ps at TT on 8 of 4,122 pins, against 118.1 ps on 30. The slow pins
 hang on tree nets that reach registers and gates up to 77 um from their
 driver in the strip, for example ``clknet_3_7_0__16456_``, which drives six
 ``u_classifier.queue_entry[10]`` registers 70 um north of its BUFx12. A larger
-driver does not help there. A post-route stage that split those nets and
-put a delay buffer on each early port register was tried on the ECO
-database. Its incremental route had 485 violations after its first
-iteration, which took 8 minutes, and it was not taken into the flow.
+driver does not help there.
+
+Two post-route stages were tried on the ECO database, each in a scratch
+folder with its own route and extraction, and neither went into the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clock pins over 62 ps at SS
+     - port registers from the mean
+     - setup SS / hold SS / hold FF
+   * - ECO database
+     - 53, worst 84.6 ps
+     - -52.1 to +35.5 ps
+     - 0.0 / +3.1 / +5.7 ps
+   * - a BUFx8 in front of the slow sinks of each of 12 nets, and a BUFx2
+       on the clock pin of each of the two port registers over 40 ps early;
+       routed clean in 13 min
+     - 3, worst 72.1 ps
+     - -34.6 to +31.5 ps
+     - -43.7 / -4.5 / -24.6 ps
+   * - a copy of each slow net's driver among its slow sinks, inputs on the
+       same nets, and the same two BUFx2; routed clean
+     - 27, worst 88.9 ps
+     - -31.4 to +50.5 ps
+     - -50.1 / -24.4 / -37.0 ps
+
+The first stage mends both clock checks in its own reading, but the buffer
+moves its sinks about 20 ps later. Flavour swaps then brought setup back to
+0.0 ps and left hold at -23.1 ps at FF, and hold repair added 142 buffers,
+whose incremental route was stopped for lack of time. The copies of the
+second stage hang on the long parent wires, so those wires became the slow
+ones. The cause lies in the tree stage, which leaves these long nets.
 
 Port skew reads 52.1 ps against 47.05 ps on ``u_axil_regs.slot_count_q[52]``,
 the last flop of scan chain 6, which is a port register only through
@@ -155,6 +185,29 @@ SPEF for each copy) reads setup -0.2 ps at SS in ``func`` on one endpoint,
 where the top's own timing on the partition's SS view reads 0.0 ps. Hold is
 +0.7 ps at SS and +5.6 ps at FF, and ``shift`` is met at both corners.
 
+Flat timing in shift
+--------------------
+
+``scripts/flat_timing.sh`` read -3,390 ps of setup in ``shift`` at SS on the
+pair of record 20, where sign-off's shift mode passes. OpenSTA passes no
+clock edge through a gate whose test enable is held at 1, so the script
+holds the scan flops' SE pins at 1 and leaves ``scan_en`` free at the gates,
+and it then timed ``scan_en`` into every gate's SE pin against one 10 ns
+shift period, from its 4 ns budget plus about 9 ns of buffered fan-out. The
+test protocol changes ``scan_en`` only with the clocks stopped and gives the
+next edge at least 20 ns, as ``scripts/loc_tb.sv`` does, which now asserts it
+(a copy that clocked 10 ns after the change failed there). The script bounds
+``scan_en``'s paths at 20 ns from its pin, and reports its arrival::
+
+   scan_en: SS arrival 13861.1 ps at _29664_/SE, bound 20000 ps
+   scan_en: FF arrival 8759.3 ps at _29664_/SE, bound 20000 ps
+
+The hold miss of -1.9 ps in ``shift`` was on the D pin of
+``u_clock_ctrl.tvalid_q[2]``, which loads SI in shift, and the kit's scan flop
+checks hold on D under any SE. D pins take no hold check in shift now, and
+are timed in ``func``. On the pair of record 20 shift then read +851.0 ps of
+setup and +9.6 ps of hold at SS.
+
 Other checks on the pair
 ------------------------
 
@@ -175,4 +228,5 @@ setup at FF from ``u_carrier1/res_tready`` to ``cc1_res_tready``, 7.7 ps
 better flat.
 
 Not done here: the clock slew and port skew stay open, and the top's hold at
-SS keeps 3.1 ps.
+SS keeps 3.1 ps. No delay-annotated launch-on-capture run of the top was
+made.

@@ -2,8 +2,10 @@ IR maps
 =======
 
 These are the static drop maps of each rail at each level, as ``make
-ir-maps`` draws them into ``build/ir/``, on the partition's layout of 6f30a9b
-and the top of 3ef415b. They are development figures.
+ir-maps`` draws them into ``build/ir/``, on the partition's layout of 700e9df
+(run record :doc:`20_partition_guards`) and the top of 14ea28c (run record
+:doc:`21_top_grid_and_clock_pins`). Both rest on the SRAMs' typical-only
+power, so they are estimates.
 
 Each level ran sign-off's power and ir checks in a run of its own
 (``signoff run signoff/LEVEL.toml --only power,ir --out build/ir/LEVEL``) on
@@ -17,8 +19,7 @@ where the rail has no cell pin (SRAMs, and the partitions at the top).
 Partition
 ---------
 
-Sign-off feeds the partition over its 25 M6 straps of each rail, with
-26.99 mW of cells and SRAMs drawn in symbol 3:
+Sign-off feeds the partition over its M6 straps of each rail:
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +29,12 @@ Sign-off feeds the partition over its 25 M6 straps of each rail, with
      - Place
      - Limit
    * - VDD
-     - 3.69 mV (0.585%)
-     - ``wire15270`` at x 180.74, y 74.25 um
+     - 2.70 mV (0.43%)
+     - ``delaybuf_263_clk`` at x 207.68, y 73.17 um
      - 0.8%
    * - VSS
-     - 3.73 mV (0.591%)
-     - ``wire15270`` at x 180.74, y 74.52 um
+     - 2.89 mV (0.46%)
+     - ``delaybuf_265_clk`` at x 207.68, y 75.06 um
      - 0.8%
 
 .. image:: ifc_carrier_ir_VDD.png
@@ -42,14 +43,12 @@ Sign-off feeds the partition over its 25 M6 straps of each rail, with
 .. image:: ifc_carrier_ir_VSS.png
    :width: 420
 
-The worst spot lies in the channel between the westmost SRAM and the middle
-one. Why it is there was not looked into, since the drop passes.
-
 Top
 ---
 
 The top is fed at its bump pads (``signoff/fortepiano_ifc.bumps.toml``,
-1,212 points on VDD and 1,122 on VSS):
+1,122 points on VDD and 935 on VSS), and each partition copy counts with
+the 27.21 mW of its own run:
 
 .. list-table::
    :header-rows: 1
@@ -59,12 +58,12 @@ The top is fed at its bump pads (``signoff/fortepiano_ifc.bumps.toml``,
      - Place
      - Limit
    * - VDD
-     - 8.45 mV (1.341%)
-     - result bank 3 (``u_result_banks.u_bank3.u_macro``) at x 286.99, y 306.29 um
+     - 7.96 mV (1.26%)
+     - ``u_carrier3`` at x 133.92, y 70.02 um
      - 1.6%
    * - VSS
-     - 5.31 mV (0.842%)
-     - clock buffer ``clkbuf_2_2__f_clk`` at x 279.77, y 408.24 um
+     - 8.92 mV (1.42%)
+     - result bank 3 (``u_result_banks.u_bank3.u_macro``) at x 279.38, y 301.58 um
      - 1.6%
 
 .. image:: fortepiano_ifc_ir_VDD.png
@@ -73,30 +72,29 @@ The top is fed at its bump pads (``signoff/fortepiano_ifc.bumps.toml``,
 .. image:: fortepiano_ifc_ir_VSS.png
    :width: 227
 
-Note that the top's check counts 32.5 mW, the top's own cells and banks
-only. The partitions enter it through their Liberty views, which carry no
-power, so the copies draw nothing there, and the top's figure is low. The
-summed drop below gives each copy its own power.
+Sign-off puts each partition's current into its M6 supply pins near the
+partition's centre, so the worst VDD node of the top is a partition's
+centre. The banks take their supply on M4 rails under thin M5 straps, and
+bank 3 holds the worst VSS node.
 
 Summed drop
 -----------
 
 The specification allows 3% per rail at 1.25 times full-load power, and the
 drops of the two levels add. ``scripts/summed_drop.sh`` solves the partition
-fed only at the top's V6 vias onto its M6 straps (625 on VDD and 600 on VSS
-for the copy with the fewest), with each instance's power from the
-partition's sign-off run above and the specification's SRAM figures. It then
-solves the top at its bumps, with every copy drawing that total, and adds the
-worst of each at 1.25 times the load::
+fed only at the top's V6 vias onto its M6 straps (1,269 on each rail for the
+copy with the fewest, twice as many as on the grid of 3ef415b), with each
+instance's power from the partition's sign-off run above and the
+specification's SRAM figures. It then solves the top at its bumps, with
+every copy drawing that total, and adds the worst of each at 1.25 times the
+load::
 
-   POWER partition cells 19.6593 mW
-   POWER partition sram 7.3322 mW
-   DROP partition VDD u_carrier0 3.759 mV at 26.9916 mW, 625 feeds
-   DROP partition VSS u_carrier0 3.881 mV at 26.9916 mW, 600 feeds
-   DROP top VDD u_carrier2 0.598 mV
-   DROP top VSS u_carrier2 0.760 mV
-   VDD at 1.25 times full load: partition 4.70 mV + top at the partition pins 0.75 mV = 5.45 mV, 0.86% of 0.630 V (limit 3.0%), top worst anywhere 8.84 mV
-   VSS at 1.25 times full load: partition 4.85 mV + top at the partition pins 0.95 mV = 5.80 mV, 0.92% of 0.630 V (limit 3.0%), top worst anywhere 6.42 mV
+   POWER partition cells 19.8752 mW
+   POWER partition sram 7.3345 mW
+   DROP partition VDD u_carrier0 2.824 mV at 27.2097 mW, 1269 feeds
+   DROP partition VSS u_carrier0 2.948 mV at 27.2097 mW, 1269 feeds
+   VDD at 1.25 times full load: partition 3.53 mV + top at the partition pins 0.55 mV = 4.08 mV, 0.65% of 0.630 V (limit 3.0%), top worst anywhere 6.05 mV
+   VSS at 1.25 times full load: partition 3.69 mV + top at the partition pins 0.75 mV = 4.44 mV, 0.70% of 0.630 V (limit 3.0%), top worst anywhere 8.96 mV
    PASS
 
 .. list-table::
@@ -107,36 +105,24 @@ worst of each at 1.25 times the load::
      - VSS (mV)
      - Budget
    * - partition, fed at the top's vias
-     - 4.70
-     - 4.85
+     - 3.53
+     - 3.69
      - 0.8% (5.0 mV)
    * - top at the partition pins
+     - 0.55
      - 0.75
-     - 0.95
      - 1.6% (10.1 mV)
    * - sum
-     - 5.45 (0.86%)
-     - 5.80 (0.92%)
+     - 4.08 (0.65%)
+     - 4.44 (0.70%)
      - 3% (18.9 mV)
 
-The partition's own worst node is the same one that sign-off found
-(``wire15270``), 3.76 mV against sign-off's 3.69 mV, although the script
-feeds only the vias and sign-off the whole straps. The summed drop passes
-with a wide margin. :doc:`own_scripts` read 28 mV on the routed partition of
-an earlier commit, and what changed between the two was not traced here. The
-top's worst node anywhere
-(8.84 mV at 1.25 times the load) is at result bank 3, where a bank's current
-goes in at one node, and is not summed.
+The script's top figure at the partition pins (0.55 mV on VDD) lies far
+below sign-off's worst VDD node at the top (7.96 mV, at a partition's
+centre). The two feed a partition's current into the top's grid in
+different ways, and the difference was not traced here.
 
 Not checked
 -----------
 
-- Both sign-off runs and the summed drop ran by hand with the commands that
-  ``scripts/ir_maps.sh`` uses, the sign-off runs one after the other (the
-  partition's in 35 minutes at 5.3 GB, the top's in 9 at 2.5 GB), then
-  ``scripts/ir_maps.sh --reuse`` drew the maps and ran the summed drop (5
-  minutes, 2 GB). ``make ir-maps`` has not run in one go.
-- The top's sign-off drop leaves out the partitions' current, as said above.
 - Current density is not judged. ASAP7 gives no limit.
-- The SRAM power is the specification's figure on a typical-only view, so
-  every drop is an estimate.
