@@ -50,8 +50,8 @@ the top's come from the runs their rows name.
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
 | Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,635 after synthesis by sign-off's size check, against 78,000 without buffers and ties, with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
 | Top cells (ceiling 24,000) | 18,023 after synthesis, 16,768 without buffers and ties | `signoff run` (size) |
-| SLVT at most 35% of cells per level | partition 2.4% in the final database of run record 20 (RVT 67.4%, LVT 30.2%); top 0.1% after placement (commit 16cc083) | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
-| At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 85.9% after placement, 98.3% of the design (commit 16cc083) | `scripts/level_figures.tcl` |
+| SLVT at most 35% of cells per level | partition 2.4% in the final database of run record 20 (RVT 67.4%, LVT 30.2%); top 1.1% (319 of 27,748 cells) in the final database of run record 21 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
+| At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 21 | `scripts/level_figures.tcl` |
 | Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
 | Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 21 at SS (no glitches, SRAMs estimated): full load 45.34 mW of standard cells, idle 6.78 mW (14.96%) and one carrier 16.42 mW (36.2%), both met, idle by 0.04 points (14.9% on the pair of run record 20) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
 | Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 14ea28c, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.428% on VDD and 0.459% on VSS against 0.8% (run record 20), top 1.263% on VDD and 1.417% on VSS against 1.6% fed at its bumps (run record 21; 1.83% and 2.18% on the grid of run record 20) | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
@@ -120,8 +120,8 @@ Closed:
   (`flow/*/scan_chains.tcl`, `scripts/`), and `make signoff`, which builds
   both levels to GDS and runs sign-off and these scripts on the final
   databases (checked with `make -n` only).
-- CI (`make ci`) passes at commit caf604c, in 29 minutes on 6 cores of a
-  machine shared with sign-off runs.
+- CI (`make ci`) passes at commit 23179ac, in 28 minutes on 6 cores of a
+  machine shared with layout runs.
 
 Open (each also in `signoff/pending`):
 - The guards' limit against tr G (review rows V8 and V9) has not been
