@@ -5,8 +5,9 @@ The top of :doc:`20_top_on_guards_partition` failed sign-off's static drop
 at its bumps (1.83% on VDD and 2.18% on VSS against its 1.6% share) and was
 open on clock-pin slew (118.1 ps at TT on 30 pins against 60 ps) and port
 skew (47.22 ps against 47.05 ps). This record changes the top's grid, sizes
-the tree's drivers at global route, and keeps the clock wires when the ECO
-routes afresh. The top was rebuilt by ``make`` from its power grid to its
+the tree's drivers at global route, keeps the clock wires when the ECO
+routes afresh, and adds post-route clock stages, which ran in scratch
+folders only. The top was rebuilt by ``make`` from its power grid to its
 final views on the same partition views (700e9df), on 8 threads and 4 for
 the ECO, with the flow of 14ea28c. The banks have typical-only views, so
 every figure is an estimate.
@@ -95,7 +96,7 @@ driver in the strip, for example ``clknet_3_7_0__16456_``, which drives six
 driver does not help there.
 
 Two post-route stages were tried on the ECO database, each in a scratch
-folder with its own route and extraction, and neither went into the flow:
+folder with its own route and extraction:
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,7 @@ folder with its own route and extraction, and neither went into the flow:
      - 0.0 / +3.1 / +5.7 ps
    * - a BUFx8 in front of the slow sinks of each of 12 nets, and a BUFx2
        on the clock pin of each of the two port registers over 40 ps early;
-       routed clean in 13 min
+       routed clean in 13 min on 6 threads
      - 3, worst 72.1 ps
      - -34.6 to +31.5 ps
      - -43.7 / -4.5 / -24.6 ps
@@ -120,12 +121,37 @@ folder with its own route and extraction, and neither went into the flow:
      - -31.4 to +50.5 ps
      - -50.1 / -24.4 / -37.0 ps
 
-The first stage mends both clock checks in its own reading, but the buffer
-moves its sinks about 20 ps later. Flavour swaps then brought setup back to
-0.0 ps and left hold at -23.1 ps at FF, and hold repair added 142 buffers,
-whose incremental route was stopped for lack of time. The copies of the
-second stage hang on the long parent wires, so those wires became the slow
-ones. The cause lies in the tree stage, which leaves these long nets.
+The buffers of the first stage move their sinks about 20 ps later. The
+copies of the second hang on the long parent wires, so those wires became
+the slow ones, and the second stage was dropped. On the first stage's
+database the ECO stage (``flow/eco.tcl``) ran twice more. The first pass
+brought setup back by flavour swaps and added 142 hold buffers, which routed
+clean in its incremental route and left setup at -3.0 ps at SS. The second
+pass mended that by flavour swaps alone::
+
+   after route, extracted: SS: setup WNS -3.0 ps, TNS -3.0 ps, hold WNS 6.2 ps, THS 0.0 ps; FF: setup WNS 16.6 ps, TNS 0.0 ps, hold WNS 6.2 ps, THS 0.0 ps;
+   after flavour fixes: SS: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 6.2 ps, THS 0.0 ps; FF: setup WNS 16.6 ps, TNS 0.0 ps, hold WNS 2.1 ps, THS 0.0 ps;
+   flavour fixes met every target, so nothing is placed or routed
+
+On that database the worst clock pin reads 57.0 ps at TT, and sign-off's
+clocks, slack and electrical checks, run alone on it
+(``signoff run --only clocks,slack,electrical`` with the configuration's
+database pointed at it), pass every item. Clocks then fails only on its
+pending row, which nothing fails under any more, and hold is +2.1 ps::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row fortepiano_ifc:clocks: remove the row
+
+These three steps are now stages of the top's flow, after its ECO:
+``flow/top/clock_eco.tcl`` (8_clock), then ``flow/top/clock_eco_timing.tcl``
+and, when that misses a target, ``flow/top/clock_eco_flavour.tcl``
+(8_clock_eco), which the final stage reads. ``make`` had not rebuilt the top
+through them when this record was written, so the top's figures above are
+those of the flow of 14ea28c, and the pending row stays. The stages ran on
+6 threads for the clock ECO and 4 for the two passes in the scratch folders,
+and ``make`` runs them on 4, so its route may differ.
 
 Port skew reads 52.1 ps against 47.05 ps on ``u_axil_regs.slot_count_q[52]``,
 the last flop of scan chain 6, which is a port register only through
@@ -227,6 +253,7 @@ on the views, 5.7 ps flat). The largest single difference elsewhere is
 setup at FF from ``u_carrier1/res_tready`` to ``cc1_res_tready``, 7.7 ps
 better flat.
 
-Not done here: the clock slew and port skew stay open, and the top's hold at
-SS keeps 3.1 ps. No delay-annotated launch-on-capture run of the top was
+Not done here: the top rebuilt by ``make`` through the clock stages and
+its whole sign-off run. The top's hold at SS keeps 3.1 ps on the database of
+14ea28c. No delay-annotated launch-on-capture run of the top was
 made.

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 set view_dir $build_dir/partition
 set_thread_count $threads
 read_corner_libraries [dict create SS $view_dir/ifc_carrier_ss.lib FF $view_dir/ifc_carrier_ff.lib]
-read_db $build_dir/8_eco.odb
+read_db $build_dir/8_clock_eco.odb
 set_dont_use $repair_dont_use
 read_constraints sdc/fortepiano_ifc.sdc
 set_parasitic_model

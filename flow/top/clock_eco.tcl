@@ -1,0 +1,286 @@
+# fortepiano_ifc clock ECO on the routed and extracted ECO database
+#
+# The tree is built and resized on placement and global-route estimates.
+# After detailed routing, the top of run record 21 read up to 67.4 ps of
+# clock-pin slew at TT on 8 pins against sign-off's 60 ps, on tree nets that
+# cts.tcl had stretched to registers and gates up to 77 um from their driver,
+# and its scan-out register u_axil_regs.slot_count_q[52] 52.1 ps before the
+# mean clock arrival against 47.05 ps. This stage puts a buffer in front of
+# the far sinks of each slow net and a delay buffer in front of each early
+# port register, then routes the changed nets and extracts them. The buffers
+# move their sinks about 20 ps later, which breaks hold at FF, so the timing
+# is mended by flow/top/clock_eco_timing.tcl after it, and this stage fails
+# only on routing violations.
+
+source flow/config.tcl
+set ::env(SIGNOFF_MODE) merged
+set ::clock_tree_built 1
+
+set view_dir $build_dir/partition
+set_thread_count $threads
+read_corner_libraries [dict create SS $view_dir/ifc_carrier_ss.lib FF $view_dir/ifc_carrier_ff.lib]
+read_db $build_dir/8_eco.odb
+set_dont_use $repair_dont_use
+read_constraints sdc/fortepiano_ifc.sdc
+set_parasitic_model
+set_global_routing_layer_adjustment M5-M7 0.15
+
+set block [ord::get_db_block]
+set summary [open [report_file clock_eco_summary.txt] w]
+proc note {line} {
+  puts $::summary $line
+  flush $::summary
+  puts $line
+}
+proc stage_time {label} {
+  puts "[clock format [clock seconds] -format %H:%M:%S -gmt 1] $label"
+}
+proc worst {delay corner} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+  return [sta::time_sta_ui [$path_end slack]]
+}
+proc timing_line {label} {
+  return [format "%s SS: setup WNS %.1f ps, hold WNS %.1f ps; FF: setup WNS %.1f ps, hold WNS %.1f ps" \
+    $label [worst max SS] [worst min SS] [worst max FF] [worst min FF]]
+}
+proc read_parasitics {spef} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+  # The port budgets count from the mean clock arrival, so the SDC is read
+  # again on these wires.
+  read_constraints sdc/fortepiano_ifc.sdc
+}
+
+# Limits (ps)
+# Slews at SS read 1.15 to 1.5 times those at TT on this top, so 62 ps at SS
+# keeps sign-off's 60 ps at TT. Port registers are held to 40 ps of their
+# clock's mean at SS, inside sign-off's 5% of the period.
+set clock_slew_limit 62.0
+set port_window {clk 40.0 axi_clk 80.0}
+set split_cell BUFx8_ASAP7_75t_$flavour
+set delay_cell BUFx2_ASAP7_75t_$flavour
+
+# Clock pins and their slew
+set clock_pins [concat [get_pins -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]]
+if {[llength $clock_pins] < 1000} {
+  fail "clock pins: found only [llength $clock_pins]"
+}
+proc slow_clock_pins {} {
+  set slow {}
+  foreach pin $::clock_pins {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      lappend slow $pin
+    }
+  }
+  return $slow
+}
+proc worst_clock_slew {} {
+  set worst 0.0
+  foreach pin $::clock_pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Port registers and their latency
+# A register's latency is midway between its early and late arrival at SS,
+# and the mean is over every register of its clock, as sign-off counts them
+# (the SDC sources its clock_arrival procedures). The registers are found in
+# func, with scan_en held at 0, and the partitions are left out.
+source flow/clock_balance.tcl
+set_case_analysis 0 [get_ports scan_en]
+set port_cells {}
+foreach cell [port_registers {clk axi_clk scan_en}] {
+  if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+    lappend port_cells $cell
+  }
+}
+unset_case_analysis [get_ports scan_en]
+proc clock_means {} {
+  set means {}
+  foreach clock {clk axi_clk} {
+    lassign [::clock_arrival::measure $clock] name pins corner_means
+    dict set means $clock [expr {[dict get $corner_means SS] * 1e12}]
+  }
+  return $means
+}
+# Each port register with its clock and its offset from that clock's mean
+proc port_offsets {} {
+  set means [clock_means]
+  set offsets {}
+  foreach cell $::port_cells {
+    set pin [clock_pin_of $cell]
+    set latencies [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock corners} $latencies {
+      if {![dict exists $means $clock] || ![dict exists $corners SS]} continue
+      lappend offsets [list $cell $clock [expr {[dict get $corners SS] * 1e12 - [dict get $means $clock]}]]
+    }
+  }
+  return $offsets
+}
+proc port_line {label} {
+  set early 0.0
+  set late 0.0
+  foreach entry [port_offsets] {
+    lassign $entry cell clock offset
+    set early [expr {min($early, $offset)}]
+    set late [expr {max($late, $offset)}]
+  }
+  return [format "%s port registers from %.1f to %+.1f ps of their clock's mean at SS" $label $early $late]
+}
+
+read_parasitics $build_dir/8_eco.spef
+note [timing_line "ECO database:"]
+note [format "ECO database: %d clock pins over %.0f ps at SS, worst %.1f ps" \
+  [llength [slow_clock_pins]] $clock_slew_limit [worst_clock_slew]]
+note [port_line "ECO database:"]
+
+# Placement before the edits
+proc footprint {inst} {
+  set name [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $name {} name
+  return $name
+}
+remove_fillers
+global_route -start_incremental
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placed_before [$inst getName] [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
+}
+
+# Slow nets
+# The slow sinks of a net move behind one BUFx8 at their centre, so the long
+# wire drives a single input.
+set dbu [$block getDbUnitsPerMicron]
+set slow_nets [dict create]
+foreach pin [slow_clock_pins] {
+  dict lappend slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set splits 0
+dict for {net_name pins} $slow_nets {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $pins]
+  set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
+  insert_buffer -buffer_cell $split_cell -net [get_nets $net_name] -load_pins $pins -location $location \
+    -buffer_name clock_split_$splits -net_name clock_split_net_$splits
+  note [format "split: %s, %d sinks behind clock_split_%d at (%.1f, %.1f) um" $net_name $count $splits {*}$location]
+  incr splits
+}
+
+# Early port registers
+# Each one before the window takes a delay buffer of its own at its clock
+# pin, which moves it about 15 ps later at SS. The new wires have no
+# parasitics until the route, so one round is made.
+set delays 0
+foreach entry [port_offsets] {
+  lassign $entry cell clock offset
+  if {$offset >= -[dict get $port_window $clock]} continue
+  set pin [clock_pin_of $cell]
+  lassign [[sta::sta_to_db_inst $cell] getLocation] px py
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
+    -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays
+  note [format "delay: %s at %.1f ps, clock_delay_%d" [get_full_name $cell] $offset $delays]
+  incr delays
+}
+note [format "edits: %d nets split, %d delay buffers" $splits $delays]
+
+# Legalization
+# Unchanged cells are locked, so only the new buffers move.
+stage_time "detailed placement"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $placed_before [$inst getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of changed nets
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $placed_before [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] 1
+  }
+}
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+note "route: wires of [destroy_wires [dict keys $touched]] nets destroyed, [dict size $touched] nets to route"
+
+stage_time "global route"
+global_route -end_incremental
+
+# Detailed route
+# As in the ECO, the incremental route gives up after 20 iterations. If it
+# leaves violations, the wires of every net it names are destroyed too and
+# the route runs once more.
+stage_time "detailed route"
+detailed_route -droute_end_iter 20 -output_drc [report_file clock_eco_drc.rpt] -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  set stream [open [report_file clock_eco_drc.rpt]]
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    set name [string map {\\ {}} $name]
+    if {$name ni {VDD VSS}} {
+      lappend nets $name
+    }
+  }
+  close $stream
+  global_route -start_incremental
+  note "detailed route left $violations violations, wires of [destroy_wires [lsort -unique $nets]] named nets destroyed"
+  global_route -end_incremental
+  detailed_route -droute_end_iter 20 -output_drc [report_file clock_eco_drc.rpt] -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+note "detailed route: $violations violations"
+
+filler_placement $fill_cells
+global_connect
+
+# The database is written ahead of extraction, which drops the router's
+# patches from it.
+save_stage 8_clock_routed.odb
+
+# Fresh parasitics and timing
+stage_time "extraction"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/8_clock.spef
+read_parasitics $build_dir/8_clock.spef
+note [timing_line "after route, extracted:"]
+note [format "after route, extracted: %d clock pins over %.0f ps at SS, worst %.1f ps" \
+  [llength [slow_clock_pins]] $clock_slew_limit [worst_clock_slew]]
+note [port_line "after route, extracted:"]
+
+close $summary
+if {$violations > 0} {
+  fail "clock ECO: $violations routing violations"
+}
+file rename -force $build_dir/8_clock_routed.odb $build_dir/8_clock.odb
+stage_time done

@@ -1,0 +1,14 @@
+# fortepiano_ifc ECO on the clock ECO's database: flavour swaps, then hold
+# buffers and their route
+
+set eco_input 8_clock
+set eco_output 8_clock_eco
+set eco_views {SS partition/ifc_carrier_ss.lib FF partition/ifc_carrier_ff.lib}
+set eco_port_clock 0
+
+# As in the top's ECO, the incremental route gives up after 20 iterations.
+rename detailed_route detailed_route_to_end
+proc detailed_route {args} {
+  detailed_route_to_end -droute_end_iter 20 {*}$args
+}
+source flow/eco.tcl

@@ -32,7 +32,13 @@ TT (67.4 ps against 60 ps on 8 of 4,122 pins) and on the partition's mutant
 draw, which its levels check inherits. On that pair flat timing meets
 `shift` at SS and FF and `func` at FF, and misses `func` setup at SS by
 0.2 ps on one endpoint. The top's figures come from its final database
-built with the flow of 14ea28c on the partition views of 700e9df.
+built with the flow of 14ea28c on the partition views of 700e9df. The flow
+at this commit adds post-route clock stages after the top's ECO (a buffer
+before the far sinks of each slow tree net and a delay buffer for each early
+port register, then two ECO passes for the timing they move). Run stage by
+stage in scratch folders on that database, they left sign-off's clocks,
+slack and electrical checks passing every item (hold +2.1 ps), but `make`
+has not yet rebuilt the top through them, so the clocks row stays open.
 Row V3 (correlated channels) of the rank rule stays open. Timing at the top
 is an estimate, since the banks have typical-only views. The figures below
 name their run and commit. The partition's come from its layout built from
@@ -155,8 +161,10 @@ Open (each also in `signoff/pending`):
   those nets and delayed the early register routed clean in 13 minutes and
   brought both within their limits in its own reading, but moved setup to
   -43.7 ps at SS and hold to -24.6 ps at FF; one that copied the drivers
-  did worse. Neither was taken into the flow
-  (`runs/21_top_grid_and_clock_pins.rst`). The ECO's incremental route
+  did worse. The first, followed by two ECO passes (142 hold buffers, then
+  flavour swaps), passed sign-off's clocks, slack and electrical checks on
+  a scratch database, and these stages are now in the flow, not yet run
+  through `make` (`runs/21_top_grid_and_clock_pins.rst`). The ECO's incremental route
   still stalls in the strip (184 violations around the `scan_en` nets), and
   the stage then routes every signal wire but the clock's again.
 - A clock structure with unit gates at the root and the balance below the
