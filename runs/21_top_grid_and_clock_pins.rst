@@ -253,7 +253,21 @@ on the views, 5.7 ps flat). The largest single difference elsewhere is
 setup at FF from ``u_carrier1/res_tready`` to ``cc1_res_tready``, 7.7 ps
 better flat.
 
-Not done here: the top rebuilt by ``make`` through the clock stages and
-its whole sign-off run. The top's hold at SS keeps 3.1 ps on the database of
+``make`` then rebuilt the top through the clock stages at 55ef61f. Its
+clock stage matched the scratch run figure for figure, and both ECO passes
+ended as in the scratch folder. On that final database, sign-off's checks
+run alone (``--only clocks,slack,electrical``) read::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst _26231_/A 0.32 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row fortepiano_ifc:clocks: remove the row
+   figures: period_ns=0.941 setup_slack_ns=0 hold_slack_ns=0.002079
+
+The clocks row goes, and one data pin's slew stands open in its place.
+
+Not done here: the whole sign-off run on the top rebuilt through the clock
+stages. The top's hold at SS keeps 3.1 ps on the database of
 14ea28c. No delay-annotated launch-on-capture run of the top was
 made.

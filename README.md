@@ -37,8 +37,12 @@ at this commit adds post-route clock stages after the top's ECO (a buffer
 before the far sinks of each slow tree net and a delay buffer for each early
 port register, then two ECO passes for the timing they move). Run stage by
 stage in scratch folders on that database, they left sign-off's clocks,
-slack and electrical checks passing every item (hold +2.1 ps), but `make`
-has not yet rebuilt the top through them, so the clocks row stays open.
+slack and electrical checks passing every item (hold +2.1 ps). `make` then
+rebuilt the top through them: sign-off's clocks and slack checks pass on
+that final database in a run of their own, and electrical fails on one pin
+(0.32 ns of slew at SS against 0.32 ns). The whole run has not been repeated
+on it, so the figures of the whole run in `runs/signoff.csv` are those of
+14ea28c.
 Row V3 (correlated channels) of the rank rule stays open. Timing at the top
 is an estimate, since the banks have typical-only views. The figures below
 name their run and commit. The partition's come from its layout built from
@@ -163,8 +167,10 @@ Open (each also in `signoff/pending`):
   -43.7 ps at SS and hold to -24.6 ps at FF; one that copied the drivers
   did worse. The first, followed by two ECO passes (142 hold buffers, then
   flavour swaps), passed sign-off's clocks, slack and electrical checks on
-  a scratch database, and these stages are now in the flow, not yet run
-  through `make` (`runs/21_top_grid_and_clock_pins.rst`). The ECO's incremental route
+  a scratch database. These stages are now in the flow, and on the top that
+  `make` rebuilt through them clocks and slack pass, electrical fails on one
+  pin at 0.32 ns against 0.32 ns, and the whole run was not repeated
+  (`runs/21_top_grid_and_clock_pins.rst`). The ECO's incremental route
   still stalls in the strip (184 violations around the `scan_en` nets), and
   the stage then routes every signal wire but the clock's again.
 - A clock structure with unit gates at the root and the balance below the
