@@ -26,10 +26,10 @@ drivers sized at global route (`runs/21_top_grid_and_clock_pins.rst`). It is
 routed at its outline goal (286.038 x 561.600 um, 160,639 um2), and its
 whole sign-off run passes 26 checks, slack, electrical, routing, drc, lvs,
 mutants, coverage and power among them. Its drop at the bumps is now 1.263%
-on VDD and 1.417% on VSS against its 1.6% share. It is open on port skew
-(52.1 ps against 47.05 ps on one scan-out register), on clock-pin slew at
-TT (67.4 ps against 60 ps on 8 of 4,122 pins) and on the partition's mutant
-draw, which its levels check inherits. On that pair flat timing meets
+on VDD and 1.417% on VSS against its 1.6% share. That database is open on
+port skew (52.1 ps against 47.05 ps on one scan-out register), on clock-pin
+slew at TT (67.4 ps against 60 ps on 8 of 4,122 pins) and on the
+partition's mutant draw, which its levels check inherits. On that pair flat timing meets
 `shift` at SS and FF and `func` at FF, and misses `func` setup at SS by
 0.2 ps on one endpoint. The top's figures come from its final database
 built with the flow of 14ea28c on the partition views of 700e9df. The flow
@@ -65,8 +65,8 @@ the top's come from the runs their rows name.
 | Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
 | Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 21 at SS (no glitches, SRAMs estimated): full load 45.34 mW of standard cells, idle 6.78 mW (14.96%) and one carrier 16.42 mW (36.2%), both met, idle by 0.04 points (14.9% on the pair of run record 20) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
 | Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 14ea28c, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.428% on VDD and 0.459% on VSS against 0.8% (run record 20), top 1.263% on VDD and 1.417% on VSS against 1.6% fed at its bumps (run record 21; 1.83% and 2.18% on the grid of run record 20) | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
-| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 52.1 ps against 47.05 ps on `u_axil_regs.slot_count_q[52]`, the last flop of scan chain 6, not met (run record 21) | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 67.4 ps on 8 of 4,122 pins, on tree nets that reach registers up to 77 um from their driver, not met (run record 21; 118.1 ps on 30 pins in run record 20) | `signoff run` (clocks) |
+| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 52.1 ps against 47.05 ps on `u_axil_regs.slot_count_q[52]`, the last flop of scan chain 6, on the top of 14ea28c; met (within -34.6 and +31.5 ps in the stage's own reading) on the top rebuilt through the post-ECO clock stages at 55ef61f, by sign-off's clocks check run alone (run record 21) | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 67.4 ps on 8 of 4,122 pins on the top of 14ea28c (118.1 ps on 30 pins in run record 20); met on the top rebuilt through the post-ECO clock stages at 55ef61f, by sign-off's clocks check run alone (run record 21) | `signoff run` (clocks) |
 | DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 21, router 0 violations | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), and on the top's final netlist of run record 21 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlist of run record 21 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
