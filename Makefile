@@ -110,7 +110,14 @@ $(CARRIER)/6_place.png: $(CARRIER)/6_place.odb flow/image.py
 	  || { tail -n 20 $(CARRIER)/logs/picture.log; exit 1; }
 
 # Parasitics of the routed database, then the ECO
-$(CARRIER)/10_detail_route.spef: $(CARRIER)/10_detail_route.odb flow/carrier/extract.tcl
+# The extraction is stamped like the stages: each SPEF carries the date it
+# was written, so extracting again in a checkout whose scripts are newer than
+# the build would move the ECO's stamp and run the ECO again.
+$(CARRIER)/10_extract.stamp: $(CARRIER)/10_detail_route.odb flow/carrier/extract.tcl flow/config.tcl \
+		FORCE | $(CARRIER)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
+
+$(CARRIER)/10_detail_route.spef: $(CARRIER)/10_extract.stamp
 	@echo "ifc_carrier: extraction"
 	@$(CARRIER_ENV) STAGE=10_detail_route openroad -no_init -exit -threads $(THREADS) \
 	  flow/carrier/extract.tcl > $(CARRIER)/logs/extract.log 2>&1 \

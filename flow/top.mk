@@ -149,8 +149,12 @@ $(TOP_LATE_STAGES:%=$(TOP)/%.odb): $(TOP)/%.odb: $(TOP)/%.stamp
 	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) $(call top_stage_script,$*) \
 	  > $(TOP)/logs/$*.log 2>&1 || { tail -n 20 $(TOP)/logs/$*.log; exit 1; }
 
-# Parasitics of the routed top, then the ECO on them
-$(TOP)/7_detail_route.spef: $(TOP)/7_detail_route.odb flow/top/extract.tcl
+# Parasitics of the routed top, then the ECO on them, the extraction stamped
+# as in the partition
+$(TOP)/7_extract.stamp: $(TOP)/7_detail_route.odb flow/top/extract.tcl flow/config.tcl FORCE | $(TOP)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
+
+$(TOP)/7_detail_route.spef: $(TOP)/7_extract.stamp
 	@echo "fortepiano_ifc: extraction"
 	@$(TOP_ENV) STAGE=7_detail_route openroad -no_init -exit -threads $(TOP_THREADS) \
 	  flow/top/extract.tcl > $(TOP)/logs/7_extract.log 2>&1 \
@@ -184,7 +188,7 @@ $(TOP)/8_clock.odb: $(TOP)/8_clock.stamp
 	@$(TOP_ENV) THREADS=$(ECO_THREADS) openroad -no_init -exit -threads $(ECO_THREADS) flow/top/clock_eco.tcl \
 	  > $(TOP)/logs/8_clock.log 2>&1 || { tail -n 20 $(TOP)/logs/8_clock.log; exit 1; }
 
-$(TOP)/8_clock_eco.stamp: $(TOP)/8_clock.odb flow/top/clock_eco_timing.tcl flow/top/clock_eco_flavour.tcl \
+$(TOP)/8_clock_eco.stamp: $(TOP)/8_clock.odb flow/top/clock_eco_timing.tcl flow/top/clock_eco_flavour.tcl flow/top/clock_eco_slew.tcl \
 		flow/eco.tcl $(TOP_VIEWS) $(TOP_COMMON) FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)" --set eco_threads=$(ECO_THREADS)
 
