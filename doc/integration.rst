@@ -4,8 +4,8 @@ Integration notes
 ``fortepiano_ifc`` is placed as one hard macro. Inside it the four copies of
 the partition ``ifc_carrier`` stand in a column on the west edge, carrier 0
 at the north, and a strip on the east edge holds the shared logic and the
-eight result banks. The top of run record *Top grid at the bumps and its
-clock pins* (flow of 14ea28c) has a die of 286.038 x 561.600 um on the
+eight result banks. The top of run record *Top clock stages with a slew
+margin, and the whole run on them* (flow of 41a4348) has a die of 286.038 x 561.600 um on the
 partitions of 700e9df (254.880 x 136.080 um each). Signals use
 M1 to M7, and M8 and M9 carry power only. Every port and register is
 described in :doc:`interface`. This page gives what the chip around the block
@@ -193,9 +193,7 @@ leaves one. A budget is the part of the cycle that belongs to the logic
 outside the block. It is counted from the clock edge at the boundary, that is
 the mean arrival of the port's clock at the block's port registers. Sign-off
 holds every port register within 47 ps (5% of the period) of that mean.
-The top of 14ea28c reads 52.1 ps on one register, the last flop of scan
-chain 6, which is a port register only through ``scan_out[6]``, and is open
-on it. The minimum delay outside is 0 for every port.
+The top of 41a4348 reads 34.8 ps at worst. The minimum delay outside is 0 for every port.
 The block keeps the rest of the cycle less its 28 ps setup uncertainty:
 
 .. list-table::
@@ -427,9 +425,9 @@ master must therefore run on ``axi_clk``, or on ``clk`` with its transfers
 qualified to the ``axi_clk`` phase, so that its outputs change only after a
 rising edge of ``axi_clk``. In scan shift both clocks run at 10 ns.
 
-The block's clocks at the top of 14ea28c reach a slew of 67.4 ps at TT on 8
-of 4,122 clock pins, against 60 ps (open). Their timing rests on the result
-banks' typical-only views, so it is an estimate.
+The block's clocks at the top of 41a4348 reach a slew of 57.0 ps at TT at
+worst, against 60 ps. Their timing rests on the result banks' typical-only
+views, so it is an estimate.
 
 Resets
 ------
@@ -580,7 +578,7 @@ The block is fed through bumps over its whole area. VDD bumps stand every
 in y. The array is centred on the die. Each bump lands on a 16 um pad on its
 own rail's M9 strap, drawn as a mesh of five 1.6 um M9 lines each way at a
 3.6 um pitch, because the PDK allows M9 at most 2 um wide. The die of
-14ea28c holds 66 VDD and 55 VSS bumps.
+41a4348 holds 66 VDD and 55 VSS bumps.
 
 .. list-table::
    :header-rows: 1
@@ -636,15 +634,15 @@ follows its functional enable in capture.
        then band i of the top's own ``clk`` flops from the south, to
        ``scan_out[i]`` on the south edge
      - 1,702 to 1,703 flops in each partition (700e9df), 7,291 to 7,295
-       in all on the top of 14ea28c
+       in all on the top of 41a4348
    * - 8
      - ``axi_clk``
      - every ``axi_clk`` flop, both pins on the north edge
-     - 219 flops on the top of 14ea28c
+     - 219 flops on the top of 41a4348
 
 ``scan_en`` changes only while the clocks are stopped, and the next clock
 edge must come at least 20 ns later. From its pin to the last clock-gate
-test enable it takes 13.9 ns at SS and 8.8 ns at FF on the top of 14ea28c,
+test enable it takes 13.9 ns at SS and 8.8 ns at FF on the top of 41a4348,
 through a chain of about 40 buffers that the flow's repair built. Flat
 timing bounds its paths at those 20 ns, and the launch-on-capture testbench
 fails on an edge that comes sooner.
@@ -657,13 +655,13 @@ top's ungated ``clk``, 32 in all, one behind each of each carrier's eight
 
 The shift simulation passes on the partition's final netlist of 700e9df (8
 chains of 1,702 to 1,703 flops, 1,959 cycles) and on the final netlist of
-the top of 14ea28c, whose chains 0 to 7 hold 7,291 to 7,295 flops and chain 8
+the top of 41a4348, whose chains 0 to 7 hold 7,291 to 7,295 flops and chain 8
 holds 219 (7,552 cycles at 10 ns).
 
 One launch-on-capture pattern has been simulated on the final netlists of the
 partition of 6f30a9b and the top of 3ef415b (run record *Launch-on-capture
 pattern on the final netlists*), and again on the partition of 700e9df and the
-top of 14ea28c. Capture with ``scan_en`` low clocks only the
+tops of 14ea28c and 41a4348. Capture with ``scan_en`` low clocks only the
 flops whose gates are enabled, and the captured state agrees with the one
 worked out from the kit's Liberty functions at both levels. On the partition
 it also agrees with a run on OpenSTA's SS delays. No transition-fault coverage
@@ -689,14 +687,6 @@ list:
    * - levels
      - needs a partition run that ends in SIGNOFF PASS
      - the partition is open on its mutant draw alone
-   * - top clocks
-     - port skew 52.1 ps against 47.05 ps on one register, clock-pin slew
-       67.4 ps at TT against 60 ps on 8 of 4,122 pins (estimate)
-     - tree nets in the strip reach registers and gates up to 77 um from
-       their driver, and the scan-out register of chain 6 is clocked early
-   * - flat timing
-     - setup -0.2 ps at SS in ``func`` on one partition input
-     - the top's own timing on the partition's view reads 0.0 ps there
    * - launch-on-capture
      - the top's pattern runs without delays only
      - a delay-annotated run of the top is beyond this machine's memory

@@ -838,3 +838,23 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      -
+   * - :doc:`22_top_slew_margin`
+     - fortepiano_ifc
+     - 55ef61f
+     - final views after the post-ECO clock stages; whole sign-off run passes 27 checks, open on electrical (one pin at 0.32 ns against 0.32 ns) and levels
+     - 0.0
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     -
+   * - :doc:`22_top_slew_margin`
+     - fortepiano_ifc
+     - 41a4348
+     - final views after the clock stages' passes held at 310 ps of slew; whole sign-off run passes 27 checks, electrical alone once its stale row is gone, open on levels
+     - 0.0
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     -

@@ -1,0 +1,127 @@
+Top clock stages with a slew margin, and the whole run on them
+===============================================================
+
+The top that ``make`` rebuilt through the post-ECO clock stages of
+:doc:`21_top_grid_and_clock_pins` (55ef61f) passed sign-off's clocks and
+slack checks in a run of their own and failed electrical on one pin,
+``_26231_/A`` at 0.32 ns of slew at SS against 0.32 ns. This record gives the
+clock stages' timing passes a slew margin, rebuilds the top through them and
+runs the whole sign-off on the result. The partition's views are those of
+700e9df throughout. The banks have typical-only views, so every timing and
+power figure here is an estimate.
+
+.. image:: fortepiano_ifc_final_clock_stages.png
+   :width: 300
+
+Whole run on the database of 55ef61f
+------------------------------------
+
+The whole run (``signoff run signoff/fortepiano_ifc.toml --record -j 8``,
+42 minutes) on the top rebuilt at 55ef61f passed 27 checks, clocks, slack,
+ir, drc and lvs among them, and was open on electrical (the one pin, under
+its pending row) and levels::
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst _26231_/A 0.32 ns (at most 0.32)
+   SIGNOFF OPEN fortepiano_ifc (not signed off): 27 passed; open: electrical, levels
+
+On that database ``scripts/flat_timing.sh`` met every mode at both corners
+(``func`` setup 0.0 ps and hold +3.9 ps at SS), and ``scripts/power_ratios.sh``
+read idle at 6.801 of 45.356 mW (15.0%, against 15%).
+
+The slow pin
+------------
+
+``_26231_`` is the INVx1 that turns the QN of ``mom_data_q[139]`` (an
+SDFHx1) into the top's output. The flop sits by its partition's pin and the
+inverter by the output port, 67.5 um apart, and the same QN wire carries
+scan chain SI to the next flop. The pass that ended the stage read the pin
+under 320 ps, and the final stage's extraction, which runs after the bump
+pads are added, read 320.03 ps. With the cells' own limits, the final
+database held nine pins within 10 ps of the limit::
+
+   _26231_/A                             320.00  320.03   -0.03 (VIOLATED)
+   _17771_/A                             320.00  316.62    3.38 (MET)
+   mom_data_q[121]$_DFF_P_/SI            320.00  313.85    6.15 (MET)
+   mom_data_q[139]$_DFF_P_/QN            320.00  313.84    6.16 (MET)
+   place5155/A                           320.00  312.06    7.94 (MET)
+
+``flow/top/clock_eco_slew.tcl`` now sets a design-wide max transition of
+310 ps as the clock stages' two timing passes read their database. The timer
+takes the lower of that and each pin's own limit, and no port took a limit
+from it. The final views and sign-off read the cells' own limits.
+
+Tried first in a scratch folder on the same clock-stage database, the timing
+pass then swapped two drivers to a faster flavour for slew and buffered one
+net, added 99 hold buffers (170 cells with their repair), routed them clean
+and left setup at -10.4 ps at SS, which the flavour pass mended by two
+swaps::
+
+   after route, extracted: SS: setup WNS -10.4 ps, TNS -13.7 ps, hold WNS 6.2 ps, THS 0.0 ps; FF: setup WNS 16.6 ps, TNS 0.0 ps, hold WNS 5.5 ps, THS 0.0 ps;
+   after flavour fixes: SS: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 6.2 ps, THS 0.0 ps; FF: setup WNS 16.6 ps, TNS 0.0 ps, hold WNS 5.4 ps, THS 0.0 ps;
+   flavour fixes met every target, so nothing is placed or routed
+
+``make`` (41a4348) reran the two passes on 4 threads and matched the
+scratch run figure for figure. Its final stage reports no pin over a limit,
+setup 0.0 ps and TNS 0.0 ps at SS, and hold +6.2 ps at SS and +5.4 ps at FF
+(+2.1 ps at FF before). Cells after the passes: RVT 74.1%, LVT 24.7%, SLVT
+1.3% of 27,917.
+
+Extraction stamps
+-----------------
+
+A copy of the build in a fresh checkout extracted the partition again,
+because the extraction rules were the only stage rules dated against their
+scripts, and each SPEF carries the date it was written, so the ECO's content
+stamp moved and the ECO ran again. It rebuilt the partition's ECO database,
+final database, netlist and views byte for byte. The extractions of both
+levels now have content stamps like the other stages.
+
+Whole run
+---------
+
+The whole run on the top of 41a4348 (``signoff run
+signoff/fortepiano_ifc.toml --record -j 8``, 42 minutes, figures in
+``runs/signoff.csv``) passes 27 checks, clocks, slack, ir, drc, lvs,
+mutants, coverage and power among them. Electrical failed only on its
+pending row, which nothing failed under any more, and passes every item in a
+run of its own once the row is gone
+(``signoff run --only electrical --out build/signoff/s12-electrical``)::
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row fortepiano_ifc:electrical: remove the row
+   PASS  clocks       16 of 16 items passed
+   PASS  slack        36 of 36 items passed
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF FAIL fortepiano_ifc (not signed off): 27 passed; failed: electrical; open: levels
+   figures: setup_slack_ns=0.0 hold_slack_ns=0.00537 port_skew_ns=0.0348 clock_slew_ps=56.978 ir_drop_pct=1.418
+
+Checks on the final pair
+------------------------
+
+On the final pair of the partition of 700e9df and this top:
+
+- ``scripts/flat_timing.sh`` meets every mode at both corners: ``func``
+  setup 0.0 ps and hold +3.9 ps at SS, setup +18.9 ps and hold +5.4 ps at
+  FF; ``shift`` setup +837.7 ps and hold +9.6 ps at SS. ``scan_en`` settles
+  in 13.9 ns at SS against its 20 ns. The pending row of flat timing goes.
+- ``scripts/power_ratios.sh``: full load 45.356 mW of standard cells, one
+  carrier 16.441 mW (36.2%), idle 6.801 mW (14.995%, printed as 15.0%,
+  against 15%). The top's clock network takes 2.247 mW in the idle load.
+  Read from sign-off's per-instance report of that load, 340 of the 636
+  BUFx4 of the tree stage's register-balance chains toggle there, ahead of
+  the gates whose whole group was early and above the free registers, and
+  take 0.93 mW.
+- ``make handoff-top`` and ``make view-timing``: the hand-off SDC reads the
+  project SDC's worst slacks (0.0, +6.2, +16.6 and +5.4 ps). Timed on the
+  partition's views the paths agree with flat timing within 2 ps on average
+  in every group but hold at SS on the port paths, which the views read
+  13.5 ps better on average and 14.1 ps at most (``cc3_chn_tlast`` into
+  ``u_carrier3/chn_tlast``: 96.6 ps on the views, 82.5 ps flat).
+- The scan shift simulation passes on the top's final netlist (9 chains,
+  7,552 cycles at 10 ns), and the launch-on-capture pattern without delays
+  agrees with the capture worked out from Liberty on 57,926 of 58,570 bits,
+  the rest depending on SRAM data.
+- ``scripts/level_figures.tcl``: SLVT 1.3% (353 of 27,933 cells), the top's
+  own flops 86.3% gated (3,528 of 4,090, 562 on a clock port), the design
+  98.3% (57,588 of 58,574).

@@ -21,28 +21,18 @@ and in its whole sign-off run every check passes but the mutant draw (25 of
 30 caught against 26; two survivors are proved equivalent by the project's
 own proofs and three argued equivalent), so that level is open on that one
 check (`runs/20_partition_guards.rst`, `runs/20_sleep_monitor_and_mutants.rst`).
-The top on these views was rebuilt with a denser grid and its clock
-drivers sized at global route (`runs/21_top_grid_and_clock_pins.rst`). It is
-routed at its outline goal (286.038 x 561.600 um, 160,639 um2), and its
-whole sign-off run passes 26 checks, slack, electrical, routing, drc, lvs,
-mutants, coverage and power among them. Its drop at the bumps is now 1.263%
-on VDD and 1.417% on VSS against its 1.6% share. That database is open on
-port skew (52.1 ps against 47.05 ps on one scan-out register), on clock-pin
-slew at TT (67.4 ps against 60 ps on 8 of 4,122 pins) and on the
-partition's mutant draw, which its levels check inherits. On that pair flat timing meets
-`shift` at SS and FF and `func` at FF, and misses `func` setup at SS by
-0.2 ps on one endpoint. The top's figures come from its final database
-built with the flow of 14ea28c on the partition views of 700e9df. The flow
-at this commit adds post-route clock stages after the top's ECO (a buffer
-before the far sinks of each slow tree net and a delay buffer for each early
-port register, then two ECO passes for the timing they move). Run stage by
-stage in scratch folders on that database, they left sign-off's clocks,
-slack and electrical checks passing every item (hold +2.1 ps). `make` then
-rebuilt the top through them: sign-off's clocks and slack checks pass on
-that final database in a run of their own, and electrical fails on one pin
-(0.32 ns of slew at SS against 0.32 ns). The whole run has not been repeated
-on it, so the figures of the whole run in `runs/signoff.csv` are those of
-14ea28c.
+The top on these views is routed at its outline goal (286.038 x 561.600 um,
+160,639 um2) with the denser grid and clock-driver sizing of run record 21
+and, after its ECO, the post-route clock stages, whose timing passes now
+hold every pin to 310 ps of slew (`runs/22_top_slew_margin.rst`). Rebuilt by
+`make` with the flow of 41a4348, its whole sign-off run passes 27 checks,
+clocks, slack, ir, drc, lvs, mutants, coverage and power among them. It
+failed electrical only on the pending row that this layout made stale, and
+electrical passes every item in a run of its own once the row is gone. The
+top is therefore open on the partition's mutant draw alone, which its levels
+check inherits. On that pair flat timing meets `func` and `shift` at SS and
+FF. Idle power is 15.0% of full load against 15%, with under 0.01 points to
+spare.
 Row V3 (correlated channels) of the rank rule stays open. Timing at the top
 is an estimate, since the banks have typical-only views. The figures below
 name their run and commit. The partition's come from its layout built from
@@ -54,25 +44,25 @@ the top's come from the runs their rows name.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+5.1 ps at SS, layout of run record 20, 700e9df); top met by sign-off's slack check on its final database (0.0 ps at SS in the flow's own reading; estimate, run record 21, 14ea28c) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/21_top_grid_and_clock_pins.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top met by sign-off (+3.1 ps at SS; estimate, run record 21) | `signoff run` (slack) |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+5.1 ps at SS, layout of run record 20, 700e9df); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/22_top_slew_margin.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
 | Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,635 after synthesis by sign-off's size check, against 78,000 without buffers and ties, with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
 | Top cells (ceiling 24,000) | 18,023 after synthesis, 16,768 without buffers and ties | `signoff run` (size) |
-| SLVT at most 35% of cells per level | partition 2.4% in the final database of run record 20 (RVT 67.4%, LVT 30.2%); top 1.1% (319 of 27,748 cells) in the final database of run record 21 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
-| At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 21 | `scripts/level_figures.tcl` |
+| SLVT at most 35% of cells per level | partition 2.4% in the final database of run record 20 (RVT 67.4%, LVT 30.2%); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
+| At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
 | Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
-| Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 21 at SS (no glitches, SRAMs estimated): full load 45.34 mW of standard cells, idle 6.78 mW (14.96%) and one carrier 16.42 mW (36.2%), both met, idle by 0.04 points (14.9% on the pair of run record 20) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
-| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 14ea28c, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.428% on VDD and 0.459% on VSS against 0.8% (run record 20), top 1.263% on VDD and 1.417% on VSS against 1.6% fed at its bumps (run record 21; 1.83% and 2.18% on the grid of run record 20) | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
-| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 52.1 ps against 47.05 ps on `u_axil_regs.slot_count_q[52]`, the last flop of scan chain 6, on the top of 14ea28c; met (within -34.6 and +31.5 ps in the stage's own reading) on the top rebuilt through the post-ECO clock stages at 55ef61f, by sign-off's clocks check run alone (run record 21) | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 67.4 ps on 8 of 4,122 pins on the top of 14ea28c (118.1 ps on 30 pins in run record 20); met on the top rebuilt through the post-ECO clock stages at 55ef61f, by sign-off's clocks check run alone (run record 21) | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 21, router 0 violations | `signoff run` (drc, lvs, routing) |
+| Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 22 at SS (no glitches, SRAMs estimated): full load 45.356 mW of standard cells, idle 6.801 mW (14.995%, printed 15.0%) and one carrier 16.441 mW (36.2%), both met, idle by under 0.01 points (14.96% on the pair of run record 21) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
+| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 14ea28c, symbol 3 window; estimate, typical-only SRAM views); sign-off's own drop: partition 0.428% on VDD and 0.459% on VSS against 0.8% (run record 20), top 1.263% on VDD and 1.417% on VSS against 1.6% fed at its bumps (run record 21; 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
+| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 34.8 ps against 47.05 ps in its whole run (run record 22; 52.1 ps before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 57.0 ps in its whole run (run record 22; 67.4 ps on 8 of 4,122 pins before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
+| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
 | Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
-| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), and on the top's final netlist of run record 21 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlist of run record 21 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
+| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
-| Flat timing across the hierarchy | final pair of run record 21 with each copy's SPEF: func setup -0.2 ps at SS on one endpoint (`u_carrier3/cfg_prg_count_q[0]`, 0.0 ps on the partition's view), hold +0.7 ps at SS, setup +18.8 ps and hold +5.6 ps at FF; shift met at SS (setup +837.7 ps, hold +9.6 ps) and FF, with `scan_en` bounded at the 20 ns that the test protocol allows after it changes (13.9 ns at SS); not met by 0.2 ps | `scripts/flat_timing.sh` |
+| Flat timing across the hierarchy | final pair of run record 22 with each copy's SPEF: func met at SS (setup 0.0 ps, hold +3.9 ps) and FF (setup +18.9 ps, hold +5.4 ps); shift met at SS (setup +837.7 ps, hold +9.6 ps) and FF, with `scan_en` bounded at the 20 ns that the test protocol allows after it changes (13.9 ns at SS); met (setup -0.2 ps at SS on the pair of run record 21) | `scripts/flat_timing.sh` |
 | Coverage 90% of lines and branches | partition 99.9% of lines and 99.8% of branches, top 99.9% and 99.6% (whole runs of run record 20) | `signoff run` (coverage) |
 
 ## What is closed and what is open
@@ -113,11 +103,14 @@ Closed:
   among them (`runs/20_partition_guards.rst`, figures in
   `runs/signoff.csv`).
 - The top's flow to GDS on the guards' partition views
-  (`runs/21_top_grid_and_clock_pins.rst`): its whole sign-off run passes
-  26 checks on its final database, the drop at its bumps among them since
-  its M7 straps run at half the pitch. Its ECO stage routes every signal
-  wire but the clock's afresh and runs a second pass when the incremental
-  route stalls (`flow/top/eco_reroute.tcl`, `flow/top/eco_rerouted.tcl`).
+  (`runs/21_top_grid_and_clock_pins.rst`, `runs/22_top_slew_margin.rst`):
+  its whole sign-off run passes 27 checks on its final database, the drop
+  at its bumps, clocks, slack, drc and lvs among them, and electrical in a
+  run of its own. Its ECO stage routes every signal wire but the clock's
+  afresh and runs a second pass when the incremental route stalls
+  (`flow/top/eco_reroute.tcl`, `flow/top/eco_rerouted.tcl`), and its
+  post-route clock stages (`flow/top/clock_eco*.tcl`) close port skew and
+  clock-pin slew.
 - Hand-off: `make handoff` writes GDS, LEF, Liberty at SS, TT and FF,
   netlist, SPEF, a stand-alone SDC per mode and the database of each level
   with a manifest; `make power-reports` splits each level's power at full,
@@ -156,23 +149,17 @@ Open (each also in `signoff/pending`):
   draw, which CI runs, passes.
 - The partition's hold at FF has 5.6 ps of margin, where flat timing reads
   a few ps worse inside the top (`runs/20_partition_guards.rst`).
-- The top of run record 21 (estimates on the banks' typical-only views)
-  passes every check of its whole sign-off run but clocks and levels. Port
-  skew reads 52.1 ps against 47.05 ps on the last flop of scan chain 6, and
-  clock-pin slew 67.4 ps at TT against 60 ps on 8 of 4,122 pins, behind
-  tree nets that reach registers up to 77 um from their driver, which the
-  driver sizing at global route cannot mend. A post-route stage that split
-  those nets and delayed the early register routed clean in 13 minutes and
-  brought both within their limits in its own reading, but moved setup to
-  -43.7 ps at SS and hold to -24.6 ps at FF; one that copied the drivers
-  did worse. The first, followed by two ECO passes (142 hold buffers, then
-  flavour swaps), passed sign-off's clocks, slack and electrical checks on
-  a scratch database. These stages are now in the flow, and on the top that
-  `make` rebuilt through them clocks and slack pass, electrical fails on one
-  pin at 0.32 ns against 0.32 ns, and the whole run was not repeated
-  (`runs/21_top_grid_and_clock_pins.rst`). The ECO's incremental route
-  still stalls in the strip (184 violations around the `scan_en` nets), and
-  the stage then routes every signal wire but the clock's again.
+- The top's whole run of run record 22 (estimates on the banks' typical-only
+  views) is open on levels alone, since the partition's run is. The
+  post-route clock stages that closed its port skew and clock-pin slew add
+  a buffer before the far sinks of each slow tree net and a delay buffer
+  for each early port register, and mend the timing they move in two ECO
+  passes. The cause, tree nets that the tree stage stretches to registers
+  up to 77 um from their driver in the strip, is not fixed
+  (`runs/21_top_grid_and_clock_pins.rst`, `runs/22_top_slew_margin.rst`).
+  The ECO's incremental route still stalls in the strip (184 violations
+  around the `scan_en` nets), and the stage then routes every signal wire
+  but the clock's again.
 - A clock structure with unit gates at the root and the balance below the
   gates took idle clock power from 2.23 to 0.92 mW and gated flops to
   90.9%, but lost setup and overflowed global route, so it was recorded and
@@ -183,18 +170,18 @@ Open (each also in `signoff/pending`):
   partition's own ports (run record 20). Sign-off's bench may not reach
   inside the design, so the monitor runs on the RTL alone and is not part of
   the gate-level or mutant checks.
-- Power (met, listed for its margin): idle is 14.96% of full load against
-  15% on the final pair of run record 21, so it has 0.04 points to spare,
-  and the top's clock network is 2.23 of its 6.78 mW
-  (`runs/21_top_grid_and_clock_pins.rst`, `runs/20_power_ratios.rst`).
-- Flat timing on the final pair of run record 21 misses `func` setup at SS
-  by 0.2 ps on one partition input, which the top reads at 0.0 ps on the
-  partition's view. `scan_en` takes 13.9 ns at SS from its pin to the last
-  clock-gate test enable, through a chain of about 40 buffers, within the
-  20 ns that the test protocol allows (`scripts/flat_timing.sh`). Timed on
-  the views, hold at SS on the top's port paths reads 10.3 ps better on
-  average than flat timing, and 12.8 ps on the stream TVALIDs into
-  `u_clock_ctrl.tvalid_q` (`make view-timing`).
+- Power (met, listed for its margin): idle is 6.801 of 45.356 mW, 14.995%
+  of full load against 15%, on the final pair of run record 22, so it has
+  under 0.01 points to spare. The top's clock network takes 2.247 mW of it,
+  0.93 mW of that in 340 BUFx4 of the tree stage's balance chains, which
+  toggle ahead of gates and above free registers while every carrier
+  sleeps (`runs/22_top_slew_margin.rst`, `runs/20_power_ratios.rst`).
+- `scan_en` takes 13.9 ns at SS from its pin to the last clock-gate test
+  enable, through a chain of about 40 buffers, within the 20 ns that the
+  test protocol allows (`scripts/flat_timing.sh`). Timed on the views, hold
+  at SS on the top's port paths reads 13.5 ps better on average than flat
+  timing, and 14.1 ps on `cc3_chn_tlast` (`make view-timing`, run record
+  22); flat, the worst of those paths keeps 70.5 ps.
 - Mutants that survive: at the top 28 of the new draw (proved equivalent
   by the project's proof, which sign-off does not read) and 90, 92, 99 and
   102 in control (listed misses); at the partition 11, 13, 15, 28 and 29
