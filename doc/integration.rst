@@ -603,8 +603,8 @@ The drop limit of 3% per rail at 1.25 times full-load power is 2.4% at full
 load. The block takes 1.6% of it from the bumps to the partitions' pins and
 0.8% inside a partition. The drop is judged from the bumps inward, so the
 block's figures take the supply at each bump as ideal, and whatever the
-package and the chip lose before the bumps comes on top. Sign-off reads 1.263% on VDD and
-1.417% on VSS at the top fed at its bumps (14ea28c), and 0.428% and 0.459%
+package and the chip lose before the bumps comes on top. Sign-off reads 1.26% on VDD and
+1.42% on VSS at the top fed at its bumps (41a4348), and 0.428% and 0.459%
 in the partition (700e9df). Both figures rest on
 the SRAMs' typical-only power and are estimates. At full load the standard
 cells draw 47.9 mW, from sign-off's simulated activity of the final netlists

@@ -3,8 +3,8 @@ IR maps
 
 These are the static drop maps of each rail at each level, as ``make
 ir-maps`` draws them into ``build/ir/``, on the partition's layout of 700e9df
-(run record :doc:`20_partition_guards`) and the top of 14ea28c (run record
-:doc:`21_top_grid_and_clock_pins`). Both rest on the SRAMs' typical-only
+(run record :doc:`20_partition_guards`) and the top of 41a4348 (run record
+:doc:`22_top_slew_margin`). Both rest on the SRAMs' typical-only
 power, so they are estimates.
 
 Each level ran sign-off's power and ir checks in a run of its own
@@ -62,7 +62,7 @@ the 27.21 mW of its own run:
      - ``u_carrier3`` at x 133.92, y 70.02 um
      - 1.6%
    * - VSS
-     - 8.92 mV (1.42%)
+     - 8.93 mV (1.42%)
      - result bank 3 (``u_result_banks.u_bank3.u_macro``) at x 279.38, y 301.58 um
      - 1.6%
 
@@ -93,7 +93,7 @@ load::
    POWER partition sram 7.3345 mW
    DROP partition VDD u_carrier0 2.824 mV at 27.2097 mW, 1269 feeds
    DROP partition VSS u_carrier0 2.948 mV at 27.2097 mW, 1269 feeds
-   VDD at 1.25 times full load: partition 3.53 mV + top at the partition pins 0.55 mV = 4.08 mV, 0.65% of 0.630 V (limit 3.0%), top worst anywhere 6.05 mV
+   VDD at 1.25 times full load: partition 3.53 mV + top at the partition pins 0.55 mV = 4.08 mV, 0.65% of 0.630 V (limit 3.0%), top worst anywhere 6.06 mV
    VSS at 1.25 times full load: partition 3.69 mV + top at the partition pins 0.75 mV = 4.44 mV, 0.70% of 0.630 V (limit 3.0%), top worst anywhere 8.96 mV
    PASS
 
