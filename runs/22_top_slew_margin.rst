@@ -125,3 +125,47 @@ On the final pair of the partition of 700e9df and this top:
 - ``scripts/level_figures.tcl``: SLVT 1.3% (353 of 27,933 cells), the top's
   own flops 86.3% gated (3,528 of 4,090, 562 on a clock port), the design
   98.3% (57,588 of 58,574).
+
+Balance chains of BUFx2, tried and left out
+-------------------------------------------
+
+Idle power has under 0.01 points to spare, and 0.93 mW of the top's idle
+clock power sits in the BUFx4 of ``balance_registers`` in
+``flow/top/cts.tcl``. A variant of the tree stage built each chain buffer
+that drives only the next buffer or a gate's clock pin as a BUFx2, and kept
+a BUFx4 only where a chain drives its registers. It ran through ``make`` in
+a second checkout with its own build folder (the partition's build copied
+in), from the tree stage on, with the slew margin above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 41a4348
+     - BUFx2 chains
+   * - tree: balance buffers, clock buffers, hold buffers
+     - 636, 1,573, 3,988
+     - 716, 1,653, 4,444
+   * - global route after the clock drivers, setup SS / hold SS / hold FF
+     - -13.9 / +7.4 / +1.2 ps, 12 drivers resized
+     - -19.8 / +10.5 / +2.2 ps, 17 drivers resized
+   * - detailed route, extracted, setup SS / hold SS / hold FF
+     - -72.7 / -8.4 / -24.8 ps
+     - -114.0 / -24.8 / -32.2 ps
+   * - ECO, incremental route
+     - stalled at 184 violations
+     - stalled at 759 violations, setup -27.6 ps
+   * - ECO, fresh route and second pass
+     - setup 0.0 ps, hold +3.1 ps at SS
+     - setup -18.7 ps, then -17.9 ps after the second pass: the stage fails
+
+A third pass by hand found no flavour swap for it, and its sizing left the
+same -17.9 ps in its estimate before routing, so it was stopped there, before
+the clock stages, and no power figure was measured on the variant. That path runs from the lockup latch
+``scan_lockup_u_carrier3_7``, which launches on the falling edge, through
+14 repeaters of a 400 um wire to ``cfg_prg_count_q[21]``, the first of the
+top's band-7 flops in chain 7. It is a shift path, which sign-off times in
+its ``shift`` mode at 10 ns, but the flow's merged mode times it at 941 ps
+from the half-cycle latch, and the tree change moved the flop's clock by
+enough to miss. On 41a4348 the same path keeps 1.6 ps. The change to
+``flow/top/cts.tcl`` is not in the flow.

@@ -858,3 +858,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      -
+   * - :doc:`22_top_slew_margin`
+     - fortepiano_ifc
+     - 41a4348 + BUFx2 balance chains (not merged)
+     - ECO second pass after the fresh route; one merged-mode shift path from a lockup latch misses, stage fails
+     - -17.9
+     - -17.9
+     - +10.7
+     - 0
+     - 0
+     -

@@ -175,7 +175,10 @@ Open (each also in `signoff/pending`):
   under 0.01 points to spare. The top's clock network takes 2.247 mW of it,
   0.93 mW of that in 340 BUFx4 of the tree stage's balance chains, which
   toggle ahead of gates and above free registers while every carrier
-  sleeps (`runs/22_top_slew_margin.rst`, `runs/20_power_ratios.rst`).
+  sleeps. Built as BUFx2 where they drive only the next buffer, they left
+  the ECO 17.9 ps short at SS on a shift path from a lockup latch that the
+  flow's merged mode times at the functional period, so that variant is not
+  in the flow (`runs/22_top_slew_margin.rst`, `runs/20_power_ratios.rst`).
 - `scan_en` takes 13.9 ns at SS from its pin to the last clock-gate test
   enable, through a chain of about 40 buffers, within the 20 ns that the
   test protocol allows (`scripts/flat_timing.sh`). Timed on the views, hold
