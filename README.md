@@ -123,8 +123,9 @@ Closed:
   (`flow/*/scan_chains.tcl`, `scripts/`), and `make signoff`, which builds
   both levels to GDS and runs sign-off and these scripts on the final
   databases (checked with `make -n` only).
-- CI (`make ci`) passes at commit 23179ac, in 28 minutes on 6 cores of a
-  machine shared with layout runs.
+- CI (`make ci`) passed at commit ff68a42 in 25 minutes, and the same run
+  from a fresh clone with an empty HOME passes at a13fc18 in 29 minutes on
+  6 cores of a machine shared with layout runs.
 
 Open (each also in `signoff/pending`):
 - The guards' limit against tr G (review rows V8 and V9) has not been
