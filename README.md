@@ -127,7 +127,8 @@ Closed:
   from a fresh clone with an empty HOME passes at a13fc18 in 29 minutes on
   6 cores of a machine shared with layout runs.
 
-Open (each also in `signoff/pending`):
+Open, with the weaknesses found (the sign-off items and own checks that are
+open stand also in `signoff/pending`):
 - The guards' limit against tr G (review rows V8 and V9) has not been
   reviewed outside its change. On random channels at hshift 10 (tr G about
   48) its floor still raises rank 2 by 7 of 240 PRGs, and between the beams
@@ -161,6 +162,10 @@ Open (each also in `signoff/pending`):
   The ECO's incremental route still stalls in the strip (184 violations
   around the `scan_en` nets), and the stage then routes every signal wire
   but the clock's again.
+  The flow's merged mode times the shift paths at the functional period,
+  so the path from carrier 3's chain-7 lockup latch, which launches on the
+  falling edge, through a 400 um wire to the top's first band-7 flop binds
+  the ECO (1.6 ps to spare), though sign-off times it in `shift` at 10 ns.
 - A clock structure with unit gates at the root and the balance below the
   gates took idle clock power from 2.23 to 0.92 mW and gated flops to
   90.9%, but lost setup and overflowed global route, so it was recorded and
