@@ -81,8 +81,7 @@ Whole run
 ---------
 
 The whole run on the top of 41a4348 (``signoff run
-signoff/fortepiano_ifc.toml --record -j 8``, 42 minutes, figures in
-``runs/signoff.csv``) passes 27 checks, clocks, slack, ir, drc, lvs,
+signoff/fortepiano_ifc.toml --record -j 8``, 42 minutes) passes 27 checks, clocks, slack, ir, drc, lvs,
 mutants, coverage and power among them. Electrical failed only on its
 pending row, which nothing failed under any more, and passes every item in a
 run of its own once the row is gone
@@ -95,6 +94,12 @@ run of its own once the row is gone
    OPEN  levels       0 of 1 items passed
    SIGNOFF FAIL fortepiano_ifc (not signed off): 27 passed; failed: electrical; open: levels
    figures: setup_slack_ns=0.0 hold_slack_ns=0.00537 port_skew_ns=0.0348 clock_slew_ps=56.978 ir_drop_pct=1.418
+
+With the rows of electrical and flat timing taken out of ``signoff/pending``,
+the whole run was repeated on the same database (``--record``, 42 minutes;
+this is the run in ``runs/signoff.csv``)::
+
+   SIGNOFF OPEN fortepiano_ifc (not signed off): 28 passed; open: levels
 
 Checks on the final pair
 ------------------------

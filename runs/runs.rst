@@ -851,7 +851,7 @@ routed area. Overflow and DRC are blank where the run did not route.
    * - :doc:`22_top_slew_margin`
      - fortepiano_ifc
      - 41a4348
-     - final views after the clock stages' passes held at 310 ps of slew; whole sign-off run passes 27 checks, electrical alone once its stale row is gone, open on levels
+     - final views after the clock stages' passes held at 310 ps of slew; whole sign-off run passes 28 checks once the stale electrical row is gone, SIGNOFF OPEN on levels alone
      - 0.0
      - 0.0
      - +6.2

@@ -25,12 +25,10 @@ The top on these views is routed at its outline goal (286.038 x 561.600 um,
 160,639 um2) with the denser grid and clock-driver sizing of run record 21
 and, after its ECO, the post-route clock stages, whose timing passes now
 hold every pin to 310 ps of slew (`runs/22_top_slew_margin.rst`). Rebuilt by
-`make` with the flow of 41a4348, its whole sign-off run passes 27 checks,
-clocks, slack, ir, drc, lvs, mutants, coverage and power among them. It
-failed electrical only on the pending row that this layout made stale, and
-electrical passes every item in a run of its own once the row is gone. The
-top is therefore open on the partition's mutant draw alone, which its levels
-check inherits. On that pair flat timing meets `func` and `shift` at SS and
+`make` with the flow of 41a4348, its whole sign-off run passes 28 checks,
+clocks, slack, electrical, ir, drc, lvs, mutants, coverage and power among
+them, and ends SIGNOFF OPEN on levels alone: the top is open only on the
+partition's mutant draw, which its levels check inherits. On that pair flat timing meets `func` and `shift` at SS and
 FF. Idle power is 15.0% of full load against 15%, with under 0.01 points to
 spare.
 Row V3 (correlated channels) of the rank rule stays open. Timing at the top
@@ -104,9 +102,9 @@ Closed:
   `runs/signoff.csv`).
 - The top's flow to GDS on the guards' partition views
   (`runs/21_top_grid_and_clock_pins.rst`, `runs/22_top_slew_margin.rst`):
-  its whole sign-off run passes 27 checks on its final database, the drop
-  at its bumps, clocks, slack, drc and lvs among them, and electrical in a
-  run of its own. Its ECO stage routes every signal wire but the clock's
+  its whole sign-off run passes 28 checks on its final database, the drop
+  at its bumps, clocks, slack, electrical, drc and lvs among them, and is
+  open on levels alone. Its ECO stage routes every signal wire but the clock's
   afresh and runs a second pass when the incremental route stalls
   (`flow/top/eco_reroute.tcl`, `flow/top/eco_rerouted.tcl`), and its
   post-route clock stages (`flow/top/clock_eco*.tcl`) close port skew and
