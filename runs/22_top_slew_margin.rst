@@ -166,7 +166,32 @@ in), from the tree stage on, with the slew margin above:
 
 A third pass by hand found no flavour swap for it, and its sizing left the
 same -17.9 ps in its estimate before routing, so it was stopped there, before
-the clock stages, and no power figure was measured on the variant. That path runs from the lockup latch
+the clock stages.
+
+To weigh the idea, the final stage and ``scripts/power_ratios.sh`` ran on the
+variant's last ECO database as it stood (open by 17.9 ps, without the clock
+stages; a copy of the checkout with its own build folder). The figures are
+estimates on a database that is not closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle load
+     - 41a4348
+     - BUFx2 chains
+   * - balance buffers that toggle, their clock power
+     - 340 BUFx4 and 1 other, 0.93 mW
+     - 345 BUFx2, 69 BUFx4 and 4 others, 0.85 mW
+   * - top clock network
+     - 2.247 mW
+     - 2.080 mW
+   * - idle against full load
+     - 6.801 of 45.356 mW, 14.995%
+     - 6.639 of 45.198 mW, 14.69%
+
+More chains toggle in the variant, since a BUFx2 stage adds less delay, so the
+chains themselves saved only 0.08 mW, and the top's clock network 0.17 mW in
+all: about 0.3 points of idle margin. That path runs from the lockup latch
 ``scan_lockup_u_carrier3_7``, which launches on the falling edge, through
 14 repeaters of a 400 um wire to ``cfg_prg_count_q[21]``, the first of the
 top's band-7 flops in chain 7. It is a shift path, which sign-off times in

@@ -182,7 +182,7 @@ open stand also in `signoff/pending`):
   sleeps. Built as BUFx2 where they drive only the next buffer, they left
   the ECO 17.9 ps short at SS on a shift path from a lockup latch that the
   flow's merged mode times at the functional period, so that variant is not
-  in the flow (`runs/22_top_slew_margin.rst`, `runs/20_power_ratios.rst`).
+  in the flow; on its unclosed database idle read 14.69% (an estimate) (`runs/22_top_slew_margin.rst`, `runs/20_power_ratios.rst`).
 - `scan_en` takes 13.9 ns at SS from its pin to the last clock-gate test
   enable, through a chain of about 40 buffers, within the 20 ns that the
   test protocol allows (`scripts/flat_timing.sh`). Timed on the views, hold
