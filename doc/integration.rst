@@ -692,7 +692,8 @@ list:
      - a delay-annotated run of the top is beyond this machine's memory
        share
    * - sleep handshake
-     - the monitor at the partition's ports runs on the RTL only
+     - the monitor at the partition's ports runs outside sign-off, on the
+       RTL and on the final netlists without delays
      - sign-off's bench may not reach inside the design
 
 Figures at the top are estimates, since the result banks have typical-only

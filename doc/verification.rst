@@ -630,7 +630,13 @@ because the acknowledge is reset from the registered copy of the pin. A
 failure names the carrier and the cycle and ends the run in ``BENCH FAIL``,
 and the monitor prints nothing in a passing run. It is not part of
 ``signoff run``, so sign-off's gate-level, coverage and mutant checks run
-without it.
+without it. ``make signoff-netlist-bench`` runs the same bench, all twelve
+runs and the monitor on both final netlists (``scripts/run_bench.sh`` with
+``BENCH_NETLISTS``), without delays, with cell models that Yosys builds from
+the kit's Liberty. On a copy of the partition's netlist whose
+``pwr_sleep_ack`` is tied high the monitor fails the ``sleep`` and ``idle``
+runs with "TREADY high (residual 1, channel 0) in the second cycle of
+pwr_sleep_ack" on every carrier.
 
 Resets from a random start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

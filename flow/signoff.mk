@@ -4,13 +4,13 @@
 
 .PHONY: signoff signoff-layout signoff-carrier signoff-top signoff-level-figures \
 	signoff-power-ratios signoff-summed-drop signoff-flat-timing signoff-scan-shift \
-	signoff-four-state signoff-loc-capture
+	signoff-four-state signoff-loc-capture signoff-netlist-bench
 
 SIGNOFF_OUT := build/signoff
 
 signoff: signoff-carrier signoff-top signoff-level-figures signoff-power-ratios \
 	signoff-summed-drop signoff-flat-timing signoff-scan-shift signoff-four-state \
-	signoff-loc-capture
+	signoff-loc-capture signoff-netlist-bench
 
 # The abstract is written from the routed partition, whose arcs carry its
 # clock tree, so the top's partition views take no insertion delay of their own.
@@ -62,3 +62,8 @@ signoff-loc-capture: signoff-layout | signoff-four-state
 	  $(CARRIER)/reports/scan_chains.txt
 	THREADS=2 scripts/loc_capture.sh $(CARRIER)/final.v $(CARRIER)/final.spef \
 	  $(CARRIER)/reports/scan_chains.txt $(TOP)/final.v $(TOP)/final.spef $(TOP)/reports/scan_chains.txt
+
+# The bench, its runs and the sleep monitor on both final netlists, without
+# delays (scripts/run_bench.sh with BENCH_NETLISTS).
+signoff-netlist-bench: signoff-layout | signoff-loc-capture
+	BENCH_JOBS=3 BENCH_NETLISTS="$(CARRIER)/final.v $(TOP)/final.v" scripts/run_bench.sh

@@ -4,11 +4,15 @@
 # VCD_WINDOW="start_ns end_ns" runs a traced model instead, and each run then
 # dumps the design over that window into build/bench/test_<run>.vcd.
 # BENCH_JOBS sets the build's job count (3 by default).
+# BENCH_NETLISTS="PARTITION_NETLIST TOP_NETLIST" runs the same bench, runs and
+# sleep monitor on the two gate-level netlists instead of the RTL, without
+# delays, in build/bench_netlist/.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
 build=build/bench
+[ -z "${BENCH_NETLISTS:-}" ] || build=build/bench_netlist
 mkdir -p "$build"
 
 rtl=(
@@ -26,6 +30,55 @@ for file in rtl/*.sv; do
     *) rtl+=("$file") ;;
   esac
 done
+
+# Gate-level netlists
+# The cells are the models that Yosys builds from the kit's Liberty, with the
+# clock gates from sim/, and the SRAMs are the models that sign-off reads. Tap
+# cells have no pins and no model, so their instances are dropped. The bench
+# holds scan_en low, as in func.
+gate_options=()
+if [ -n "${BENCH_NETLISTS:-}" ]; then
+  read -r partition_netlist top_netlist extra <<< "$BENCH_NETLISTS"
+  if [ -z "${top_netlist:-}" ] || [ -n "${extra:-}" ] || [ ! -s "$partition_netlist" ] || [ ! -s "$top_netlist" ]; then
+    echo "BENCH_NETLISTS must name a partition netlist and a top netlist that exist"
+    exit 1
+  fi
+  liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+  commands=""
+  for flavour in RVT LVT SLVT; do
+    for file in \
+        asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
+        asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
+        asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
+        asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib; do
+      if [ ! -f "$liberty/$file" ]; then
+        echo "no $liberty/$file"
+        exit 1
+      fi
+      commands+="read_liberty -ignore_miss_func $liberty/$file; "
+    done
+  done
+  yosys -q -l "$build/models.log" -p "${commands}write_verilog -noattr $build/cells.v" > /dev/null || {
+    echo "Yosys could not build the cell models, see $build/models.log"
+    exit 1
+  }
+  grep -Ev '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* \S+ \(\);\s*$' "$partition_netlist" > "$build/partition.v"
+  grep -Ev '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* \S+ \(\);\s*$' "$top_netlist" > "$build/top.v"
+  printf '`verilator_config\nno_inline -module "ifc_carrier"\n' > "$build/control.vlt"
+  rtl=(
+    sim/fakeram_256x128.v
+    sim/fakeram7_256x34.v
+    sim/ICGx1_ASAP7_75t_R.v
+    sim/ICGx1_ASAP7_75t_L.v
+    sim/ICGx1_ASAP7_75t_SL.v
+    "$build/cells.v"
+    "$build/partition.v"
+    "$build/top.v"
+  )
+  gate_options=(-Wno-PINMISSING -Wno-MULTIDRIVEN -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+    "$build/control.vlt")
+fi
 
 bench=(
   tb/ifc_tb_carrier.sv
@@ -80,7 +133,7 @@ fi
 command=(verilator --binary --timing -j "${BENCH_JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style
   --timescale 1ns/1ps --top-module fortepiano_ifc_tb
   --Mdir "$obj" -o fortepiano_ifc_tb
-  "${trace[@]}" "${rtl[@]}" "${bench[@]}")
+  "${gate_options[@]}" "${trace[@]}" "${rtl[@]}" "${bench[@]}")
 
 # Rebuild only when a source, the command or the tool changes
 key=$( { verilator --version; echo "${command[*]}"; cat "${rtl[@]}" "${bench[@]}" "${trace[@]:5}"; } | sha256sum)

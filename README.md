@@ -172,8 +172,12 @@ open stand also in `signoff/pending`):
   handshake, and a monitor that `scripts/run_bench.sh` binds into the bench
   checks the acknowledge, both TREADYs and the carrier gate at each
   partition's own ports (run record 20). Sign-off's bench may not reach
-  inside the design, so the monitor runs on the RTL alone and is not part of
-  the gate-level or mutant checks.
+  inside the design, so the monitor is not part of sign-off's gate-level or
+  mutant checks. It runs on the RTL in CI, and `make signoff-netlist-bench`
+  runs it with all twelve runs on the final netlists of both levels without
+  delays: they pass on the partition of 700e9df and the top of 41a4348, and
+  fail on a copy of the partition's netlist whose acknowledge is tied high
+  (run record 23).
 - Power (met, listed for its margin): idle is 6.801 of 45.356 mW, 14.995%
   of full load against 15%, on the final pair of run record 22, so it has
   under 0.01 points to spare. The top's clock network takes 2.247 mW of it,
@@ -222,7 +226,7 @@ default `/opt/orfs/flow`).
 | `python3 tests/formal/mutant_proof.py N` | equivalence proof of surviving mutant N (12, 14, 18 or 29 of the partition, 28, 90, 92 or 101 of the top), `--control` for a change that must fail |
 | `make place-carrier`, `make route-carrier`, `make final-carrier` | the partition's flow to placement, routing, and final views with GDS |
 | `make place-top`, `make route-top`, `make final-top` | the top's flow to placement, routing, and final views with GDS, on the partition's views |
-| `make scan-shift-carrier`, `make scan-shift-top`, `make loc-carrier`, `make loc-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make summed-drop`, `make signoff-power-ratios` | the project's own checks |
+| `make scan-shift-carrier`, `make scan-shift-top`, `make loc-carrier`, `make loc-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make summed-drop`, `make signoff-power-ratios`, `make signoff-netlist-bench` | the project's own checks |
 | `make handoff`, `make view-timing`, `make power-reports`, `make ir-maps` | the hand-off views of both levels under `build/handoff/` (see the integration notes), the top timed on the partition's Liberty against flat timing, the power reports of each level at full, one-carrier and idle load, and the IR maps of each rail with the summed drop |
 | `make unit-size` | cells, logic cells, flops and area of every RTL unit of both levels, shared out of the flat netlists, written to `build/unit_size/size.rst` as the tables of section Size in the microarchitecture notes |
 | `make signoff` | both levels to GDS, `signoff run` at each level (into `build/signoff/`) and the own checks on the final databases; `make -k signoff` runs every check after a failure |
