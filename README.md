@@ -192,7 +192,11 @@ open stand also in `signoff/pending`):
   test protocol allows (`scripts/flat_timing.sh`). Timed on the views, hold
   at SS on the top's port paths reads 13.5 ps better on average than flat
   timing, and 14.1 ps on `cc3_chn_tlast` (`make view-timing`, run record
-  22); flat, the worst of those paths keeps 70.5 ps.
+  22); flat, the worst of those paths keeps 70.5 ps. The view's hold margin
+  agrees with the layout within 2 ps on that path; the difference is the
+  port budgets' reference pin, the register nearest the mean clock arrival,
+  which flat is a partition register with an earlier early arrival (run
+  record 23).
 - Mutants that survive: at the top 28 of the new draw (proved equivalent
   by the project's proof, which sign-off does not read) and 90, 92, 99 and
   102 in control (listed misses); at the partition 11, 13, 15, 28 and 29
