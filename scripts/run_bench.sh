@@ -43,26 +43,8 @@ if [ -n "${BENCH_NETLISTS:-}" ]; then
     echo "BENCH_NETLISTS must name a partition netlist and a top netlist that exist"
     exit 1
   fi
-  liberty=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-  commands=""
-  for flavour in RVT LVT SLVT; do
-    for file in \
-        asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
-        asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
-        asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
-        asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
-        asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib; do
-      if [ ! -f "$liberty/$file" ]; then
-        echo "no $liberty/$file"
-        exit 1
-      fi
-      commands+="read_liberty -ignore_miss_func $liberty/$file; "
-    done
-  done
-  yosys -q -l "$build/models.log" -p "${commands}write_verilog -noattr $build/cells.v" > /dev/null || {
-    echo "Yosys could not build the cell models, see $build/models.log"
-    exit 1
-  }
+  source scripts/kit_cells.sh
+  kit_cell_models "$build/cells.v" "$build/models.log" || exit 1
   grep -Ev '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* \S+ \(\);\s*$' "$partition_netlist" > "$build/partition.v"
   grep -Ev '^\s*(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* \S+ \(\);\s*$' "$top_netlist" > "$build/top.v"
   printf '`verilator_config\nno_inline -module "ifc_carrier"\n' > "$build/control.vlt"

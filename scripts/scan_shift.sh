@@ -23,7 +23,6 @@ for tool in yosys verilator make; do
 done
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
 threads=${THREADS:-3}
 level=$([[ -n $top_netlist ]] && echo fortepiano_ifc || echo ifc_carrier)
 work=${SCAN_SHIFT_DIR:-$root/build/scan_shift/$level}
@@ -31,23 +30,9 @@ rm -rf "$work"
 mkdir -p "$work"
 
 # Cell models
-# Yosys builds them from the kit's Liberty. It leaves out the clock gates,
-# whose function is a state table, so those come from sim/.
-liberty=$flow_home/platforms/asap7/lib/NLDM
-commands=""
-for flavour in RVT LVT SLVT; do
-  for file in \
-      asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
-      asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib; do
-    [[ -f $liberty/$file ]] || fail "no $liberty/$file"
-    commands+="read_liberty -ignore_miss_func $liberty/$file; "
-  done
-done
-yosys -q -l "$work/models.log" -p "${commands}write_verilog -noattr $work/cells.v" > /dev/null \
-  || fail "Yosys could not build the cell models, see $work/models.log"
+# Built from the kit's Liberty, with the clock gates from sim/.
+source "$root/scripts/kit_cells.sh"
+kit_cell_models "$work/cells.v" "$work/models.log" || fail "no cell models"
 
 # Netlists
 # Tap cells have no pins and no model, so their instances are dropped.
