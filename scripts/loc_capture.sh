@@ -66,23 +66,13 @@ start=$(date +%s)
 # Zero-delay run in Verilator
 # The netlist with cell models that Yosys builds from the kit's Liberty, the
 # clock gates from sim/ and no delays at all. Unknowns start as 0.
-liberty=$flow_home/platforms/asap7/lib/NLDM
+source "$root/scripts/kit_cells.sh"
+kit_files=$(kit_liberty_files) || fail "the kit's Liberty is incomplete"
 libraries=()
-commands=""
-for flavour in RVT LVT SLVT; do
-  for file in \
-      asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
-      asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
-      asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib; do
-    [[ -f $liberty/$file ]] || fail "no $liberty/$file"
-    libraries+=(--liberty "$liberty/$file")
-    commands+="read_liberty -ignore_miss_func $liberty/$file; "
-  done
+for file in $kit_files; do
+  libraries+=(--liberty "$file")
 done
-yosys -q -l "$work/zero/models.log" -p "${commands}write_verilog -noattr $work/zero/cells.v" > /dev/null \
-  || fail "Yosys could not build the cell models, see $work/zero/models.log"
+kit_cell_models "$work/zero/cells.v" "$work/zero/models.log" || fail "no cell models"
 copies=()
 for netlist in "$carrier_netlist" ${top_netlist:+"$top_netlist"}; do
   copy=$work/zero/netlist${#copies[@]}.v
