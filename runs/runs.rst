@@ -868,3 +868,23 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      -
+   * - :doc:`23_netlist_bench_and_view_timing`
+     - fortepiano_ifc
+     - 41a4348 + BUFx2 chains and chains entering through a band-0 flop, first build (not merged)
+     - ECO first pass routed and extracted; a BUFx2 chain buffer loaded by the leaf cuts clocks lu_ready 160 ps late; build stopped
+     - -22.0
+     - -48.2
+     - +8.4
+     - 0
+     - 0
+     -
+   * - :doc:`23_netlist_bench_and_view_timing`
+     - fortepiano_ifc
+     - 0d59f8c (not merged, reverted by 9bbbe53)
+     - final views after the clock stages; whole sign-off run fails clocks (77.8 ps at TT on 9 of 4,122 pins)
+     - 0.0
+     - 0.0
+     - +6.6
+     - 0
+     - 0
+     -

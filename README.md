@@ -160,10 +160,12 @@ open stand also in `signoff/pending`):
   The ECO's incremental route still stalls in the strip (184 violations
   around the `scan_en` nets), and the stage then routes every signal wire
   but the clock's again.
-  The flow's merged mode times the shift paths at the functional period,
-  so the path from carrier 3's chain-7 lockup latch, which launches on the
-  falling edge, through a 400 um wire to the top's first band-7 flop binds
-  the ECO (1.6 ps to spare), though sign-off times it in `shift` at 10 ns.
+  The path from carrier 3's chain-7 lockup latch, which launches on the
+  falling edge, through a 400 um wire to the top's first band-7 flop keeps
+  1.6 ps and binds the ECO. It is timed at the core period in `func` as
+  well as in the flow's merged mode, since the kit's scan flops put no
+  condition on their SI checks. Chains that enter their band through a
+  flop beside the latch gave it 371 ps on a trial build (run record 23).
 - A clock structure with unit gates at the root and the balance below the
   gates took idle clock power from 2.23 to 0.92 mW and gated flops to
   90.9%, but lost setup and overflowed global route, so it was recorded and
@@ -184,9 +186,13 @@ open stand also in `signoff/pending`):
   0.93 mW of that in 340 BUFx4 of the tree stage's balance chains, which
   toggle ahead of gates and above free registers while every carrier
   sleeps. Built as BUFx2 where they drive only the next buffer, they left
-  the ECO 17.9 ps short at SS on a shift path from a lockup latch that the
-  flow's merged mode times at the functional period, so that variant is not
-  in the flow; on its unclosed database idle read 14.69% (an estimate) (`runs/22_top_slew_margin.rst`, `runs/20_power_ratios.rst`).
+  the ECO 17.9 ps short at SS on that lockup path; on its unclosed database
+  idle read 14.69% (an estimate) (`runs/22_top_slew_margin.rst`,
+  `runs/20_power_ratios.rst`). Rebuilt with the short lockup paths
+  (0d59f8c), the variant closed its ECO, passed sign-off's slack and read
+  idle at 14.73% (6.661 of 45.219 mW, top idle clock 2.111 mW; an
+  estimate), but its clock stage left 9 clock pins over 60 ps at TT
+  (77.8 ps), so it is not in the flow either (run record 23).
 - `scan_en` takes 13.9 ns at SS from its pin to the last clock-gate test
   enable, through a chain of about 40 buffers, within the 20 ns that the
   test protocol allows (`scripts/flat_timing.sh`). Timed on the views, hold
