@@ -144,7 +144,14 @@ $(CARRIER)/final.odb: $(CARRIER)/final.stamp
 	@$(CARRIER_ENV) openroad -no_init -exit -threads $(THREADS) flow/carrier/finish.tcl \
 	  > $(CARRIER)/logs/final.log 2>&1 || { tail -n 20 $(CARRIER)/logs/final.log; exit 1; }
 
-$(CARRIER)/final.gds: $(CARRIER)/final.odb flow/gds.sh
+# The GDS is stamped like the stages, since it carries the date it was
+# written: a checkout whose flow/gds.sh was newer than the build wrote the
+# partition's GDS again, and sign-off's levels check at the top then found no
+# partition run that had judged the new file.
+$(CARRIER)/final_gds.stamp: $(CARRIER)/final.odb flow/gds.sh FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(CARRIER)/final.gds: $(CARRIER)/final_gds.stamp
 	@echo "ifc_carrier: GDS"
 	@flow/gds.sh ifc_carrier $(CARRIER) > $(CARRIER)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(CARRIER)/logs/gds.log; exit 1; }

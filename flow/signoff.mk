@@ -20,7 +20,7 @@ signoff: PARTITION_INSERTION_FF = 0
 # Layout
 # The top's GDS takes the partition's, which does not exist yet when make
 # reads top.mk in a clean checkout.
-$(TOP)/final.gds: $(CARRIER)/final.gds
+$(TOP)/final.gds: | $(CARRIER)/final.gds
 signoff-layout: final-carrier abstract-carrier final-top
 
 # Sign-off of each level

@@ -212,7 +212,10 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 
 # The partition's GDS goes into the top's. Until it exists, make final-top
 # PARTITION_GDS_ABSENT=1 streams the top with empty partition cells.
-$(TOP)/final.gds: $(TOP)/final.odb flow/gds.sh $(wildcard $(CARRIER)/final.gds)
+$(TOP)/final_gds.stamp: $(TOP)/final.odb flow/gds.sh $(wildcard $(CARRIER)/final.gds) FORCE | $(TOP)/logs
+	@$(STAMP) $@ $(filter-out FORCE,$^) --set partition_gds_absent=$(PARTITION_GDS_ABSENT)
+
+$(TOP)/final.gds: $(TOP)/final_gds.stamp
 	@echo "fortepiano_ifc: GDS"
 	@PARTITION_GDS_ABSENT=$(PARTITION_GDS_ABSENT) flow/gds.sh fortepiano_ifc $(TOP) \
 	  > $(TOP)/logs/gds.log 2>&1 || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
