@@ -154,8 +154,10 @@ with the typical-only SRAM views, so an estimate::
    one carrier 36.1% of full load (limit 40%)
 
 Idle is 14.73% against 14.995% on 41a4348, and the top's idle clock network
-2.111 mW against 2.247 mW. The scan shift simulation passes on its final
-netlist (9 chains, 7,552 cycles at 10 ns).
+2.111 mW against 2.247 mW. On its final netlist the scan shift simulation
+passes (9 chains, 7,552 cycles at 10 ns), the twelve bench runs pass with the
+sleep monitor (``BENCH_NETLISTS``), and the zero-delay launch-on-capture
+pattern agrees with the capture worked out from Liberty.
 
 On the final database the lockup latches behind carrier 3 keep 371.4 to
 545.4 ps into their first flops in ``func`` at SS (OpenSTA), against 1.6 ps
@@ -189,3 +191,16 @@ others. A second round after the route, with a buffer of its own for a far
 sink, is the next step; it was not written here. The flow stays at
 41a4348's tree and scan stages (9bbbe53), and the top of 41a4348 stays the
 final one, with its 1.6 ps on the lockup path.
+
+Delay-annotated launch-on-capture at the top
+--------------------------------------------
+
+``LOC_SDF=1 scripts/loc_capture.sh`` on the final pair of 41a4348 (partition
+of 700e9df). The zero-delay run finished in 469 s as before. OpenSTA wrote
+the SS delays (1,912,201 cell arcs, 970,222 wire delays), Icarus built the
+model, and ``vvp`` started at 06:15 UTC with 5.5 GB. After 5 hours it had not
+finished, and its log was still in the annotation's warnings (the kit's
+Verilog models of the full adder have no CI path for the SDF's arcs, as on
+the partition). So the top's pattern stays checked without delays only, and
+the limit is the run time, not the memory.
+

@@ -211,9 +211,11 @@ open stand also in `signoff/pending`):
   the project's proofs and 11, 15 and 28 are argued equivalent
   (`runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst`, run
   record 20).
-- Test: the top's launch-on-capture pattern ran without delays only, since
-  Icarus would need about four times the partition's 2.9 GB and 27 minutes
-  of annotation; no transition-fault coverage is claimed, because ABC's
+- Test: the top's launch-on-capture pattern ran without delays only. A
+  delay-annotated run (`LOC_SDF=1`) was started on the top of 41a4348 and
+  had not finished after 5 hours (Icarus held 5.5 GB, so time and not
+  memory is the limit; run record 23); no transition-fault coverage is
+  claimed, because ABC's
   `&fftest` found no pattern on the partition in 300 s
   (`runs/18_launch_on_capture.rst`).
 - The twelve bench runs take about 33 s at each level, and CI about 30
