@@ -689,7 +689,7 @@ list:
      - the partition is open on its mutant draw alone
    * - launch-on-capture
      - the top's pattern runs without delays only
-     - a delay-annotated run of the top did not finish in 5 hours
+     - a delay-annotated run of the top did not finish in 4 h 45 min
    * - sleep handshake
      - the monitor at the partition's ports runs outside sign-off, on the
        RTL and on the final netlists without delays

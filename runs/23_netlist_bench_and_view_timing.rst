@@ -198,7 +198,7 @@ Delay-annotated launch-on-capture at the top
 ``LOC_SDF=1 scripts/loc_capture.sh`` on the final pair of 41a4348 (partition
 of 700e9df). The zero-delay run finished in 469 s as before. OpenSTA wrote
 the SS delays (1,912,201 cell arcs, 970,222 wire delays), Icarus built the
-model, and ``vvp`` started at 06:15 UTC with 5.5 GB. After 5 hours it had not
+model, and ``vvp`` started at 06:15 UTC with 5.5 GB. At 11:00 it had not
 finished, and its log was still in the annotation's warnings (the kit's
 Verilog models of the full adder have no CI path for the SDF's arcs, as on
 the partition). So the top's pattern stays checked without delays only, and

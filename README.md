@@ -213,7 +213,7 @@ open stand also in `signoff/pending`):
   record 20).
 - Test: the top's launch-on-capture pattern ran without delays only. A
   delay-annotated run (`LOC_SDF=1`) was started on the top of 41a4348 and
-  had not finished after 5 hours (Icarus held 5.5 GB, so time and not
+  had not finished after 4 h 45 min (Icarus held 5.5 GB, so time and not
   memory is the limit; run record 23); no transition-fault coverage is
   claimed, because ABC's
   `&fftest` found no pattern on the partition in 300 s
