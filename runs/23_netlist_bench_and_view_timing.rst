@@ -187,8 +187,12 @@ after its route 25 pins stood over 62 ps at SS: the eight
 ``clknet_3_2_0__16456_`` after three of its sinks were split off (64 to
 82 ps, the net routed again), bank 0's clock pin with three flops behind
 ``clock_split_2`` (89.0 ps; the four sinks lie around that one buffer), and
-others. A second round after the route, with a buffer of its own for a far
-sink, is the next step; it was not written here. The flow stays at
+others. A second round of the same stage on its own routed and extracted
+result (a scratch copy of ``flow/top/clock_eco.tcl`` with new buffer names,
+not in the flow) split 4 nets and left 6 pins over 62 ps at SS, worst
+91.5 ps: the split buffer lands at the same centre for bank 0's pin and its
+three flops. A buffer of its own beside a bank's clock pin is the next step;
+it was not written here. The flow stays at
 41a4348's tree and scan stages (9bbbe53), and the top of 41a4348 stays the
 final one, with its 1.6 ps on the lockup path.
 
