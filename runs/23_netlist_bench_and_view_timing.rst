@@ -190,8 +190,9 @@ after its route 25 pins stood over 62 ps at SS: the eight
 others. A second round of the same stage on its own routed and extracted
 result (a scratch copy of ``flow/top/clock_eco.tcl`` with new buffer names,
 not in the flow) split 4 nets and left 6 pins over 62 ps at SS, worst
-91.5 ps: the split buffer lands at the same centre for bank 0's pin and its
-three flops. A buffer of its own beside a bank's clock pin is the next step;
+91.5 ps on bank 0's clock pin, whose split buffer lands at the same centre
+as before for the pin and its three flops, and 71.5 and 73.3 ps on two clock
+gates behind another split. A buffer of its own beside a bank's clock pin is the next step;
 it was not written here. The flow stays at
 41a4348's tree and scan stages (9bbbe53), and the top of 41a4348 stays the
 final one, with its 1.6 ps on the lockup path.
