@@ -122,8 +122,8 @@ Closed:
   both levels to GDS and runs sign-off and these scripts on the final
   databases (checked with `make -n` only).
 - CI (`make ci`) passed at commit ff68a42 in 25 minutes, and the same run
-  from a fresh clone with an empty HOME passes at a13fc18 in 29 minutes on
-  6 cores of a machine shared with layout runs.
+  from a fresh clone with an empty HOME passes at dbdf3d1 in 33 minutes on
+  6 cores of a machine shared with other runs (29 minutes at a13fc18).
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
