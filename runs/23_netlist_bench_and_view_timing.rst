@@ -192,8 +192,15 @@ result (a scratch copy of ``flow/top/clock_eco.tcl`` with new buffer names,
 not in the flow) split 4 nets and left 6 pins over 62 ps at SS, worst
 91.5 ps on bank 0's clock pin, whose split buffer lands at the same centre
 as before for the pin and its three flops, and 71.5 and 73.3 ps on two clock
-gates behind another split. A buffer of its own beside a bank's clock pin is the next step;
-it was not written here. The flow stays at
+gates behind another split. A variant of that second round gave
+each of the 25 slow pins a BUFx8 of its own at its cell's origin: 3 pins
+stayed over 62 ps at SS, worst 77.2 ps, two of them flops of
+``clknet_3_2_0__16456_`` that had not been slow before its wires were routed
+again and one bank 0's clock pin (66.5 ps, the buffer at the macro's origin
+and not at its pin); setup at SS read -46.6 ps and hold -34.7 ps before any
+timing pass, and one port register stood 47.8 ps after its clock's mean.
+That net's driver, and a buffer at a bank's clock pin itself, are the next
+steps; neither was written here. The flow stays at
 41a4348's tree and scan stages (9bbbe53), and the top of 41a4348 stays the
 final one, with its 1.6 ps on the lockup path.
 
