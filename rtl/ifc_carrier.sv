@@ -165,12 +165,16 @@ module ifc_carrier (
   logic [4:0]   slot_rank2_threshold;
   logic         discard;
   logic         moment_discard;
-  logic         chn_open;
+  logic         slot_tag;
+  logic         window_new;
+  logic         window_take;
+  logic         window_drop;
   logic         chn_error;
   logic         chn_buffer_empty;
 
   logic         result_valid;
-  logic [113:0] result_data;
+  logic [111:0] result_data;
+  logic         result_tag;
   logic         datapath_idle;
 
   logic         ingest_busy;
@@ -215,10 +219,14 @@ module ifc_carrier (
     .slot_rank2_threshold(slot_rank2_threshold),
     .discard             (discard),
     .moment_discard      (moment_discard),
-    .chn_open            (chn_open),
+    .slot_tag            (slot_tag),
+    .window_new          (window_new),
+    .window_take         (window_take),
+    .window_drop         (window_drop),
     .chn_error           (chn_error),
     .result_valid        (result_valid),
     .result_last         (result_data[111]),
+    .result_tag          (result_tag),
     .pwr_sleep_req       (sleep_req_q),
     .res_tvalid          (res_tvalid),
     .chn_tvalid          (chn_tvalid),
@@ -309,10 +317,11 @@ module ifc_carrier (
     .chn_tlast     (chn_tlast),
     .ready_hold    (ready_hold),
     .chn_tready    (chn_tready),
-    .slot_start    (slot_start),
     .slot_prg_last (slot_prg_last),
     .discard       (discard),
-    .chn_open      (chn_open),
+    .window_new    (window_new),
+    .window_take   (window_take),
+    .window_drop   (window_drop),
     .chn_error     (chn_error),
     .h_valid       (h_valid),
     .h_ready       (h_ready),
@@ -363,7 +372,7 @@ module ifc_carrier (
   assign rd_ready = projection_req_ready && !wr_valid;
 
   // Moment unit
-  assign moment_enable = !reset_n || moment_busy || vec_valid || slot_start || moment_discard
+  assign moment_enable = !reset_n || moment_busy || vec_valid || slot_start || discard
                       || win_done;
 
   ifc_moment u_moment (
@@ -381,6 +390,7 @@ module ifc_carrier (
     .vec_count     (vec_count),
     .slot_start    (slot_start),
     .discard       (moment_discard),
+    .slot_discard  (discard),
     .win_done      (win_done),
     .bank_req_valid(moment_req_valid),
     .bank_req_ready(moment_req_ready),
@@ -427,6 +437,11 @@ module ifc_carrier (
   );
 
   // Result port registers
+  // Bits 113:112 carry the slot tags. With mom_valid, bit 112 is the result's
+  // tag. Without it, bit 113 marks for one cycle that a slot started, with its
+  // tag in bit 112. A start that meets a result waits a cycle.
+  logic start_pending;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       mom_valid <= 1'b0;
@@ -437,7 +452,23 @@ module ifc_carrier (
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      mom_data <= result_data;
+      mom_data[111:0] <= result_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_pending   <= 1'b0;
+      mom_data[113]   <= 1'b0;
+      mom_data[112]   <= 1'b0;
+    end else if (result_valid) begin
+      start_pending   <= start_pending || slot_start;
+      mom_data[113]   <= 1'b0;
+      mom_data[112]   <= result_tag;
+    end else begin
+      start_pending   <= 1'b0;
+      mom_data[113]   <= start_pending || slot_start;
+      mom_data[112]   <= (start_pending || slot_start) ? slot_tag : mom_data[112];
     end
   end
 

@@ -2,7 +2,8 @@
 // tracks the slot (latched configuration, expected symbol, PRG and vector position),
 // checks every beat and passes it on tagged, to ingest in symbols 0 to 3 and to the
 // moment unit in symbols 4 to 13. A bad slot is discarded: residual beats are dropped
-// up to the next TLAST and bursts are skipped until one starts with symbol 0.
+// up to the next TLAST and bursts are skipped until one starts with symbol 0. It also
+// tells the channel buffer where each slot's channel window opens, kept or dropped.
 module ifc_carrier_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -42,12 +43,16 @@ module ifc_carrier_ctrl (
   output logic [4:0]  slot_rank2_threshold,
   output logic        discard,
   output logic        moment_discard,
+  output logic        slot_tag,
 
-  output logic        chn_open,
+  output logic        window_new,
+  output logic        window_take,
+  output logic        window_drop,
   input  logic        chn_error,
 
   input  logic        result_valid,
   input  logic        result_last,
+  output logic        result_tag,
 
   input  logic        pwr_sleep_req,
   input  logic        res_tvalid,
@@ -75,6 +80,9 @@ module ifc_carrier_ctrl (
   logic [4:0]  vector_index;
   logic        results_pending;
   logic        slot_half_last;
+  logic        kept_tag;
+  logic        prev_last;
+  logic [3:0]  prev_symbol;
 
   logic        out_valid;
   logic        out_moment;
@@ -111,6 +119,7 @@ module ifc_carrier_ctrl (
   logic        slot_bad;
   logic        pass;
   logic        moment_hit;
+  logic        burst_first;
   logic        results_pending_next;
   state_t      state_next;
 
@@ -169,6 +178,10 @@ module ifc_carrier_ctrl (
   assign slot_bad    = beat_bad || channel_bad;
   assign pass        = take && (in_run || starting) && !slot_bad;
 
+  // A burst starts after a TLAST, or where TUSER changes inside a drop whose TLAST
+  // went missing. Only the channel windows use this.
+  assign burst_first = prev_last || beat_symbol != prev_symbol;
+
   // Slot state
   always_comb begin
     state_next = state;
@@ -222,6 +235,37 @@ module ifc_carrier_ctrl (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prev_last   <= 1'b1;
+      prev_symbol <= 4'd0;
+    end else if (take) begin
+      prev_last   <= beat_last;
+      prev_symbol <= beat_symbol;
+    end
+  end
+
+  // Slot tags
+  // Results carry their slot's tag so that the top can find the kappa thresholds
+  // latched for that slot. A new slot takes the tag that the last completed slot
+  // does not hold, and a discarded slot's tag is used again, so the two tags in
+  // flight always belong to different slots.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_tag <= 1'b0;
+      kept_tag <= 1'b0;
+    end else begin
+      if (pass && starting) begin
+        slot_tag <= !kept_tag;
+      end
+      if (pass && in_run && run_final) begin
+        kept_tag <= slot_tag;
+      end
+    end
+  end
+
+  assign result_tag = results_pending ? kept_tag : slot_tag;
+
   // Configuration latched at the first beat of symbol 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,22 +287,30 @@ module ifc_carrier_ctrl (
       slot_start     <= 1'b0;
       discard        <= 1'b0;
       moment_discard <= 1'b0;
-      chn_open       <= 1'b0;
+      window_new     <= 1'b0;
+      window_take    <= 1'b0;
+      window_drop    <= 1'b0;
       sts_error      <= 1'b0;
       sts_slot_done  <= 1'b0;
       sts_active     <= 1'b0;
     end else begin
-      slot_start     <= take && starting;
+      slot_start     <= pass && starting;
       discard        <= slot_bad;
       moment_discard <= slot_bad && moment_hit;
       sts_error      <= slot_bad;
       sts_slot_done  <= result_valid && result_last;
       sts_active     <= state_next == RUN || state_next == DROP || results_pending_next;
-      if (slot_bad || (take && starting)) begin
-        chn_open <= 1'b0;
-      end else if (pass && in_run && run_open) begin
-        chn_open <= 1'b1;
-      end
+
+      // Channel windows
+      // Every burst that starts with symbol 0, good or bad, and every completed
+      // slot begins a new slot for the channel. The running slot keeps its channel
+      // beats from the first beat of its symbol 3. A slot that is being dropped
+      // drops them from the first beat of its symbol-3 burst, which is where its
+      // source offers them.
+      window_new  <= (take && beat_symbol == 4'd0 && burst_first) || (pass && in_run && run_final);
+      window_take <= pass && in_run && run_open;
+      window_drop <= take && !(pass && in_run)
+                  && ((in_run && run_open) || (beat_symbol == 4'd3 && burst_first));
     end
   end
 

@@ -1,7 +1,8 @@
 // Channel buffer: two PRGs of H behind the channel port register. It checks the
 // slot's channel TLAST against beat 4*prg_count-1 and hands H to the projection one
-// PRG at a time. Bursts of discarded slots are counted in pending_drops and taken
-// and dropped up to their TLAST, ahead of the current slot's burst.
+// PRG at a time. Each slot has one channel window, opened by the slot controller at
+// the slot's symbol-3 residual burst and closed by the channel TLAST or a new slot.
+// In a running slot the window keeps its beats, in a dropped slot it drops them.
 module ifc_chn_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -14,10 +15,11 @@ module ifc_chn_buffer (
   input  logic         ready_hold,
   output logic         chn_tready,
 
-  input  logic         slot_start,
   input  logic [7:0]   slot_prg_last,
   input  logic         discard,
-  input  logic         chn_open,
+  input  logic         window_new,
+  input  logic         window_take,
+  input  logic         window_drop,
   output logic         chn_error,
 
   output logic         h_valid,
@@ -29,40 +31,37 @@ module ifc_chn_buffer (
 
   localparam int DEPTH = 8;
 
+  typedef enum logic [1:0] {
+    CLOSED = 2'd0,
+    TAKE   = 2'd1,
+    DROP   = 2'd2
+  } window_t;
+
   logic [95:0] entry [DEPTH];
   logic [2:0]  write_pointer;
   logic        read_half;
   logic [3:0]  occupancy;
   logic [3:0]  occupancy_next;
   logic [9:0]  beat_count;
-  logic [1:0]  pending_drops;
-  logic        slot_dropped;
-  logic        chn_done;
-  logic        done;
+  window_t     window;
+  window_t     window_next;
+  logic        window_used;
+  logic        tready_drop;
+  logic        port_drop;
   logic        pop;
-  logic        dropping;
   logic        expect_last;
+  logic        checked;
   logic        bad;
   logic        store;
-  logic        drop_end;
-  logic        add_drop;
-
-  // Current slot, as seen after a slot_start in this cycle
-  assign done     = chn_done && !slot_start;
-  assign dropping = pending_drops != 2'd0;
 
   // Beat 4*prg_count-1 is beat 3 of PRG prg_count-1, which comes latched from
   // the controller to keep a subtractor out of the TREADY path.
   assign expect_last = beat_count[1:0] == 2'b11 && beat_count[9:2] == slot_prg_last;
-  assign bad   = port_valid && !dropping && !discard && port_last != expect_last;
-  assign store = port_valid && !dropping && !discard && !bad;
 
-  // A discard or a bad beat without TLAST leaves this slot's burst to be dropped,
-  // unless its TLAST is already in or is in the port register now
-  assign drop_end = port_valid && dropping && port_last;
-  assign add_drop = (discard && !done && !(slot_dropped && !slot_start)
-                     && !(port_valid && !dropping && port_last))
-                 || (bad && !port_last);
+  // A beat let in by a drop window is dropped whatever the window does next
+  assign checked = port_valid && !port_drop && window == TAKE && !discard && !window_new;
+  assign bad     = checked && port_last != expect_last;
+  assign store   = checked && !bad;
 
   assign h_valid = occupancy >= 4'd4;
   assign pop = h_valid && h_ready;
@@ -73,51 +72,67 @@ module ifc_chn_buffer (
   assign occupancy_next = discard ? 4'd0
                         : occupancy + {3'd0, store} - (pop ? 4'd4 : 4'd0);
 
-  // Slot bookkeeping
+  // Channel window
+  // A discard or a bad beat without TLAST leaves the rest of the burst to be
+  // dropped, unless its TLAST is in the port register now. A slot opens one
+  // window at most, so a second symbol-3 burst of a dropped slot opens none.
+  always_comb begin
+    window_next = window;
+    if (window_new) begin
+      window_next = CLOSED;
+    end else if (window_take) begin
+      window_next = TAKE;
+    end else if (window_drop && !window_used) begin
+      window_next = DROP;
+    end else if (window == TAKE) begin
+      if (discard) begin
+        window_next = (port_valid && port_last) ? CLOSED : DROP;
+      end else if (bad) begin
+        window_next = port_last ? CLOSED : DROP;
+      end else if (store && port_last) begin
+        window_next = CLOSED;
+      end
+    end else if (window == DROP && port_valid && port_last) begin
+      window_next = CLOSED;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_drops <= 2'd0;
-      slot_dropped  <= 1'b0;
-      chn_done      <= 1'b0;
-      chn_error     <= 1'b0;
-      beat_count    <= 10'd0;
+      window      <= CLOSED;
+      window_used <= 1'b0;
+      port_drop   <= 1'b0;
+      chn_error   <= 1'b0;
+      beat_count  <= 10'd0;
     end else begin
+      window    <= window_next;
+      port_drop <= chn_tvalid && chn_tready && tready_drop;
       chn_error <= bad;
 
-      if (slot_start) begin
-        chn_done     <= 1'b0;
-        slot_dropped <= 1'b0;
-        beat_count   <= 10'd0;
+      if (window_new) begin
+        window_used <= 1'b0;
+      end else if (window_take || window_drop) begin
+        window_used <= 1'b1;
+      end
+
+      if (window_new || window_take) begin
+        beat_count <= 10'd0;
       end else if (store) begin
         beat_count <= beat_count + 10'd1;
       end
-
-      if (drop_end && pending_drops == 2'd1 && slot_dropped && !slot_start) begin
-        chn_done <= 1'b1;
-      end else if (discard && port_valid && !dropping && port_last && !done) begin
-        chn_done <= 1'b1;
-      end else if (bad && port_last) begin
-        chn_done <= 1'b1;
-      end else if (store && port_last) begin
-        chn_done <= 1'b1;
-      end
-
-      if (add_drop) begin
-        slot_dropped <= 1'b1;
-      end
-      pending_drops <= pending_drops - {1'b0, drop_end} + {1'b0, add_drop};
     end
   end
 
   // Buffer pointers and TREADY
-  // TREADY also falls for the cycles after a TLAST is taken, until the burst's end
-  // has reached the bookkeeping, so no beat of the next burst slips in.
+  // TREADY also falls in the cycle after a TLAST is taken, until the burst's end
+  // has reached the window, so no beat of the next burst slips in.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_half     <= 1'b0;
       occupancy     <= 4'd0;
       chn_tready    <= 1'b0;
+      tready_drop   <= 1'b0;
     end else begin
       if (discard) begin
         write_pointer <= 3'd0;
@@ -130,11 +145,12 @@ module ifc_chn_buffer (
           read_half <= !read_half;
         end
       end
-      occupancy  <= occupancy_next;
-      chn_tready <= !ready_hold
-                 && !(chn_tvalid && chn_tready && chn_tlast)
-                 && !(port_valid && port_last)
-                 && (dropping || (chn_open && !done && occupancy_next <= 4'(DEPTH - 2)));
+      occupancy   <= occupancy_next;
+      chn_tready  <= !ready_hold
+                  && !(chn_tvalid && chn_tready && chn_tlast)
+                  && (window_next == DROP
+                      || (window_next == TAKE && occupancy_next <= 4'(DEPTH - 2)));
+      tready_drop <= window_next == DROP;
     end
   end
 

@@ -21,6 +21,7 @@ module ifc_moment (
 
   input  logic         slot_start,
   input  logic         discard,
+  input  logic         slot_discard,
   input  logic         win_done,
 
   output logic         bank_req_valid,
@@ -33,7 +34,7 @@ module ifc_moment (
   input  logic [255:0] bank_rsp_data,
 
   output logic         result_valid,
-  output logic [113:0] result_data,
+  output logic [111:0] result_data,
   output logic         busy
 );
 
@@ -101,13 +102,18 @@ module ifc_moment (
 
   // The read of a word must follow the write-back of the PRG before, which may
   // be the same word or the one written just ahead of it.
+  // discard ends a slot in its symbols 4 to 13 and clears everything here.
+  // slot_discard is any discard. One in symbols 0 to 3 must leave the last PRG
+  // of the slot before alone, but its preload state belongs to the discarded
+  // slot: a word read or being read for it would otherwise start the next slot's
+  // first PRG. A claimed word is always the slot before's.
   assign drain_busy = (|(token_valid[STAGES-2:0] & token_last[STAGES-2:0])) || wb_pending;
   assign preload = target_valid && next_state == NEXT_EMPTY && !drain_busy
                 && (target_symbol != 4'd4 || win_count > target_prg);
   assign read_request = preload && !target_forward;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || discard) begin
+    if (!rst_n || slot_discard) begin
       win_count <= 8'd0;
     end else if (slot_start) begin
       win_count <= 8'd0;
@@ -117,7 +123,7 @@ module ifc_moment (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || discard) begin
+    if (!rst_n || slot_discard) begin
       target_valid <= 1'b0;
     end else if (slot_start) begin
       target_valid <= 1'b1;
@@ -147,7 +153,7 @@ module ifc_moment (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || discard) begin
+    if (!rst_n || discard || (slot_discard && next_state != NEXT_CLAIMED)) begin
       next_state <= NEXT_EMPTY;
     end else begin
       case (next_state)
@@ -455,7 +461,7 @@ module ifc_moment (
   assign bank_req_wdata = {128'd0, 41'd0, moments, 128'd0};
 
   assign result_valid = token_valid[15] && token_last[15] && ctx_symbol == 4'd13;
-  assign result_data  = {2'b00, token_final[15], ctx_count, ctx_prg, ctx_half, ctx_rank,
+  assign result_data  = {token_final[15], ctx_count, ctx_prg, ctx_half, ctx_rank,
                          ctx_index, moments};
 
   assign busy = (|token_valid) || wb_pending || next_state == NEXT_LOADING || preload;
