@@ -21,7 +21,7 @@ CASE_DIR = os.path.join(HERE, "..", "tests", "cases")
 QUICK_CASES = ["small_counts", "sweep_rank1", "sweep_rank2", "tiny_channel", "tiny_ranks",
                "tiny_layers", "faint_residual", "long_carry", "weak_pair", "near_noise", "noise_tie",
                "rank1_channel", "guard_edges", "guard_corners", "between_beams", "errors",
-               "late_channel"]
+               "late_channel", "rank2_zero"]
 
 
 def identity_channel(gain):
@@ -588,7 +588,8 @@ class Cases(unittest.TestCase):
             for index, cfg in enumerate(case["carriers"]):
                 if cfg["enabled"] and cfg["prg_count"] > 0:
                     words_by_carrier.append(make_cases.carrier_words(
-                        (case["seed"], case["slots"], index, cfg)))
+                        (case["seed"], case["slots"], index, cfg,
+                         case.get("rank2", make_cases.DEFAULT_RANK2_THRESHOLD))))
             for slot in range(case["slots"]):
                 for words in words_by_carrier:
                     expected += words[slot]
