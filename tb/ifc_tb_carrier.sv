@@ -26,6 +26,7 @@ module ifc_tb_carrier #(
   localparam int FAULT_EARLY_TLAST = 2;
   localparam int FAULT_MISSING_TLAST = 3;
   localparam int FAULT_CHANNEL_TLAST = 4;
+  localparam int FAULT_CHANNEL_NO_TLAST = 5;
 
   // Channel timing of a slot
   localparam int CHANNEL_IN_PRG = 0;
@@ -68,6 +69,8 @@ module ifc_tb_carrier #(
   int slot_channel_mode [MAX_SLOTS];
   int slot_idle_before [MAX_SLOTS];
   int slot_channel_lead [MAX_SLOTS];
+  int slot_channel_delay [MAX_SLOTS];
+  int slot_prg_plan [MAX_SLOTS];
   bit slot_scratch [MAX_SLOTS];
   int case_slot_of [MAX_SLOTS];
   int beat_gap_limit;
@@ -80,6 +83,8 @@ module ifc_tb_carrier #(
   int      slots_sent;
   int      slots_checked;
   bit      slot_abandoned [MAX_SLOTS];
+  int      slot_prg_count [MAX_SLOTS];
+  longint  first_taken [MAX_SLOTS];
   int      symbol_now;
   int      prg_now;
   bit      sending;
@@ -95,11 +100,19 @@ module ifc_tb_carrier #(
   int      channel_stalls;
 
   // Channel source state
+  // A burst that is still pending when the next slot opens its own keeps TVALID, as a stream source
+  // must, and the new burst queues behind it.
   int     channel_parity;
   int     channel_total;
   int     channel_sent;
   int     channel_release;
+  bit     channel_no_last;
+  longint channel_release_at;
   bit     channel_will_accept;
+  bit     queued;
+  int     queued_parity;
+  int     queued_total;
+  bit     queued_no_last;
 
   longint next_offer;
 
@@ -178,6 +191,10 @@ module ifc_tb_carrier #(
       slot_channel_mode[s] = CHANNEL_IN_PRG;
       slot_idle_before[s] = 0;
       slot_channel_lead[s] = 0;
+      slot_channel_delay[s] = 0;
+      slot_prg_plan[s] = 0;
+      slot_prg_count[s] = count;
+      first_taken[s] = -1;
       slot_scratch[s] = 0;
       case_slot_of[s] = -1;
       slot_abandoned[s] = 0;
@@ -203,6 +220,17 @@ module ifc_tb_carrier #(
   task automatic plan_channel_lead(input int slot, input int lead);
     slot_channel_mode[slot] = CHANNEL_EARLY;
     slot_channel_lead[slot] = lead;
+  endtask
+
+  // Channel burst released this many cycles after the last residual beat of symbol 3
+  task automatic plan_channel_delay(input int slot, input int delay);
+    slot_channel_mode[slot] = CHANNEL_LATE;
+    slot_channel_delay[slot] = delay;
+  endtask
+
+  // PRG count from this slot on
+  task automatic plan_count(input int slot, input int count);
+    slot_prg_plan[slot] = count;
   endtask
 
   function automatic int vectors_of(input int p);
@@ -425,17 +453,71 @@ module ifc_tb_carrier #(
     res_tlast <= 1'b0;
   endtask
 
-  task automatic open_channel(input int slot, input int parity, input int total);
+  // Several beats with one TUSER outside any slot, TLAST on the last
+  task automatic lone_burst(input logic [3:0] user, input int beats);
+    for (int b = 0; b < beats; b++) begin
+      @(negedge clk);
+      res_tdata <= '0;
+      res_tuser <= user;
+      res_tlast <= (b == beats - 1);
+      res_tvalid <= 1'b1;
+      while (!res_tready)
+        @(negedge clk);
+    end
+    @(negedge clk);
+    res_tvalid <= 1'b0;
+    res_tlast <= 1'b0;
+  endtask
+
+  task automatic open_channel(input int slot, input int parity, input int total, input bit no_last);
     if (channel_sent < channel_total) begin
       errors++;
       $display("ERROR cycle %0d carrier %0d: channel burst before slot %0d still has %0d beats pending",
                cycle, CARRIER, slot, channel_total - channel_sent);
+      if (queued) begin
+        errors++;
+        $display("ERROR cycle %0d carrier %0d: channel bursts of three slots pending, the oldest withdrawn",
+                 cycle, CARRIER);
+        channel_sent = channel_total;
+        promote_queued();
+      end
+      queued = 1;
+      queued_parity = parity;
+      queued_total = total;
+      queued_no_last = no_last;
+      return;
     end
     channel_parity = parity;
     channel_total = total;
     channel_sent = 0;
     channel_release = 0;
+    channel_no_last = no_last;
+    channel_release_at = -1;
   endtask
+
+  // A queued burst is late by then, so it is offered whole
+  function automatic void promote_queued();
+    channel_parity = queued_parity;
+    channel_total = queued_total;
+    channel_sent = 0;
+    channel_release = queued_total;
+    channel_no_last = queued_no_last;
+    channel_release_at = -1;
+    queued = 0;
+  endfunction
+
+  // Beats offered or queued and not yet taken
+  function automatic int channel_pending();
+    return ((channel_sent < channel_total) ? channel_total - channel_sent : 0) + (queued ? queued_total : 0);
+  endfunction
+
+  // The bench's way out after a failure: the source drops its channel bursts as a reset would
+  function automatic void withdraw_channel();
+    channel_sent = channel_total;
+    channel_release = channel_total;
+    channel_release_at = -1;
+    queued = 0;
+  endfunction
 
   // One slot on the residual stream, with its channel burst released as the plan says
   task automatic send_slot(input int slot);
@@ -451,7 +533,12 @@ module ifc_tb_carrier #(
     logic [3:0]  user;
     logic        last;
     bit          accepted;
+    bit          no_last;
 
+    if (slot_prg_plan[slot] > 0)
+      prg_count = slot_prg_plan[slot];
+    slot_prg_count[slot] = prg_count;
+    first_taken[slot] = -1;
     parity = slot % 2;
     mode = slot_channel_mode[slot];
     fault = slot_fault[slot];
@@ -467,12 +554,13 @@ module ifc_tb_carrier #(
     end
     draw_slot(parity);
     channel_beats = (fault == FAULT_CHANNEL_TLAST) ? slot_fault_beat[slot] + 1 : 4 * prg_count;
+    no_last = fault == FAULT_CHANNEL_NO_TLAST;
 
     symbol3_first_cycle = -1;
     if (mode == CHANNEL_EARLY && slot_channel_lead[slot] > 0) begin
       repeat (slot_idle_before[slot] - slot_channel_lead[slot])
         @(negedge clk);
-      open_channel(slot, parity, channel_beats);
+      open_channel(slot, parity, channel_beats, no_last);
       channel_release = channel_total;
       repeat (slot_channel_lead[slot])
         @(negedge clk);
@@ -480,7 +568,7 @@ module ifc_tb_carrier #(
       repeat (slot_idle_before[slot])
         @(negedge clk);
       if (mode == CHANNEL_EARLY)
-        open_channel(slot, parity, channel_beats);
+        open_channel(slot, parity, channel_beats, no_last);
     end
     sending = 1;
 
@@ -489,7 +577,7 @@ module ifc_tb_carrier #(
       previous_first = -1;
       beat = 0;
       if (symbol == 3 && mode != CHANNEL_EARLY)
-        open_channel(slot, parity, channel_beats);
+        open_channel(slot, parity, channel_beats, no_last);
 
       for (int p = 0; p < prg_count; p++) begin
         prg_now = p;
@@ -530,6 +618,7 @@ module ifc_tb_carrier #(
             continue;
 
           if (symbol == 0 && beat == 0) begin
+            first_taken[slot] = last_taken;
             if (last_wait > first_wait_max)
               first_wait_max = last_wait;
           end else if (last_wait > 0) begin
@@ -550,8 +639,13 @@ module ifc_tb_carrier #(
         end
       end
 
-      if (symbol == 3 && mode == CHANNEL_LATE && !abandon)
-        channel_release = channel_total;
+      // The end of symbol 3 also releases the beats of a burst longer than its slot's count
+      if (symbol == 3 && !abandon) begin
+        if (mode == CHANNEL_LATE && slot_channel_delay[slot] > 0)
+          channel_release_at = cycle + slot_channel_delay[slot];
+        else
+          channel_release = channel_total;
+      end
     end
 
     if (abandon) begin
@@ -588,7 +682,10 @@ module ifc_tb_carrier #(
     channel_total = 0;
     channel_sent = 0;
     channel_release = 0;
+    channel_no_last = 0;
+    channel_release_at = -1;
     channel_will_accept = 0;
+    queued = 0;
     abandon = 0;
     sending = 0;
     errors = 0;
@@ -605,15 +702,19 @@ module ifc_tb_carrier #(
         channel_sent++;
       end
 
-      if (abandon) begin
-        channel_sent = channel_total;
+      if (abandon)
+        withdraw_channel();
+      if (channel_release_at >= 0 && cycle >= channel_release_at) begin
         channel_release = channel_total;
+        channel_release_at = -1;
       end
+      if (channel_sent >= channel_total && queued)
+        promote_queued();
 
       if (channel_sent < channel_release) begin
         chn_tvalid <= 1'b1;
         chn_tdata <= channel_words[channel_parity][channel_sent];
-        chn_tlast <= (channel_sent == channel_total - 1);
+        chn_tlast <= !channel_no_last && (channel_sent == channel_total - 1);
         channel_will_accept = chn_tready;
         if (!chn_tready)
           channel_stalls++;

@@ -29,6 +29,7 @@ module ifc_tb_lookup (
     int          group;
     longint      due;
     bit          may_be_lost;
+    string       tag;
   } request_t;
 
   request_t pending [$];
@@ -40,7 +41,7 @@ module ifc_tb_lookup (
   bit  switched [int];
 
   task automatic request(input int carrier, input int prg, input int check, input logic [33:0] expected,
-                         input logic [33:0] alternative = '0, input int group = 0);
+                         input logic [33:0] alternative = '0, input int group = 0, input string tag = "");
     request_t entry;
     entry.carrier = carrier;
     entry.prg = prg;
@@ -50,6 +51,7 @@ module ifc_tb_lookup (
     entry.group = group;
     entry.due = 0;
     entry.may_be_lost = 0;
+    entry.tag = tag;
     pending.push_back(entry);
   endtask
 
@@ -88,8 +90,8 @@ module ifc_tb_lookup (
     if (!good) begin
       errors++;
       if (errors < 40)
-        $display("ERROR cycle %0d: lookup carrier %0d PRG %0d returned %09h, expected %09h%s", cycle,
-                 entry.carrier, entry.prg, lu_rsp_data, entry.expected,
+        $display("ERROR cycle %0d: %slookup carrier %0d PRG %0d returned %09h, expected %09h%s", cycle,
+                 (entry.tag == "") ? "" : {entry.tag, ": "}, entry.carrier, entry.prg, lu_rsp_data, entry.expected,
                  (entry.check == CHECK_EITHER) ? $sformatf(" or %09h", entry.alternative) : "");
     end
   endfunction
