@@ -246,7 +246,7 @@ in the file wherever the testbench puts the fault.
 Cases
 -----
 
-All cases use the default thresholds, and all but ``tiny_channel``,
+All cases but ``rank2_zero`` use the default thresholds, and all but ``tiny_channel``,
 ``tiny_ranks``, ``tiny_layers``, ``tiny_cross``, ``faint_residual``, ``weak_pair``,
 ``near_noise``, ``noise_tie``, ``rank1_channel``, ``guard_edges``,
 ``guard_corners`` and ``between_beams`` use ``hshift`` 1 and ``yshift`` 9.
@@ -395,6 +395,18 @@ slot of a carrier lasts at least ``14 * 4 * vectors per burst`` cycles.
        rank and modulation, ``namp`` 8
      - 48
      - 8,064
+   * - ``rank2_zero``
+     - 3
+     - the data of ``small_counts`` at ``RANK2_THRESHOLD`` 0
+     - 24
+     - 4,032
+
+The ``rank2_zero`` case gives the words of ``small_counts`` for slots sent
+after the rank threshold has been set to 0. Three words differ, all on
+carrier 1 and all in rank: PRGs 0 and 1 of slot 0 and PRG 1 of slot 1. A
+threshold of 31 changes no word of ``small_counts``, ``errors`` or
+``late_channel``, so 0 is the setting that shows which slot a write counts
+for.
 
 The ``tiny_channel`` case is there for two exact corners that random cases
 almost never reach. Its small channel makes scores and powers small exact
@@ -498,17 +510,20 @@ the rows of the design review that the run covers.
        afterwards
      - R2
    * - errors
-     - ``errors``
+     - ``errors``, ``small_counts``
      - wrong TUSER in symbol 1, residual TLAST in mid symbol 3, an error in
        symbol 7 after the channel TLAST, an early channel TLAST, a one-beat
        channel burst with TLAST that waits from symbol 0 with TREADY low
        until the channel opens, each followed
        by clean slots, ``ERROR`` bits and W1C, then W1C writes of ``ERROR``
-       raced against one-beat bad slots on all carriers (see below)
+       raced against one-beat bad slots on all carriers (see below), then
+       the discard cases 1a to 1f and S2 on carrier 0 at one PRG (below)
      - R3, S2
    * - late_channel
      - ``late_channel``
-     - channel burst after the symbol 3 residual burst, so symbol 4 stalls
+     - channel burst after the symbol 3 residual burst, so symbol 4 stalls,
+       then a slot found bad in symbol 3 after PRG 0's projection, followed
+       by a clean slot whose channel burst comes 300 cycles late (case 2)
      - R1, S5
    * - small_counts
      - ``small_counts``
@@ -547,9 +562,11 @@ the rows of the design review that the run covers.
        stream at each edge around the handshake (below)
      -
    * - registers
-     - none
+     - none, then ``small_counts`` and ``rank2_zero``
      - reset values, read and write, W1C, ``SLVERR``, write and read of one
-       register at the same edge
+       register at the same edge, then ``KAPPA_THRESHOLD`` written during a
+       slot (case 3) and configuration writes timed against the first beat
+       of a slot (case 4)
      -
 
 A run that starts a case starts every carrier's data stream at the case's
@@ -565,6 +582,85 @@ in the ``axi_clk`` cycle after the write. The clear is done by then, so a bit
 that this read shows set was set after the clear and must still read set
 40 cycles later. The first round must end with all four bits set and the last
 with none, which shows that the rounds straddle the clear.
+
+Discards and configuration writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases check that a discard takes exactly the bad slot's own channel
+burst and that a slot keeps the configuration of its symbol 0. The discard
+cases run on carrier 0 of ``small_counts`` at one PRG, with the other
+carriers enabled and idle. Slots are sent back to back, and every clean slot
+must complete with the words of the case, so it must have run on its own H.
+``ERROR`` is cleared once the bad slot has been judged, and must read 0 after
+the clean slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Case
+     - Slots
+   * - 1a
+     - a clean slot, slot A whose four channel beats all have TLAST low, then
+       clean B and C, C's channel burst offered from its symbol 0
+   * - 1b
+     - a clean slot, a burst of one beat with TUSER 0 and TLAST and no
+       channel burst, then clean B and C, C's channel burst offered from its
+       symbol 0
+   * - 1c
+     - slot A without TLAST on the last beat of symbol 13, then B, C and D.
+       The drop runs to the end of B's symbol 0, so B is lost without a
+       result, and C and D must complete. D's channel burst is offered from
+       its symbol 0
+   * - 1d
+     - a clean slot, slot B whose first beat carries TUSER 1, then clean C
+       and D
+   * - 1e
+     - clean A, B and C, with ``rst_n`` low for 4 cycles in A's symbol 6. The
+       source then sends the rest of A, which must raise the error bit and be
+       dropped
+   * - 1f
+     - carrier 0 disabled and enabled, then a burst of three beats with
+       TUSER 5 and TLAST on the third, then clean B and C
+   * - S2
+     - an error in symbol 7 after the channel TLAST, then a clean slot whose
+       channel burst is offered from its symbol 0
+
+The source keeps a channel burst that is not taken on offer, as a stream
+source must, and the next slot's burst waits behind it. A burst that is still
+pending when the next slot opens its own fails the run, and so does one left
+at the end of a case. A slot whose source takes no beat for 1,000 cycles is
+failed as stuck. The bench then disables and enables the carrier and drops
+the source's slot and channel bursts, so the later cases still run.
+
+Case 2 runs on all four carriers of ``late_channel``. Slot B is found bad in
+symbol 3 after PRG 0 has been projected, by a channel TLAST on beat 27
+instead of 23 on carriers 0 and 2, and by a TUSER of 4 on beat 120 of symbol
+3 on carriers 1 and 3. Every PRG of the clean slot C after it must match the
+case, although C's symbol 4 waits 300 cycles for its channel burst.
+
+Case 3 writes 0 to both ``KAPPA_THRESHOLD`` registers in symbol 10 of
+carrier 0's slot, with all four carriers of ``small_counts`` running. Every
+carrier's slot in progress must keep the default thresholds, and in the next
+slot every word must read class 0, which is what thresholds of 0 give.
+
+Case 4 times configuration writes against the edge at which the pins take a
+slot's first beat of symbol 0. The bench takes the handshake edge of the
+AXI4-Lite write from the ports and fails a run whose write misses its planned
+edges. A write taken 10 to 12 cycles after the first beat must not count for
+that slot, and a write taken 64 cycles or more before it must count. The
+slot before the late write has its channel burst after symbol 3, so its
+symbol 4 waits and the ingest buffer still holds a backlog when the next
+slot's first beat is taken. The lead of 64 cycles is ``CONFIG_LEAD`` in the
+testbench and must match the lead that the interface gives for a
+configuration write.
+
+* ``CARRIER_CFG0`` from 1 to 2 PRGs 10 cycles after slot 1's first beat.
+  Slot 1 must complete at 1 PRG with no error, slot 2 at 2 PRGs, and slot 3
+  at 1 PRG after a write back to 1 PRG taken well ahead of it.
+* ``RANK2_THRESHOLD`` to 0 well ahead of carrier 1's slot 1, and back to 8
+  10 cycles after slot 3's first beat. Slots 1 to 3 must match
+  ``rank2_zero`` and slots 0 and 4 ``small_counts``.
 
 TVALID around the sleep handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

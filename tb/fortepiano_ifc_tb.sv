@@ -24,6 +24,7 @@ module fortepiano_ifc_tb;
   localparam int FAULT_EARLY_TLAST = 2;
   localparam int FAULT_MISSING_TLAST = 3;
   localparam int FAULT_CHANNEL_TLAST = 4;
+  localparam int FAULT_CHANNEL_NO_TLAST = 5;
   localparam int CHANNEL_IN_PRG = 0;
   localparam int CHANNEL_LATE = 1;
   localparam int CHANNEL_EARLY = 2;
@@ -33,6 +34,29 @@ module fortepiano_ifc_tb;
   localparam int CHECK_EXACT = 1;
   localparam int CHECK_EITHER = 2;
   localparam int CHECK_VALID = 3;
+
+  // Outcomes of slots that the source sends clean from its scratch stream: lost behind another
+  // slot's discard, with no error of its own, or cut by rst_n, whose rest raises the error
+  localparam int FAULT_LOST = 6;
+  localparam int FAULT_RESET = 7;
+
+  // Where a slot's expected words come from
+  localparam int TABLE_CASE = 0;
+  localparam int TABLE_ALTERNATIVE = 1;
+  localparam int TABLE_NO_CLASS = 2;
+
+  // Configuration writes against the first beat of a slot, in clk edges at the pins. A write taken
+  // CONFIG_LEAD cycles or more before the first beat of symbol 0 counts for that slot, and one taken
+  // CONFIG_LATE cycles after it never does. CONFIG_LEAD must match the lead that the interface gives
+  // for a configuration write.
+  localparam int CONFIG_LEAD = 64;
+  localparam int CONFIG_LATE = 10;
+
+  // A slot whose source takes no beat for this long is stuck
+  localparam int STALL_LIMIT = 1000;
+
+  // clk edges from the call of a write to its handshake, at either phase of axi_clk
+  localparam int AXI_WRITE_LATENCY = 3;
 
   // Clocks and resets
   logic   clk;
@@ -102,11 +126,20 @@ module fortepiano_ifc_tb;
   logic [31:0] kappa_lo;
   logic [31:0] kappa_hi;
   logic [31:0] rank2_threshold;
+  logic [33:0] alternative_words [8192];
+  int          slot_table [4][64];
+  string       case_label;
+  bit          case_done;
+  bit          axi_held;
+  longint      aw_edge;
+  longint      w_edge;
 
   // Expected state of the block
   int          completed [4];
   int          read_side [4];
   int          last_case_slot [4];
+  int          last_table [4];
+  int          last_count [4];
   logic [3:0]  enable_mask;
   bit          carrier_off [4];
   longint      off_from [4];
@@ -283,6 +316,20 @@ module fortepiano_ifc_tb;
       $display("ERROR cycle %0d: %s", cycle, message);
   endfunction
 
+  function automatic string label_of(input int s);
+    if (case_label == "")
+      return "";
+    return (s >= 0) ? $sformatf("%s, slot %0d: ", case_label, s) : {case_label, ": "};
+  endfunction
+
+  // AXI4-Lite write handshakes, as clk edges numbered like the sources' beats
+  always @(posedge axi_clk) begin
+    if (s_axil_awvalid && s_axil_awready)
+      aw_edge <= cycle + 1;
+    if (s_axil_wvalid && s_axil_wready)
+      w_edge <= cycle + 1;
+  end
+
   function automatic int timing_rnd(input int k);
     timing_state ^= timing_state << 13;
     timing_state ^= timing_state >> 17;
@@ -437,7 +484,38 @@ module fortepiano_ifc_tb;
              prg_count[0], prg_count[1], prg_count[2], prg_count[3]);
   endtask
 
-  function automatic logic [33:0] expected_word(input int c, input int slot, input int p);
+  // Expected words of the same data under other settings, laid out as the loaded case
+  task automatic load_alternative(input string name);
+    logic [31:0] words [64];
+    string       path;
+    int          file;
+
+    path = {"tests/cases/", name, ".cfg"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"case file missing: ", path});
+      finish_run();
+    end
+    $fclose(file);
+    $readmemh(path, words);
+    for (int i = 0; i < 34; i++) begin
+      if (words[i] !== case_words[i])
+        fail($sformatf("%s differs from the loaded case in word %0d", path, i));
+    end
+    path = {"tests/cases/", name, ".hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail({"case file missing: ", path});
+      finish_run();
+    end
+    $fclose(file);
+    for (int i = 0; i < 8192; i++)
+      alternative_words[i] = '0;
+    $readmemh(path, alternative_words);
+  endtask
+
+  function automatic logic [33:0] expected_word(input int c, input int slot, input int p,
+                                                input int table_kind = TABLE_CASE);
     int index;
     int per_slot;
     per_slot = 0;
@@ -450,12 +528,19 @@ module fortepiano_ifc_tb;
       if (traffic[k] != 0)
         index += prg_count[k];
     end
+    if (table_kind == TABLE_ALTERNATIVE)
+      return alternative_words[index + p];
+    if (table_kind == TABLE_NO_CLASS)
+      return {expected_words[index + p][33], 3'd0, expected_words[index + p][29:0]};
     return expected_words[index + p];
   endfunction
 
   // Registers
+  // A timed write holds the bus for itself, and every other access waits
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [1:0] resp;
+    while (axi_held)
+      @(negedge clk);
     u_axil.write(address, data, resp);
     if (resp !== OKAY)
       fail($sformatf("write of %03h answered %b", address, resp));
@@ -463,6 +548,8 @@ module fortepiano_ifc_tb;
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     logic [1:0] resp;
+    while (axi_held)
+      @(negedge clk);
     u_axil.read(address, data, resp);
     if (resp !== OKAY)
       fail($sformatf("read of %03h answered %b", address, resp));
@@ -508,6 +595,8 @@ module fortepiano_ifc_tb;
     for (int c = 0; c < 4; c++) begin
       int base;
       slot_target[c] = 0;
+      for (int s = 0; s < 64; s++)
+        slot_table[c][s] = TABLE_CASE;
       base = 2 + 8 * c;
       case (c)
         0: u_source0.configure(case_seed, bench_seed, case_slots, prg_count[c], half_last[c], case_words[base + 2],
@@ -604,6 +693,87 @@ module fortepiano_ifc_tb;
     endcase
   endtask
 
+  task automatic plan_channel_delay(input int c, input int slot, input int delay);
+    case (c)
+      0: u_source0.plan_channel_delay(slot, delay);
+      1: u_source1.plan_channel_delay(slot, delay);
+      2: u_source2.plan_channel_delay(slot, delay);
+      default: u_source3.plan_channel_delay(slot, delay);
+    endcase
+  endtask
+
+  task automatic plan_count(input int c, input int slot, input int count);
+    case (c)
+      0: u_source0.plan_count(slot, count);
+      1: u_source1.plan_count(slot, count);
+      2: u_source2.plan_count(slot, count);
+      default: u_source3.plan_count(slot, count);
+    endcase
+  endtask
+
+  task automatic lone_burst(input int c, input logic [3:0] user, input int beats);
+    case (c)
+      0: u_source0.lone_burst(user, beats);
+      1: u_source1.lone_burst(user, beats);
+      2: u_source2.lone_burst(user, beats);
+      default: u_source3.lone_burst(user, beats);
+    endcase
+  endtask
+
+  function automatic bit source_sending(input int c);
+    case (c)
+      0: return u_source0.sending;
+      1: return u_source1.sending;
+      2: return u_source2.sending;
+      default: return u_source3.sending;
+    endcase
+  endfunction
+
+  function automatic int symbol_now_of(input int c);
+    case (c)
+      0: return u_source0.symbol_now;
+      1: return u_source1.symbol_now;
+      2: return u_source2.symbol_now;
+      default: return u_source3.symbol_now;
+    endcase
+  endfunction
+
+  function automatic longint first_taken_of(input int c, input int slot);
+    case (c)
+      0: return u_source0.first_taken[slot];
+      1: return u_source1.first_taken[slot];
+      2: return u_source2.first_taken[slot];
+      default: return u_source3.first_taken[slot];
+    endcase
+  endfunction
+
+  function automatic int sent_prg_count(input int c, input int slot);
+    case (c)
+      0: return u_source0.slot_prg_count[slot];
+      1: return u_source1.slot_prg_count[slot];
+      2: return u_source2.slot_prg_count[slot];
+      default: return u_source3.slot_prg_count[slot];
+    endcase
+  endfunction
+
+  function automatic int channel_pending_of(input int c);
+    case (c)
+      0: return u_source0.channel_pending();
+      1: return u_source1.channel_pending();
+      2: return u_source2.channel_pending();
+      default: return u_source3.channel_pending();
+    endcase
+  endfunction
+
+  function automatic void withdraw_channel(input int c);
+    case (c)
+      0: u_source0.withdraw_channel();
+      1: u_source1.withdraw_channel();
+      2: u_source2.withdraw_channel();
+      default: u_source3.withdraw_channel();
+    endcase
+  endfunction
+
   function automatic int case_slot_of(input int c, input int slot);
     case (c)
       0: return u_source0.case_slot_of[slot];
@@ -622,15 +792,6 @@ module fortepiano_ifc_tb;
     endcase
   endfunction
 
-  function automatic int source_prg_count(input int c);
-    case (c)
-      0: return u_source0.prg_count;
-      1: return u_source1.prg_count;
-      2: return u_source2.prg_count;
-      default: return u_source3.prg_count;
-    endcase
-  endfunction
-
   task automatic set_abandon(input int c);
     case (c)
       0: if (u_source0.sending) u_source0.abandon = 1;
@@ -641,7 +802,7 @@ module fortepiano_ifc_tb;
   endtask
 
   // Result checks
-  task automatic wait_slot_count(input int c, input int value);
+  task automatic wait_slot_count(input int c, input int value, input string label = "");
     logic [31:0] data;
     int          waited;
     waited = 0;
@@ -650,7 +811,7 @@ module fortepiano_ifc_tb;
       if (data[15:0] == 16'(value))
         break;
       if (waited > 6000) begin
-        fail($sformatf("carrier %0d SLOT_COUNT stays %0d, expected %0d", c, data[15:0], value));
+        fail($sformatf("%scarrier %0d SLOT_COUNT stays %0d, expected %0d", label, c, data[15:0], value));
         break;
       end
       wait_cycles(16);
@@ -660,7 +821,7 @@ module fortepiano_ifc_tb;
 
   // SLOT_COUNT counts the last result leaving the partition, and the flip follows once the classifier
   // has written it, so the read side is polled for a while before it is judged.
-  task automatic check_read_side(input int c);
+  task automatic check_read_side(input int c, input string label = "");
     logic [31:0] status;
     for (int i = 0; i < 40; i++) begin
       reg_read(ADDR_STATUS, status);
@@ -668,17 +829,24 @@ module fortepiano_ifc_tb;
         return;
       wait_cycles(8);
     end
-    fail($sformatf("carrier %0d read side is %0d in STATUS %08h, expected %0d", c, status[8 + c], status,
+    fail($sformatf("%scarrier %0d read side is %0d in STATUS %08h, expected %0d", label, c, status[8 + c], status,
                    read_side[c]));
   endtask
 
   // Every PRG of a slot from the case, and two beyond the count that must read zero
-  task automatic lookup_case_slot(input int c, input int slot, input int count);
+  function automatic string tag_of(input string label);
+    return (label.len() > 2) ? label.substr(0, label.len() - 3) : "";
+  endfunction
+
+  task automatic lookup_case_slot(input int c, input int slot, input int count, input int table_kind = TABLE_CASE,
+                                  input string label = "");
+    string tag;
+    tag = tag_of(label);
     for (int p = 0; p < count; p++)
-      u_lookup.request(c, p, CHECK_EXACT, expected_word(c, slot, p));
+      u_lookup.request(c, p, CHECK_EXACT, expected_word(c, slot, p, table_kind), '0, 0, tag);
     if (count < 256)
-      u_lookup.request(c, count, CHECK_EXACT, '0);
-    u_lookup.request(c, 255, CHECK_EXACT, '0);
+      u_lookup.request(c, count, CHECK_EXACT, '0, '0, 0, tag);
+    u_lookup.request(c, 255, CHECK_EXACT, '0, '0, 0, tag);
   endtask
 
   task automatic lookup_zero(input int c);
@@ -695,38 +863,44 @@ module fortepiano_ifc_tb;
     int          case_slot;
     int          fault;
     int          prgs;
+    int          table_kind;
+    string       label;
     logic [31:0] data;
 
     case_slot = case_slot_of(c, s);
     fault = fault_of(c, s);
-    prgs = source_prg_count(c);
+    prgs = sent_prg_count(c, s);
+    table_kind = slot_table[c][s];
+    label = label_of(s);
 
     if (fault == FAULT_NONE) begin
       completed[c]++;
-      wait_slot_count(c, completed[c]);
+      wait_slot_count(c, completed[c], label);
       read_side[c] ^= 1;
-      check_read_side(c);
+      check_read_side(c, label);
       if (case_slot >= 0) begin
-        lookup_case_slot(c, case_slot, prgs);
+        lookup_case_slot(c, case_slot, prgs, table_kind, label);
         last_case_slot[c] = case_slot;
+        last_table[c] = table_kind;
+        last_count[c] = prgs;
       end else begin
         for (int p = 0; p < prgs; p++)
-          u_lookup.request(c, p, CHECK_VALID, 34'h2_0000_0000);
-        u_lookup.request(c, prgs, CHECK_EXACT, '0);
+          u_lookup.request(c, p, CHECK_VALID, 34'h2_0000_0000, '0, 0, tag_of(label));
+        u_lookup.request(c, prgs, CHECK_EXACT, '0, '0, 0, tag_of(label));
         last_case_slot[c] = -1;
       end
     end else begin
       wait_cycles(600);
       reg_read(ADDR_SLOT_COUNT + 12'(4 * c), data);
       if (data[15:0] != 16'(completed[c]))
-        fail($sformatf("carrier %0d SLOT_COUNT %0d after a discarded slot, expected %0d", c, data[15:0],
+        fail($sformatf("%scarrier %0d SLOT_COUNT %0d after a discarded slot, expected %0d", label, c, data[15:0],
                        completed[c]));
-      check_read_side(c);
+      check_read_side(c, label);
       reg_read(ADDR_ERROR, data);
-      if (!data[c])
-        fail($sformatf("carrier %0d ERROR bit clear after a faulty slot (ERROR %08h)", c, data));
+      if (!data[c] && fault != FAULT_LOST)
+        fail($sformatf("%scarrier %0d ERROR bit clear after a faulty slot (ERROR %08h)", label, c, data));
       if (last_case_slot[c] >= 0)
-        lookup_case_slot(c, last_case_slot[c], prg_count[c]);
+        lookup_case_slot(c, last_case_slot[c], last_count[c], last_table[c], label);
     end
   endtask
 
@@ -1367,6 +1541,136 @@ module fortepiano_ifc_tb;
     run_slots(4, 1, mask);
     expect_error_bits(8'h00);
     error_clear_race();
+    run_discards();
+  endtask
+
+  // Stuck slots
+  // The slot is failed, and the carrier is disabled and enabled again with its source's slot and
+  // channel bursts dropped, so that the run goes on with the next case.
+  task automatic recover_carrier(input int c);
+    logic [3:0] mask;
+    mask = enable_mask;
+    set_enables(mask & ~(4'b0001 << c));
+    wait_cycles(40);
+    set_abandon(c);
+    withdraw_channel(c);
+    wait_cycles(40);
+    set_enables(mask);
+    last_case_slot[c] = -1;
+  endtask
+
+  task automatic watch_stall(input int c);
+    longint seen;
+    longint since;
+    seen = last_taken_of(c);
+    since = cycle;
+    while (!case_done) begin
+      @(negedge clk);
+      if (!source_sending(c) || last_taken_of(c) != seen) begin
+        seen = last_taken_of(c);
+        since = cycle;
+      end else if (cycle - since > STALL_LIMIT) begin
+        fail($sformatf("%scarrier %0d stuck in symbol %0d, no beat taken for %0d cycles", label_of(slots_sent(c)), c,
+                       symbol_now_of(c), STALL_LIMIT));
+        recover_carrier(c);
+        since = cycle;
+      end
+    end
+  endtask
+
+  // Slots of one discard case on carrier 0, back to back. ERROR is cleared once the checker has
+  // judged slot clear_after, and no bit may be set again by the clean slots.
+  task automatic discard_case(input string label, input int first, input int count, input int clear_after);
+    logic [31:0] data;
+    case_label = label;
+    case_done = 0;
+    request_all(first, first + count, 4'b0001);
+    fork
+      begin
+        wait_checked(4'b0001);
+        case_done = 1;
+      end
+      watch_stall(0);
+      if (clear_after >= 0) begin
+        while (slots_checked(0) <= clear_after)
+          @(negedge clk);
+        reg_write(ADDR_ERROR, 32'h0000_0001);
+      end
+    join
+    if (channel_pending_of(0) > 0) begin
+      fail($sformatf("%s: %0d channel beats of carrier 0 never taken", label, channel_pending_of(0)));
+      recover_carrier(0);
+    end
+    reg_read(ADDR_ERROR, data);
+    if (data[7:0] != 8'h00)
+      fail($sformatf("%s: ERROR %02h after the clean slots, expected 00", label, data[7:0]));
+    case_label = "";
+  endtask
+
+  // A short bad burst outside any slot of the source, then ERROR cleared
+  task automatic bad_burst(input string label, input logic [3:0] user, input int beats);
+    logic [31:0] data;
+    lone_burst(0, user, beats);
+    wait_cycles(100);
+    reg_read(ADDR_ERROR, data);
+    if (data[7:0] != 8'h01)
+      fail($sformatf("%s: ERROR %02h after the bad burst, expected 01", label, data[7:0]));
+    reg_write(ADDR_ERROR, 32'h0000_0001);
+  endtask
+
+  // Discards on carrier 0 at one PRG, each followed by clean slots that must complete on their own H
+  task automatic run_discards();
+    load_case("small_counts");
+    program_case();
+    configure_sources();
+    for (int c = 0; c < 4; c++)
+      last_case_slot[c] = -1;
+
+    // 1a: no channel TLAST in slot 1, then slot 3's channel burst offered from its symbol 0
+    plan(0, 1, FAULT_CHANNEL_NO_TLAST, 0, 0, CHANNEL_IN_PRG, 0, 1);
+    plan(0, 3, FAULT_NONE, 0, 0, CHANNEL_EARLY, 0, 0);
+    discard_case("case 1a", 0, 4, 1);
+
+    // 1b: a slot of one beat, which has no channel burst
+    bad_burst("case 1b", 4'd0, 1);
+    plan(0, 5, FAULT_NONE, 0, 0, CHANNEL_EARLY, 0, 0);
+    discard_case("case 1b", 4, 2, -1);
+
+    // 1c: no residual TLAST at the end of slot 6, so the drop runs into slot 7, which is lost
+    plan(0, 6, FAULT_MISSING_TLAST, 13, 0, CHANNEL_IN_PRG, 0, 1);
+    plan(0, 7, FAULT_LOST, 0, 0, CHANNEL_IN_PRG, 0, 1);
+    plan(0, 9, FAULT_NONE, 0, 0, CHANNEL_EARLY, 0, 0);
+    discard_case("case 1c", 6, 4, 7);
+
+    // 1d: a clean slot, then slot 11 starts with TUSER 1
+    plan(0, 11, FAULT_TUSER, 0, 0, CHANNEL_IN_PRG, 0, 1);
+    discard_case("case 1d", 10, 4, 11);
+
+    // 1e: rst_n in symbol 6 of slot 14, after its channel TLAST, and the source sends the rest
+    plan(0, 14, FAULT_RESET, 0, 0, CHANNEL_IN_PRG, 0, 1);
+    fork
+      discard_case("case 1e", 14, 3, 14);
+      begin
+        while (!(slots_sent(0) == 14 && source_sending(0) && symbol_now_of(0) == 6))
+          @(negedge clk);
+        wait_cycles(10);
+        core_reset_pulse(4);
+      end
+    join
+
+    // 1f: carrier 0 enabled again, then a first burst of three beats with TUSER 5
+    set_enables(enable_mask & 4'b1110);
+    wait_cycles(100);
+    set_enables(enable_mask | 4'b0001);
+    last_case_slot[0] = -1;
+    wait_cycles(40);
+    bad_burst("case 1f", 4'd5, 3);
+    discard_case("case 1f", 17, 2, -1);
+
+    // An error after the channel TLAST, then a channel burst offered from symbol 0
+    plan(0, 19, FAULT_TUSER, 7, 10, CHANNEL_IN_PRG, 0, 1);
+    plan(0, 20, FAULT_NONE, 0, 0, CHANNEL_EARLY, 0, 0);
+    discard_case("case S2", 19, 2, 19);
   endtask
 
   task automatic lone_beat(input int c);
@@ -1447,6 +1751,23 @@ module fortepiano_ifc_tb;
     for (int c = 0; c < 4; c++)
       $display("carrier %0d: %0d beats held off", c, source_figure(c, 1));
     expect_error_bits(8'h00);
+
+    // Case 2: slot 2 is found bad in symbol 3 after PRG 0's projection, by a channel TLAST on beat 27
+    // on carriers 0 and 2 or a wrong TUSER on beat 120 of symbol 3 on carriers 1 and 3. Slot 3's
+    // channel burst comes 300 cycles after its symbol 3, so its symbol 4 waits.
+    case_label = "case 2";
+    for (int c = 0; c < 4; c++) begin
+      if (c % 2 == 0)
+        plan(c, 2, FAULT_CHANNEL_TLAST, 0, 27, CHANNEL_IN_PRG, 0, 1);
+      else
+        plan(c, 2, FAULT_TUSER, 3, 120, CHANNEL_IN_PRG, 0, 1);
+      plan_channel_delay(c, 3, 300);
+    end
+    run_slots(2, 2, traffic_mask());
+    expect_error_bits(8'h0F);
+    reg_write(ADDR_ERROR, 32'h0000_000F);
+    expect_error_bits(8'h00);
+    case_label = "";
   endtask
 
   // 7: back-to-back slots at one and three PRGs, then again with gaps between beats
@@ -1878,6 +2199,151 @@ module fortepiano_ifc_tb;
     wait_cycles(20);
     expect_register_defaults("after axi_rst_n");
     expect_error_bits(8'h00);
+
+    // Configuration written during traffic
+    load_case("small_counts");
+    for (int c = 0; c < 4; c++) begin
+      completed[c] = 0;
+      read_side[c] = 0;
+      last_case_slot[c] = -1;
+    end
+    program_case();
+    configure_sources();
+    wait_cycles(40);
+    kappa_during_slot();
+    config_against_first_beat();
+  endtask
+
+  // Case 3: KAPPA_THRESHOLD set to zero in symbol 10 of carrier 0's slot. Every carrier's slot in
+  // progress keeps the default thresholds, and in the next slot every PRG reads class 0.
+  task automatic kappa_during_slot();
+    logic [3:0] mask;
+    mask = traffic_mask();
+    case_label = "case 3";
+    fork
+      run_slots(0, 1, mask);
+      begin
+        while (!(source_sending(0) && symbol_now_of(0) == 10))
+          @(negedge clk);
+        reg_write(ADDR_KAPPA_LO, 32'h0);
+        reg_write(ADDR_KAPPA_HI, 32'h0);
+      end
+    join
+    for (int c = 0; c < 4; c++)
+      slot_table[c][1] = TABLE_NO_CLASS;
+    run_slots(1, 1, mask);
+    reg_write(ADDR_KAPPA_LO, kappa_lo);
+    reg_write(ADDR_KAPPA_HI, kappa_hi);
+    expect_error_bits(8'h00);
+    case_label = "";
+  endtask
+
+  // Write taken CONFIG_LATE cycles after the pins take the first beat of the slot. The bus is held
+  // from the last symbol of the slot before, so that no poll of a checker delays the write.
+  task automatic write_after_first(input int c, input int slot, input logic [11:0] address, input logic [31:0] data);
+    longint     first;
+    longint     taken;
+    logic [1:0] resp;
+    while (!(slots_sent(c) == slot - 1 && source_sending(c) && symbol_now_of(c) == 13))
+      @(negedge clk);
+    axi_held = 1;
+    while (u_axil.busy)
+      @(negedge clk);
+    while (first_taken_of(c, slot) < 0)
+      @(negedge clk);
+    first = first_taken_of(c, slot);
+    while (cycle < first + CONFIG_LATE - AXI_WRITE_LATENCY)
+      @(negedge clk);
+    u_axil.write(address, data, resp);
+    axi_held = 0;
+    taken = (aw_edge > w_edge) ? aw_edge : w_edge;
+    $display("%swrite of %08h to %03h taken %0d cycles after the first beat", label_of(slot), data, address,
+             taken - first);
+    if (resp !== OKAY)
+      fail($sformatf("%swrite of %03h answered %b", label_of(slot), address, resp));
+    if (taken - first < CONFIG_LATE || taken - first > CONFIG_LATE + 2)
+      fail($sformatf("%swrite taken %0d cycles after the first beat, planned %0d to %0d", label_of(slot),
+                     taken - first, CONFIG_LATE, CONFIG_LATE + 2));
+  endtask
+
+  // Write taken at least CONFIG_LEAD cycles before the pins take the first beat of the slot. It
+  // starts in symbol 12 of the slot before, whose last two bursts take at least four cycles a beat.
+  task automatic write_before_first(input int c, input int slot, input logic [11:0] address,
+                                    input logic [31:0] data);
+    int         vectors;
+    int         delay;
+    longint     taken;
+    logic [1:0] resp;
+    while (!(slots_sent(c) == slot - 1 && source_sending(c) && symbol_now_of(c) == 12))
+      @(negedge clk);
+    vectors = 24 * sent_prg_count(c, slot - 1) - ((half_last[c] != 0) ? 12 : 0);
+    delay = 4 * (2 * vectors - 1) - CONFIG_LEAD - 24;
+    wait_cycles((delay > 0) ? delay : 0);
+    axi_held = 1;
+    while (u_axil.busy)
+      @(negedge clk);
+    u_axil.write(address, data, resp);
+    axi_held = 0;
+    taken = (aw_edge > w_edge) ? aw_edge : w_edge;
+    if (resp !== OKAY)
+      fail($sformatf("%swrite of %03h answered %b", label_of(slot), address, resp));
+    while (first_taken_of(c, slot) < 0)
+      @(negedge clk);
+    $display("%swrite of %08h to %03h taken %0d cycles before the first beat", label_of(slot), data, address,
+             first_taken_of(c, slot) - taken);
+    if (first_taken_of(c, slot) - taken < CONFIG_LEAD)
+      fail($sformatf("%swrite taken %0d cycles before the first beat, planned %0d or more", label_of(slot),
+                     first_taken_of(c, slot) - taken, CONFIG_LEAD));
+  endtask
+
+  // Case 4: configuration writes against the pins' first beat of symbol 0. Slot 1 follows a slot
+  // whose channel burst comes after its symbol 3, so the ingest buffer holds a backlog behind the
+  // pins when slot 1 starts.
+  task automatic config_against_first_beat();
+    logic [31:0] data;
+
+    // CARRIER_CFG0 from 1 to 2 PRGs after slot 1's first beat, back to 1 PRG well ahead of slot 3
+    configure_sources();
+    case_label = "case 4, CARRIER_CFG0";
+    plan(0, 0, FAULT_NONE, 0, 0, CHANNEL_LATE, 0, 0);
+    plan(0, 2, FAULT_NONE, 0, 0, CHANNEL_IN_PRG, 0, 1);
+    plan_count(0, 2, 2);
+    plan_count(0, 3, 1);
+    fork
+      run_slots(0, 4, 4'b0001);
+      begin
+        write_after_first(0, 1, ADDR_CARRIER_CFG, {23'd0, half_last[0][0], 8'd2});
+        while (slots_sent(0) < 2)
+          @(negedge clk);
+        wait_cycles(100);
+        reg_read(ADDR_ERROR, data);
+        if (data[0])
+          fail($sformatf("%sERROR %02h, so the slot was found bad", label_of(1), data[7:0]));
+        write_before_first(0, 3, ADDR_CARRIER_CFG, {23'd0, half_last[0][0], prg_count[0][7:0]});
+      end
+    join
+    reg_read(ADDR_ERROR, data);
+    if (data[7:0] != 8'h00)
+      fail($sformatf("%s: ERROR %02h, expected 00", case_label, data[7:0]));
+    reg_write(ADDR_ERROR, 32'hFFFF_FFFF);
+
+    // RANK2_THRESHOLD to 0 well ahead of slot 1 and back to 8 after slot 3's first beat. Carrier 1's
+    // slots 0 and 1 of the case change rank between the two.
+    configure_sources();
+    load_alternative("rank2_zero");
+    case_label = "case 4, RANK2_THRESHOLD";
+    for (int s = 1; s <= 3; s++)
+      slot_table[1][s] = TABLE_ALTERNATIVE;
+    plan(1, 2, FAULT_NONE, 0, 0, CHANNEL_LATE, 0, 0);
+    fork
+      run_slots(0, 5, 4'b0010);
+      begin
+        write_before_first(1, 1, ADDR_RANK2, 32'd0);
+        write_after_first(1, 3, ADDR_RANK2, rank2_threshold);
+      end
+    join
+    expect_error_bits(8'h00);
+    case_label = "";
   endtask
 
   // Watchdog
@@ -1898,6 +2364,11 @@ module fortepiano_ifc_tb;
     checking = 0;
     watching_reset = 0;
     test_ready = 0;
+    case_label = "";
+    case_done = 0;
+    axi_held = 0;
+    aw_edge = -1;
+    w_edge = -1;
     first_reset = "";
     void'($value$plusargs("first_reset=%s", first_reset));
     if (first_reset == "") begin
