@@ -184,7 +184,8 @@ CASES = {
 
 
 def carrier_words(job):
-    seed, slots, index, cfg, rank2 = job
+    seed, slots, index, cfg, *rank2 = job
+    rank2 = rank2[0] if rank2 else DEFAULT_RANK2_THRESHOLD
     stream = carrier_stream(seed, index)
     words = []
     for _ in range(slots):
