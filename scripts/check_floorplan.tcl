@@ -7,16 +7,21 @@ if {![info exists ::env(LEVEL)]} {
 }
 source flow/config.tcl
 
-set database $build_dir/6_place.odb
+set database $build_dir/[dict get {ifc_carrier 6_place.odb fortepiano_ifc 3_place.odb} $level]
 if {[info exists ::env(DATABASE)]} {
   set database $::env(DATABASE)
+}
+if {![file readable $database]} {
+  puts "check_floorplan: FAIL: cannot read $database"
+  exit 1
 }
 
 # Targets
 # The halo is the least keep-out around every macro. The channels are between
 # the macros' edges, and the east column is the free width between the
 # easternmost SRAM and the core's east edge, halo included. At the top a
-# partition may stand off the core's west edge by a buffer column.
+# partition stands off the core's west edge by the buffer column and its row
+# halo, 2.16 um each.
 set targets {
   ifc_carrier {
     utilization {45.0 60.0}
@@ -39,14 +44,14 @@ set targets {
     sides {
       west {cc*}
       east {clk rst_n lu_*}
-      north {axi_clk axi_rst_n s_axil_*}
-      south {scan_*}
+      north {axi_clk axi_rst_n s_axil_* scan_in* {scan_out\[8\]}}
+      south {scan_en {scan_out\[[0-7]\]}}
     }
     pin_layers {M4 M5}
     supply_layer {}
     max_layer M7
     partition_channel_max 12.0
-    partition_west_max 4.0
+    partition_west_max 4.32
   }
 }
 if {![dict exists $targets $level]} {
@@ -210,9 +215,10 @@ if {[dict exists $target partition_channel_max]} {
   set previous {}
   foreach entry $column {
     set inst [lindex $entry 1]
-    set offset [um [expr {[[$inst getBBox] xMin] - [$core xMin]}]]
-    if {$offset > [dict get $target partition_west_max]} {
-      problem [format "[$inst getName] is %.2f um from the west edge of the core" $offset]
+    set offset [expr {[[$inst getBBox] xMin] - [$core xMin]}]
+    if {$offset > round([dict get $target partition_west_max] * $units)} {
+      problem [format "[$inst getName] is %.2f um from the west edge of the core, more than %.2f um" \
+        [um $offset] [dict get $target partition_west_max]]
     }
     if {$previous ne ""} {
       set gap [um [expr {[[$previous getBBox] yMin] - [[$inst getBBox] yMax]}]]
