@@ -2,15 +2,15 @@
 # command at each level, and the project's own checks on the final databases.
 # make -k signoff runs every check even when an earlier one fails.
 
-.PHONY: signoff signoff-layout signoff-carrier signoff-top signoff-level-figures \
-	signoff-power-ratios signoff-summed-drop signoff-flat-timing signoff-scan-shift \
-	signoff-four-state signoff-loc-capture signoff-netlist-bench
+.PHONY: signoff signoff-layout signoff-carrier signoff-top signoff-floorplan \
+	signoff-level-figures signoff-power-ratios signoff-summed-drop signoff-flat-timing \
+	signoff-scan-shift signoff-four-state signoff-loc-capture signoff-netlist-bench
 
 SIGNOFF_OUT := build/signoff
 
-signoff: signoff-carrier signoff-top signoff-level-figures signoff-power-ratios \
-	signoff-summed-drop signoff-flat-timing signoff-scan-shift signoff-four-state \
-	signoff-loc-capture signoff-netlist-bench
+signoff: signoff-carrier signoff-top signoff-floorplan signoff-level-figures \
+	signoff-power-ratios signoff-summed-drop signoff-flat-timing signoff-scan-shift \
+	signoff-four-state signoff-loc-capture signoff-netlist-bench
 
 # The abstract is written from the routed partition, whose arcs carry its
 # clock tree, so the top's partition views take no insertion delay of their own.
@@ -67,3 +67,9 @@ signoff-loc-capture: signoff-layout | signoff-four-state
 # delays (scripts/run_bench.sh with BENCH_NETLISTS).
 signoff-netlist-bench: signoff-layout | signoff-loc-capture
 	BENCH_JOBS=3 BENCH_NETLISTS="$(CARRIER)/final.v $(TOP)/final.v" scripts/run_bench.sh
+
+# Floorplan and scan targets of the final top
+# The check only reads the database, so it waits for no other check and still
+# runs when sign-off of a level fails.
+signoff-floorplan: signoff-layout
+	LEVEL=fortepiano_ifc DATABASE=$(TOP)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl

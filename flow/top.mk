@@ -1,6 +1,6 @@
 # fortepiano_ifc: synthesis, floorplan, power grid and placement of the top
 
-.PHONY: synth-top floorplan-top place-top clean-top
+.PHONY: synth-top floorplan-top place-top check-floorplan-top clean-top
 
 TOP := build/fortepiano_ifc
 TOP_RTL := \
@@ -73,6 +73,10 @@ $(TOP)/3_place.odb: $(TOP)/3_place.stamp
 	@echo "fortepiano_ifc: placement"
 	@$(TOP_ENV) openroad -no_init -exit -threads $(TOP_THREADS) flow/top/place.tcl \
 	  > $(TOP)/logs/place.log 2>&1 || { tail -n 20 $(TOP)/logs/place.log; exit 1; }
+
+# Floorplan and scan targets of the placed top
+check-floorplan-top: $(TOP)/3_place.odb
+	LEVEL=fortepiano_ifc DATABASE=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
 # Scan chains through the partitions and the top, with lockup latches
 $(TOP)/4_scan_chains.stamp: flow/top/scan_chains.tcl $(TOP)/3_place.odb flow/config.tcl FORCE | $(TOP)/logs
