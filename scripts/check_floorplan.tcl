@@ -89,27 +89,30 @@ foreach layer [list $pin_layer_horizontal $pin_layer_vertical] {
 }
 
 # Utilization and shape
-# Cells, taps and SRAMs over the core. At the top the partitions leave both
-# sides, so the figure is that of the strip around them.
+# Cells, taps and SRAMs over the core. At the top the figure is that of the
+# strip east of the partitions, which the floorplan sizes, so the partitions
+# and the buffer column west of them are left out.
+set strip_x0 [$core xMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ifc_carrier"} {
+    set strip_x0 [expr {max($strip_x0, [[$inst getBBox] xMax])}]
+  }
+}
+set judged_area [expr {[um [expr {[$core xMax] - $strip_x0}]] * [um [$core dy]]}]
 set cell_area 0.0
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
   }
-  if {[$master getName] eq "ifc_carrier"} {
-    set core_area [expr {$core_area - $area}]
+  if {[[$inst getBBox] xMin] < $strip_x0 || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}
+      || [string match *DECAP* [$master getName]]} {
     continue
   }
-  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match *DECAP* [$master getName]]} {
-    continue
-  }
-  set cell_area [expr {$cell_area + $area}]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization [expr {100.0 * $cell_area / $core_area}]
+set utilization [expr {100.0 * $cell_area / $judged_area}]
 lassign [dict get $target utilization] low high
 if {$utilization < $low || $utilization > $high} {
   problem [format "utilization %.1f%% outside %.0f%% to %.0f%%" $utilization $low $high]
@@ -318,10 +321,9 @@ if {$scan_port eq "NULL"} {
   problem "no scan_en port"
 }
 proc reaches_scan_port {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    if {$net eq "NULL"} {
-      return 0
-    }
+  set seen {}
+  while {$net ne "NULL" && $net ni $seen} {
+    lappend seen $net
     foreach bterm [$net getBTerms] {
       if {$bterm eq $::scan_port} {
         return 1
@@ -370,8 +372,8 @@ if {[llength $loose]} {
 
 # Result
 puts [format "check_floorplan %s: %s" $level $database]
-puts [format "  utilization %.1f%%, core %.2f x %.2f um (aspect %.2f)" \
-  $utilization [um [$core dx]] [um [$core dy]] $aspect]
+puts [format "  utilization %.1f%% of %.0f um2, core %.2f x %.2f um (aspect %.2f)" \
+  $utilization $judged_area [um [$core dx]] [um [$core dy]] $aspect]
 puts [format "  %d macros, %d flops of which %d scan flops, %d clock gates" \
   [llength $macros] $flops $scan_flops $gates]
 if {!$legalized} {
