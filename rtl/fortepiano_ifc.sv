@@ -3,7 +3,8 @@
 // The stream pins of each carrier go straight to its partition, whose port
 // registers are their first registers. Every other signal to or from a
 // partition is registered here beside the partition, and the lookup and
-// AXI4-Lite ports are registered beside their pins inside their units.
+// AXI4-Lite ports are registered beside their pins inside their units. The
+// configuration inputs pass one mux behind their registers.
 module fortepiano_ifc (
   input  logic         clk,
   input  logic         rst_n,
@@ -116,9 +117,31 @@ module fortepiano_ifc (
   logic [3:0][111:0]  mom_data_q;
   logic [3:0]         error_q;
   logic [3:0]         slot_done_q;
+
+  // Configuration copies in clk
   logic [3:0][7:0]    cfg_prg_count_q;
   logic [3:0]         cfg_half_last_q;
   logic [3:0][4:0]    cfg_rank2_threshold_q;
+
+  // Residual pins
+  logic [3:0]         res_tvalid;
+  logic [3:0]         res_tready;
+  logic [3:0]         res_tlast;
+  logic [3:0][3:0]    res_tuser;
+  logic [3:0]         res_take;
+  logic [3:0]         res_burst_first;
+  logic [3:0]         res_take_q;
+  logic [3:0]         res_last_q;
+  logic [3:0]         res_after_last_q;
+
+  // Configuration snapshots at the first beat of a slot
+  logic [3:0]         snapshot_load_q;
+  logic [3:0][7:0]    snapshot_prg_count_q;
+  logic [3:0]         snapshot_half_last_q;
+  logic [3:0][4:0]    snapshot_rank2_threshold_q;
+  logic [3:0][7:0]    partition_prg_count;
+  logic [3:0]         partition_half_last;
+  logic [3:0][4:0]    partition_rank2_threshold;
 
   // Classifier and banks
   logic               write_valid;
@@ -239,6 +262,65 @@ module fortepiano_ifc (
     end
   end
 
+  // Residual pins
+  assign res_tvalid = {cc3_res_tvalid, cc2_res_tvalid, cc1_res_tvalid, cc0_res_tvalid};
+  assign res_tready = {cc3_res_tready, cc2_res_tready, cc1_res_tready, cc0_res_tready};
+  assign res_tlast = {cc3_res_tlast, cc2_res_tlast, cc1_res_tlast, cc0_res_tlast};
+  assign res_tuser = {cc3_res_tuser, cc2_res_tuser, cc1_res_tuser, cc0_res_tuser};
+  assign res_take = res_tvalid & res_tready;
+
+  // Configuration snapshots
+  // A slot can only start at a beat with TUSER 0 that follows the carrier's
+  // reset or a TLAST. When the pins take such a beat, the carrier's snapshot
+  // loads in the next cycle from the copies as they stand in that cycle, and
+  // the partition's configuration inputs come from the snapshot. The pins only
+  // reach registers here, because a port must not drive a register gate's
+  // enable, and the burst state is reset with the partition so that a beat lost
+  // to its reset is not counted here either.
+  //
+  // One snapshot per carrier is enough. A good slot contains no other such
+  // beat, and the controller takes the starting beat from its ingest buffer at
+  // most about nine beats after the pins did, so the snapshot is still that
+  // beat's when the controller latches it. A later such beat within that
+  // window comes after a TLAST among the first 12 beats of symbol 0, which
+  // makes the slot bad anyway.
+  for (genvar c = 0; c < 4; c++) begin : gen_snapshot
+    assign res_burst_first[c] = res_take_q[c] ? res_last_q[c] : res_after_last_q[c];
+
+    always_ff @(posedge clk) begin
+      res_last_q[c] <= res_tlast[c];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!carrier_rst_n[c]) begin
+        res_take_q[c] <= 1'b0;
+        res_after_last_q[c] <= 1'b1;
+        snapshot_load_q[c] <= 1'b0;
+      end else begin
+        res_take_q[c] <= res_take[c];
+        if (res_take_q[c]) begin
+          res_after_last_q[c] <= res_last_q[c];
+        end
+        snapshot_load_q[c] <= res_take[c] && res_tuser[c] == 4'd0 && res_burst_first[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (snapshot_load_q[c]) begin
+        snapshot_prg_count_q[c] <= cfg_prg_count_q[c];
+        snapshot_half_last_q[c] <= cfg_half_last_q[c];
+        snapshot_rank2_threshold_q[c] <= cfg_rank2_threshold_q[c];
+      end
+    end
+
+    // The partition registers these once more before its controller can latch
+    // them, so in the load cycle they bypass the snapshot.
+    assign partition_prg_count[c] = snapshot_load_q[c] ? cfg_prg_count_q[c] : snapshot_prg_count_q[c];
+    assign partition_half_last[c] = snapshot_load_q[c] ? cfg_half_last_q[c] : snapshot_half_last_q[c];
+    assign partition_rank2_threshold[c] = snapshot_load_q[c] ? cfg_rank2_threshold_q[c]
+                                                             : snapshot_rank2_threshold_q[c];
+  end
+
   ifc_classifier u_classifier (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -312,9 +394,9 @@ module fortepiano_ifc (
     .chn_tvalid         (cc0_chn_tvalid),
     .chn_tlast          (cc0_chn_tlast),
     .chn_tready         (cc0_chn_tready),
-    .cfg_prg_count      (cfg_prg_count_q[0]),
-    .cfg_half_last      (cfg_half_last_q[0]),
-    .cfg_rank2_threshold(cfg_rank2_threshold_q[0]),
+    .cfg_prg_count      (partition_prg_count[0]),
+    .cfg_half_last      (partition_half_last[0]),
+    .cfg_rank2_threshold(partition_rank2_threshold[0]),
     .mom_valid          (partition_mom_valid[0]),
     .mom_data           (partition_mom_data[0]),
     .sts_active         (partition_active[0]),
@@ -339,9 +421,9 @@ module fortepiano_ifc (
     .chn_tvalid         (cc1_chn_tvalid),
     .chn_tlast          (cc1_chn_tlast),
     .chn_tready         (cc1_chn_tready),
-    .cfg_prg_count      (cfg_prg_count_q[1]),
-    .cfg_half_last      (cfg_half_last_q[1]),
-    .cfg_rank2_threshold(cfg_rank2_threshold_q[1]),
+    .cfg_prg_count      (partition_prg_count[1]),
+    .cfg_half_last      (partition_half_last[1]),
+    .cfg_rank2_threshold(partition_rank2_threshold[1]),
     .mom_valid          (partition_mom_valid[1]),
     .mom_data           (partition_mom_data[1]),
     .sts_active         (partition_active[1]),
@@ -366,9 +448,9 @@ module fortepiano_ifc (
     .chn_tvalid         (cc2_chn_tvalid),
     .chn_tlast          (cc2_chn_tlast),
     .chn_tready         (cc2_chn_tready),
-    .cfg_prg_count      (cfg_prg_count_q[2]),
-    .cfg_half_last      (cfg_half_last_q[2]),
-    .cfg_rank2_threshold(cfg_rank2_threshold_q[2]),
+    .cfg_prg_count      (partition_prg_count[2]),
+    .cfg_half_last      (partition_half_last[2]),
+    .cfg_rank2_threshold(partition_rank2_threshold[2]),
     .mom_valid          (partition_mom_valid[2]),
     .mom_data           (partition_mom_data[2]),
     .sts_active         (partition_active[2]),
@@ -393,9 +475,9 @@ module fortepiano_ifc (
     .chn_tvalid         (cc3_chn_tvalid),
     .chn_tlast          (cc3_chn_tlast),
     .chn_tready         (cc3_chn_tready),
-    .cfg_prg_count      (cfg_prg_count_q[3]),
-    .cfg_half_last      (cfg_half_last_q[3]),
-    .cfg_rank2_threshold(cfg_rank2_threshold_q[3]),
+    .cfg_prg_count      (partition_prg_count[3]),
+    .cfg_half_last      (partition_half_last[3]),
+    .cfg_rank2_threshold(partition_rank2_threshold[3]),
     .mom_valid          (partition_mom_valid[3]),
     .mom_data           (partition_mom_data[3]),
     .sts_active         (partition_active[3]),
