@@ -114,7 +114,8 @@ module fortepiano_ifc (
   // Partition port registers
   logic [3:0]         mom_valid_q;
   logic [3:0]         mom_valid_next;
-  logic [3:0][111:0]  mom_data_q;
+  logic [3:0][112:0]  mom_data_q;
+  logic [3:0][1:0]    slot_mark_q;
   logic [3:0]         error_q;
   logic [3:0]         slot_done_q;
 
@@ -122,6 +123,7 @@ module fortepiano_ifc (
   logic [3:0][7:0]    cfg_prg_count_q;
   logic [3:0]         cfg_half_last_q;
   logic [3:0][4:0]    cfg_rank2_threshold_q;
+  logic [63:0]        cfg_kappa_threshold_q;
 
   // Residual pins
   logic [3:0]         res_tvalid;
@@ -139,9 +141,13 @@ module fortepiano_ifc (
   logic [3:0][7:0]    snapshot_prg_count_q;
   logic [3:0]         snapshot_half_last_q;
   logic [3:0][4:0]    snapshot_rank2_threshold_q;
+  logic [3:0][63:0]   snapshot_kappa_q;
   logic [3:0][7:0]    partition_prg_count;
   logic [3:0]         partition_half_last;
   logic [3:0][4:0]    partition_rank2_threshold;
+
+  // Kappa thresholds of the two slot tags
+  logic [3:0][1:0][63:0] slot_kappa_q;
 
   // Classifier and banks
   logic               write_valid;
@@ -224,16 +230,22 @@ module fortepiano_ifc (
 
   // Partition port registers
   // The classifier's queue writes are registered a cycle ahead, so it also
-  // takes what mom_valid_q will hold next.
+  // takes what mom_valid_q will hold next. Bit 113 of mom_data marks a slot
+  // start with the slot's tag in bit 112, and the mark is kept per tag.
   assign mom_valid_next = partition_mom_valid & {4{core_rst_n}};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       mom_valid_q <= '0;
+      slot_mark_q <= '0;
       error_q <= '0;
       slot_done_q <= '0;
     end else begin
       mom_valid_q <= partition_mom_valid;
+      for (int c = 0; c < 4; c++) begin
+        slot_mark_q[c][0] <= partition_mom_data[c][113] && !partition_mom_data[c][112];
+        slot_mark_q[c][1] <= partition_mom_data[c][113] && partition_mom_data[c][112];
+      end
       error_q <= partition_error;
       slot_done_q <= partition_slot_done;
     end
@@ -242,7 +254,7 @@ module fortepiano_ifc (
   for (genvar c = 0; c < 4; c++) begin : gen_port_registers
     always_ff @(posedge clk) begin
       if (partition_mom_valid[c]) begin
-        mom_data_q[c] <= partition_mom_data[c][111:0];
+        mom_data_q[c] <= partition_mom_data[c][112:0];
       end
     end
 
@@ -259,6 +271,12 @@ module fortepiano_ifc (
         cfg_half_last_q[c] <= carrier_config[c][8];
         cfg_rank2_threshold_q[c] <= rank2_threshold;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_load) begin
+      cfg_kappa_threshold_q <= kappa_threshold;
     end
   end
 
@@ -281,9 +299,9 @@ module fortepiano_ifc (
   // One snapshot per carrier is enough. A good slot contains no other such
   // beat, and the controller takes the starting beat from its ingest buffer at
   // most about nine beats after the pins did, so the snapshot is still that
-  // beat's when the controller latches it. A later such beat within that
-  // window comes after a TLAST among the first 12 beats of symbol 0, which
-  // makes the slot bad anyway.
+  // beat's when the controller latches it and when the start mark follows. A
+  // later such beat within that window comes after a TLAST among the first 12
+  // beats of symbol 0, which makes the slot bad anyway.
   for (genvar c = 0; c < 4; c++) begin : gen_snapshot
     assign res_burst_first[c] = res_take_q[c] ? res_last_q[c] : res_after_last_q[c];
 
@@ -310,6 +328,7 @@ module fortepiano_ifc (
         snapshot_prg_count_q[c] <= cfg_prg_count_q[c];
         snapshot_half_last_q[c] <= cfg_half_last_q[c];
         snapshot_rank2_threshold_q[c] <= cfg_rank2_threshold_q[c];
+        snapshot_kappa_q[c] <= cfg_kappa_threshold_q;
       end
     end
 
@@ -319,6 +338,20 @@ module fortepiano_ifc (
     assign partition_half_last[c] = snapshot_load_q[c] ? cfg_half_last_q[c] : snapshot_half_last_q[c];
     assign partition_rank2_threshold[c] = snapshot_load_q[c] ? cfg_rank2_threshold_q[c]
                                                              : snapshot_rank2_threshold_q[c];
+
+    // Kappa thresholds per slot tag, taken at the slot's start mark
+    // A tag comes back no sooner than with the slot after next, at least about
+    // 480 cycles after the final beat of the slot that held it before, because
+    // the moment unit takes at most one beat every four cycles. The results of
+    // that slot reach the classifier's lanes, which keep their own copy, within
+    // about 205 cycles of that beat even with every queue full.
+    for (genvar tag = 0; tag < 2; tag++) begin : gen_slot_kappa
+      always_ff @(posedge clk) begin
+        if (slot_mark_q[c][tag]) begin
+          slot_kappa_q[c][tag] <= snapshot_kappa_q[c];
+        end
+      end
+    end
   end
 
   ifc_classifier u_classifier (
@@ -329,7 +362,7 @@ module fortepiano_ifc (
     .mom_valid        (mom_valid_q),
     .mom_valid_next   (mom_valid_next),
     .mom_data         (mom_data_q),
-    .kappa_threshold  (kappa_threshold),
+    .slot_kappa       (slot_kappa_q),
     .write_valid      (write_valid),
     .write_ready      (write_ready),
     .write_carrier    (write_carrier),

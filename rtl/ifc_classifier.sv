@@ -7,7 +7,9 @@
 // the 12-bit quotient of the normalized M2 / (N * |d|^2). A lane needs 18
 // cycles, so back-to-back work gives a result every nine cycles, and lanes
 // retire in load order, which keeps each carrier's results in order. Work of a
-// carrier that is held in reset is marked dead and not written.
+// carrier that is held in reset is marked dead and not written. Each result
+// carries its slot tag, and a lane takes the kappa thresholds of the result's
+// carrier and tag when it loads.
 module ifc_classifier (
   input  logic              clk,
   input  logic              rst_n,
@@ -15,8 +17,8 @@ module ifc_classifier (
   input  logic [3:0]        carrier_hold_next,
   input  logic [3:0]        mom_valid,
   input  logic [3:0]        mom_valid_next,
-  input  logic [3:0][111:0] mom_data,
-  input  logic [63:0]       kappa_threshold,
+  input  logic [3:0][112:0] mom_data,
+  input  logic [3:0][1:0][63:0] slot_kappa,
 
   output logic              write_valid,
   input  logic              write_ready,
@@ -47,7 +49,7 @@ module ifc_classifier (
   endfunction
 
   // Queues
-  logic [111:0]     queue_entry [16];
+  logic [112:0]     queue_entry [16];
   logic [3:0][1:0]  write_pointer_q;
   logic [3:0][1:0]  read_pointer_q;
   logic [3:0][2:0]  fill_q;
@@ -65,13 +67,13 @@ module ifc_classifier (
   logic [1:0]   pick_carrier;
   logic         grant_valid;
   logic [1:0]   grant_carrier;
-  logic [111:0] granted_entry;
+  logic [112:0] granted_entry;
 
   // Job stage
   logic         job_valid_q;
   logic         job_live_q;
   logic [1:0]   job_carrier_q;
-  logic [111:0] job_q;
+  logic [112:0] job_q;
 
   logic [23:0] job_a2;
   logic [5:0]  job_e2;
@@ -95,6 +97,7 @@ module ifc_classifier (
   logic [23:0]       prep_a2_q;
   logic [5:0]        prep_e2_q;
   logic [23:0]       prep_tag_q;
+  logic              prep_slot_q;
 
   logic [95:0]  window_wide;
   logic [63:0]  window;
@@ -124,6 +127,7 @@ module ifc_classifier (
   logic [4:0]  align_num_length_q;
   logic [5:0]  align_e2_q;
   logic [23:0] align_tag_q;
+  logic        align_slot_q;
 
   // Divider lanes
   logic [LANES-1:0]             lane_valid_q;
@@ -134,6 +138,7 @@ module ifc_classifier (
   logic [LANES-1:0]             lane_power_zero_q;
   logic signed [8:0]            lane_exponent_q [LANES];
   logic [LANES-1:0][23:0]       lane_tag_q;
+  logic [LANES-1:0][63:0]       lane_kappa_q;
   logic [LANES-1:0][15:0]       kq_quotient;
   logic [LANES-1:0][11:0]       power_quotient;
   logic                         load_lane_q;
@@ -159,6 +164,7 @@ module ifc_classifier (
   logic              retire_power_zero;
   logic signed [8:0] retire_exponent;
   logic [23:0]       retire_tag;
+  logic [63:0]       retire_kappa;
   logic [15:0]       retire_kq_quotient;
   logic [11:0]       retire_power_quotient;
 
@@ -312,7 +318,7 @@ module ifc_classifier (
   always_comb begin
     granted_entry = '0;
     for (int c = 0; c < 4; c++) begin
-      granted_entry = granted_entry | (queue_entry[{2'(c), read_pointer_q[c]}] & {112{grant_q[c]}});
+      granted_entry = granted_entry | (queue_entry[{2'(c), read_pointer_q[c]}] & {113{grant_q[c]}});
     end
   end
 
@@ -388,6 +394,7 @@ module ifc_classifier (
       prep_a2_q <= job_a2;
       prep_e2_q <= job_e2;
       prep_tag_q <= {job_q[111:95], job_q[93:87]};
+      prep_slot_q <= job_q[112];
     end
   end
 
@@ -476,6 +483,7 @@ module ifc_classifier (
       align_num_length_q <= num_length;
       align_e2_q <= prep_e2_q;
       align_tag_q <= prep_tag_q;
+      align_slot_q <= prep_slot_q;
     end
   end
 
@@ -576,7 +584,9 @@ module ifc_classifier (
     end
 
     // The power exponent is 32 + E2 + len(A2) - len(N * |d|^2), less one when
-    // the quotient's top bit is clear.
+    // the quotient's top bit is clear. The kappa thresholds are picked here, so
+    // the class compare at retire sees them behind the lane mux alone, as it
+    // sees the quotient.
     always_ff @(posedge clk) begin
       if (lane_load[lane]) begin
         lane_carrier_q[lane] <= align_carrier_q;
@@ -586,6 +596,7 @@ module ifc_classifier (
         lane_exponent_q[lane] <= 9'sd32 + $signed({3'b0, align_e2_q}) + $signed({4'b0, align_num_length_q})
                                  - $signed({3'b0, align_den_length_q});
         lane_tag_q[lane] <= align_tag_q;
+        lane_kappa_q[lane] <= slot_kappa[align_carrier_q][align_slot_q];
       end
     end
   end
@@ -598,6 +609,7 @@ module ifc_classifier (
   assign retire_power_zero = lane_power_zero_q[retire_lane_q];
   assign retire_exponent = lane_exponent_q[retire_lane_q];
   assign retire_tag = lane_tag_q[retire_lane_q];
+  assign retire_kappa = lane_kappa_q[retire_lane_q];
   assign retire_kq_quotient = kq_quotient[retire_lane_q];
   assign retire_power_quotient = power_quotient[retire_lane_q];
 
@@ -612,13 +624,13 @@ module ifc_classifier (
 
     if (retire_a2_zero) begin
       class_code = 3'd0;
-    end else if (kq < kappa_threshold[15:0]) begin
+    end else if (kq < retire_kappa[15:0]) begin
       class_code = 3'd1;
-    end else if (kq < kappa_threshold[31:16]) begin
+    end else if (kq < retire_kappa[31:16]) begin
       class_code = 3'd2;
-    end else if (kq < kappa_threshold[47:32]) begin
+    end else if (kq < retire_kappa[47:32]) begin
       class_code = 3'd3;
-    end else if (kq < kappa_threshold[63:48]) begin
+    end else if (kq < retire_kappa[63:48]) begin
       class_code = 3'd4;
     end else begin
       class_code = 3'd0;
