@@ -1162,6 +1162,17 @@ module fortepiano_ifc_tb;
     wait_cycles(200);
     reg_expect(ADDR_STATUS, 32'h0, 32'h0000_000F, "carriers asleep before traffic");
     request_all(0, 1, traffic_mask());
+
+    // Thresholds of zero in symbol 10 are taken at the next symbol 0, so the slot keeps its classes
+    fork
+      begin
+        while (u_source0.symbol_start_ns[10] == 0)
+          @(negedge clk);
+        reg_write(ADDR_KAPPA_LO, 32'h0000_0000);
+        reg_write(ADDR_KAPPA_HI, 32'h0000_0000);
+      end
+    join_none
+
     watch_asleep(quiet, 14 * 3300);
     wait_checked(traffic_mask());
     check_full_rate(traffic_mask());
