@@ -36,9 +36,10 @@ are those of the testbench (``+test=NAME``), see :doc:`verification`.
      - After a discard, the next slot took the rest of the bad slot's channel
        burst as its own, and every later slot used stale H without an error.
      - high
-     - Channel beats are taken only from the start of symbol 3, dropped up to
-       the channel TLAST during a discard, and a wrong channel length is an
-       error.
+     - Each slot has one channel window, from the first beat of its symbol 3
+       residual burst, kept or dropped, to its channel TLAST or the next
+       symbol 0. A running slot keeps the beats and a dropped slot drops them,
+       and a wrong channel length is an error.
      - ``errors``
    * - R4
      - Lookups before the first slot, beyond the count, after a count change
@@ -113,8 +114,8 @@ are those of the testbench (``+test=NAME``), see :doc:`verification`.
      - A burst error after the slot's channel burst made the carrier drop
        the next slot's channel burst, and so on for ever.
      - high
-     - During a discard, channel beats are dropped only if the bad slot's
-       channel TLAST was not yet taken.
+     - A slot's window whose channel TLAST was taken stays closed for the rest
+       of the slot, so a later discard drops no channel beats.
      - ``errors`` (error in symbol 7)
    * - S3
      - The reported power scaled with the length of the 12-bit direction,

@@ -450,8 +450,11 @@ Resets
 Both resets are active low and may assert at any time, in either order or
 together. Each enters a two-flop synchronizer in its own clock, and the
 minimum lengths cover it. From the third ``clk`` edge after ``rst_n`` falls,
-the stream TREADYs and ``lu_ready`` are low until the carriers' own resets
-end, 16 cycles after the release at the earliest. The AXI4-Lite READY and
+the stream TREADYs are low until the carriers' own resets end, 16 cycles after
+the release at the earliest. ``lu_ready`` is low while the core reset is
+active, from the third ``clk`` edge that samples ``rst_n`` low to the third
+that samples it high, and every lookup answers zero until a slot completes.
+The AXI4-Lite READY and
 VALID outputs are low while ``axi_rst_n`` is asserted, from the third
 ``axi_clk`` edge that samples it low. A
 source may offer a beat, a lookup or a register access in the first cycle

@@ -123,9 +123,15 @@ Streams
 A beat is taken when TVALID and TREADY are both high at a rising edge of
 ``clk``. TREADY is registered. It is low while the carrier is in reset, while
 it is asleep, and while its ingest buffer is nearly full. The channel TREADY is
-also low outside the window from the first beat of the slot's symbol 3
-residual burst to the slot's channel TLAST. A source that keeps TVALID high is
-never made to wait longer than the backlog requires. In the workload (one
+also low while the channel buffer (two PRGs of H) is nearly full, and outside
+the slot's channel window, which opens at the first beat of the slot's symbol
+3 residual burst and closes at the slot's channel TLAST (specification, Burst
+checks and discard). The window follows the slot controller, so the channel
+TREADY can first be high 3 cycles after the pins take that beat when the
+ingest buffer is empty, and later by any backlog. A source that keeps TVALID
+high is never made to wait longer than the backlog requires, except at a
+sleeping carrier, which takes the beat at the fourth edge after the first
+edge that samples TVALID (specification, Sleep). In the workload (one
 vector every four cycles, every channel beat inside its PRG's residual interval
 of symbol 3, 137 PRGs) TREADY never falls.
 
@@ -149,7 +155,9 @@ Register file
 The register file is an AXI4-Lite slave in ``axi_clk`` with a 12-bit address
 and 32-bit data. Only full-word accesses at word-aligned addresses are
 supported, and ``wstrb`` is ignored. An access to an address not listed below
-gets ``SLVERR``, with read data zero. Reserved bits read zero.
+gets ``SLVERR``, with read data zero. A write to ``ID``, ``STATUS`` or
+``SLOT_COUNT`` is answered ``OKAY`` and changes nothing. Reserved bits read
+zero.
 
 .. list-table::
    :header-rows: 1
@@ -211,12 +219,15 @@ gets ``SLVERR``, with read data zero. Reserved bits read zero.
      - 0
      - [15:0] slots completed by carrier C since ``rst_n``, wrapping
 
-A ``prg_count`` of 0 is taken as 1 and one above 137 as 137. The default
-thresholds are 1.16, 1.35, 1.388 and 1.70, the midpoints between the classes.
+``CARRIER_CFG`` reads back the value written. A ``prg_count`` of 0 is used as
+1 and one above 137 as 137. The default thresholds are 1.16, 1.35, 1.388 and
+1.70, the midpoints between the classes.
 
 ``STATUS``, ``ERROR`` bits from the core and ``SLOT_COUNT`` are read from the
-core, which runs on the synchronous ``clk``. While ``rst_n`` is active they
-read their reset values.
+core, which runs on the synchronous ``clk``. While the core reset is active,
+``STATUS`` reads 0x0000_1000 (bit 12 alone), and the ``ERROR`` bits from the
+core and ``SLOT_COUNT`` read 0. ``rst_n`` clears ``ERROR`` and ``SLOT_COUNT``.
+``axi_rst_n`` clears ``ERROR`` and keeps ``SLOT_COUNT``.
 
 Requests that meet
 ------------------
@@ -236,7 +247,11 @@ Requests that meet
      - The bit stays set.
    * - Configuration write during a slot
      - Taken at the next symbol 0. The slot in progress keeps the
-       configuration latched at its symbol 0.
+       configuration latched at its symbol 0. A write counts for a slot when
+       its AXI4-Lite handshake completes at least 3 ``clk`` cycles before the
+       pins take the first beat of the slot's symbol 0, that is when
+       ``BVALID`` rises at least one cycle before it, and never when it
+       completes after that beat.
    * - Lookup of a bank and a classifier write to the same bank in one cycle
      - Cannot happen in service, since the classifier writes only the bank that
        is not the read side. If it did, the lookup would be served and the
@@ -246,9 +261,14 @@ Requests that meet
        cycle after it is taken. A flip written in that cycle serves lookups
        taken from the same edge on.
    * - Channel beats during a discard
-     - Accepted and dropped until the channel TLAST, unless the discarded
-       slot's channel TLAST had already been accepted. Then the channel TREADY
-       stays low until the next slot's symbol 3.
+     - The discarded slot's channel beats are accepted and dropped in its
+       channel window, from the first beat of its symbol 3 residual burst,
+       kept or dropped, to its channel TLAST, or to the next burst that starts
+       with symbol 0 if that TLAST never comes. They raise no error. A window
+       whose TLAST was accepted before the discard stays closed, and the
+       channel TREADY stays low until the next slot's symbol 3. A source that
+       stops a bad slot before its symbol 3 residual burst sends no channel
+       burst for it (specification, Burst checks and discard).
    * - TVALID during the sleep handshake
      - Cancels it. The gate stays open, and the partition leaves or never
        enters sleep.
@@ -258,7 +278,14 @@ Requests that meet
        where it is checked as the first beat of a new slot.
    * - Carrier enable cleared during a slot
      - The carrier is reset at once and its filled flags cleared, then it
-       sleeps. Its lookups return zero.
+       sleeps. Its lookups return zero. A source with a beat pending keeps it,
+       as AXI4-Stream requires. TREADY stays low while the carrier is
+       disabled, and after it is enabled again the beat is checked as the
+       first beat of a new slot.
+   * - Carrier enable cleared while a slot's last results are on their way
+     - The slot may or may not be counted in ``SLOT_COUNT`` and may or may not
+       flip the read side, since the order is free. The filled flags are clear
+       after the disable either way.
    * - Results of four carriers at once
      - The classifier takes them in carrier order, round robin, one every 12
        cycles or faster. Each carrier has a queue of four results, so no
@@ -307,11 +334,12 @@ takes from a partition next to the partition's east pins.
    * - ``cfg_prg_count``, ``cfg_half_last``
      - in
      - 8, 1
-     - slot configuration, already limited to 1 to 137
+     - slot configuration, already limited to 1 to 137, as the top took it
+       when its pins took the last first beat of a symbol 0
    * - ``cfg_rank2_threshold``
      - in
      - 5
-     - rank-2 threshold
+     - rank-2 threshold, taken the same way
    * - ``mom_valid``
      - out
      - 1
@@ -354,7 +382,14 @@ takes from a partition next to the partition's east pins.
 
 The stream ports of a partition connect straight to the top's pins of its
 carrier, and the partition's port registers are the first registers on them.
-The top only taps each TVALID at the pin for the wake-up. Because TREADY comes
+The top taps each TVALID at the pin for the wake-up. It also watches the
+residual handshake, TUSER and TLAST at its pins, and whenever they take a
+beat with TUSER 0 that follows a TLAST or the carrier's reset, it takes a
+copy of the carrier's configuration and the kappa thresholds. The partition
+latches the copy when its slot controller starts the slot, a few beats later
+at most, and a slot that met another such beat in between is bad anyway. The
+top keeps two sets of kappa thresholds per carrier, one for each slot tag in
+``mom_data``, and loads one at the start mark. Because TREADY comes
 from a register, a beat can be taken at the pins in the cycle that the
 partition's buffer fills, so the buffer keeps room for it.
 
@@ -387,5 +422,13 @@ partition's buffer fills, so the buffer keeps room for it.
      - PRG count of the slot, as latched at its symbol 0
    * - 111
      - last PRG of the slot
-   * - 113:112
-     - zero
+   * - 112
+     - with ``mom_valid``, the slot tag of the result; with bit 113, the tag
+       of the slot that has just started
+   * - 113
+     - high for one cycle, never with ``mom_valid``, when the slot controller
+       has started a slot
+
+A new slot takes the tag that the last completed slot does not hold, and a
+discarded slot's tag is used again, so a result's tag always finds its own
+slot's thresholds.

@@ -87,8 +87,27 @@ A burst error is found on the beat that shows it, at the latest on the last
 beat of a burst, before that beat is passed on. On a bad slot the controller
 raises ``discard`` for one cycle, and every unit drops its work in progress
 for the slot and waits for ``slot_start``. ``slot_start`` is raised with the
-first beat of every symbol 0 that the controller accepts, and carries the
-configuration latched from the ``cfg_*`` inputs in that cycle.
+first beat of every symbol 0 that the controller accepts as good, and carries
+the configuration latched from the ``cfg_*`` inputs in that cycle. The moment
+unit also gets ``moment_discard``, raised only for a discard in symbols 4 to
+13, because in symbols 0 to 3 it may still be finishing the slot before. On
+any other discard it clears only what it holds for the discarded slot: the
+PRG 0 target, the count of written moment words and a moment word read or
+being read for PRG 0.
+
+The controller also tells the channel buffer where each slot's channel window
+lies, in three strobes. ``window_new`` comes with every burst that starts with
+symbol 0, good or bad, and with each completed slot. ``window_take`` comes
+with the first beat of a running slot's symbol 3. ``window_drop`` comes with
+the first beat of a dropped slot's symbol 3 burst, that is a burst that starts
+with TUSER 3 outside a running slot, or the bad beat at a running slot's
+symbol 3 position. A burst starts after a TLAST or where TUSER changes.
+
+Each started slot gets a one-bit tag, the one that the last completed slot
+does not hold, so a discarded slot's tag is used again. The controller gives
+the tag of the slot that owns each result (the last completed slot's while
+its results are pending, else the running slot's), and ``ifc_carrier`` sends
+the start mark and the tags to the top in ``mom_data[113:112]``.
 
 Ingest
 ~~~~~~
@@ -113,11 +132,16 @@ Channel buffer
 ~~~~~~~~~~~~~~
 
 ``ifc_chn_buffer`` holds up to eight channel beats, two PRGs, and drives the
-channel TREADY by the same rule as the ingest buffer, AND the window that the
-controller gives (``chn_open``). It counts the beats of the slot and checks
-TLAST against ``4 * prg_count - 1``, strobing ``chn_error`` on a mismatch and
-raising ``chn_done`` once the slot's channel TLAST is taken. In discard it
-drops beats up to the channel TLAST, unless ``chn_done`` was already high. It
+channel TREADY by the same rule as the ingest buffer, AND its channel window.
+The window is closed, takes beats or drops them. ``window_take`` opens it to
+take, ``window_drop`` to drop unless the slot has opened a window already, and
+``window_new`` closes it and frees the slot's one window. While it takes, the
+buffer counts the slot's beats and checks TLAST against ``4 * prg_count - 1``,
+strobing ``chn_error`` on a mismatch. A taken TLAST closes it. A discard, or a
+bad beat without TLAST, turns it to dropping unless the TLAST is in the port
+register, and while it drops any TLAST closes it. Since TREADY is a register,
+a beat that a dropping window let in is marked in ``port_drop`` and dropped
+whatever the window does next. The buffer
 hands H to the projection one PRG at a time on ``h_valid``, ``h_ready`` and
 ``h_data`` (384 bits, beat b in bits ``96b+95`` to ``96b``).
 
@@ -231,9 +255,18 @@ Top
 
 The stream pins of a carrier connect straight to its partition's west pins,
 and the partition's port registers are their first registers. The top taps
-each TVALID at the pin into a register for the wake-up. Every other signal
-that the top sends to or takes from a partition is registered next to the
-partition's east pins, and every other top port next to its own pin.
+each TVALID at the pin into a register for the wake-up. It also registers the
+residual handshake, TLAST and TUSER of each carrier, under the carrier's gate
+enable, to find the beats with TUSER 0 that follow a TLAST or the carrier's
+reset. At each such beat it takes a snapshot of the carrier's configuration
+and the kappa thresholds. The partition's ``cfg_*`` inputs come from the
+snapshot (in the load cycle straight from the copies), and the partition's
+start mark loads the snapshot's thresholds into the register of the slot's
+tag. A classifier lane takes the thresholds of its result's carrier and tag
+when it loads, so the class compare reads them behind the lane mux alone.
+Every other signal that the top sends to or takes from a partition is
+registered next to the partition's east pins, and every other top port next
+to its own pin.
 
 Size
 ----

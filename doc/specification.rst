@@ -32,7 +32,8 @@ the last PRG has 12 vectors when ``half_last`` is set. A 100 MHz carrier at
 ``half_last`` set, which gives 3,276 vectors a symbol. The source offers at
 most one vector every four cycles, so a full PRG takes 96 cycles and a burst of
 137 PRGs takes at least 13,104 cycles. Bursts may follow each other back to
-back.
+back. A source that TREADY has held off may then offer its waiting vectors
+back to back, and the carrier takes them without loss.
 
 .. list-table::
    :header-rows: 1
@@ -59,12 +60,15 @@ back.
        the top, where the shared classifier writes the PRG's result word.
 
 The moment unit starts PRG p of symbol 4 only after the projection has written
-PRG p's moment word. Until then the residual stream backs up into the ingest
+PRG p's moment word, which it does 233 cycles after the later of PRG p's final
+covariance and its H. Until then the residual stream backs up into the ingest
 buffer and TREADY falls. At small ``prg_count`` or with a late channel burst,
 symbol 4 therefore stalls at its start. The workload at 137 PRGs never stalls.
 
-The configuration (``prg_count``, ``half_last``, the thresholds) is latched at
-the first beat of each symbol 0 and should be changed between slots.
+The configuration (``prg_count``, ``half_last``, the thresholds) is latched for
+each slot as it stands when the pins take the first beat of the slot's symbol
+0, and should be changed between slots. The interface gives how early a write
+must be taken to count.
 
 Burst checks and discard
 ------------------------
@@ -81,17 +85,45 @@ following makes the slot bad:
 
 A bad slot raises the carrier's sticky error bit in ``ERROR`` and is
 discarded. No further result of it reaches the classifier, so its result bank
-never flips. Residual beats are accepted and dropped up to and including the
-next residual TLAST. The next burst that starts with symbol 0 starts a new slot,
-and a burst with another symbol is dropped the same way. Channel beats are
-accepted and dropped up to the channel TLAST only if the bad slot's channel
-TLAST has not been accepted yet, so a bad slot never eats the next slot's
-channel burst.
+never flips, and nothing of it reaches a later slot. A beat is checked when it
+leaves the carrier's ingest buffer, and the bit shows in ``ERROR`` 4 cycles
+after the pins took the beat when the buffer is empty. Behind a backlog it
+shows later. The buffer's eight beats leave at one every four cycles in
+symbols 4 to 13, and behind a symbol-4 wait the bit shows only after the wait
+ends.
 
-Channel beats are accepted from the first beat of the slot's symbol 3 residual
-burst until the slot's channel TLAST. Outside that window the channel TREADY is
-low. A carrier whose channel burst never comes waits in symbol 4 until it comes
-or the carrier is reset.
+Residual beats of a bad slot are accepted and dropped up to and including the
+next residual TLAST. A bad beat that carries TLAST ends the drop itself. After
+that, the next burst that starts with symbol 0 starts a new slot, and a burst
+with another symbol is dropped the same way without raising the error bit
+again. After a completed slot or a reset, a burst that does not start with
+symbol 0 is a bad slot.
+
+Each slot has one channel window, which holds the slot's channel burst. It
+opens at the first beat of the slot's symbol 3 residual burst and closes at
+the channel TLAST. Outside it the channel TREADY is low, so a burst offered
+early waits. In a slot that runs, the window keeps the channel beats. In a
+slot that is dropped, the window opens at the first beat of its symbol 3
+residual burst all the same (a burst that starts with TUSER 3, or the slot's
+symbol 3 position if that beat is the bad one), and the channel beats are
+accepted and dropped up to the channel TLAST without raising the error bit. A
+window whose TLAST has been accepted stays closed for the rest of the slot. A
+burst that starts with symbol 0, good or bad, and a completed slot close the
+window, so a drop whose TLAST never comes ends there. A change of TUSER
+without a TLAST also counts as the start of a burst for this rule. A bad slot
+therefore never eats the next slot's channel burst, and the next slot never
+takes the bad slot's.
+
+A source that finds a slot bad may go on sending it, residual and channel,
+and the carrier drops both. It may also stop and start the next slot with
+symbol 0, but then it must not send the bad slot's channel burst unless it
+has sent that slot's symbol 3 residual burst. After a channel burst that
+lacks its TLAST, the next slot's channel burst must not be offered before
+that slot's symbol 1 residual burst, since the drop runs until the next slot's
+symbol 0 leaves the ingest buffer.
+
+A carrier whose channel burst never comes waits in symbol 4 until it comes or
+the carrier is reset.
 
 Arithmetic
 ----------
@@ -552,8 +584,10 @@ Result bank ``2c + s`` holds carrier c's results. Each carrier has a read-side
 bit, and the classifier always writes the other bank. Each bank has a filled
 flag and the PRG count of the slot that filled it. Writing the word with the
 last flag flips the read side, and sets the new read bank's filled flag and
-count. ``rst_n`` and a carrier's disable clear both of its filled flags. A
-discarded slot flips nothing.
+count. The flip comes at most 260 cycles after the pins take the slot's last
+residual beat, with all four carriers' results meeting at the classifier. ``rst_n`` and a carrier's disable clear both of its filled flags.
+A disable keeps the carrier's read side, and ``rst_n`` clears it. A discarded
+slot flips nothing.
 
 Clocks
 ------
@@ -635,19 +669,19 @@ because ``axi_clk`` leaves them 1,882 - 750 = 1,132 ps.
    * - the four partitions (carrier gates)
      - ``gate_q``, through a copy clocked from the top's delay line
      - register
-   * - classifier queue entries (16 of 112)
+   * - classifier queue entries (16 of 113)
      - ``entry_write_q``
      - register
-   * - classifier job register (114)
+   * - classifier job register (115)
      - ``grant_valid_q``
      - register
-   * - preparation stage (245)
+   * - preparation stage (246)
      - ``job_valid_q`` and not ``prep_valid_q``
      - one gate
-   * - alignment stage (211)
+   * - alignment stage (212)
      - ``prep_valid_q`` and not ``align_valid_q``
      - one gate
-   * - divisors and lane registers (2 of 117)
+   * - divisors and lane registers (2 of 181)
      - ``lane_load_q``
      - register
    * - partial remainders and dividends (2 of 65, 2 of 34)
@@ -669,11 +703,20 @@ because ``axi_clk`` leaves them 1,882 - 750 = 1,132 ps.
    * - lookup read address (8)
      - ``request_valid_q``
      - register
-   * - partition port registers ``mom_data_q`` (4 of 112)
+   * - partition port registers ``mom_data_q`` (4 of 113)
      - the partition's ``mom_valid``
      - partition's output register
-   * - configuration copies (41)
+   * - configuration copies (105)
      - ``config_load``
+     - register
+   * - configuration snapshots of the carriers (4 of 78)
+     - ``snapshot_load_q``
+     - register
+   * - kappa thresholds of the slot tags (8 of 64)
+     - ``slot_mark_q``
+     - register
+   * - first-beat tracking and start marks of the carriers (4 of 6)
+     - ``gate_q`` of the carrier (``carrier_awake``)
      - register
    * - AXI4-Lite write address, write data, read address (12, 32, 12)
      - VALID and READY
@@ -691,15 +734,18 @@ Resets
    * - ``rst_n``
      - 4 ``clk`` cycles
      - Clears the partitions, the classifier, the lookup pipeline and the
-       result-bank flags. The stream TREADYs and ``lu_ready`` are low from the
-       third ``clk`` edge after ``rst_n`` falls until the carriers' own
-       resets end. The register file keeps its contents, and its status
-       fields read their reset values.
+       result-bank flags. The stream TREADYs are low from the third ``clk``
+       edge after ``rst_n`` falls until the carriers' own resets end.
+       ``lu_ready`` is low while the core reset is active, from the third
+       ``clk`` edge that samples ``rst_n`` low to the third that samples it
+       high. The register file keeps its settings, and ``ERROR`` and
+       ``SLOT_COUNT`` are cleared.
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - Clears the register file, so every carrier enable falls and every
-       carrier is reset and then put to sleep. AXI4-Lite READY and VALID
-       outputs are low while it is asserted.
+     - Clears the register file, ``ERROR`` included, so every carrier enable
+       falls and every carrier is reset and then put to sleep.
+       ``SLOT_COUNT`` keeps its value. AXI4-Lite READY and VALID outputs are
+       low while it is asserted.
 
 Each reset is taken in through a two-flop synchronizer in its own clock and
 asserts asynchronously to it, so its minimum length covers the synchronizer.
@@ -725,8 +771,12 @@ The top raises ``pwr_sleep_req``. The partition, if still idle, raises
 closes the carrier gate from its own register of the acknowledge, so both
 TREADYs are low before the gate closes. A TVALID on either stream, seen at the top's pins, opens the gate and
 drops ``pwr_sleep_req``. The partition drops ``pwr_sleep_ack`` and raises its
-TREADYs again. A TVALID that arrives during the handshake cancels it. A
-sleeping carrier keeps its state.
+TREADYs again. A beat offered to a sleeping carrier is taken at the fourth
+``clk`` edge after the first edge that samples its TVALID, unless something
+else holds it off. A TVALID that
+arrives during the handshake cancels it. A sleeping carrier keeps its state.
+With no traffic, a carrier falls asleep 21 cycles after the strobe of its last
+result.
 
 Power
 -----
@@ -754,8 +804,9 @@ the north, and each takes its carrier's streams on its own west edge, where
 the top's ``ccC_*`` pins sit at the partition's rows. The shared logic and the
 eight result banks sit in a strip on the east edge, the banks in a column at
 mid-height with their pins facing west, and the lookup port, ``clk`` and
-``rst_n`` on the east edge beside them. AXI4-Lite enters on the north edge and
-scan on the south edge.
+``rst_n`` on the east edge beside them. AXI4-Lite, every ``scan_in`` and
+``scan_out[8]`` enter on the north edge, and ``scan_en`` with ``scan_out[0]``
+to ``scan_out[7]`` on the south edge.
 
 Inside a partition the three 256x128 SRAMs stand upright in a row on the
 south edge near the east end, pins facing west towards the projection array,

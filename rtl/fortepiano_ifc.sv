@@ -231,21 +231,17 @@ module fortepiano_ifc (
   // Partition port registers
   // The classifier's queue writes are registered a cycle ahead, so it also
   // takes what mom_valid_q will hold next. Bit 113 of mom_data marks a slot
-  // start with the slot's tag in bit 112, and the mark is kept per tag.
+  // start with the slot's tag in bit 112, and the mark is kept per tag beside
+  // the snapshots.
   assign mom_valid_next = partition_mom_valid & {4{core_rst_n}};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       mom_valid_q <= '0;
-      slot_mark_q <= '0;
       error_q <= '0;
       slot_done_q <= '0;
     end else begin
       mom_valid_q <= partition_mom_valid;
-      for (int c = 0; c < 4; c++) begin
-        slot_mark_q[c][0] <= partition_mom_data[c][113] && !partition_mom_data[c][112];
-        slot_mark_q[c][1] <= partition_mom_data[c][113] && partition_mom_data[c][112];
-      end
       error_q <= partition_error;
       slot_done_q <= partition_slot_done;
     end
@@ -305,21 +301,31 @@ module fortepiano_ifc (
   for (genvar c = 0; c < 4; c++) begin : gen_snapshot
     assign res_burst_first[c] = res_take_q[c] ? res_last_q[c] : res_after_last_q[c];
 
+    // These registers follow the carrier's own clock gate, since nothing is
+    // taken at the pins or sent by the partition while it is closed, and they
+    // would otherwise clock in every idle cycle.
     always_ff @(posedge clk) begin
-      res_last_q[c] <= res_tlast[c];
+      if (carrier_awake[c]) begin
+        res_last_q[c] <= res_tlast[c];
+      end
     end
 
     always_ff @(posedge clk) begin
-      if (!carrier_rst_n[c]) begin
-        res_take_q[c] <= 1'b0;
-        res_after_last_q[c] <= 1'b1;
-        snapshot_load_q[c] <= 1'b0;
-      end else begin
-        res_take_q[c] <= res_take[c];
-        if (res_take_q[c]) begin
-          res_after_last_q[c] <= res_last_q[c];
+      if (carrier_awake[c]) begin
+        if (!carrier_rst_n[c]) begin
+          res_take_q[c] <= 1'b0;
+          res_after_last_q[c] <= 1'b1;
+          snapshot_load_q[c] <= 1'b0;
+          slot_mark_q[c] <= '0;
+        end else begin
+          res_take_q[c] <= res_take[c];
+          if (res_take_q[c]) begin
+            res_after_last_q[c] <= res_last_q[c];
+          end
+          snapshot_load_q[c] <= res_take[c] && res_tuser[c] == 4'd0 && res_burst_first[c];
+          slot_mark_q[c][0] <= partition_mom_data[c][113] && !partition_mom_data[c][112];
+          slot_mark_q[c][1] <= partition_mom_data[c][113] && partition_mom_data[c][112];
         end
-        snapshot_load_q[c] <= res_take[c] && res_tuser[c] == 4'd0 && res_burst_first[c];
       end
     end
 

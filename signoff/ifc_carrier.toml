@@ -20,12 +20,6 @@ sdc = ["sdc/ifc_carrier.sdc"]
 name = "shift"
 sdc = ["sdc/ifc_carrier.sdc"]
 
-# The top two bits of the moment word are zero by the interface's packing.
-[[allow]]
-what = "constant_output"
-names = ["mom_data[112]", "mom_data[113]"]
-reason = "bits 113:112 of mom_data are defined as zero in the interface's packing of the moment word"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]

@@ -49,7 +49,7 @@ module fortepiano_ifc_tb;
   // CONFIG_LEAD cycles or more before the first beat of symbol 0 counts for that slot, and one taken
   // CONFIG_LATE cycles after it never does. CONFIG_LEAD must match the lead that the interface gives
   // for a configuration write.
-  localparam int CONFIG_LEAD = 64;
+  localparam int CONFIG_LEAD = 3;
   localparam int CONFIG_LATE = 10;
 
   // A slot whose source takes no beat for this long is stuck
