@@ -648,17 +648,18 @@ Case 4 times configuration writes against the edge at which the pins take a
 slot's first beat of symbol 0. The bench takes the handshake edge of the
 AXI4-Lite write from the ports and fails a run whose write misses its planned
 edges. A write taken 10 to 12 cycles after the first beat must not count for
-that slot, and a write taken 64 cycles or more before it must count. The
+that slot, and a write taken ``CONFIG_LEAD`` (3) cycles or more before it
+must count. The early writes are aimed at that lead and are taken 4 cycles
+before the first beat, the nearest that the ``axi_clk`` edges allow. The
 slot before the late write has its channel burst after symbol 3, so its
 symbol 4 waits and the ingest buffer still holds a backlog when the next
-slot's first beat is taken. The lead of 64 cycles is ``CONFIG_LEAD`` in the
-testbench and must match the lead that the interface gives for a
-configuration write.
+slot's first beat is taken. ``CONFIG_LEAD`` matches the lead that the
+interface gives for a configuration write.
 
 * ``CARRIER_CFG0`` from 1 to 2 PRGs 10 cycles after slot 1's first beat.
   Slot 1 must complete at 1 PRG with no error, slot 2 at 2 PRGs, and slot 3
-  at 1 PRG after a write back to 1 PRG taken well ahead of it.
-* ``RANK2_THRESHOLD`` to 0 well ahead of carrier 1's slot 1, and back to 8
+  at 1 PRG after a write back to 1 PRG taken 4 cycles ahead of its first beat.
+* ``RANK2_THRESHOLD`` to 0 4 cycles ahead of the first beat of carrier 1's slot 1, and back to 8
   10 cycles after slot 3's first beat. Slots 1 to 3 must match
   ``rank2_zero`` and slots 0 and 4 ``small_counts``.
 

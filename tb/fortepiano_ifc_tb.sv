@@ -2288,7 +2288,7 @@ module fortepiano_ifc_tb;
     while (!(slots_sent(c) == slot - 1 && source_sending(c) && symbol_now_of(c) == 12))
       @(negedge clk);
     vectors = 24 * sent_prg_count(c, slot - 1) - ((half_last[c] != 0) ? 12 : 0);
-    delay = 4 * (2 * vectors - 1) - CONFIG_LEAD - 24;
+    delay = 4 * (2 * vectors - 1) - CONFIG_LEAD + 3;
     wait_cycles((delay > 0) ? delay : 0);
     axi_held = 1;
     while (u_axil.busy)

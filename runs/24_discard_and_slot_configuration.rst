@@ -1,0 +1,118 @@
+Discard recovery, per-slot configuration and the top's floorplan check
+======================================================================
+
+Four faults of the RTL and one of the flow, mended in one change of RTL and
+flow and laid out once. The partition was rebuilt from synthesis on the new
+RTL. The top was not rebuilt in this run, so its figures in the README still
+come from the layout of 41a4348 on the RTL before the change.
+
+Channel bursts after a discard
+------------------------------
+
+The channel buffer armed a drop up to the next channel TLAST on every discard
+unless the slot's own TLAST had been taken since the last ``slot_start``.
+``slot_start`` also came for a starting beat that was itself bad, and bursts
+dropped after a discard raised nothing. So a drop was armed for a burst that
+never came or had been taken before a reset (the next slot's burst was eaten
+and the carrier hung in symbol 4), none was armed for a dropped slot that
+never had a start (the next slot took its H and every later slot ran one H
+behind, with no error), and a drop ended at whatever TLAST came next.
+
+The fix ties each slot's channel burst to its residual stream. The slot
+controller marks three points: ``window_new`` at every burst that starts
+with symbol 0, good or bad, and at every completed slot; ``window_take`` at
+the first beat of a running slot's symbol 3; ``window_drop`` at the first beat
+of a dropped slot's symbol 3 burst (a burst that starts with TUSER 3 outside a
+running slot, or the bad beat at the symbol 3 position). A burst starts after
+a TLAST or where TUSER changes. The channel buffer keeps one window a slot,
+closed, taking or dropping, and marks each beat let in by a dropping window so
+that it is dropped whatever the window does next. ``slot_start`` now comes
+only for a good starting beat.
+
+A discard in symbol 3
+---------------------
+
+The moment unit saw only discards in symbols 4 to 13. After a discard in
+symbol 3 it kept the preload armed at the bad slot's start and read the bad
+slot's PRG 0 moment word once it was written. The next slot's start cleared
+the target but not the word, so that slot's first vector of symbol 4 ran on
+the stale word. The unit now also takes every discard, and on one in symbols
+0 to 3 it clears the PRG 0 target, the count of written words and a word read
+or being read, while a word already claimed (the slot before's last PRG) is
+left to finish. The projection already flushed on every discard.
+
+Configuration latched at the pins
+---------------------------------
+
+``KAPPA_THRESHOLD`` went to the classifier live, and the partition latched
+``prg_count``, ``half_last`` and ``RANK2_THRESHOLD`` when its controller took
+the first beat of symbol 0 from the ingest buffer, up to 21 cycles behind the
+pins. The top now takes a snapshot of each carrier's configuration and the
+kappa thresholds when its pins take a beat with TUSER 0 that follows a TLAST
+or the carrier's reset, and feeds the partition from the snapshot. One
+snapshot suffices, because a good slot holds no other such beat within the
+few beats between the pins and the controller. The partition gives each
+started slot a one-bit tag and sends a start mark and the tags in
+``mom_data[113:112]``, which were zero before; the top loads the snapshot's
+thresholds into the tag's register at the mark, and each classifier lane
+takes its result's thresholds when it loads. A write counts for a slot when
+its handshake completes at least 3 ``clk`` cycles before the pins take the
+first beat. Worked through the queues, a result reaches its lane at most 183
+cycles after it leaves the partition (201 to the compare, all four queues
+full), against at least 480 cycles before its tag can be loaded again. The
+new top registers that load every cycle follow the carrier's gate enable, so
+they add no clock load at idle.
+
+Bench
+-----
+
+The cases sit in existing runs (the bench may have twelve at most):
+``errors`` holds the discard cases on carrier 0 at one PRG, ``late_channel``
+the discard in symbol 3 on all four carriers, ``registers`` the kappa write in
+symbol 10 and the writes timed against the first beat, and ``one_carrier`` a
+kappa write in symbol 10 of its 137-PRG slot. The stream sources keep a
+channel burst that is not taken on offer, with the next slot's burst behind
+it; before, the source replaced it without a handshake, which hid the cases
+where the next slot took the bad slot's H. On the RTL before the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Case
+     - Run
+     - First message
+   * - channel beats without TLAST
+     - ``errors``
+     - ``case 1a, slot 2: carrier 0 stuck in symbol 4, no beat taken for 1000 cycles``
+   * - one-beat bad burst, no channel
+     - ``errors``
+     - ``case 1b, slot 4: carrier 0 stuck in symbol 4, ...``
+   * - TLAST missing at the end of symbol 13
+     - ``errors``
+     - ``case 1c, slot 8: lookup carrier 0 PRG 0 returned 30164abb1, expected 2f0e4de2c``
+   * - first beat with TUSER 1
+     - ``errors``
+     - ``case 1d: 4 channel beats of carrier 0 never taken``
+   * - ``rst_n`` in symbol 6
+     - ``errors``
+     - ``case 1e, slot 15: carrier 0 stuck in symbol 4, ...``
+   * - short first burst after an enable
+     - ``errors``
+     - ``case 1f, slot 17: carrier 0 stuck in symbol 4, ...``
+   * - discard in symbol 3
+     - ``late_channel``
+     - ``case 2, slot 3: lookup carrier 0 PRG 0 returned 24ae71e23, expected 24ae77720``
+   * - kappa written in symbol 10
+     - ``registers``
+     - ``case 3, slot 0: lookup carrier 0 PRG 0 returned 233e61d2c, expected 2f3e61d2c``
+   * - ``CARRIER_CFG0`` 11 cycles after the first beat
+     - ``registers``
+     - ``case 4, CARRIER_CFG0, slot 1: ERROR 01, so the slot was found bad``
+   * - ``RANK2_THRESHOLD`` 10 cycles after the first beat
+     - ``registers``
+     - ``case 4, RANK2_THRESHOLD, slot 3: lookup carrier 1 PRG 0 returned 244e75ea0, expected 272e6dea0``
+
+The error after the channel TLAST (review row S2) passed before and after. On
+the new RTL all twelve runs pass, 34 s together on an idle machine and 42 s
+beside a detailed route, against the 40 s that sign-off allows the bench.
