@@ -500,7 +500,9 @@ the rows of the design review that the run covers.
      -
    * - one_carrier
      - ``one_carrier``
-     - carrier 0 at full load while the others sleep
+     - carrier 0 at full load while the others sleep, with both
+       ``KAPPA_THRESHOLD`` registers written to zero in symbol 10, which the
+       slot must not see
      -
    * - resets
      - ``small_counts``
