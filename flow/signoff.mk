@@ -1,6 +1,7 @@
 # Sign-off of both levels from a clean checkout: GDS of each, the signoff
 # command at each level, and the project's own checks on the final databases.
-# make -k signoff runs every check even when an earlier one fails.
+# The checks are chained to run one at a time, so under make -k a failed check
+# also skips those chained after it. Each has its own target for a rerun.
 
 .PHONY: signoff signoff-layout signoff-carrier signoff-top signoff-floorplan \
 	signoff-level-figures signoff-power-ratios signoff-summed-drop signoff-flat-timing \
