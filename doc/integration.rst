@@ -635,7 +635,9 @@ follows its functional enable in capture.
      - ``clk``
      - ``scan_in[i]`` on the north edge, chain i of carriers 0, 1, 2 and 3,
        then band i of the top's own ``clk`` flops from the south, to
-       ``scan_out[i]`` on the south edge
+       ``scan_out[i]`` on the south edge; chains 1 to 7 enter their band
+       through one flop of band 0 beside carrier 3's lockup latch, so that
+       the latch's half-cycle path is short
      - 1,702 to 1,703 flops in each partition (700e9df), 7,291 to 7,295
        in all on the top of 41a4348
    * - 8

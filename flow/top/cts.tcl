@@ -460,6 +460,28 @@ proc gate_registers {gate} {
   return $registers
 }
 
+# The chains toggle on every edge of their clock, and ahead of a gate or
+# above a free register they go on toggling when every carrier sleeps: on the
+# final top of 55ef61f, 340 of the 636 BUFx4 of the chains toggled in the
+# idle load and took 0.93 mW of the top's 2.25 mW of clock power there. A
+# buffer that drives one input of the chain or a gate's clock pin is
+# therefore a BUFx2, and only the one that drives the registers stays a BUFx4.
+set chain_cell BUFx2_ASAP7_75t_$flavour
+proc chain_member {inst} {
+  if {$inst eq "NULL" || ![string match clkbuf_balance_* [$inst getName]]} {
+    return
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 1} {
+    $inst swapMaster [[ord::get_db] findMaster $::chain_cell]
+  }
+}
+
 proc balance_registers {window rounds} {
   set block [ord::get_db_block]
   set registers {}
@@ -534,7 +556,7 @@ proc balance_registers {window rounds} {
         set pin [pin_of [$gate findITerm CLK]]
         lassign [$gate getLocation] x y
         for {set i 0} {$i < max(1, min(6, int($deficit / 30.0)))} {incr i} {
-          insert_buffer -buffer_cell $::delay_cell -load_pins $pin \
+          insert_buffer -buffer_cell $::chain_cell -load_pins $pin \
             -buffer_name clkbuf_balance_$count -net_name clkbuf_balance_net_$count
           set buffer [driver_of [[$gate findITerm CLK] getNet]]
           $buffer setLocation $x $y
@@ -563,11 +585,13 @@ proc balance_registers {window rounds} {
         set x [expr {$x / [llength $group]}]
         set y [expr {$y / [llength $group]}]
         for {set i 0} {$i < $buffers} {incr i} {
+          set above [driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
           insert_buffer -buffer_cell $::delay_cell -load_pins $pins \
             -buffer_name clkbuf_balance_$count -net_name clkbuf_balance_net_$count
           set buffer [driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
           $buffer setLocation $x $y
           $buffer setPlacementStatus PLACED
+          chain_member $above
           incr count
         }
         incr early_total [llength $group]
@@ -948,6 +972,30 @@ read_constraints sdc/fortepiano_ifc.sdc
 split_wide_leaves BUFx8_ASAP7_75t_$flavour 35 25 leafsplit
 detailed_placement
 split_wide_leaves BUFx8_ASAP7_75t_$flavour 35 25 legalsplit
+
+# Chain buffers that the cuts loaded
+# A chain buffer built as a BUFx2 for one load can take the cuts' new buffers
+# on its net. On the first build with BUFx2 chains three did, one of them
+# with four loads and 91.5 ps of slew at SS; it clocked lu_ready 160 ps after
+# the register behind it, and that path left the ECO 22 ps short. Such a
+# buffer goes back to a BUFx4.
+set restored 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_balance_* [$inst getName]] || [[$inst getMaster] getName] ne $chain_cell} {
+    continue
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 1} {
+    $inst swapMaster [[ord::get_db] findMaster $delay_cell]
+    incr restored
+  }
+}
+puts "chain buffers with more than one load, back to $delay_cell: $restored"
 detailed_placement
 estimate_parasitics -placement
 

@@ -176,13 +176,18 @@ proc group_order {members start_y} {
 # scan wire alone overflowed the strip's vertical tracks at global route.
 # Within a band the chain keeps to one clock net as long as it can, since the
 # tree leaves groups behind different clock gates up to 230 ps apart.
-proc band_order {flops count start_y} {
+proc band_order {flops count start_y {first_extra 0}} {
   set flops [lsort -real -index 2 $flops]
   set total [llength $flops]
   set start 0
   set bands {}
   for {set band 0} {$band < $count} {incr band} {
     set size [expr {$total / $count + ($band < $total % $count)}]
+    if {$band == 0} {
+      incr size $first_extra
+    } elseif {$band <= $first_extra} {
+      incr size -1
+    }
     set members [lrange $flops $start [expr {$start + $size - 1}]]
     set order [group_order $members $start_y]
 
@@ -278,9 +283,49 @@ if {!$check_only} {
   # scan_out pin, both at the south edge. Chain 8 takes every axi_clk flop
   # and has both its pins at the north edge.
   set south_edge [[$block getCoreArea] yMin]
+  set bands [band_order $core_flops $core_chains $south_edge [expr {$core_chains - 1}]]
+
+  # First flops
+  # The latch opens on the falling edge, so its path to the next flop has half
+  # a period in func. Chain 7 ran from the latch at the south edge straight to
+  # its band, 400 um north, through 14 repeaters, and kept 1.6 ps on the
+  # routed top of 41a4348. Each chain from 1 to 7 therefore starts on the
+  # flop of band 0 nearest its latch, not a synchronizer's first stage nor the
+  # band's last, and takes the long wire on that flop's full period. Band 0
+  # is cut that many flops longer, so every chain keeps its length.
+  set first_band [lindex $bands 0]
+  for {set index 1} {$index < $core_chains} {incr index} {
+    set latch [$block findInst "scan_lockup_[lindex $partitions end]_$index"]
+    if {$latch eq "NULL"} {
+      fail "no lockup latch behind [lindex $partitions end] for chain $index"
+    }
+    set latch_point [pin_point $latch]
+    set best -1
+    set best_distance 0
+    set last [expr {[llength $first_band] - 1}]
+    for {set position 0} {$position < $last} {incr position} {
+      set flop [lindex $first_band $position]
+      if {[is_first_stage [lindex $flop 0]]} continue
+      set flop_distance [distance $latch_point [lrange $flop 1 2]]
+      if {$best < 0 || $flop_distance < $best_distance} {
+        set best $position
+        set best_distance $flop_distance
+      }
+    }
+    if {$best < 0} {
+      fail "band 0 has no flop left to start chain $index"
+    }
+    set first [lindex $first_band $best]
+    set first_band [lreplace $first_band $best $best]
+    lset bands $index [linsert [lindex $bands $index] 0 $first]
+    puts [format "chain %d starts on %s, %.1f um from its latch" $index [[lindex $first 0] getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+  lset bands 0 $first_band
+
   set order {}
   set index 0
-  foreach band [band_order $core_flops $core_chains $south_edge] {
+  foreach band $bands {
     dict set order $index [list [dict get $lockup_nets $index] $band]
     incr index
   }
