@@ -181,16 +181,21 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
 	  > $(TOP)/logs/8_eco_rerouted.log 2>&1 || { tail -n 20 $(TOP)/logs/8_eco_rerouted.log; exit 1; }; }
 
 # Clock ECO: splits the slow clock nets and delays the early port registers,
-# then mends the timing that this moves with the ECO's own passes. The second
-# pass reads the first one's routed database with its parasitics.
+# in a second round only if the first leaves slow clock pins, then mends the
+# timing that this moves with the ECO's own passes. The second pass reads the
+# first one's routed database with its parasitics.
 $(TOP)/8_clock.stamp: $(TOP)/8_eco.odb flow/top/clock_eco.tcl flow/clock_balance.tcl \
 		$(TOP_VIEWS) $(TOP_COMMON) FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)" --set eco_threads=$(ECO_THREADS)
 
 $(TOP)/8_clock.odb: $(TOP)/8_clock.stamp
 	@echo "fortepiano_ifc: clock eco"
-	@$(TOP_ENV) THREADS=$(ECO_THREADS) openroad -no_init -exit -threads $(ECO_THREADS) flow/top/clock_eco.tcl \
-	  > $(TOP)/logs/8_clock.log 2>&1 || { tail -n 20 $(TOP)/logs/8_clock.log; exit 1; }
+	@rm -f $@
+	@$(TOP_ENV) THREADS=$(ECO_THREADS) CLOCK_ROUND=1 openroad -no_init -exit -threads $(ECO_THREADS) \
+	  flow/top/clock_eco.tcl > $(TOP)/logs/8_clock.log 2>&1 || { tail -n 20 $(TOP)/logs/8_clock.log; exit 1; }
+	@[ -f $@ ] || { echo "fortepiano_ifc: clock eco, second round"; \
+	  $(TOP_ENV) THREADS=$(ECO_THREADS) CLOCK_ROUND=2 openroad -no_init -exit -threads $(ECO_THREADS) \
+	  flow/top/clock_eco.tcl > $(TOP)/logs/8_clock_round2.log 2>&1 || { tail -n 20 $(TOP)/logs/8_clock_round2.log; exit 1; }; }
 
 $(TOP)/8_clock_eco.stamp: $(TOP)/8_clock.odb flow/top/clock_eco_timing.tcl flow/top/clock_eco_flavour.tcl flow/top/clock_eco_slew.tcl \
 		flow/eco.tcl $(TOP_VIEWS) $(TOP_COMMON) FORCE | $(TOP)/logs

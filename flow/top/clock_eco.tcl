@@ -16,17 +16,30 @@ source flow/config.tcl
 set ::env(SIGNOFF_MODE) merged
 set ::clock_tree_built 1
 
+# A split moves the wires of its net, and on the build of 0d59f8c the sinks
+# left on a split net came out slow once it was routed again. So the stage
+# runs in two rounds (CLOCK_ROUND 1 and 2), and the second, which top.mk runs
+# only when the first leaves slow pins, starts from the first's routed and
+# extracted database.
+set round [expr {[info exists ::env(CLOCK_ROUND)] ? $::env(CLOCK_ROUND) : 1}]
+if {$round ni {1 2}} {
+  fail "CLOCK_ROUND must be 1 or 2"
+}
 set view_dir $build_dir/partition
 set_thread_count $threads
 read_corner_libraries [dict create SS $view_dir/ifc_carrier_ss.lib FF $view_dir/ifc_carrier_ff.lib]
-read_db $build_dir/8_eco.odb
+if {$round == 1} {
+  read_db $build_dir/8_eco.odb
+} else {
+  read_db $build_dir/8_clock_round1.odb
+}
 set_dont_use $repair_dont_use
 read_constraints sdc/fortepiano_ifc.sdc
 set_parasitic_model
 set_global_routing_layer_adjustment M5-M7 0.15
 
 set block [ord::get_db_block]
-set summary [open [report_file clock_eco_summary.txt] w]
+set summary [open [report_file clock_eco_summary_$round.txt] w]
 proc note {line} {
   puts $::summary $line
   flush $::summary
@@ -130,11 +143,15 @@ proc port_line {label} {
   return [format "%s port registers from %.1f to %+.1f ps of their clock's mean at SS" $label $early $late]
 }
 
-read_parasitics $build_dir/8_eco.spef
-note [timing_line "ECO database:"]
-note [format "ECO database: %d clock pins over %.0f ps at SS, worst %.1f ps" \
-  [llength [slow_clock_pins]] $clock_slew_limit [worst_clock_slew]]
-note [port_line "ECO database:"]
+if {$round == 1} {
+  read_parasitics $build_dir/8_eco.spef
+} else {
+  read_parasitics $build_dir/8_clock_round1.spef
+}
+note [timing_line "round $round, start:"]
+note [format "round %d, start: %d clock pins over %.0f ps at SS, worst %.1f ps" \
+  $round [llength [slow_clock_pins]] $clock_slew_limit [worst_clock_slew]]
+note [port_line "round $round, start:"]
 
 # Placement before the edits
 proc footprint {inst} {
@@ -142,6 +159,75 @@ proc footprint {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} $name {} name
   return $name
 }
+set dbu [$block getDbUnitsPerMicron]
+
+# Location of a clock pin in um. A macro's pin can lie far from the macro's
+# origin, so its own shape is used.
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock] && ![catch {$iterm getBBox} box]} {
+    return [list [expr {double([$box xCenter]) / $::dbu}] [expr {double([$box yCenter]) / $::dbu}]]
+  }
+  set box [$inst getBBox]
+  return [list [expr {double([$box xCenter]) / $::dbu}] [expr {double([$box yCenter]) / $::dbu}]]
+}
+
+# Slow sinks of a net in groups of neighbours
+# A single buffer at the centre of sinks spread over a net, as the first
+# version of this stage placed, left bank 0's clock pin and three flops 89 ps
+# slow on 0d59f8c, behind a buffer between them. A macro's pin gets a buffer
+# of its own, and other sinks are grouped within cluster_radius of the first
+# sink of their group.
+set cluster_radius 12.0
+proc sink_groups {pins} {
+  set groups {}
+  set rest {}
+  foreach pin $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend groups [list $pin]
+    } else {
+      lappend rest [list $pin [pin_location $pin]]
+    }
+  }
+  while {[llength $rest] > 0} {
+    lassign [lindex $rest 0] seed_pin seed_location
+    lassign $seed_location sx sy
+    set group {}
+    set left {}
+    foreach entry $rest {
+      lassign $entry pin location
+      lassign $location px py
+      if {abs($px - $sx) + abs($py - $sy) <= $::cluster_radius} {
+        lappend group $pin
+      } else {
+        lappend left $entry
+      }
+    }
+    lappend groups $group
+    set rest $left
+  }
+  return $groups
+}
+
+proc destroy_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+set splits 0
+set delays 0
+set slow_pins [slow_clock_pins]
 remove_fillers
 global_route -start_incremental
 set placed_before [dict create]
@@ -150,51 +236,52 @@ foreach inst [$block getInsts] {
 }
 
 # Slow nets
-# The slow sinks of a net move behind one BUFx8 at their centre, so the long
-# wire drives a single input.
-set dbu [$block getDbUnitsPerMicron]
+# Each group of slow sinks moves behind one BUFx8 at its centre, so the
+# long wire drives a single input.
 set slow_nets [dict create]
-foreach pin [slow_clock_pins] {
+foreach pin $slow_pins {
   dict lappend slow_nets [get_full_name [get_nets -of_objects $pin]] $pin
 }
-set splits 0
 dict for {net_name pins} $slow_nets {
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
+  foreach group [sink_groups $pins] {
+    set x 0.0
+    set y 0.0
+    foreach pin $group {
+      lassign [pin_location $pin] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set count [llength $group]
+    set location [list [expr {$x / $count}] [expr {$y / $count}]]
+    insert_buffer -buffer_cell $split_cell -net [get_nets $net_name] -load_pins $group -location $location \
+      -buffer_name clock_split_${round}_$splits -net_name clock_split_net_${round}_$splits
+    note [format "round %d split: %s, %d sinks behind clock_split_%d_%d at (%.1f, %.1f) um" \
+      $round $net_name $count $round $splits {*}$location]
+    incr splits
   }
-  set count [llength $pins]
-  set location [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
-  insert_buffer -buffer_cell $split_cell -net [get_nets $net_name] -load_pins $pins -location $location \
-    -buffer_name clock_split_$splits -net_name clock_split_net_$splits
-  note [format "split: %s, %d sinks behind clock_split_%d at (%.1f, %.1f) um" $net_name $count $splits {*}$location]
-  incr splits
 }
 
 # Early port registers
 # Each one before the window takes a delay buffer of its own at its clock
 # pin, which moves it about 15 ps later at SS. The new wires have no
-# parasitics until the route, so one round is made.
-set delays 0
-foreach entry [port_offsets] {
-  lassign $entry cell clock offset
-  if {$offset >= -[dict get $port_window $clock]} continue
-  set pin [clock_pin_of $cell]
-  lassign [[sta::sta_to_db_inst $cell] getLocation] px py
-  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
-    -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays
-  note [format "delay: %s at %.1f ps, clock_delay_%d" [get_full_name $cell] $offset $delays]
-  incr delays
+# parasitics until the route, so this is done in the first round only.
+if {$round == 1} {
+  foreach entry [port_offsets] {
+    lassign $entry cell clock offset
+    if {$offset >= -[dict get $port_window $clock]} continue
+    set pin [clock_pin_of $cell]
+    insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [pin_location $pin] -buffer_name clock_delay_$delays -net_name clock_delay_net_$delays
+    note [format "delay: %s at %.1f ps, clock_delay_%d" [get_full_name $cell] $offset $delays]
+    incr delays
+  }
 }
-note [format "edits: %d nets split, %d delay buffers" $splits $delays]
+note [format "round %d edits: %d nets split, %d split buffers and %d delay buffers in all" \
+  $round [dict size $slow_nets] $splits $delays]
 
 # Legalization
 # Unchanged cells are locked, so only the new buffers move.
-stage_time "detailed placement"
+stage_time "round $round detailed placement"
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -217,29 +304,17 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] 1
   }
 }
-proc destroy_wires {names} {
-  set count 0
-  foreach name $names {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-note "route: wires of [destroy_wires [dict keys $touched]] nets destroyed, [dict size $touched] nets to route"
+note "round $round route: wires of [destroy_wires [dict keys $touched]] nets destroyed,\
+  [dict size $touched] nets to route"
 
-stage_time "global route"
+stage_time "round $round global route"
 global_route -end_incremental
 
 # Detailed route
 # As in the ECO, the incremental route gives up after 20 iterations. If it
 # leaves violations, the wires of every net it names are destroyed too and
 # the route runs once more.
-stage_time "detailed route"
+stage_time "round $round detailed route"
 detailed_route -droute_end_iter 20 -output_drc [report_file clock_eco_drc.rpt] -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
@@ -253,34 +328,41 @@ if {$violations > 0} {
   }
   close $stream
   global_route -start_incremental
-  note "detailed route left $violations violations, wires of [destroy_wires [lsort -unique $nets]] named nets destroyed"
+  note "round $round detailed route left $violations violations,\
+    wires of [destroy_wires [lsort -unique $nets]] named nets destroyed"
   global_route -end_incremental
   detailed_route -droute_end_iter 20 -output_drc [report_file clock_eco_drc.rpt] -verbose 1
   set violations [detailed_route_num_drvs]
 }
-note "detailed route: $violations violations"
+note "round $round detailed route: $violations violations"
 
 filler_placement $fill_cells
 global_connect
 
 # The database is written ahead of extraction, which drops the router's
 # patches from it.
-save_stage 8_clock_routed.odb
+save_stage 8_clock_round${round}_routed.odb
 
 # Fresh parasitics and timing
-stage_time "extraction"
+stage_time "round $round extraction"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/8_clock.spef
-read_parasitics $build_dir/8_clock.spef
-note [timing_line "after route, extracted:"]
-note [format "after route, extracted: %d clock pins over %.0f ps at SS, worst %.1f ps" \
-  [llength [slow_clock_pins]] $clock_slew_limit [worst_clock_slew]]
-note [port_line "after route, extracted:"]
+write_spef $build_dir/8_clock_round$round.spef
+read_parasitics $build_dir/8_clock_round$round.spef
+note [timing_line "round $round, extracted:"]
+note [format "round %d, extracted: %d clock pins over %.0f ps at SS, worst %.1f ps" \
+  $round [llength [slow_clock_pins]] $clock_slew_limit [worst_clock_slew]]
+note [port_line "round $round, extracted:"]
 
 close $summary
 if {$violations > 0} {
-  fail "clock ECO: $violations routing violations"
+  fail "clock ECO round $round: $violations routing violations"
 }
-file rename -force $build_dir/8_clock_routed.odb $build_dir/8_clock.odb
+file rename -force $build_dir/8_clock_round${round}_routed.odb $build_dir/8_clock_round$round.odb
+
+# The stage's result is the last round's
+if {$round == 2 || [llength [slow_clock_pins]] == 0} {
+  file copy -force $build_dir/8_clock_round$round.odb $build_dir/8_clock.odb
+  file copy -force $build_dir/8_clock_round$round.spef $build_dir/8_clock.spef
+}
 stage_time done
