@@ -116,3 +116,50 @@ where the next slot took the bad slot's H. On the RTL before the change:
 The error after the channel TLAST (review row S2) passed before and after. On
 the new RTL all twelve runs pass, 34 s together on an idle machine and 42 s
 beside a detailed route, against the 40 s that sign-off allows the bench.
+
+The top's floorplan check
+-------------------------
+
+``scripts/check_floorplan.tcl`` had targets for the top, but only the
+partition's targets ever ran it, and its top targets put every scan pin on
+the south edge, which the floorplan does not. Three more of its top targets
+failed on a real top database: the partitions' west offset (4.0 um allowed,
+the floorplan's 4.32 um of buffer column and row halo measured), the
+utilization (taken over the core less the partitions, channels included,
+34.2%, where the floorplan sizes the strip, 48.1%), and the walk from
+``scan_en`` to the test enables, which stopped after 32 buffers where repair
+had placed up to 34. The pin sides now follow the floorplan, the offset is
+4.32 um, utilization is taken over the strip and the walk follows any number
+of buffers. ``make check-floorplan-top`` runs the check on the top's
+placement, and ``make signoff`` runs it on the final top.
+
+No top layout on the final views existed on the machine, so the check ran on
+a top placed on views written from the partition's clock-tree stage of the
+RTL before this change (``flow/carrier/early_abstract.tcl``, outside the
+committed flow), in 55 minutes at 3 to 4 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Database
+     - Result
+   * - placement (``make check-floorplan-top``)
+     - pass, 48.1% of 12,549 um2, 4,086 scan flops, 48 clock gates
+   * - scan chains, clock tree
+     - pass, 48.1% and 53.7%
+   * - placement with ``scan_in[0]`` moved to the south edge
+     - ``FAIL: pin scan_in[0] is on the south edge, expected north``
+   * - placement with one clock gate's SE tied to its enable
+     - ``FAIL: 1 scan flops or clock gates have SE off scan_en, first _29623_``
+   * - no database
+     - ``check_floorplan: FAIL: cannot read build/fortepiano_ifc/3_place.odb``
+   * - the script before the change, good placement
+     - fails utilization (34.2%), the west offset of every partition, the
+       ``scan_en`` walk (1,187) and 10 scan pin sides
+
+It has not run on a routed or final top, so the M7 limit has not been judged
+on real wires. The check's macro orientations allow R0 and MX where the
+floorplan uses R0 alone, and its 1.0 um halo is smaller than the 2.16 um row
+halos, because the banks stand 2.28 um apart. ``clk`` and ``rst_n`` at
+mid-height and the lookup band are not checked.
