@@ -15,7 +15,7 @@ set_parasitic_model
 source flow/top/bump_pads.tcl
 
 # Supply pins of dont_touch cells
-# global_connect passes over cells marked dont_touch, so the TVALID crossing
+# global_connect passes over cells marked dont_touch, so the stream crossing
 # buffers, which are marked as they are placed, kept their VDD and VSS pins
 # on no net from placement on. Their rails already touch the rows', so only
 # the nets are joined here, with dont_touch lifted for the moment.

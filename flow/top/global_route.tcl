@@ -71,10 +71,11 @@ foreach inst [$block getInsts] {
 puts "bank edges: M2 blocked around $bank_edges banks, M3 along their west edges"
 
 # Stream crossings
-# Each TVALID crosses to its wake tap in one unbuffered wire of about 260 um
-# through the channel below its partition (flow/top/place.tcl). The router
-# put carrier 1's two crossings on M2 there, where such a wire takes about
-# 500 ps, and the others on M6. Nothing else runs along the channels, so
+# Each tapped stream net crosses to its taps in one unbuffered wire of about
+# 260 um through the channel below its partition (flow/top/place.tcl). The
+# router put carrier 1's two TVALID crossings on M2 there, where such a wire
+# takes about 500 ps, and the others on M6. Nothing else runs along the
+# channels, so
 # M2 to M5 are blocked there and in the partitions' unobstructed edge bands
 # (2.137 um), which leaves the crossings M6. The partitions' own pins at
 # their west and east edges stay clear.

@@ -36,17 +36,20 @@ set scan_enable [[[ord::get_db_block] findBTerm scan_en] getNet]
 insert_buffer -buffer_cell $buffer_cell -net [get_nets [$scan_enable getName]] \
   -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 
-# Stream wake taps
+# Stream taps
 # Each carrier's two TVALIDs enter beside its partition's west pins and are
 # ORed with the core reset into a wake tap register, whose loads are all in
-# the strip. No row lies over a partition or in a channel, so every buffer
-# that repair strung on a crossing was legalized to one of its ends, and the
-# clumps cost about 300 ps at the last routed top. The tap and its gate
-# therefore stand in the strip at the channel below their partition, and each
-# TVALID crosses that channel in one wire from a strong buffer at the west
-# mouth. The crossing is kept from repair, which would only buffer it again.
-# They are fixed there through global placement, so that the placer and its
-# timing buffers build the reset and status nets around them.
+# the strip. The residual TVALID, TLAST and TUSER and the partition's
+# residual TREADY also reach the registers that find a slot's first beat for
+# the configuration snapshot. No row lies over a partition or in a channel,
+# so every buffer that repair strung on a crossing was legalized to one of its
+# ends, and the clumps cost about 300 ps at the last routed top. The tap
+# registers and their gates therefore stand in the strip at the channel below
+# their partition, and each tapped net crosses that channel in one wire from
+# a strong buffer at the west mouth. The crossing is kept from repair, which
+# would only buffer it again. They are fixed there through global placement,
+# so that the placer and its timing buffers build the reset and status nets
+# around them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc is_register {inst} {
@@ -75,60 +78,108 @@ set west_x [expr {[[$block getCoreArea] xMin] + round(1.08 * $dbu)}]
 set taps {}
 set crossings {}
 set fixed {}
-foreach port [get_ports {cc*_res_tvalid cc*_chn_tvalid}] {
-  set name [get_full_name $port]
-  set port_net [[$block findBTerm $name] getNet]
+
+# Net of a stream pin beside the partition, and its loads in the strip. An
+# input port has a port buffer of its own, and the partition and the taps hang
+# on that buffer's output. The partition drives its TREADY, and the port's
+# output buffer and the taps hang on that net.
+proc tap_net {name} {
+  set port_net [[$::block findBTerm $name] getNet]
   set port_buffer ""
   foreach iterm [$port_net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] == [string match *_tready $name]} {
       set port_buffer [$iterm getInst]
     }
   }
   if {$port_buffer eq "" || [llength [$port_net getITerms]] != 1} {
     fail "$name has no port buffer of its own"
   }
-  set net [[$port_buffer findITerm Y] getNet]
+  if {[string match *_tready $name]} {
+    return [list [[$port_buffer findITerm A] getNet] $port_buffer]
+  }
+  return [list [[$port_buffer findITerm Y] getNet] $port_buffer]
+}
+
+foreach port [get_ports {cc*_res_tvalid cc*_chn_tvalid cc*_res_tlast cc*_res_tuser* cc*_res_tready}] {
+  set name [get_full_name $port]
+  lassign [tap_net $name] net port_buffer
   set partition ""
   set loads {}
+  set scan_inputs {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set partition [$iterm getInst]
-    } else {
-      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set partition $inst
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend scan_inputs $iterm
+    } elseif {![$iterm isOutputSignal] && $inst ne $port_buffer} {
+      lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
   }
+
+  # A scan flop's SI takes its own D until the chains are stitched, but the
+  # crossing is kept from edits, so a tap flop's SI takes its own output
+  # instead and the stitching finds it on a net it may change.
+  foreach iterm $scan_inputs {
+    set output ""
+    foreach candidate [[$iterm getInst] getITerms] {
+      if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+        set output $candidate
+      }
+    }
+    if {$output eq ""} {
+      fail "[[$iterm getInst] getName] on $name has no output net for its SI"
+    }
+    $iterm disconnect
+    $iterm connect [$output getNet]
+  }
   if {$partition eq "" || ![llength $loads]} {
-    fail "$name does not feed both its partition and a wake tap"
+    fail "$name does not feed both its partition and a tap"
   }
   set box [$partition getBBox]
   set mouth_y [$box yMin]
   set strip_x [expr {[$box xMax] + round(1.5 * $dbu)}]
   set cone [lsort -unique [fanout_cells $net 6]]
+  set cone [lsearch -all -inline -exact -not $cone $port_buffer]
   foreach inst $cone {
+    if {[lsearch -exact $fixed $inst] >= 0} continue
     $inst setLocation $strip_x $mouth_y
     lappend fixed $inst
     if {[is_register $inst]} {
       dict set taps [$inst getName] 1
     }
   }
-  regsub {^cc([0-3])_(res|chn)_tvalid$} $name {tvalid_crossing_\2\1} crossing_name
+  regsub {^cc([0-3])_(res|chn)_(\S+)$} [string map {[ _ ] {}} $name] {stream_crossing_\1_\2_\3} crossing_name
   insert_buffer -buffer_cell $crossing_cell -load_pins $loads \
     -location [list [expr {$west_x / double($dbu)}] [expr {$mouth_y / double($dbu)}]] \
     -buffer_name $crossing_name -net_name ${crossing_name}_net
   set crossing [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
   lappend crossings [$crossing getName]
-  puts "stream wake tap $name: [join [lmap inst $cone {$inst getName}] {, }], crossing [$crossing getName]"
+  puts "stream tap $name: [join [lmap inst $cone {$inst getName}] {, }], crossing [$crossing getName]"
 }
-set taps [dict size $taps]
-if {$taps != 4} {
-  fail "found $taps stream wake registers, expected 4"
+
+# Four wake registers, and per carrier the take, TLAST and snapshot-load
+# registers of the first-beat search
+set tap_names [dict keys $taps]
+set expected {tvalid_q res_take_q res_last_q snapshot_load_q}
+foreach tap $tap_names {
+  if {![regexp {(tvalid_q|res_take_q|res_last_q|snapshot_load_q)\\?\[[0-3]\\?\]} $tap]} {
+    fail "stream tap register $tap is none of $expected"
+  }
 }
+if {[llength $tap_names] != 16} {
+  fail "found [llength $tap_names] stream tap registers, expected 16: [join [lsort $tap_names] {, }]"
+}
+# A TREADY crossing shares its input net with the port's output buffer, which
+# repair may have to buffer, so that crossing buffer is left free to resize
+# and only its wire is kept.
 foreach name $crossings {
   set net [get_nets $name]
   set_dont_touch $net
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-  set_dont_touch $driver
+  if {![string match *_tready_net* $name]} {
+    set_dont_touch $driver
+  }
   lappend fixed [sta::sta_to_db_inst $driver]
 }
 
