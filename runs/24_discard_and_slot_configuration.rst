@@ -163,3 +163,78 @@ on real wires. The check's macro orientations allow R0 and MX where the
 floorplan uses R0 alone, and its 1.0 um halo is smaller than the 2.16 um row
 halos, because the banks stand 2.28 um apart. ``clk`` and ``rst_n`` at
 mid-height and the lookup band are not checked.
+
+Partition layout and sign-off
+-----------------------------
+
+The partition was built by ``make THREADS=8 final-carrier abstract-carrier``
+from synthesis on the RTL of ce2cde0, which is the partition's RTL at 025e40a
+and after. It took 2 h 55 min, the detailed route 2 h 2 min at a peak of
+33.3 GB beside three bench builds and a CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run record 20 (700e9df)
+     - This run
+   * - cells after synthesis (sign-off's size check)
+     - 83,635
+     - 83,413
+   * - setup at SS after the ECO
+     - +5.1 ps
+     - +0.4 ps
+   * - hold at FF (and at SS)
+     - +5.6 ps
+     - +5.2 ps (+17.5 ps)
+   * - utilization, SLVT, flops behind gates
+     - 53.5%, 2.4%, 99.2%
+     - 53.4%, 2.2%, 99.1% (13,515 of 13,634)
+   * - port skew, clock slew at TT
+     - 28.3 ps, 53.7 ps
+     - 22.1 ps, 50.4 ps
+   * - static drop VDD, VSS (limit 0.8%)
+     - 0.428%, 0.459%
+     - 0.31%, 0.35%
+   * - sign-off power at SS (workload, symbol 3)
+     - 27.21 mW
+     - 27.02 mW
+
+The ECO ran at setup -3.1 ps before its passes, recovered flavour on 62,608
+cells and met every target with one flavour fix, so nothing was placed or
+routed again::
+
+   after flavour fixes: SS: setup WNS 0.4 ps, TNS 0.0 ps, hold WNS 17.5 ps, THS 0.0 ps;
+                        FF: setup WNS 230.9 ps, TNS 0.0 ps, hold WNS 5.2 ps, THS 0.0 ps;
+   flavour fixes met every target, so nothing is placed or routed
+
+The whole sign-off run (``signoff run signoff/ifc_carrier.toml -j 6
+--record``, 49 minutes beside the top's flow and CI) ends::
+
+   SIGNOFF OPEN ifc_carrier (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The full draw catches 25 of 30 against 26, with the five survivors of run
+record 20 (11, 13, 15, 28 and 29). The control draw catches 15 of 20 (bar
+14); its new survivor 111 never raises ``moment_discard``. Any discard now
+clears the moment unit's preload, and a discarded slot's tokens drain
+without a result because its PRG's last vector never passes, so it is argued
+equivalent; no proof was run. Coverage reads 100% of lines and 99.9% of
+branches. The allowance for constant outputs on ``mom_data[113:112]`` is
+gone, since those bits now carry the slot tags.
+
+The top
+-------
+
+The top's synthesis on the new RTL gives 20,606 cells (18,023 before). Its
+placement stopped at first on the count of stream wake registers (12 found,
+4 expected), since the snapshot's registers also take the residual TVALID.
+The snapshot's taps of TLAST, TUSER and the partition's TREADY would have met
+the same clumps of repair buffers at the channels' ends that the TVALIDs
+once did, so every tapped net now crosses its channel in one wire from a
+BUFx16f at the west mouth, the wake tap on a crossing of its own, and the
+check counts the 16 known tap registers. Placement then read setup +27.7 ps
+and hold +18.8 ps at SS. The tree stage's repair stopped on a pin swap of a
+gate on a crossing (ODB-0372), so that repair no longer swaps pins. The
+top's rebuild, with the tree and scan stages of 0d59f8c and the reworked
+clock stage, had not finished when this record was written, so the top has
+no figures on this RTL.

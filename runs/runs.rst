@@ -888,3 +888,23 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      -
+   * - :doc:`24_discard_and_slot_configuration`
+     - ifc_carrier
+     - ce2cde0 (the partition's RTL at 025e40a)
+     - final views; whole sign-off run open on mutants alone (25 of 30)
+     - +0.4
+     - 0.0
+     - +17.5 (+5.2 at FF)
+     - 0
+     - 0
+     - 13,431
+   * - :doc:`24_discard_and_slot_configuration`
+     - fortepiano_ifc
+     - 807f2e8 and later
+     - placement on the new partition's views (setup at SS with ideal clocks); the tree stage stopped on ODB-0372 before its repair skipped pin swaps
+     - +27.7
+     - 0.0
+     - +18.8
+     -
+     -
+     -

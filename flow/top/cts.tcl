@@ -1052,7 +1052,10 @@ set max_wire_length 80
 # short of the limit.
 set slew_margin 30
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
-repair_timing -setup -setup_margin 20 -repair_tns 100
+# A pin swap on a gate that a stream crossing drives would move the crossing
+# to another pin, which its dont_touch refuses (ODB-0372), so pins are not
+# swapped here.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_pin_swap
 if {[llength $adder_nets]} {
   set_dont_touch [get_nets $adder_nets]
 }

@@ -149,13 +149,36 @@ foreach port [get_ports {cc*_res_tvalid cc*_chn_tvalid cc*_res_tlast cc*_res_tus
       dict set taps [$inst getName] 1
     }
   }
+  # The wake tap keeps a crossing of its own, as before the snapshot, so that
+  # no repair on the wake path meets the snapshot's loads on a wire it may
+  # not edit.
+  set wake_loads {}
+  set other_loads {}
+  foreach pin $loads {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set reach {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend reach {*}[fanout_cells [$output getNet] 5]
+      }
+    }
+    if {[lsearch -regexp [lmap cell $reach {$cell getName}] {tvalid_q}] >= 0} {
+      lappend wake_loads $pin
+    } else {
+      lappend other_loads $pin
+    }
+  }
   regsub {^cc([0-3])_(res|chn)_(\S+)$} [string map {[ _ ] {}} $name] {stream_crossing_\1_\2_\3} crossing_name
-  insert_buffer -buffer_cell $crossing_cell -load_pins $loads \
-    -location [list [expr {$west_x / double($dbu)}] [expr {$mouth_y / double($dbu)}]] \
-    -buffer_name $crossing_name -net_name ${crossing_name}_net
-  set crossing [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
-  lappend crossings [$crossing getName]
-  puts "stream tap $name: [join [lmap inst $cone {$inst getName}] {, }], crossing [$crossing getName]"
+  foreach group [list $wake_loads $other_loads] suffix {{} _snapshot} {
+    if {![llength $group]} continue
+    insert_buffer -buffer_cell $crossing_cell -load_pins $group \
+      -location [list [expr {$west_x / double($dbu)}] [expr {$mouth_y / double($dbu)}]] \
+      -buffer_name $crossing_name$suffix -net_name $crossing_name${suffix}_net
+    set crossing [[sta::sta_to_db_pin [lindex $group 0]] getNet]
+    lappend crossings [$crossing getName]
+    puts "stream tap $name: crossing [$crossing getName] to [llength $group] loads"
+  }
+  puts "stream tap $name: [join [lmap inst $cone {$inst getName}] {, }]"
 }
 
 # Four wake registers, and per carrier the take, TLAST and snapshot-load

@@ -12,56 +12,56 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 
 ![ifc_carrier final database: SRAM row on the south edge near the east end, units coloured where register names survive](runs/ifc_carrier_final.png)
 
-*The partition `ifc_carrier` routed, filled and through its ECO, with the rank rule's noise test and guards (run record `runs/20_partition_guards.rst`). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
+*The partition `ifc_carrier` routed, filled and through its ECO, on the RTL with discard recovery and per-slot configuration (run record `runs/24_discard_and_slot_configuration.rst`; picture drawn by `flow/image.py` from the final DEF). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
 
-**Status: not signed off.** The partition with the rank rule, its noise test
-and its guards for rank-1 channels (review rows M1, M2, V1, V2, V8 and V9)
-is routed at the outline goal, 254.880 x 136.080 um (34,684 um2) at 53.5%,
-and in its whole sign-off run every check passes but the mutant draw (25 of
-30 caught against 26; two survivors are proved equivalent by the project's
-own proofs and three argued equivalent), so that level is open on that one
-check (`runs/20_partition_guards.rst`, `runs/20_sleep_monitor_and_mutants.rst`).
-The top on these views is routed at its outline goal (286.038 x 561.600 um,
-160,639 um2) with the denser grid and clock-driver sizing of run record 21
-and, after its ECO, the post-route clock stages, whose timing passes now
-hold every pin to 310 ps of slew (`runs/22_top_slew_margin.rst`). Rebuilt by
-`make` with the flow of 41a4348, its whole sign-off run passes 28 checks,
-clocks, slack, electrical, ir, drc, lvs, mutants, coverage and power among
-them, and ends SIGNOFF OPEN on levels alone: the top is open only on the
-partition's mutant draw, which its levels check inherits. On that pair flat timing meets `func` and `shift` at SS and
-FF. Idle power is 15.0% of full load against 15%, with under 0.01 points to
-spare.
-Row V3 (correlated channels) of the rank rule stays open. Timing at the top
-is an estimate, since the banks have typical-only views. The figures below
-name their run and commit. The partition's come from its layout built from
-the RTL, constraints and stage scripts of 700e9df, which are the partition's
-at this commit;
-the top's come from the runs their rows name.
+**Status: not signed off.** The RTL of both levels changed at 025e40a
+(run record `runs/24_discard_and_slot_configuration.rst`): each slot's
+channel burst is tied to its residual stream, so a discard no longer eats or
+leaves behind the wrong channel burst; a discard in symbol 3 no longer
+reaches the next slot's first PRG; and the configuration, the kappa
+thresholds included, is latched for each slot as it stands when the pins
+take the first beat of its symbol 0. The bench holds a test of each case,
+which failed on the RTL before and passes now.
+
+The partition was laid out again on this RTL, at the outline goal
+(254.880 x 136.080 um) at 53.4%, and its whole sign-off run passes 27
+checks, slack, clocks, electrical, drc, lvs, ir, gatesim and coverage among
+them, and ends SIGNOFF OPEN on the mutant draw alone (25 of 30 against 26,
+the same five survivors as before the change). The partition's figures come
+from that layout, built from the RTL, constraints and stage scripts of
+ce2cde0, which are the partition's at this commit.
+The top has not been laid out on the new RTL yet, so the top's figures below
+come from its layout of 41a4348 on the RTL before the change and no longer
+describe the design; its rebuild, with the tree and scan stages of 0d59f8c
+and a reworked clock stage, was started and had not finished when these
+figures were written. Row V3 (correlated channels) of the rank rule stays
+open. Timing at the top is an estimate, since the banks have typical-only
+views. The figures below name their run and commit.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+5.1 ps at SS, layout of run record 20, 700e9df); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/22_top_slew_margin.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.6 ps at FF, run record 20); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22) | `signoff run` (slack) |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+0.4 ps at SS, layout of run record 24); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/22_top_slew_margin.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+5.2 ps at FF, run record 24); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
-| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,635 after synthesis by sign-off's size check, against 78,000 without buffers and ties, with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
-| Top cells (ceiling 24,000) | 18,023 after synthesis, 16,768 without buffers and ties | `signoff run` (size) |
-| SLVT at most 35% of cells per level | partition 2.4% in the final database of run record 20 (RVT 67.4%, LVT 30.2%); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
-| At least 90% of flops behind clock gates | partition 99.2% (13,515 of 13,621) in the final database of run record 20; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
-| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.5% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 20); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
+| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,413 after synthesis by sign-off's size check on the RTL of run record 24 (83,635 before the change), against 78,000 without buffers and ties, with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
+| Top cells (ceiling 24,000) | 20,606 after the flow's synthesis of the RTL of run record 24 (18,023 by sign-off's size check before the change, 16,768 without buffers and ties) | `signoff run` (size), `make synth-top` |
+| SLVT at most 35% of cells per level | partition 2.2% in the final database of run record 24 (RVT 66.2%, LVT 31.6%); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
+| At least 90% of flops behind clock gates | partition 99.1% (13,515 of 13,634) in the final database of run record 24; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
+| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.4% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 24); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
 | Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 22 at SS (no glitches, SRAMs estimated): full load 45.356 mW of standard cells, idle 6.801 mW (14.995%, printed 15.0%) and one carrier 16.441 mW (36.2%), both met, idle by under 0.01 points (14.96% on the pair of run record 21) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
-| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 41a4348, symbol 3 window; estimate, typical-only SRAM views; the same on the top of 14ea28c); sign-off's own drop: partition 0.428% on VDD and 0.459% on VSS against 0.8% (run record 20), top 1.26% on VDD and 1.42% on VSS against 1.6% fed at its bumps (run record 22, `make ir-maps`; 1.263% and 1.417% in run record 21, 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
-| Clock skew at port registers within 5% of the period | partition 28.3 ps against 47 ps (run record 20); top 34.8 ps against 47.05 ps in its whole run (run record 22; 52.1 ps before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 53.7 ps (run record 20); top 57.0 ps in its whole run (run record 22; 67.4 ps on 8 of 4,122 pins before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 20, router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
-| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
+| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 41a4348, symbol 3 window; estimate, typical-only SRAM views; the same on the top of 14ea28c); sign-off's own drop: partition 0.31% on VDD and 0.35% on VSS against 0.8% (run record 24), top 1.26% on VDD and 1.42% on VSS against 1.6% fed at its bumps (run record 22, `make ir-maps`; 1.263% and 1.417% in run record 21, 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
+| Clock skew at port registers within 5% of the period | partition 22.1 ps against 47 ps (run record 24); top 34.8 ps against 47.05 ps in its whole run (run record 22; 52.1 ps before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 50.4 ps (run record 24); top 57.0 ps in its whole run (run record 22; 67.4 ps on 8 of 4,122 pins before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
+| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 24, router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
+| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, and 25 of 30 and 15 of 20 on the RTL of run record 24, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
 | Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 20 (8 chains of 1,702 to 1,703 flops, 1,959 cycles), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference on the partition's final netlist of run record 20 with SS delays (13,431 bits equal, 190 unknown); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
 | No control output unknown after reset | 19 control outputs and 713 gated clocks known for 656 cycles (synthesized netlists) | `scripts/four_state.sh` |
 | Flat timing across the hierarchy | final pair of run record 22 with each copy's SPEF: func met at SS (setup 0.0 ps, hold +3.9 ps) and FF (setup +18.9 ps, hold +5.4 ps); shift met at SS (setup +837.7 ps, hold +9.6 ps) and FF, with `scan_en` bounded at the 20 ns that the test protocol allows after it changes (13.9 ns at SS); met (setup -0.2 ps at SS on the pair of run record 21) | `scripts/flat_timing.sh` |
-| Coverage 90% of lines and branches | partition 99.9% of lines and 99.8% of branches, top 99.9% and 99.6% (whole runs of run record 20) | `signoff run` (coverage) |
+| Coverage 90% of lines and branches | partition 100% of lines and 99.9% of branches (whole run of run record 24), top 99.9% and 99.6% (whole run of run record 20, RTL before the change) | `signoff run` (coverage) |
 
 ## What is closed and what is open
 
@@ -121,12 +121,43 @@ Closed:
   (`flow/*/scan_chains.tcl`, `scripts/`), and `make signoff`, which builds
   both levels to GDS and runs sign-off and these scripts on the final
   databases (checked with `make -n` only).
-- CI (`make ci`) passed at commit ff68a42 in 25 minutes, and the same run
-  from a fresh clone with an empty HOME passes at dbdf3d1 in 33 minutes on
-  6 cores of a machine shared with other runs (29 minutes at a13fc18).
+- Discard recovery and per-slot configuration (run record 24): one channel
+  window per slot, tied to its residual stream, a discard in symbol 3 that
+  clears the moment unit's preload, and the configuration with the kappa
+  thresholds latched at the pins' first beat of symbol 0 (3 cycles of lead
+  for a write), with a bench case for each fault that failed before.
+- The top's floorplan and scan check runs: `make check-floorplan-top` on its
+  placement and `make signoff` on its final database, with the pin sides of
+  the floorplan; it passes on a top placed on early partition views and
+  fails on a pin moved to the wrong edge (run record 24).
+- CI (`make ci`) from a fresh clone with an empty HOME passes at a3ba1cc in
+  43 minutes on 6 cores of a machine shared with a layout and a sign-off run
+  (33 minutes at dbdf3d1); the later commits change the top's placement and
+  clock stages, which CI does not run, and documents.
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
+- The top has not been laid out on the RTL of run record 24, so it has no
+  sign-off run, flat timing, power ratios, scan shift or netlist bench on
+  this RTL. Its flow now carries the snapshot's stream taps through the
+  channels like the TVALIDs, the BUFx2 balance chains and band-0 chain
+  entries of 0d59f8c, and a clock stage that splits slow clock sinks in
+  groups and buffers a bank's clock pin at the pin, in a second round if
+  needed; none of these has reached a routed top yet. The snapshot and tag
+  registers add about 1,060 flops and their clock gates at the top, where
+  idle power had under 0.01 points to spare on the old tree.
+- The partition's control draw on the RTL of run record 24 catches 15 of 20
+  (bar 14). The new survivor 111 never raises `moment_discard`. With any
+  discard clearing the moment unit's preload, a discarded slot's tokens
+  drain without a result, since its PRG's last vector never passes, so it is
+  argued equivalent; no proof was run.
+- The bench's early configuration writes are taken 4 cycles ahead of the
+  first beat, not at the 3 cycles that the interface gives, since the
+  `axi_clk` edges fall every second cycle. The flip bound of 260 cycles is
+  derived from the classifier's queues and a bench figure for the moment
+  pipeline, not measured with the queues full. The twelve bench runs take
+  34 s on an idle machine and 42 s beside a detailed route, against the 40 s
+  that sign-off allows them; sign-off's own bench passed.
 - The guards' limit against tr G (review rows V8 and V9) has not been
   reviewed outside its change. On random channels at hshift 10 (tr G about
   48) its floor still raises rank 2 by 7 of 240 PRGs, and between the beams
@@ -218,9 +249,8 @@ open stand also in `signoff/pending`):
   claimed, because ABC's
   `&fftest` found no pattern on the partition in 300 s
   (`runs/18_launch_on_capture.rst`).
-- The twelve bench runs take about 33 s at each level, and CI about 30
-  minutes on 6 shared cores, most of it the top's mutant check, against the
-  20 minutes aimed at.
+- CI takes 30 to 43 minutes on 6 shared cores, most of it the top's mutant
+  check, against the 20 minutes aimed at.
 
 ## Using the repository
 
@@ -241,7 +271,8 @@ default `/opt/orfs/flow`).
 | `make scan-shift-carrier`, `make scan-shift-top`, `make loc-carrier`, `make loc-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make summed-drop`, `make signoff-power-ratios`, `make signoff-netlist-bench` | the project's own checks |
 | `make handoff`, `make view-timing`, `make power-reports`, `make ir-maps` | the hand-off views of both levels under `build/handoff/` (see the integration notes), the top timed on the partition's Liberty against flat timing, the power reports of each level at full, one-carrier and idle load, and the IR maps of each rail with the summed drop |
 | `make unit-size` | cells, logic cells, flops and area of every RTL unit of both levels, shared out of the flat netlists, written to `build/unit_size/size.rst` as the tables of section Size in the microarchitecture notes |
-| `make signoff` | both levels to GDS, `signoff run` at each level (into `build/signoff/`) and the own checks on the final databases; `make -k signoff` runs every check after a failure |
+| `make signoff` | both levels to GDS, `signoff run` at each level (into `build/signoff/`) and the own checks on the final databases, one after the other, so under `make -k` a failed check also skips those chained after it; each has its own target |
+| `make check-floorplan-carrier`, `make check-floorplan-top` | the floorplan and scan targets on each level's placement (`scripts/check_floorplan.tcl`) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`--only` for some checks, each with its own `--out`) |
 
 `make ci` runs the model's checks, `signoff run --only lock,design,bench,mutants`
