@@ -219,7 +219,10 @@ record 20 (11, 13, 15, 28 and 29). The control draw catches 15 of 20 (bar
 clears the moment unit's preload, and a discarded slot's tokens drain
 without a result because its PRG's last vector never passes, so it is argued
 equivalent; no proof was run. Coverage reads 100% of lines and 99.9% of
-branches. The allowance for constant outputs on ``mom_data[113:112]`` is
+branches. The project's scan shift simulation passes on the final netlist
+(``scripts/scan_shift.sh``, 8 chains of 1,704 to 1,705 flops over 1,961
+cycles). The launch-on-capture pattern, the four-state check and the bench
+on the final netlists were not run on this layout. The allowance for constant outputs on ``mom_data[113:112]`` is
 gone, since those bits now carry the slot tags.
 
 The top
