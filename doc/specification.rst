@@ -106,8 +106,10 @@ early waits. In a slot that runs, the window keeps the channel beats. In a
 slot that is dropped, the window opens at the first beat of its symbol 3
 residual burst all the same (a burst that starts with TUSER 3, or the slot's
 symbol 3 position if that beat is the bad one), and the channel beats are
-accepted and dropped up to the channel TLAST without raising the error bit. A
-window whose TLAST has been accepted stays closed for the rest of the slot. A
+accepted and dropped up to the channel TLAST without raising the error bit.
+A slot found bad while its window is open drops the rest of its channel burst
+the same way. A window whose TLAST has been accepted stays closed for the rest
+of the slot. A
 burst that starts with symbol 0, good or bad, and a completed slot close the
 window, so a drop whose TLAST never comes ends there. A change of TUSER
 without a TLAST also counts as the start of a burst for this rule. A bad slot
