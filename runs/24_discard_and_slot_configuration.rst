@@ -221,8 +221,10 @@ without a result because its PRG's last vector never passes, so it is argued
 equivalent; no proof was run. Coverage reads 100% of lines and 99.9% of
 branches. The project's scan shift simulation passes on the final netlist
 (``scripts/scan_shift.sh``, 8 chains of 1,704 to 1,705 flops over 1,961
-cycles). The launch-on-capture pattern, the four-state check and the bench
-on the final netlists were not run on this layout. The allowance for constant outputs on ``mom_data[113:112]`` is
+cycles). The four-state check passes on the synthesized netlists of
+both levels (19 control outputs and 780 gated clocks known for 656 cycles).
+The launch-on-capture pattern and the bench on the final netlists were not
+run on this layout. The allowance for constant outputs on ``mom_data[113:112]`` is
 gone, since those bits now carry the slot tags.
 
 The top
@@ -237,7 +239,8 @@ once did, so every tapped net now crosses its channel in one wire from a
 BUFx16f at the west mouth, the wake tap on a crossing of its own, and the
 check counts the 16 known tap registers. Placement then read setup +27.7 ps
 and hold +18.8 ps at SS. The tree stage's repair stopped on a pin swap of a
-gate on a crossing (ODB-0372), so that repair no longer swaps pins. The
+gate on a crossing (ODB-0372), so that repair no longer swaps pins; the tree
+stage then read setup -4.6 ps and hold +11.8 ps at SS, hold +6.1 ps at FF. The
 top's rebuild, with the tree and scan stages of 0d59f8c and the reworked
 clock stage, had not finished when this record was written, so the top has
 no figures on this RTL.
