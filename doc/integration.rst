@@ -246,6 +246,11 @@ Stream inputs across the levels
 
 The stream inputs pass one port buffer at the top and go straight to the
 partition's pins, so their port registers are inside the partitions. The top
+also taps both TVALIDs for the wake-up, and the residual TVALID, TLAST, TUSER
+and the partition's residual TREADY for the configuration snapshot. Each
+tapped net crosses the channel below its partition in one wire from a strong
+buffer at the west mouth to its registers at the strip's end of the channel,
+so these loads add one buffer input at the pin. The top
 counts their 380 ps from the mean arrival at its own registers, since a
 partition's view has no registers to count from, and the partition counts
 the same 380 ps from its own mean. The two only agree when the top's
