@@ -240,7 +240,10 @@ BUFx16f at the west mouth, the wake tap on a crossing of its own, and the
 check counts the 16 known tap registers. Placement then read setup +27.7 ps
 and hold +18.8 ps at SS. The tree stage's repair stopped on a pin swap of a
 gate on a crossing (ODB-0372), so that repair no longer swaps pins; the tree
-stage then read setup -4.6 ps and hold +11.8 ps at SS, hold +6.1 ps at FF. The
+stage then read setup -4.6 ps and hold +11.8 ps at SS, hold +6.1 ps at FF. Global
+route ended with no overflow (21.5% of resources used, 413,874 um of wire)
+at setup -11.5 ps and hold +8.7 ps at SS, hold +5.8 ps at FF, with one clock
+pin at 69.4 ps of slew at SS against the stage's 60 ps. The
 top's rebuild, with the tree and scan stages of 0d59f8c and the reworked
 clock stage, had not finished when this record was written, so the top has
 no figures on this RTL.

@@ -908,3 +908,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      -
      -
      -
+   * - :doc:`24_discard_and_slot_configuration`
+     - fortepiano_ifc
+     - 1c04f70
+     - global route on the new partition's views, no overflow, one clock pin at 69.4 ps of slew at SS
+     - -11.5
+     - -29.7
+     - +8.7
+     - 0
+     -
+     -
