@@ -130,10 +130,10 @@ Closed:
   placement and `make signoff` on its final database, with the pin sides of
   the floorplan; it passes on a top placed on early partition views and
   fails on a pin moved to the wrong edge (run record 24).
-- CI (`make ci`) from a fresh clone with an empty HOME passes at a3ba1cc in
-  43 minutes on 6 cores of a machine shared with a layout and a sign-off run
-  (33 minutes at dbdf3d1); the later commits change the top's placement and
-  clock stages, which CI does not run, and documents.
+- CI (`make ci`) from a fresh clone with an empty HOME passes at d818ad9 in
+  43 minutes on 6 cores of a machine shared with the top's layout run (33
+  minutes at dbdf3d1); the later commits change documents and run records
+  only.
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
