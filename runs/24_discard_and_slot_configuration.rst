@@ -243,7 +243,19 @@ gate on a crossing (ODB-0372), so that repair no longer swaps pins; the tree
 stage then read setup -4.6 ps and hold +11.8 ps at SS, hold +6.1 ps at FF. Global
 route ended with no overflow (21.5% of resources used, 413,874 um of wire)
 at setup -11.5 ps and hold +8.7 ps at SS, hold +5.8 ps at FF, with one clock
-pin at 69.4 ps of slew at SS against the stage's 60 ps. The
+pin at 69.4 ps of slew at SS against the stage's 60 ps.
+
+Detailed routing ended with 0 violations. Extracted, the routed top read
+setup -65.1 ps and hold -66.5 ps at SS, hold -19.1 ps at FF. The ECO's first
+pass brought hold to +6.4 ps at SS and +6.0 ps at FF, with 29 delay buffers,
+but left setup at -51.4 ps at SS on 29 endpoints, the worst
+``u_clock_ctrl.gen_carrier_gate[3].u_gate.enable_copy/D``: the data path of
+a carrier gate's enable copy, which runs from the strip's reset and wake
+logic through a chain of six BUFx12f to the copy on the clock line. Its
+incremental route stopped on DRT-1231 and routed two nets again. That path
+is where the cause lies; whether the held wake and snapshot cells at each
+channel's mouth moved its start is not yet read. The run was still in the
+ECO when this record was written. The
 top's rebuild, with the tree and scan stages of 0d59f8c and the reworked
 clock stage, had not finished when this record was written, so the top has
 no figures on this RTL.

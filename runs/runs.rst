@@ -918,3 +918,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      -
      -
+   * - :doc:`24_discard_and_slot_configuration`
+     - fortepiano_ifc
+     - 1c04f70
+     - detailed route, extracted, then the ECO's first pass (not finished); worst a carrier gate's enable copy
+     - -51.4
+     - -146.4
+     - +6.4 (+6.0 at FF)
+     - 0
+     - 0
+     -

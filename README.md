@@ -143,7 +143,9 @@ open stand also in `signoff/pending`):
   channels like the TVALIDs, the BUFx2 balance chains and band-0 chain
   entries of 0d59f8c, and a clock stage that splits slow clock sinks in
   groups and buffers a bank's clock pin at the pin, in a second round if
-  needed; none of these has reached a routed top yet. The snapshot and tag
+  needed. The rebuild routed with no overflow and 0 violations, and its
+  ECO's first pass left setup at -51.4 ps at SS on a carrier gate's enable
+  copy (run record 24); it had not finished when this was written. The snapshot and tag
   registers add about 1,060 flops and their clock gates at the top, where
   idle power had under 0.01 points to spare on the old tree.
 - The partition's control draw on the RTL of run record 24 catches 15 of 20
