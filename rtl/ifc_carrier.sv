@@ -47,6 +47,8 @@ module ifc_carrier (
   logic [95:0] res_data_q;
   logic [3:0]  res_user_q;
   logic        res_last_q;
+  logic        res_start_q;
+  logic        res_start;
   logic        chn_valid_q;
   logic [95:0] chn_data_q;
   logic        chn_last_q;
@@ -80,6 +82,7 @@ module ifc_carrier (
       res_data_q <= res_tdata;
       res_user_q <= res_tuser;
       res_last_q <= res_tlast;
+      res_start_q <= res_start;
     end
   end
 
@@ -138,6 +141,7 @@ module ifc_carrier (
   logic [95:0]  beat_data;
   logic [3:0]   beat_symbol;
   logic         beat_last;
+  logic         beat_start;
   logic         ingest_buffer_empty;
 
   logic         acc_valid;
@@ -197,6 +201,7 @@ module ifc_carrier (
     .beat_data           (beat_data),
     .beat_symbol         (beat_symbol),
     .beat_last           (beat_last),
+    .beat_start          (beat_start),
     .acc_valid           (acc_valid),
     .acc_ready           (acc_ready),
     .acc_data            (acc_data),
@@ -275,6 +280,7 @@ module ifc_carrier (
     .port_data     (res_data_q),
     .port_symbol   (res_user_q),
     .port_last     (res_last_q),
+    .port_start    (res_start_q),
     .ready_hold    (ready_hold),
     .res_tready    (res_tready),
     .beat_valid    (beat_valid),
@@ -282,6 +288,7 @@ module ifc_carrier (
     .beat_data     (beat_data),
     .beat_symbol   (beat_symbol),
     .beat_last     (beat_last),
+    .beat_start    (beat_start),
     .buffer_empty  (ingest_buffer_empty),
     .acc_valid     (acc_valid),
     .acc_ready     (acc_ready),
@@ -320,6 +327,7 @@ module ifc_carrier (
     .res_tready    (res_tready),
     .res_symbol    (res_user_q),
     .res_last      (res_last_q),
+    .res_start     (res_start),
     .chn_tvalid    (chn_tvalid),
     .chn_tlast     (chn_tlast),
     .ready_hold    (ready_hold),

@@ -17,6 +17,7 @@ module ifc_carrier_ctrl (
   input  logic [95:0] beat_data,
   input  logic [3:0]  beat_symbol,
   input  logic        beat_last,
+  input  logic        beat_start,
 
   output logic        acc_valid,
   input  logic        acc_ready,
@@ -180,7 +181,7 @@ module ifc_carrier_ctrl (
   assign pass        = take && (in_run || starting) && !slot_bad;
 
   // A burst starts after a TLAST, or where TUSER changes inside a drop whose TLAST
-  // went missing. Only the channel windows use this.
+  // went missing. Only the drop windows use this.
   assign burst_first = prev_last || beat_symbol != prev_symbol;
 
   // Slot state
@@ -304,13 +305,12 @@ module ifc_carrier_ctrl (
       sts_active     <= state_next == RUN || state_next == DROP || results_pending_next;
 
       // Channel windows
-      // Every burst that starts with symbol 0, good or bad, and every completed
-      // slot begins a new slot for the channel. The running slot keeps its channel
-      // beats from the first beat of its symbol 3. A slot that is being dropped
-      // drops them from the first beat of its symbol-3 burst, which is where its
-      // source offers them.
-      window_new  <= (take && beat_symbol == 4'd0 && burst_first) || (pass && in_run && run_final);
-      window_zero <= take && beat_symbol == 4'd0 && burst_first;
+      // A slot start marked at the pins and every completed slot begin a new slot
+      // for the channel. The running slot keeps its channel beats from the first
+      // beat of its symbol 3. A slot that is being dropped drops them from the
+      // first beat of its symbol-3 burst, which is where its source offers them.
+      window_new  <= (take && beat_start) || (pass && in_run && run_final);
+      window_zero <= take && beat_start;
       window_take <= pass && in_run && run_open;
       window_drop <= take && !(pass && in_run)
                   && ((in_run && run_open) || (beat_symbol == 4'd3 && burst_first));

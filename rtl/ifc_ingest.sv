@@ -13,6 +13,7 @@ module ifc_ingest (
   input  logic [95:0]  port_data,
   input  logic [3:0]   port_symbol,
   input  logic         port_last,
+  input  logic         port_start,
   input  logic         ready_hold,
   output logic         res_tready,
 
@@ -21,6 +22,7 @@ module ifc_ingest (
   output logic [95:0]  beat_data,
   output logic [3:0]   beat_symbol,
   output logic         beat_last,
+  output logic         beat_start,
   output logic         buffer_empty,
 
   input  logic         acc_valid,
@@ -64,6 +66,7 @@ module ifc_ingest (
     .port_data  (port_data),
     .port_symbol(port_symbol),
     .port_last  (port_last),
+    .port_start (port_start),
     .ready_hold (ready_hold),
     .res_tready (res_tready),
     .beat_valid (beat_valid),
@@ -71,6 +74,7 @@ module ifc_ingest (
     .beat_data  (beat_data),
     .beat_symbol(beat_symbol),
     .beat_last  (beat_last),
+    .beat_start (beat_start),
     .empty      (buffer_empty)
   );
 

@@ -7,6 +7,7 @@ module ifc_ingest_buffer (
   input  logic [95:0] port_data,
   input  logic [3:0]  port_symbol,
   input  logic        port_last,
+  input  logic        port_start,
   input  logic        ready_hold,
   output logic        res_tready,
 
@@ -15,13 +16,14 @@ module ifc_ingest_buffer (
   output logic [95:0] beat_data,
   output logic [3:0]  beat_symbol,
   output logic        beat_last,
+  output logic        beat_start,
 
   output logic        empty
 );
 
   localparam int DEPTH = 8;
 
-  logic [100:0] entry [DEPTH];
+  logic [101:0] entry [DEPTH];
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;
   logic [3:0]   occupancy;
@@ -30,7 +32,7 @@ module ifc_ingest_buffer (
 
   assign beat_valid = occupancy != 4'd0;
   assign pop = beat_valid && beat_ready;
-  assign {beat_last, beat_symbol, beat_data} = entry[read_pointer];
+  assign {beat_start, beat_last, beat_symbol, beat_data} = entry[read_pointer];
   assign empty = !beat_valid;
 
   assign occupancy_next = occupancy + {3'd0, port_valid} - {3'd0, pop};
@@ -61,7 +63,7 @@ module ifc_ingest_buffer (
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (port_valid && write_pointer == 3'(i)) begin
-        entry[i] <= {port_last, port_symbol, port_data};
+        entry[i] <= {port_start, port_last, port_symbol, port_data};
       end
     end
   end
