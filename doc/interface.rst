@@ -127,14 +127,16 @@ also low while the channel buffer (two PRGs of H) is nearly full, and outside
 the slot's channel window, which opens at the first beat of the slot's symbol
 3 residual burst and closes at the slot's channel TLAST (specification, Burst
 checks and discard). A slot's channel burst must not be offered before the
-pins have taken the first beat of the slot's symbol 0. The window follows the slot controller, so the channel
-TREADY can first be high 3 cycles after the pins take that beat when the
-ingest buffer is empty, and later by any backlog. A source that keeps TVALID
-high is never made to wait longer than the backlog requires, except at a
-sleeping carrier, which takes the beat at the fourth edge after the first
-edge that samples TVALID (specification, Sleep). In the workload (one
-vector every four cycles, every channel beat inside its PRG's residual interval
-of symbol 3, 137 PRGs) TREADY never falls.
+pins have taken the first beat of the slot's symbol 0, and must be taken in
+full before the first beat of the next slot's symbol 0 is offered. The window
+follows the slot controller, so the channel TREADY can first be high 3 cycles
+after the pins take the first beat of symbol 3 when the ingest buffer is
+empty, and later by any backlog. A source that keeps TVALID high is never
+made to wait longer than the backlog requires, except at a sleeping carrier,
+which takes the beat at the fourth edge after the first edge that samples
+TVALID (specification, Sleep). In the workload (one vector every four cycles,
+every channel beat inside its PRG's residual interval of symbol 3, 137 PRGs)
+TREADY never falls.
 
 Lookup
 ------
@@ -263,15 +265,21 @@ Requests that meet
        taken from the same edge on.
    * - Channel beats during a discard
      - The discarded slot's channel beats are accepted and dropped in its
-       channel window, from the first beat of its symbol 3 residual burst,
-       kept or dropped, to its channel TLAST, or, if that TLAST never comes,
-       up to the edge at which the pins take the first beat of the next burst
-       that starts with symbol 0. They raise no error. From that edge the
-       channel TREADY is low until the next slot's window opens. A window
-       whose TLAST was accepted before the discard stays closed, and the
-       channel TREADY stays low until the next slot's symbol 3. A source that
-       stops a bad slot before its symbol 3 residual burst sends no channel
-       burst for it (specification, Burst checks and discard).
+       channel window, from the first beat of its symbol 3 residual burst to
+       its channel TLAST. A window that was keeping the beats when the slot
+       was found bad drops the rest, whatever the TUSER of the bad beat. If
+       that TLAST never comes, the drop ends at the edge at which the pins
+       take the next slot's first beat, a beat that starts a burst with
+       symbol 0 once the bad slot no longer owes its channel burst. After a
+       reset, channel beats are dropped the same way up to the channel TLAST
+       or that edge, as the rest of the interrupted slot. Dropped beats raise
+       no error. From that edge the channel TREADY is low until the next
+       slot's window opens. A window whose TLAST was accepted before the
+       discard stays closed, and the channel TREADY stays low until the next
+       slot's symbol 3. A source that stops a bad slot and starts the next
+       one first sends the bad slot's whole channel burst if the pins have
+       taken the first beat of its symbol 3 residual burst, and otherwise
+       none (specification, Burst checks and discard).
    * - TVALID during the sleep handshake
      - Cancels it. The gate stays open, and the partition leaves or never
        enters sleep.

@@ -96,9 +96,9 @@ PRG 0 target, the count of written moment words and a moment word read or
 being read for PRG 0.
 
 The controller also tells the channel buffer where each slot's channel window
-lies, in four strobes. ``window_new`` comes with every burst that starts with
-symbol 0, good or bad, and with each completed slot, and ``window_zero`` with
-the first of these alone. ``window_take`` comes
+lies, in four strobes. ``window_new`` comes with every beat that the pins
+marked as a slot start (see Channel buffer), good or bad, and with each
+completed slot, and ``window_zero`` with the first of these alone. ``window_take`` comes
 with the first beat of a running slot's symbol 3. ``window_drop`` comes with
 the first beat of a dropped slot's symbol 3 burst, that is a burst that starts
 with TUSER 3 outside a running slot, or the bad beat at a running slot's
@@ -136,26 +136,41 @@ Channel buffer
 channel TREADY by the same rule as the ingest buffer, AND its channel window.
 The window is closed, takes beats or drops them. ``window_take`` opens it to
 take, ``window_drop`` to drop unless the slot has opened a window already, and
-``window_new`` closes it and frees the slot's one window. While it takes, the
-buffer counts the slot's beats and checks TLAST against ``4 * prg_count - 1``,
-strobing ``chn_error`` on a mismatch. A taken TLAST closes it. A discard, or a
-bad beat without TLAST, turns it to dropping unless the TLAST is in the port
-register, and while it drops any TLAST closes it. Since TREADY is a register,
-a beat that a dropping window let in is marked in ``port_drop`` and dropped
-whatever the window does next.
+``window_new`` closes a dropping window and frees the slot's one window. A
+window that takes belongs to the running slot and nothing from the residual
+side closes it. It counts the slot's beats and checks TLAST against
+``4 * prg_count - 1``, strobing ``chn_error`` on a mismatch. A taken TLAST
+closes it. A discard, or a bad beat without TLAST, turns it to dropping unless
+the TLAST is in the port register, and while it drops any TLAST closes it.
+Since TREADY is a register, a beat that a dropping window let in is marked in
+``port_drop`` and dropped whatever the window does next. A reset leaves the
+window dropping, so the rest of a burst cut by ``rst_n`` or by a carrier's
+enable is dropped up to its TLAST or the next slot start.
 
 The controller sees a new slot only when its first beat leaves the ingest
 buffer, 3 or more cycles after the pins took it, while the rule for channel
 beats is drawn at the pins. So the buffer also watches the residual pins and
 counts bursts there the way the controller does, from the beat taken last,
-which the port register holds. A beat with TUSER 0 that starts a burst
-lowers the channel TREADY on the edge that takes it (``zero_take``), as a
-channel TLAST does, and closes the window one cycle later. ``pin_ahead``
-counts such beats that the controller has not yet taken (``window_zero``).
-While it is not zero, ``window_take`` and ``window_drop`` come from beats
-that the pins took before the new slot started, and are ignored. The
-counter never exceeds the nine beats of the port register and the ingest
-buffer plus one strobe in flight, so four bits suffice.
+which the port register holds. A beat with TUSER 0 that starts a burst is a
+slot start (``res_start``) unless the slot before still owes its channel
+burst. A slot owes it from the first beat of its first burst with TUSER 3
+(``burst_owed``, armed once per slot through ``three_seen``) until the burst's
+TLAST is taken or its beat ``4 * prg_count - 1`` reaches the port register.
+Under the source rule no legal slot start falls in that span, so a TUSER-0
+beat there is a bad beat of the slot, which the controller discards in the
+usual way. For example, a late burst whose slot gets a TUSER-0 beat in symbol
+4 is still taken, and the slot is discarded once symbol 4 moves on.
+
+The start mark travels with the beat through the port register and the
+ingest buffer (bit 101 of an entry), and the controller raises ``window_new``
+and ``window_zero`` from it, so both ends count the same starts. A start
+lowers the channel TREADY on the edge that takes it, as a channel TLAST does,
+and closes a dropping window one cycle later. ``pin_ahead`` counts starts that
+the controller has not yet taken (``window_zero``). While it is not zero,
+``window_take`` and ``window_drop`` come from beats that the pins took before
+the new slot started, and are ignored. The counter never exceeds the nine
+beats of the port register and the ingest buffer plus one strobe in flight,
+so four bits suffice.
 
 The buffer
 hands H to the projection one PRG at a time on ``h_valid``, ``h_ready`` and

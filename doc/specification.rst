@@ -102,27 +102,40 @@ symbol 0 is a bad slot.
 Each slot has one channel window, which holds the slot's channel burst. It
 opens at the first beat of the slot's symbol 3 residual burst and closes at
 the channel TLAST. Outside it the channel TREADY is low, so a burst offered
-early, after the pins took its slot's first residual beat, waits. In a slot that runs, the window keeps the channel beats. In a
-slot that is dropped, the window opens at the first beat of its symbol 3
-residual burst all the same (a burst that starts with TUSER 3, or the slot's
-symbol 3 position if that beat is the bad one), and the channel beats are
-accepted and dropped up to the channel TLAST without raising the error bit.
-A slot found bad while its window is open drops the rest of its channel burst
-the same way. A window whose TLAST has been accepted stays closed for the rest
-of the slot. A
-completed slot closes the window, and so does a burst that starts with
-symbol 0, good or bad, at the edge where the pins take its first beat.
-Channel beats taken up to that edge belong to the slot before, and from that
-edge the channel TREADY is low until the new slot's window opens, so a drop
-whose TLAST never comes ends there. A change of TUSER without a TLAST also
-counts as the start of a burst for this rule. A bad slot therefore never
-eats the next slot's channel burst, and the next slot never takes the bad
-slot's.
+early, after the pins took its slot's first residual beat, waits. In a slot
+that runs, the window keeps the channel beats up to the channel TLAST,
+whatever the residual stream brings, so a late burst is always taken by its
+own slot. If the slot is found bad while its window is open, by a residual
+beat with any TUSER (0 included) or by the channel TLAST check, the window
+drops the rest of the burst up to the channel TLAST. In a slot that is
+dropped, the window opens at the first beat of its symbol 3 residual burst
+all the same (a burst that starts with TUSER 3, or the slot's symbol 3
+position if that beat is the bad one), and the channel beats are accepted and
+dropped up to the channel TLAST. Dropped channel beats never raise the error
+bit. A window whose TLAST has been accepted stays closed for the rest of the
+slot.
+
+For the channel, a slot starts at the edge where the pins take the first beat
+of a burst that starts with symbol 0, good or bad, unless the slot before
+still owes its channel burst. A slot owes it from the edge where the pins
+take the first beat of its first burst with TUSER 3 until its channel TLAST
+is taken or its beat ``4 * prg_count - 1`` arrives, and a beat with TUSER 0
+in that span is a bad beat of the slot. A change of TUSER without a TLAST
+also counts as the start of a burst here. A slot start ends a drop. Channel
+beats taken up to that edge belong to the slot before, and from that edge the
+channel TREADY is low until the new slot's window opens, so a drop whose
+TLAST never comes ends there. After a reset of the carrier (``rst_n``, or its
+enable cleared and set again) the channel beats belong to the interrupted
+slot, so they are accepted and dropped up to the channel TLAST or the next
+slot start. A bad slot therefore never eats the next slot's channel burst,
+and the next slot never takes the bad slot's.
 
 A source that finds a slot bad may go on sending it, residual and channel,
-and the carrier drops both. It may also stop and start the next slot with
-symbol 0, but then it must not send the bad slot's channel burst unless it
-has sent that slot's symbol 3 residual burst.
+and the carrier drops both, as long as the channel burst ends before the next
+slot's first residual beat is offered. It may also stop and start the next
+slot with symbol 0. If the pins have taken the first beat of the bad slot's
+symbol 3 residual burst, it first sends that slot's whole channel burst, and
+otherwise none.
 
 A carrier whose channel burst never comes waits in symbol 4 until it comes or
 the carrier is reset.
