@@ -519,8 +519,8 @@ the rows of the design review that the run covers.
        after the slot's first beat until the channel opens, each followed
        by clean slots, ``ERROR`` bits and W1C, then W1C writes of ``ERROR``
        raced against one-beat bad slots on all carriers (see below), then
-       the discard cases 1a to 1f, S2 and 5a to 5d on carrier 0 at one PRG
-       (below)
+       the discard cases 1a to 1f, S2, 5a to 5d and 6a to 6c on carrier 0
+       at one PRG (below)
      - R3, S2
    * - late_channel
      - ``late_channel``
@@ -647,6 +647,24 @@ interface allows, and its TVALID stays high until the whole burst is taken.
    * - 5d
      - a clean slot, then a clean slot whose channel burst is early, with no
        discard
+   * - 6a
+     - slot A with a late channel burst (D = 200, see below) whose beat 1
+       of symbol 4 carries TUSER 0 with TLAST low, then clean B and C. Two more
+       rounds put the bad beat on beat 3 and on beat 6. A's burst must be
+       taken, and A is discarded at the bad beat
+   * - 6b
+     - slot A with a late channel burst whose last beat of symbol 3 carries
+       TUSER 0 with its TLAST (D = 0, 20 and 100), or whose first beat of
+       symbol 4 carries TUSER 0 (D = 20 and 100), then clean B, C and D. A's
+       burst must be dropped in A's own window
+   * - 6c
+     - slot A with a late channel burst (D = 100) cut by ``rst_n`` at its
+       minimum length, once the pins have taken A's first beat of symbol 4
+       and, in two more rounds, after one and after two of A's channel beats.
+       The same three rounds follow with carrier 0 disabled for 100 cycles in
+       place of the reset. The source then sends the rest of A, residual and
+       channel, which must raise the error bit and be dropped, and clean B
+       and C follow
 
 In cases 5a to 5c a drop window is open, with no channel TLAST to come, when
 the pins take B's first beat. The rest of A after the reset and the bursts
@@ -654,13 +672,29 @@ with TUSER 3 open it at their symbol 3 beats, and in 5c A is found bad at its
 channel beat 3. Every channel beat taken after that edge belongs to B, so B
 must keep its early burst and complete on its own H.
 
+Cases 6a to 6c start the sources over at slot 0. Slot A's channel burst is
+late: its beat 0 is offered D cycles after the pins take the last beat of A's
+symbol 3, and the other beats follow back to back. Every clean slot offers
+channel beat b when residual beat 6b of its symbol 3 is taken. In 6a and 6b a
+burst that starts with TUSER 0 reaches the pins before A's channel burst, so
+the window must stay open for A's burst, and B must neither wait for that
+burst nor take it. In 6c A's channel beats are offered 12 cycles apart around
+``rst_n`` and 24 cycles apart around the disable, so that the carrier is held
+between two of them and the next beat is offered while it is held. The bench
+fails a round in which the carrier took more or fewer of A's beats before it
+was held. The rest of A's burst must then be dropped before B's first beat.
+
 The source keeps a channel burst that is not taken on offer, as a stream
-source must, and the next slot's burst waits behind it. A burst that is still
+source must, and holds the next slot's first residual beat until every
+earlier burst has been taken, as the interface requires. A carrier that never
+takes a burst therefore leaves the next slot stuck. A burst that is still
 pending when the next slot opens its own fails the run, and so does one left
 at the end of a case. The source also fails a run when it offers a channel
 burst before the cycle after the pins took its slot's first residual beat,
-and when a channel beat is taken before its slot's first beat of symbol 3 or
-after the pins took a later slot's first beat. A slot whose source takes no
+when it offers a slot's first residual beat while a channel beat of an
+earlier slot has not been taken, and when a channel beat is taken before its
+slot's first beat of symbol 3 or after the pins took a later slot's first
+beat. A slot whose source takes no
 beat for 1,000 cycles is failed as stuck. The bench then disables and enables
 the carrier and drops the source's slot and channel bursts, so the later
 cases still run. After a case has failed, the bench takes ``SLOT_COUNT`` and

@@ -25,6 +25,7 @@ module fortepiano_ifc_tb;
   localparam int FAULT_MISSING_TLAST = 3;
   localparam int FAULT_CHANNEL_TLAST = 4;
   localparam int FAULT_CHANNEL_NO_TLAST = 5;
+  localparam int FAULT_BEATS = 8;
   localparam int CHANNEL_IN_PRG = 0;
   localparam int CHANNEL_LATE = 1;
   localparam int CHANNEL_EARLY = 2;
@@ -1612,8 +1613,8 @@ module fortepiano_ifc_tb;
         seen = last_taken_of(c);
         since = cycle;
       end else if (cycle - since > STALL_LIMIT) begin
-        fail($sformatf("%scarrier %0d stuck in symbol %0d, no beat taken for %0d cycles", label_of(slots_sent(c)), c,
-                       symbol_now_of(c), STALL_LIMIT));
+        fail($sformatf("%scarrier %0d stuck in symbol %0d with %0d channel beats pending, no beat taken for %0d cycles",
+                       label_of(slots_sent(c)), c, symbol_now_of(c), channel_pending_of(c), STALL_LIMIT));
         recover_carrier(c);
         since = cycle;
       end
@@ -1769,6 +1770,114 @@ module fortepiano_ifc_tb;
     // 5d: clean A, then B with its channel burst at the earliest offer and no discard
     plan(0, 36, FAULT_NONE, 0, 0, CHANNEL_EARLY, 0, 0);
     discard_case("case 5d", 35, 2, -1);
+
+    late_channel_discards();
+  endtask
+
+  // Clean slots of cases 6a to 6c, channel beat b offered as residual beat 6b of symbol 3 is taken
+  task automatic plan_clean_spaced(input int first, input int count);
+    for (int s = first; s < first + count; s++) begin
+      plan(0, s, FAULT_NONE, 0, 0, CHANNEL_IN_PRG, 0, 0);
+      plan_channel_spacing(0, s, 6);
+    end
+  endtask
+
+  // 6: slot A's channel burst offered D cycles after the pins take the last beat of its symbol 3, then
+  // clean slots. A is cut by a bad beat (6a, 6b) or by rst_n or a disable (6c) before its burst is in.
+  // The sources start over at slot 0.
+  task automatic late_channel_discards();
+    int first;
+    int delay;
+    int symbol;
+    int beat;
+    int gap;
+    int taken;
+    int delays [5];
+    string cut;
+    string beats;
+    string label;
+
+    configure_sources();
+    first = 0;
+
+    // 6a: one beat of A's symbol 4 with TUSER 0 and no TLAST while A waits for its burst, D = 200
+    for (int round = 0; round < 3; round++) begin
+      beat = (round == 0) ? 1 : (round == 1) ? 3 : 6;
+      plan(0, first, FAULT_BEATS, 0, 0, CHANNEL_IN_PRG, 0, 1);
+      plan_channel_delay(0, first, 200);
+      u_source0.plan_beat(first, 4, beat, 4'd0, 1'b0);
+      plan_clean_spaced(first + 1, 2);
+      discard_case($sformatf("case 6a at beat %0d of symbol 4", beat), first, 3, first);
+      first += 3;
+    end
+
+    // 6b: TUSER 0 on the last beat of A's symbol 3, with its TLAST, or on the first beat of its symbol 4
+    delays = '{0, 20, 100, 20, 100};
+    for (int round = 0; round < 5; round++) begin
+      symbol = (round < 3) ? 3 : 4;
+      beat = (symbol == 3) ? 23 : 0;
+      delay = delays[round];
+      plan(0, first, FAULT_BEATS, 0, 0, CHANNEL_IN_PRG, 0, 1);
+      plan_channel_delay(0, first, delay);
+      u_source0.plan_beat(first, symbol, beat, 4'd0, symbol == 3);
+      plan_clean_spaced(first + 1, 3);
+      discard_case($sformatf("case 6b at beat %0d of symbol %0d, D = %0d", beat, symbol, delay), first, 4, first);
+      first += 4;
+    end
+
+    // 6c: rst_n, then a disable, once the pins have taken A's first beat of symbol 4, and again after one
+    // and after two of A's channel beats, D = 100. A's channel beats come far enough apart that the reset
+    // or the disable falls between two of them, and the next one is offered while the carrier is held.
+    for (int way = 0; way < 2; way++) begin
+      for (taken = 0; taken < 3; taken++) begin
+        gap = (way == 0) ? 12 : 24;
+        cut = (way == 0) ? "rst_n" : "disable";
+        beats = (taken == 1) ? "beat" : "beats";
+        label = $sformatf("case 6c, %s after %0d channel %s", cut, taken, beats);
+        plan(0, first, FAULT_RESET, 0, 0, CHANNEL_IN_PRG, 0, 1);
+        plan_channel_delay(0, first, 100);
+        u_source0.plan_channel_gap(first, gap);
+        plan_clean_spaced(first + 1, 2);
+        fork
+          discard_case(label, first, 3, first);
+          cut_late_slot(label, first, taken, way == 1);
+        join
+        first += 3;
+      end
+    end
+  endtask
+
+  // rst_n or a disable of carrier 0 once slot A has had its first beat of symbol 4 taken and, after that,
+  // the given number of its channel beats
+  task automatic cut_late_slot(input string label, input int slot, input int taken, input bit disable_carrier);
+    while (!(slots_sent(0) == slot && pin_user == 4'd4 && pin_beat == 0 && pin_edge == cycle)) begin
+      @(negedge clk);
+      if (slots_sent(0) > slot) begin
+        fail($sformatf("%s: A's first beat of symbol 4 never seen", label));
+        return;
+      end
+    end
+    while (!(u_source0.channel_slot == slot && u_source0.channel_sent >= taken)) begin
+      @(negedge clk);
+      if (slots_sent(0) > slot) begin
+        fail($sformatf("%s: A's channel beat %0d never taken", label, taken - 1));
+        return;
+      end
+    end
+
+    if (disable_carrier) begin
+      set_enables(enable_mask & 4'b1110);
+      last_case_slot[0] = -1;
+      wait_cycles(100);
+    end else begin
+      core_reset_pulse(4, 1);
+      wait_cycles(12);
+    end
+    if (u_source0.channel_slot != slot || u_source0.channel_sent != taken)
+      fail($sformatf("%s: %0d of A's channel beats taken before the carrier was held", label,
+                     u_source0.channel_sent));
+    if (disable_carrier)
+      set_enables(enable_mask | 4'b0001);
   endtask
 
   task automatic lone_beat(input int c);

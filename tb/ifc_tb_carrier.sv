@@ -19,6 +19,7 @@ module ifc_tb_carrier #(
 
   localparam int MAX_PRGS = 137;
   localparam int MAX_SLOTS = 64;
+  localparam int MAX_BEAT_PLANS = 8;
 
   // Fault kinds of a slot
   localparam int FAULT_NONE = 0;
@@ -27,6 +28,7 @@ module ifc_tb_carrier #(
   localparam int FAULT_MISSING_TLAST = 3;
   localparam int FAULT_CHANNEL_TLAST = 4;
   localparam int FAULT_CHANNEL_NO_TLAST = 5;
+  localparam int FAULT_BEATS = 8;
 
   // Channel timing of a slot
   localparam int CHANNEL_IN_PRG = 0;
@@ -71,6 +73,7 @@ module ifc_tb_carrier #(
   int slot_idle_before [MAX_SLOTS];
   int slot_channel_delay [MAX_SLOTS];
   int slot_channel_spacing [MAX_SLOTS];
+  int slot_channel_gap [MAX_SLOTS];
   int slot_prg_plan [MAX_SLOTS];
   bit slot_scratch [MAX_SLOTS];
   int case_slot_of [MAX_SLOTS];
@@ -78,6 +81,14 @@ module ifc_tb_carrier #(
   int case_slots;
   int clean_sent;
   logic [31:0] case_seed;
+
+  // Single beats with a planned TUSER and TLAST
+  int       beat_plans;
+  int       beat_plan_slot [MAX_BEAT_PLANS];
+  int       beat_plan_symbol [MAX_BEAT_PLANS];
+  int       beat_plan_beat [MAX_BEAT_PLANS];
+  bit [3:0] beat_plan_user [MAX_BEAT_PLANS];
+  bit       beat_plan_last [MAX_BEAT_PLANS];
 
   // Progress, read by the test
   int      slots_requested;
@@ -101,13 +112,16 @@ module ifc_tb_carrier #(
   int      channel_stalls;
 
   // Channel source state
-  // A burst that is still pending when the next slot opens its own keeps TVALID, as a stream source
-  // must, and the new burst queues behind it.
+  // A slot's first residual beat waits until the bursts before it have been taken. A burst that is
+  // still pending when the next slot opens its own keeps TVALID, as a stream source must, and the new
+  // burst queues behind it.
   int     channel_slot;
   int     channel_parity;
   int     channel_total;
   int     channel_sent;
   int     channel_release;
+  int     channel_gap;
+  longint channel_next_offer;
   bit     channel_no_last;
   bit     channel_offered;
   longint channel_release_at;
@@ -199,6 +213,7 @@ module ifc_tb_carrier #(
       slot_idle_before[s] = 0;
       slot_channel_delay[s] = 0;
       slot_channel_spacing[s] = 0;
+      slot_channel_gap[s] = 0;
       slot_prg_plan[s] = 0;
       slot_prg_count[s] = count;
       first_taken[s] = -1;
@@ -208,6 +223,7 @@ module ifc_tb_carrier #(
       slot_abandoned[s] = 0;
     end
     beat_gap_limit = 0;
+    beat_plans = 0;
     prg_cycles_max = 0;
     first_wait_max = 0;
     stalled_beats = 0;
@@ -240,6 +256,27 @@ module ifc_tb_carrier #(
   // Channel beat b of a PRG released at residual beat spacing * b of its symbol 3 interval
   task automatic plan_channel_spacing(input int slot, input int spacing);
     slot_channel_spacing[slot] = spacing;
+  endtask
+
+  // Channel beats of the slot offered this many cycles apart
+  task automatic plan_channel_gap(input int slot, input int gap);
+    slot_channel_gap[slot] = gap;
+  endtask
+
+  // One residual beat of the slot sent with this TUSER and TLAST
+  task automatic plan_beat(input int slot, input int symbol, input int beat, input logic [3:0] user,
+                           input logic last);
+    if (beat_plans == MAX_BEAT_PLANS) begin
+      errors++;
+      $display("ERROR carrier %0d: more than %0d planned beats", CARRIER, MAX_BEAT_PLANS);
+      return;
+    end
+    beat_plan_slot[beat_plans] = slot;
+    beat_plan_symbol[beat_plans] = symbol;
+    beat_plan_beat[beat_plans] = beat;
+    beat_plan_user[beat_plans] = user;
+    beat_plan_last[beat_plans] = last;
+    beat_plans++;
   endtask
 
   // PRG count from this slot on
@@ -436,6 +473,8 @@ module ifc_tb_carrier #(
     res_tlast <= last;
     res_tvalid <= 1'b1;
     offered = cycle;
+    if (starting_slot >= 0)
+      check_first_offer(starting_slot);
     while (!res_tready) begin
       @(negedge clk);
       if (abandon) begin
@@ -466,11 +505,15 @@ module ifc_tb_carrier #(
 
   // One residual beat outside any slot, offered from the next falling edge until it is taken
   task automatic lone_beat(input logic [3:0] user, input logic last);
+    if (user == 4'd0)
+      await_channel(-1);
     @(negedge clk);
     res_tdata <= '0;
     res_tuser <= user;
     res_tlast <= last;
     res_tvalid <= 1'b1;
+    if (user == 4'd0)
+      check_first_offer(-1);
     while (!res_tready)
       @(negedge clk);
     @(negedge clk);
@@ -480,12 +523,16 @@ module ifc_tb_carrier #(
 
   // Several beats with one TUSER outside any slot, TLAST on the last
   task automatic lone_burst(input logic [3:0] user, input int beats);
+    if (user == 4'd0)
+      await_channel(-1);
     for (int b = 0; b < beats; b++) begin
       @(negedge clk);
       res_tdata <= '0;
       res_tuser <= user;
       res_tlast <= (b == beats - 1);
       res_tvalid <= 1'b1;
+      if (user == 4'd0 && b == 0)
+        check_first_offer(-1);
       while (!res_tready)
         @(negedge clk);
     end
@@ -521,6 +568,8 @@ module ifc_tb_carrier #(
     channel_no_last = no_last;
     channel_offered = 0;
     channel_release_at = -1;
+    channel_gap = slot_channel_gap[slot];
+    channel_next_offer = 0;
   endtask
 
   // A queued burst is late by then, so it is offered whole
@@ -533,7 +582,29 @@ module ifc_tb_carrier #(
     channel_no_last = queued_no_last;
     channel_offered = 0;
     channel_release_at = -1;
+    channel_gap = slot_channel_gap[queued_slot];
+    channel_next_offer = 0;
     queued = 0;
+  endfunction
+
+  // Channel beats of the slots before this one, offered or queued and not yet taken
+  function automatic int channel_owed(input int slot);
+    return ((channel_sent < channel_total && channel_slot != slot) ? channel_total - channel_sent : 0) +
+           (queued ? queued_total : 0);
+  endfunction
+
+  // A slot starts only once the channel bursts before it have been taken in full
+  task automatic await_channel(input int slot);
+    while (channel_owed(slot) > 0 && !abandon)
+      @(negedge clk);
+  endtask
+
+  function automatic void check_first_offer(input int slot);
+    if (channel_owed(slot) > 0) begin
+      errors++;
+      $display("ERROR cycle %0d carrier %0d: first beat of slot %0d offered with %0d channel beats of slot %0d %s",
+               cycle, CARRIER, slot, channel_owed(slot), channel_slot, "not taken");
+    end
   endfunction
 
   // Beats offered or queued and not yet taken
@@ -589,10 +660,11 @@ module ifc_tb_carrier #(
     symbol3_first[slot] = -1;
     repeat (slot_idle_before[slot])
       @(negedge clk);
+    sending = 1;
+    await_channel(slot);
     if (mode == CHANNEL_EARLY)
       open_channel(slot, parity, channel_beats, no_last);
     starting_slot = slot;
-    sending = 1;
 
     for (int symbol = 0; symbol < 14; symbol++) begin
       symbol_now = symbol;
@@ -627,6 +699,12 @@ module ifc_tb_carrier #(
           end
           if (fault == FAULT_MISSING_TLAST && symbol == slot_fault_symbol[slot] && last)
             last = 1'b0;
+          for (int k = 0; k < beat_plans; k++) begin
+            if (beat_plan_slot[k] == slot && beat_plan_symbol[k] == symbol && beat_plan_beat[k] == beat) begin
+              user = beat_plan_user[k];
+              last = beat_plan_last[k];
+            end
+          end
 
           if (symbol == 3 && mode == CHANNEL_IN_PRG) begin
             for (int b = 0; b < 4; b++) begin
@@ -710,6 +788,8 @@ module ifc_tb_carrier #(
     channel_no_last = 0;
     channel_release_at = -1;
     channel_offered = 1;
+    channel_gap = 0;
+    channel_next_offer = 0;
     channel_will_accept = 0;
     queued = 0;
     abandon = 0;
@@ -735,6 +815,8 @@ module ifc_tb_carrier #(
                    cycle - 1, CARRIER, channel_slot, latest_slot);
         end
         channel_sent++;
+        if (channel_gap > 0)
+          channel_next_offer = cycle + channel_gap - 1;
       end
 
       if (abandon)
@@ -746,7 +828,7 @@ module ifc_tb_carrier #(
       if (channel_sent >= channel_total && queued)
         promote_queued();
 
-      if (channel_sent < channel_release) begin
+      if (channel_sent < channel_release && cycle >= channel_next_offer) begin
         // No burst before the cycle after the pins took its slot's first residual beat
         if (!channel_offered) begin
           channel_offered = 1;
