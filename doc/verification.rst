@@ -531,9 +531,11 @@ the rows of the design review that the run covers.
        cycles late (case 2)
      - R1, S5
    * - small_counts
-     - ``small_counts``
+     - ``small_counts``, ``weak_pair``
      - back-to-back bursts at ``prg_count`` 1 and 3, moment unit waiting for
-       the winner, forwarding of the same word, half PRGs
+       the winner, forwarding of the same word, half PRGs, then ``weak_pair``
+       on carrier 0 with gaps between beats, where a direction write meets an
+       ingest write at the bank
      - R1, R6
    * - modulations
      - ``sweep_rank1``, ``sweep_rank2``, ``tiny_channel``, ``tiny_ranks``,
@@ -1359,6 +1361,62 @@ longer exceeds it, and PRG 0 falls from rank 2 (index 32) to rank 1 (index
 1)::
 
    ERROR cycle 73408: lookup carrier 0 PRG 0 returned 280e183a9, expected 2706183a1
+
+The control draw of the same check keeps five survivors, of which one is now
+caught and four are argued equivalent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Outcome
+   * - ``ifc_cov_bank``: ``!ingest_req_valid`` stuck at 1 in
+       ``projection_req_ready`` (100)
+     - caught in small_counts, by ``weak_pair`` PRG 0
+   * - ``ifc_moment``: ``accept && vec_first`` inverted as the load
+       condition of ``z_prg`` (107)
+     - argued equivalent, a miss
+   * - ``ifc_proj_score``: ``rst_n`` stuck at 1 in the reset of the score
+       state (109)
+     - argued equivalent, a miss
+   * - ``ifc_proj_mac``: column 0's ``mul_valid`` set, not cleared, by reset
+       and flush (110)
+     - argued equivalent, a miss
+   * - ``ifc_carrier_ctrl``: reset inverted for ``moment_discard``, which
+       then never rises (112)
+     - argued equivalent, a miss
+
+With mutant 100 the bank tells the projection that its request was taken
+while the ingest unit's request is granted instead, so the projection's
+request is lost. The two units make requests together only in symbol 3. At
+full rate both keep fixed places against the beats, and on carrier 0 no run
+put them in one cycle. Gaps between beats move them. With gaps of up to two
+cycles a PRG of ``weak_pair`` takes about 120 cycles, so the direction write
+of PRG 0 comes near the ingest unit's write of PRG 2, and at the bench's
+seed it falls in the same cycle. The lost write leaves the covariance word at
+PRG 0's address, and the moment unit reads it as the direction::
+
+   ERROR cycle 40286: lookup carrier 0 PRG 0 returned 237637eff, expected 20ad13138
+
+Mutant 107 loads ``z_prg`` in every cycle except the one that takes a PRG's
+first vector. ``ctx_prg`` reads it 14 edges after that vector, when at most
+four vectors have been taken and the controller's output register, whose
+``vec_prg`` it follows, still holds a vector of the same PRG, which has 12
+or 24. Mutant 109 leaves the score unit running through a reset. The
+projection's clock stops once the reset ends, since nothing in it is busy,
+and the first edge after that comes with ``slot_start`` or ``discard``, both
+of which flush the score unit before any handoff. Mutant 110 gives column 0
+one stray accumulate after each reset and flush, which writes at most one
+entry of T', P or G and one 181/256 product. The MAC is then idle until the
+next H, and every PRG writes each of those entries again before its handoff.
+With mutant 112 the moment unit keeps the tokens in its pipeline after a
+discard in symbols 4 to 13. A PRG whose last vector was taken just before the
+bad beat then writes its moment word back or, in symbol 13, sends a result
+that is not the slot's last. A slot reads a moment word only after its own
+projection has written it, and the next slot that completes writes its
+results over the stray one or leaves it beyond the count that the bank
+reports.
 
 Formal proofs
 ~~~~~~~~~~~~~

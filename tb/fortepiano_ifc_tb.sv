@@ -1868,7 +1868,8 @@ module fortepiano_ifc_tb;
     case_label = "";
   endtask
 
-  // 7: back-to-back slots at one and three PRGs, then again with gaps between beats
+  // 7: back-to-back slots at one and three PRGs, then again with gaps between beats, then a direction
+  // write against an ingest write at the bank
   task automatic run_small_counts();
     start_up(case_or("small_counts"));
     run_slots(0, case_slots, traffic_mask());
@@ -1877,6 +1878,20 @@ module fortepiano_ifc_tb;
     u_source2.beat_gap_limit = 3;
     u_source3.beat_gap_limit = 3;
     run_slots(case_slots, case_slots, traffic_mask());
+    expect_error_bits(8'h00);
+    gapped_bank_race();
+  endtask
+
+  // Carrier 0 alone at four PRGs, with gaps of up to two cycles between beats
+  // The gaps stretch a PRG to about 120 cycles, and at the bench's seed the direction unit's write
+  // of PRG 0 then asks for the bank in the cycle of the ingest unit's write of PRG 2. The bank must
+  // hold the projection's write off, or PRG 0 keeps its covariance word in place of its direction.
+  task automatic gapped_bank_race();
+    load_case("weak_pair");
+    program_case();
+    configure_sources();
+    u_source0.beat_gap_limit = 2;
+    run_slots(0, 1, traffic_mask());
     expect_error_bits(8'h00);
   endtask
 
