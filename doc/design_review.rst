@@ -37,9 +37,10 @@ are those of the testbench (``+test=NAME``), see :doc:`verification`.
        burst as its own, and every later slot used stale H without an error.
      - high
      - Each slot has one channel window, from the first beat of its symbol 3
-       residual burst, kept or dropped, to its channel TLAST or the next
-       symbol 0. A running slot keeps the beats and a dropped slot drops them,
-       and a wrong channel length is an error.
+       residual burst to its channel TLAST. A running slot keeps the beats
+       and drops the rest once found bad, and a dropped slot drops them up to
+       the TLAST or the next slot's start at the pins. A wrong channel length
+       is an error.
      - ``errors``
    * - R4
      - Lookups before the first slot, beyond the count, after a count change
