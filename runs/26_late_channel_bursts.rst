@@ -1,0 +1,104 @@
+Late channel bursts
+===================
+
+The channel windows of run record 25 closed any window at the edge where the
+pins took a residual beat with TUSER 0 that started a burst. Three cases of a
+late channel burst came out wrong, one of them new with that change. This
+change goes into the same layout as run records 24 and 25: the partition was
+built again from synthesis, and the top is built again on its views.
+
+The fault
+---------
+
+The specification allows a late channel burst, so symbol 4 of a slot can wait
+at its start for the slot's H while the pins go on taking residual beats.
+
+* A residual beat with TUSER 0 inside such a slot (beat 1, 3 or 6 of symbol
+  4) closed the slot's window at the pins and lowered the channel TREADY for
+  good. The burst was never taken, symbol 4 never moved on, and ERROR stayed
+  0 until the carrier was reset. This case was new with run record 25.
+* A bad beat with TUSER 0 at beat 23 of symbol 3 or beat 0 of symbol 4 closed
+  the window as well, because the controller's ``window_new`` for that beat
+  won over the discard. A's burst then waited with TREADY low, and B's window
+  took it as B's own estimate, with no error. C took B's, and so on.
+* ``rst_n``, or the carrier's enable cleared and set again, closed the
+  window. Only a burst that starts with TUSER 3 opens a drop window for a
+  dropped slot, so the rest of a slot cut in symbol 4 or later had none, and
+  its channel beats waited for B's window.
+
+In all three the bad beat or the reset is inside a slot whose channel burst
+is still to come, so no slot start can lie there under the source rule.
+
+The mend
+--------
+
+A window that keeps a running slot's channel beats now stays open for that
+slot's burst whatever the residual stream brings. A discard turns it to
+dropping the rest of the burst up to the channel TLAST, as before, and
+neither the pins nor ``window_new`` close it.
+
+A beat with TUSER 0 that starts a burst is a slot start at the pins
+(``res_start``) only if the slot before owes no channel burst. A slot owes
+its burst from the first beat of its first burst with TUSER 3 until the
+burst's TLAST is taken or its beat ``4 * prg_count - 1`` reaches the port
+register (``burst_owed``, armed once a slot through ``three_seen``). The mark
+goes with the beat through the port register and the ingest buffer (one more
+bit in each of the eight entries), and the controller raises ``window_new``
+and ``window_zero`` from it, so ``pin_ahead`` counts the same starts at both
+ends.
+
+A reset now leaves the window dropping, so the rest of the interrupted
+slot's burst is dropped up to its TLAST or the next slot start. After a reset
+no burst is owed, and ``three_seen`` stays set until the next slot start, so
+the rest of a slot cut in its symbol 3 arms nothing.
+
+The interface now also bounds a channel burst at its end: it must be taken
+in full before the first beat of the next slot's symbol 0 is offered. A
+dropped slot's burst offered after that cannot be told from the next slot's
+own by any design. A source that stops a bad slot and starts the next one
+first sends the bad slot's whole burst if the pins took the first beat of its
+symbol 3 residual burst, and otherwise none.
+
+Bench
+-----
+
+The stream sources now hold a slot's first residual beat until every earlier
+channel burst has been taken, and fail a run whose source breaks that bound
+(``first beat of slot N offered with K channel beats of slot M not taken``).
+With the wait skipped by a temporary plusarg, the check fired at B's first
+offer in case 6b on the RTL before the mend::
+
+   ERROR cycle 111179 carrier 0: first beat of slot 10 offered with 4 channel beats of slot 9 not taken
+
+Cases 6a to 6c (14 rounds) follow S2 and 5a to 5d in the ``errors`` run
+(verification plan, Bench runs). Slot A's burst comes D cycles after the pins
+take beat 23 of its symbol 3, and B, C and D are clean. On the RTL before the
+mend every round stalls, since the source now waits for A's burst instead of
+letting B take it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - First message before the mend
+   * - 6a, TUSER 0 at beat 1, 3 or 6 of A's symbol 4, D = 200
+     - ``case 6a at beat 1 of symbol 4, slot 0: carrier 0 stuck in symbol 4
+       with 4 channel beats pending, no beat taken for 1000 cycles``
+   * - 6b, TUSER 0 at beat 23 of symbol 3 (D = 0, 20, 100) or beat 0 of
+       symbol 4 (D = 20, 100)
+     - ``case 6b at beat 23 of symbol 3, D = 0, slot 10: carrier 0 stuck in
+       symbol 13 with 4 channel beats pending``
+   * - 6c, ``rst_n`` or the enable in A's symbol 4, after 0, 1 or 2 of A's
+       channel beats, D = 100
+     - ``case 6c, rst_n after 1 channel beat, slot 33: carrier 0 stuck in
+       symbol 13 with 3 channel beats pending``
+
+With the mend all twelve runs pass, cases 1a to 1f, S2 and 5a to 5d among
+them (34.5 s with the new cases, 42.1 s at a load of 10 after the slot that
+catches control mutant 100 was added; runs/carrier_mutant_survivors.rst).
+In 6c A's channel beats are spaced 12 cycles apart around ``rst_n`` and 24
+around the enable, since the carrier can still take beats for up to 3 edges
+after ``rst_n`` falls; the bench fails a round in which the carrier took more
+or fewer of A's beats before the reset than planned. The bench sees the ports
+only, so in 6a it cannot tell whether A's burst was kept and then dropped.
