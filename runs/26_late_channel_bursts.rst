@@ -102,3 +102,60 @@ around the enable, since the carrier can still take beats for up to 3 edges
 after ``rst_n`` falls; the bench fails a round in which the carrier took more
 or fewer of A's beats before the reset than planned. The bench sees the ports
 only, so in 6a it cannot tell whether A's burst was kept and then dropped.
+
+Partition layout
+----------------
+
+The partition was built again by ``make THREADS=8 final-carrier
+abstract-carrier`` from synthesis on the RTL of 51ecf05: 83,928 cells in the
+synthesis report, 50.0% placed utilization at the outline goal, global route
+without overflow (setup -0.3 ps and hold +13.7 ps at SS, hold +9.9 ps at FF
+after two repair rounds), and a detailed route with no violations in
+2 h 04 min at 8 threads (25,442, 3,486, 2,348, 54, 4, 4 and 0 violations, a
+peak of 33.3 GB). The ECO then stopped the build:
+
+.. code-block:: text
+
+   before: SS: setup WNS 0.5 ps, hold WNS 18.9 ps; FF: setup WNS 241.1 ps, hold WNS -0.9 ps
+   after recovery: SS: setup WNS 0.8 ps, hold WNS 22.8 ps; FF: setup WNS 232.1 ps, hold WNS -0.2 ps
+   flavour fixes: 1 faster for slew, 0 faster for setup, 0 slower for hold, 0 taken back
+   flavour fixes left hold -0.2 ps at FF, so the stage repairs and routes
+   hold repair: 1 cells added
+   detailed route, iterations 0 and 1: 817 and 816 violations (202 M1 and 612 M2 spacing)
+
+On every earlier partition the ECO met its targets with flavour swaps alone
+and wrote its database with no route. This time one scan-in path, from
+``scan_in[6]`` through three hold buffers to the first flop of chain 6,
+kept -0.2 ps of hold at FF in the flow's merged mode, and the flavour fixes
+swapped none of its cells. The stage put in one hold buffer and started the
+whole-partition detailed route, which at 4 threads took 42 minutes an
+iteration at 32 GB and did not lower its 816 spacing markers on M1 and M2.
+The route was stopped in its third iteration. The markers sit where no
+wire was destroyed, and the route before the ECO ended with none, so they
+come from the router's second reading of the routed partition, not from the
+one buffer. Their cause was not found.
+
+The same path read +2.0 ps in a session that reads the SDC before the
+parasitics, because the scan-in port's budget counts from the registers'
+mean clock arrival, which the SDC measures as it is read.
+
+The top's flow on the previous views
+------------------------------------
+
+With the crossing rule and the die's x margin of run record 25 mended, the
+top's flow (``make THREADS=6 final-top``, 4 threads for the ECO and clock
+stages) ran again on the partition views of run record 25, in a build folder
+of its own, beside the partition's build. Its floorplan gives a die of
+285.930 x 561.600 um (160,578 um2), under the goal of 161,000 um2. Global
+route had no overflow, and the detailed route ended with no violations in
+31 minutes at a peak of 16.4 GB. The enable-copy stage moved the copies'
+clock from 477.1 to 587.7 ps and routed clean, and the ECO ended::
+
+   after route, extracted: SS: setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 5.6 ps, THS 0.0 ps; FF: setup WNS 58.3 ps, TNS 0.0 ps, hold WNS 7.2 ps, THS 0.0 ps;
+
+The clock stage's first round began with one clock pin at 68.6 ps of slew
+at SS, port registers from -25.4 to +65.0 ps of their clock's mean, and 21
+crossings from 300.2 to 504.8 ps, all routed again at wide spacing. It was
+stopped in that route, because with the partition's ECO route at 32 GB the
+machine had no memory left for both. That top is not the design, since the
+partition changes here, so its run stops there.

@@ -14,30 +14,41 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 
 *The partition `ifc_carrier` routed, filled and through its ECO, on the RTL of 9f401eb with the channel windows drawn at the pins (run record `runs/25_channel_windows_at_the_pins.rst`, drawn before the fresh-load setup fix, which swaps two cells' flavours and moves nothing; picture drawn by `flow/image.py` from the final DEF). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
 
-**Status: not signed off.** The partition's RTL changed again at 9f401eb
-(run record `runs/25_channel_windows_at_the_pins.rst`): a slot's start is
-now seen where the pins take its first residual beat, so the channel TREADY
-falls on that edge and a drop window of the slot before ends there. After a
-reset in symbol 3, a stray symbol-3 burst or a channel burst without TLAST,
-the next slot's early channel burst is no longer dropped. The interface now
-bounds a channel burst's offer at the cycle after the pins take its slot's
-first residual beat. This change goes into the same layout as the discard
-recovery and per-slot configuration of run record 24
-(`runs/24_discard_and_slot_configuration.rst`), whose bench cases, like the
-new ones, failed on the RTL before and pass now.
+**Status: not signed off.** The partition's RTL changed again at 51ecf05
+(run record `runs/26_late_channel_bursts.rst`). A window that keeps a
+running slot's channel beats now holds it for that slot's burst whatever the
+residual stream brings, and a bad beat of any TUSER turns it to dropping the
+rest. A residual beat with TUSER 0 counts as a slot start at the pins only
+once the slot before owes no channel burst, and a reset drops the rest of
+the interrupted slot's burst. So a late channel burst is no longer hung, or
+handed to the next slot, by a bad TUSER-0 beat or by a reset in symbol 4.
+The interface now also bounds a channel burst at its end: it must be taken
+in full before the first beat of the next slot's symbol 0 is offered. This
+change goes into the same layout as run records 24 and 25
+(`runs/24_discard_and_slot_configuration.rst`,
+`runs/25_channel_windows_at_the_pins.rst`), whose bench cases, like the new
+ones (6a to 6c), failed on the RTL before and pass now.
 
-The partition was laid out again on this RTL from synthesis (2 h 27 min at
+The partition was laid out again on this RTL from synthesis and routed
+clean (2 h 04 min of detailed route at 8 threads), but its post-route ECO
+has not closed. After leakage recovery one scan-in path kept -0.2 ps of
+hold at FF that the flavour fixes did not mend, and the whole-partition
+route that the stage then runs for one hold buffer stalled at 816 spacing
+markers on M1 and M2 and was stopped (run record 26). So this partition has
+no final views, no sign-off run and no abstract yet, and the partition's
+figures below come from the layout of run record 25, on the RTL before this
+change (built from the RTL, constraints and stage scripts of 51edbbc, whose
+stage scripts are still the partition's).
+
+The partition of run record 25 was laid out from synthesis (2 h 27 min at
 8 threads), at the outline goal (254.880 x 136.080 um) at 53.6%. Its first
 sign-off run failed slack by -6.8 ps at SS on two endpoints, where the
 flow's ECO had read +8.6 ps; the ECO's result now passes through a fresh
 load that mends and checks its setup (`flow/eco_fresh.tcl`), which swapped
-two cells' flavours. The whole sign-off run on the result passes 27 checks,
+two cells' flavours. The whole sign-off run on the result passed 27 checks,
 slack (+8.1 ps at SS, hold +7.6 ps at FF), clocks, electrical, drc, lvs, ir,
-gatesim and coverage among them, and ends SIGNOFF OPEN on the mutant draw
-alone (25 of 30 against 26, the same five survivors as before). The
-partition's figures come from that layout, built from the RTL, constraints
-and stage scripts of 51edbbc, which are the partition's at this commit (run
-record 25), unless they name run record 24.
+gatesim and coverage among them, and ended SIGNOFF OPEN on the mutant draw
+alone (25 of 30 against 26, the same five survivors as before).
 
 The top's RTL did not change, but its layout must be built again on the new
 partition views, so the top's figures below come from its layout of 41a4348
@@ -53,7 +64,14 @@ gatesim among them, and failed drc on the double-width wires, the die-area
 goal, the drop at bumps placed for another layout, and the record of the
 old top's figures. The flow has been mended for the first two since (wide
 spacing for the crossings, a narrower x margin), and the other two follow
-from a new layout.
+from a new layout. With both mends the top's flow ran again on the partition
+views of run record 25, in a build folder of its own, as far as its clock
+stage (run record 26): the die is 285.930 x 561.600 um (160,578 um2, under
+the 161,000 um2 goal), the detailed route ended with no violations in 31
+minutes, and the ECO left setup 0.0 ps and hold +5.6 ps at SS, and setup
++58.3 ps and hold +7.2 ps at FF. The clock stage's first round found port
+registers from -25.4 to +65.0 ps of their clock's mean and 21 crossings
+over 300 ps, and was stopped to leave memory to the partition's route.
 Row V3 (correlated channels) of the rank rule stays open. Timing at the top
 is an estimate, since the banks have typical-only views. The figures below
 name their run and commit.
@@ -151,21 +169,34 @@ Closed:
   controller's window strobes for beats ahead of it are ignored, and the
   interface bounds the offer of a channel burst at the cycle after that
   edge, with bench cases 5a to 5d.
+- Late channel bursts (run record 26, RTL of 51ecf05): a keep window holds
+  its slot's burst whatever the residual stream brings, a TUSER-0 beat is a
+  slot start at the pins only once the slot before owes no channel burst,
+  a reset drops the rest of the interrupted slot's burst, and the interface
+  bounds a channel burst's end at the next slot's first residual beat, with
+  bench cases 6a to 6c that fail on the RTL before and the source's end
+  bound checked in every run.
 - The top's floorplan and scan check runs: `make check-floorplan-top` on its
   placement and `make signoff` on its final database, with the pin sides of
   the floorplan; it passes on a top placed on early partition views and
   on the final top of run record 25, and fails on a pin moved to the wrong
   edge and on a wire moved above M7 (run records 24 and 25).
-- CI (`make ci`) from a fresh clone with an empty HOME passes at 206378c in
-  45 minutes on 4 cores of a machine shared with the partition's sign-off
-  (55 minutes on 3 cores at 9f401eb); the later commits change documents,
-  run records and the sign-off figures.
+- CI (`make ci`) from a fresh clone with an empty HOME passes at 04edce3,
+  the RTL and bench of run record 26, in 42 minutes on 4 cores of a machine
+  shared with the partition's ECO (45 minutes at 206378c); the later
+  commits change documents, run records and `signoff/pending`.
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
-- The top has not been laid out on the partition of run record 25, so it
-  has no sign-off run, flat timing, power ratios, scan shift or netlist
-  bench on this design. Its flow carries the snapshot's stream taps
+- The partition of 51ecf05 is routed clean, but its ECO has not closed:
+  one scan-in path kept -0.2 ps of hold at FF after the flavour fixes,
+  which swapped none of its three hold buffers, and the whole-partition
+  route that the stage runs for one hold buffer stalled at 816 spacing
+  markers on M1 and M2 (run record 26). Neither cause is found. The
+  partition has no final views, so nothing below is measured on it.
+- The top has not been laid out on the partitions of run records 25 and
+  26, so it has no sign-off run, flat timing, power ratios, scan shift or
+  netlist bench on this design. Its flow carries the snapshot's stream taps
   through the channels like the TVALIDs, the BUFx2 balance chains and
   band-0 chain entries of 0d59f8c, a stage that moves the carrier gates'
   enable copies later on the routed top (their setup went from -65.1 ps to
@@ -205,16 +236,20 @@ open stand also in `signoff/pending`):
   gates at the top, where idle power had under 0.01 points to spare on the
   old tree.
 - The partition's control draw on the RTL of run record 25 catches 15 of 20
-  (bar 14). Its survivors, 100, 107, 109, 110 and 112, differ from the last
-  draw's, since the channel buffer's RTL changed, and have not been studied
-  (`runs/bench_mutant_survivors.rst`).
+  (bar 14). Of its survivors, 100 is now caught by a slot with beat gaps at
+  the end of the small_counts run, shown on a copy of the RTL with the
+  mutation applied by hand, and 107, 109, 110 and 112 are argued
+  equivalent (`runs/carrier_mutant_survivors.rst`); no sign-off run has
+  counted them yet. That slot depends on the source's random beat gaps at
+  seed 1.
 - The bench's early configuration writes are taken 4 cycles ahead of the
   first beat, not at the 3 cycles that the interface gives, since the
   `axi_clk` edges fall every second cycle. The flip bound of 260 cycles is
   derived from the classifier's queues and a bench figure for the moment
   pipeline, not measured with the queues full. The twelve bench runs take
-  34 s on an idle machine and 42 s beside a detailed route, against the 40 s
-  that sign-off allows them; sign-off's own bench passed.
+  34.5 s at a load of 10 with cases 6a to 6c and 42.1 s beside a detailed
+  route with the new small_counts slot as well, against the 40 s that
+  design.json gives them; sign-off's bench has not run on them yet.
 - The guards' limit against tr G (review rows V8 and V9) has not been
   reviewed outside its change. On random channels at hshift 10 (tr G about
   48) its floor still raises rank 2 by 7 of 240 PRGs, and between the beams
