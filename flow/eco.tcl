@@ -294,14 +294,43 @@ if {$eco_port_clock} {
     if {![dict size $chosen]} break
     dict for {name entry} $chosen {
       lassign $entry inst flavour
+      dict set swapped $name [$inst getMaster]
       swap $inst [flavour_master $inst $flavour]
-      dict set swapped $name 1
       incr clock_swaps
     }
   }
+
+  # Hold below the swapped cells
+  # A clock cell moved to RVT delays every register below it, and a register
+  # whose data comes from a port keeps only a few ps of hold (on the partition
+  # of run record 26 the first flop of scan chain 6 went from +2.0 to -0.2 ps
+  # at FF, with its hold buffers already at RVT). Such a swap is taken back,
+  # and the port register that asked for it stays nearer the window's edge.
+  set clock_back 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set back [dict create]
+    foreach corner {SS FF} {
+      foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
+          -group_path_count 1000 -endpoint_path_count 1] {
+        set clock_pin [clock_pin_of [[[$path_end path] pin] instance]]
+        if {$clock_pin eq ""} continue
+        foreach inst [clock_path_cells $clock_pin] {
+          set name [$inst getName]
+          if {[dict exists $swapped $name] && [flavour_of $inst] eq "R"} {
+            dict set back $name $inst
+          }
+        }
+      }
+    }
+    if {![dict size $back]} break
+    dict for {name inst} $back {
+      swap $inst [dict get $swapped $name]
+      incr clock_back
+    }
+  }
   set arrivals [port_arrivals $port_cells]
-  note [format "clock: %d cells swapped, register mean %.1f ps, port registers from %.1f to %.1f ps" \
-    $clock_swaps [register_mean] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  note [format "clock: %d cells swapped, %d taken back for hold, register mean %.1f ps, port registers from %.1f to %.1f ps" \
+    $clock_swaps $clock_back [register_mean] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # Leakage recovery
