@@ -133,11 +133,44 @@ iteration at 32 GB and did not lower its 816 spacing markers on M1 and M2.
 The route was stopped in its third iteration. The markers sit where no
 wire was destroyed, and the route before the ECO ended with none, so they
 come from the router's second reading of the routed partition, not from the
-one buffer. Their cause was not found.
+one buffer.
 
-The same path read +2.0 ps in a session that reads the SDC before the
-parasitics, because the scan-in port's budget counts from the registers'
-mean clock arrival, which the SDC measures as it is read.
+The cause of the hold miss was in the ECO's own first step. To bring the
+port registers within 30 ps of the mean, it moved three leaf buffers of the
+covariance bank's gated tree to RVT, among them the one that clocks
+``u_cov_bank.u_bank2.write_data[8]``, the first flop of scan chain 6. That
+flop was 50 ps early, and the swap delayed its clock by 9.3 ps at FF, while
+its scan-in path, three hold buffers from ``scan_in[6]``, had 2.0 ps of hold.
+Recovery then made the hold buffers RVT, so no flavour fix was left::
+
+   before the swaps: write_data[8]/SI hold at FF +2.0 ps
+   after the ECO's swaps: -0.2 ps (capture clock 317.7 -> 327.0 ps)
+   each hold buffer back to LVT as well: -2.5, -5.0, -7.4 ps
+
+The port-clock step now takes back every swap to RVT that leaves a register
+below it short of hold at SS or FF (flow/eco.tcl, 6029059). On this layout it
+took back three (``clkbuf_leaf_41__075693_``, which clocks ``write_data[8]``,
+and two of the tree's port delay buffers), and the stage met every target
+with swaps alone, so it placed and routed nothing::
+
+   clock: 9 cells swapped, 3 taken back for hold, register mean 568.4 ps, port registers from 518.5 to 591.0 ps
+   recovery: 63530 swaps kept, 95106 cells: RVT 66.7% LVT 31.5% SLVT 1.8%
+   after flavour fixes: SS: setup WNS 0.8 ps, hold WNS 22.8 ps; FF: setup WNS 232.1 ps, hold WNS 7.8 ps
+   flavour fixes met every target, so nothing is placed or routed
+
+The register at 518.5 ps is ``write_data[8]`` itself, 49.9 ps before the
+mean by the stage's reading, and sign-off counts it as a port register in
+``func`` as well (below).
+The fresh load that follows the ECO read setup at SS at -13.3 ps where the
+ECO had read +0.8 ps, as on run record 25, and two swaps took it to +3.4 ps::
+
+   11_eco loaded afresh: SS: setup -13.3 ps, hold 22.8 ps; FF: setup 232.1 ps, hold 7.8 ps
+   _151131_ FAx1_ASAP7_75t_R FAx1_ASAP7_75t_L
+   _110168_ NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_SL
+   2 cells faster: SS: setup 3.4 ps, hold 22.8 ps; FF: setup 232.1 ps, hold 7.8 ps
+
+Why the whole-partition route of the first ECO stalled on 816 spacing
+markers was not found, and no later stage needs it.
 
 The top's flow on the previous views
 ------------------------------------
@@ -159,3 +192,75 @@ crossings from 300.2 to 504.8 ps, all routed again at wide spacing. It was
 stopped in that route, because with the partition's ECO route at 32 GB the
 machine had no memory left for both. That top is not the design, since the
 partition changes here, so its run stops there.
+
+Partition sign-off
+------------------
+
+The ECO's result went through the final views and abstract (make's chain
+from ``11_eco``, with no stamp written by hand), and the whole sign-off run
+(``signoff run signoff/ifc_carrier.toml -j 8 --record``, 27 minutes beside
+the top's placement) ended::
+
+   FAIL  size         fail cells: 78239 cells (at most 78000), buffers and ties aside; 52000 planned
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.047768 ns (at most 0.04705), u_cov_bank.u_bank2.write_data[8]$_SDFF_PP0_/CLK at 0.4794, mean 0.5271; 1 of 351 port registers over
+   OPEN  mutants      fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+   SIGNOFF FAIL ifc_carrier (not signed off): 25 passed; failed: size, clocks; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run record 25 (9f401eb)
+     - This run (51ecf05)
+   * - cells after synthesis, and without buffers and ties
+     - 83,648, under 78,000
+     - 83,925, 78,239
+   * - setup at SS, hold at FF (sign-off)
+     - +8.1 ps, +7.6 ps
+     - +3.4 ps, +7.8 ps
+   * - port skew at SS, clock slew at TT
+     - 33.9 ps, 46.0 ps
+     - 47.8 ps (fail), 59.0 ps
+   * - static drop, sign-off (limit 0.8%)
+     - 0.63%
+     - 0.48%
+   * - utilization, SLVT, flops behind clock gates
+     - 53.6%, 2.3%, 99.1%
+     - 53.6%, 1.8%, 99.1% (13,524 of 13,652)
+   * - sign-off power at SS (workload, symbol 3)
+     - 27.20 mW
+     - 27.24 mW
+   * - coverage, lines and branches
+     - 100%, 99.9%
+     - 100%, 99.9%
+   * - mutants, full draw and control
+     - 25 of 30, 15 of 20
+     - 25 of 30, 15 of 20
+
+Both failures are of this layout. The RTL change added 280 cells after
+synthesis, and the partition had under 60 to spare under its ceiling, so
+the size check needs cells taken out elsewhere before the next layout. The
+port skew is the flop that the ECO left early when it took back the swap of
+its leaf buffer for the scan-in hold; sign-off counts it as a port register
+in ``func`` too, and it misses by 0.7 ps at SS (29.6 ps at TT, and FF's
+worst is another register). A delay on its scan-in path, which needs a
+routed cell, or a clock swap one level up would serve both checks; neither
+was tried.
+
+In the control draw mutant 100 is now caught, as the new slot of
+small_counts showed by hand, and a new survivor takes its place: 108,
+``beat_symbol == 4'd3`` inverted in the controller's ``window_drop``. It
+opens a dropped slot's drop window at its first burst that does not start
+with TUSER 3 instead, which no run shows at the ports, since each dropped
+slot's channel burst in the bench is offered from its symbol 3. A dropped
+slot whose burst is offered early would show it, as a channel beat taken
+before its symbol 3. That case is not yet in the bench, and the control
+draw passes at 15 of 20 without it.
+
+The project's own checks on this partition: the scan shift simulation passes
+on its scan netlist (8 chains over 1,963 cycles), and the four-state check
+passes on the synthesized netlists of both levels. The launch-on-capture
+pattern, flat timing and the netlist bench were not run on it, since the
+top has not been built on its views yet. The top's build on them started
+after the abstract and had reached its detailed route when this record was
+written.

@@ -928,3 +928,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      -
+   * - :doc:`26_late_channel_bursts`
+     - ifc_carrier
+     - 6029059 (the partition's RTL at 51ecf05)
+     - final views after the ECO's port-clock take-back; whole sign-off run fails size (78,239 of 78,000 cells) and port skew (47.8 ps), mutants open
+     - +3.4
+     - 0.0
+     - +22.8 (+7.8 at FF)
+     - 0
+     - 0
+     - 13,513

@@ -12,7 +12,7 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 
 ![ifc_carrier final database: SRAM row on the south edge near the east end, units coloured where register names survive](runs/ifc_carrier_final.png)
 
-*The partition `ifc_carrier` routed, filled and through its ECO, on the RTL of 9f401eb with the channel windows drawn at the pins (run record `runs/25_channel_windows_at_the_pins.rst`, drawn before the fresh-load setup fix, which swaps two cells' flavours and moves nothing; picture drawn by `flow/image.py` from the final DEF). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
+*The partition `ifc_carrier` routed, filled and through its ECO and the fresh-load setup fix, on the RTL of 51ecf05 with the late-channel-burst windows (run record `runs/26_late_channel_bursts.rst`; picture drawn by `flow/image.py` from the final DEF). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
 
 **Status: not signed off.** The partition's RTL changed again at 51ecf05
 (run record `runs/26_late_channel_bursts.rst`). A window that keeps a
@@ -29,19 +29,28 @@ change goes into the same layout as run records 24 and 25
 `runs/25_channel_windows_at_the_pins.rst`), whose bench cases, like the new
 ones (6a to 6c), failed on the RTL before and pass now.
 
-The partition was laid out again on this RTL from synthesis and routed
-clean (2 h 04 min of detailed route at 8 threads), but its post-route ECO
-has not closed. After leakage recovery one scan-in path kept -0.2 ps of
-hold at FF that the flavour fixes did not mend, and the whole-partition
-route that the stage then runs for one hold buffer stalled at 816 spacing
-markers on M1 and M2 and was stopped (run record 26). So this partition has
-no final views, no sign-off run and no abstract yet, and the partition's
-figures below come from the layout of run record 25, on the RTL before this
-change (built from the RTL, constraints and stage scripts of 51edbbc, whose
-stage scripts are still the partition's).
+The partition was laid out again on this RTL from synthesis (run record
+26): routed clean in 2 h 04 min of detailed route at 8 threads, at the
+outline goal at 53.6%. Its ECO first stopped on a scan-in hold miss that its
+own port-clock swaps had made, and ran a whole-partition route that stalled
+at 816 spacing markers. The port-clock step now takes back a swap that
+leaves a register below it short of hold, and the ECO then closed with
+flavour swaps alone (setup +3.4 ps at SS after the fresh-load fix, hold
++7.8 ps at FF). Its whole sign-off run (`--record`) ends SIGNOFF FAIL on two
+checks, both of this layout:
+- size: 78,239 cells without buffers and ties after synthesis, against the
+  ceiling of 78,000 (1.5 times the 52,000 planned). The RTL change added
+  280 cells (83,928 in all), and the partition had under 60 to spare.
+- clocks: `u_cov_bank.u_bank2.write_data[8]`, the first flop of scan chain
+  6, is 47.8 ps before the mean at SS against 47.05 ps. The swap that the
+  ECO took back for its scan-in hold would have delayed it.
+Slack, electrical, drc, lvs, ir, gatesim, coverage, bench, power and the
+rest pass, and the mutant draw stays open as before (25 of 30). The
+partition's figures below come from this layout, built from the RTL,
+constraints and stage scripts of 6029059, unless they name run record 25.
 
-The partition of run record 25 was laid out from synthesis (2 h 27 min at
-8 threads), at the outline goal (254.880 x 136.080 um) at 53.6%. Its first
+Run record 25's partition, on the RTL before this change, was laid out from
+synthesis (2 h 27 min at 8 threads), at the outline goal (254.880 x 136.080 um) at 53.6%. Its first
 sign-off run failed slack by -6.8 ps at SS on two endpoints, where the
 flow's ECO had read +8.6 ps; the ECO's result now passes through a fresh
 load that mends and checks its setup (`flow/eco_fresh.tcl`), which swapped
@@ -80,26 +89,26 @@ name their run and commit.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+8.1 ps at SS, layout of run record 25; +0.4 ps on run record 24); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/22_top_slew_margin.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+7.6 ps at FF, run record 25; +5.2 ps on run record 24); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22) | `signoff run` (slack) |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+3.4 ps at SS, layout of run record 26; +8.1 ps on run record 25); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/22_top_slew_margin.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+7.8 ps at FF, run record 26; +7.6 ps on run record 25); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
-| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | 83,648 after synthesis by sign-off's size check on the RTL of run record 25 (83,413 on that of run record 24, 83,635 before it), against 78,000 without buffers and ties, with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
+| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | not met on the RTL of run record 26: 83,925 after synthesis by sign-off's size check, 78,239 without buffers and ties against 78,000; met on the RTL of run record 25 (83,648, under 78,000 without buffers and ties; 83,413 on that of run record 24), with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
 | Top cells (ceiling 24,000) | 20,606 after the flow's synthesis of the RTL of run record 24 (18,023 by sign-off's size check before the change, 16,768 without buffers and ties) | `signoff run` (size), `make synth-top` |
-| SLVT at most 35% of cells per level | partition 2.3% after the ECO of run record 25 (RVT 67.4%, LVT 30.3%; 2.2% on run record 24); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
-| At least 90% of flops behind clock gates | partition 99.1% (13,515 of 13,634) in the final database of run record 24; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
-| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.6% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 25); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
+| SLVT at most 35% of cells per level | partition 1.8% after the ECO of run record 26 (RVT 66.7%, LVT 31.5%; 2.3% on run record 25); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
+| At least 90% of flops behind clock gates | partition 99.1% (13,524 of 13,652) in the final database of run record 26; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
+| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.6% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 26, as on run record 25); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
 | Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 22 at SS (no glitches, SRAMs estimated): full load 45.356 mW of standard cells, idle 6.801 mW (14.995%, printed 15.0%) and one carrier 16.441 mW (36.2%), both met, idle by under 0.01 points (14.96% on the pair of run record 21) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
-| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 41a4348, symbol 3 window; estimate, typical-only SRAM views; the same on the top of 14ea28c); sign-off's own drop: partition 0.63% at worst against 0.8% (run record 25; 0.31% on VDD and 0.35% on VSS on run record 24), top 1.26% on VDD and 1.42% on VSS against 1.6% fed at its bumps (run record 22, `make ir-maps`; 1.263% and 1.417% in run record 21, 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
-| Clock skew at port registers within 5% of the period | partition 33.9 ps against 47 ps (run record 25; 22.1 ps on run record 24); top 34.8 ps against 47.05 ps in its whole run (run record 22; 52.1 ps before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 46.0 ps (run record 25; 50.4 ps on run record 24); top 57.0 ps in its whole run (run record 22; 67.4 ps on 8 of 4,122 pins before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 25, router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
-| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, and 25 of 30 and 15 of 20 on the RTLs of run records 24 and 25, not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
-| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's scan netlist of run record 25 (8 chains of 1,705 to 1,706 flops, 1,962 cycles) and its final netlist of run record 24 (1,704 to 1,705 flops, 1,961 cycles; 1,702 to 1,703 on run record 20), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference and as worked out from Liberty on the partition's final netlist of run record 25 with SS delays (13,641 bits equal, none unknown; the netlist before the two flavour swaps of its fresh-load fix), and of run record 24 (13,444 bits equal, 190 unknown that depend on SRAM data; 13,431 on run record 20); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
+| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 41a4348, symbol 3 window; estimate, typical-only SRAM views; the same on the top of 14ea28c); sign-off's own drop: partition 0.48% at worst against 0.8% (run record 26; 0.63% on run record 25), top 1.26% on VDD and 1.42% on VSS against 1.6% fed at its bumps (run record 22, `make ir-maps`; 1.263% and 1.417% in run record 21, 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
+| Clock skew at port registers within 5% of the period | partition not met on run record 26: 47.8 ps at SS against 47.05 ps, on the first flop of scan chain 6 (29.6 ps at TT); 33.9 ps on run record 25; top 34.8 ps against 47.05 ps in its whole run (run record 22; 52.1 ps before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 59.0 ps (run record 26; 46.0 ps on run record 25); top 57.0 ps in its whole run (run record 22; 67.4 ps on 8 of 4,122 pins before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
+| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 26 (and 25), router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
+| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, and 25 of 30 and 15 of 20 on the RTLs of run records 24, 25 and 26 (control survivor 100 caught and 108 new on run record 26), not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
+| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's scan netlist of run record 26 (8 chains, 1,963 cycles; 1,962 on run record 25) and its final netlist of run record 24 (1,704 to 1,705 flops, 1,961 cycles; 1,702 to 1,703 on run record 20), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference and as worked out from Liberty on the partition's final netlist of run record 25 with SS delays (13,641 bits equal, none unknown; the netlist before the two flavour swaps of its fresh-load fix), and of run record 24 (13,444 bits equal, 190 unknown that depend on SRAM data; 13,431 on run record 20); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
-| No control output unknown after reset | 19 control outputs and 780 gated clocks known for 656 cycles (synthesized netlists of both levels on the RTLs of run records 24 and 25; 713 gated clocks before) | `scripts/four_state.sh` |
+| No control output unknown after reset | 19 control outputs and 780 gated clocks known for 656 cycles (synthesized netlists of both levels on the RTLs of run records 24, 25 and 26; 713 gated clocks before) | `scripts/four_state.sh` |
 | Flat timing across the hierarchy | final pair of run record 22 with each copy's SPEF: func met at SS (setup 0.0 ps, hold +3.9 ps) and FF (setup +18.9 ps, hold +5.4 ps); shift met at SS (setup +837.7 ps, hold +9.6 ps) and FF, with `scan_en` bounded at the 20 ns that the test protocol allows after it changes (13.9 ns at SS); met (setup -0.2 ps at SS on the pair of run record 21) | `scripts/flat_timing.sh` |
-| Coverage 90% of lines and branches | partition 100% of lines and 99.9% of branches (whole run of run record 25), top 99.9% and 99.6% (whole run of run record 20, RTL before the change) | `signoff run` (coverage) |
+| Coverage 90% of lines and branches | partition 100% of lines and 99.9% of branches (whole run of run record 26, as on 25), top 99.9% and 99.6% (whole run of run record 20, RTL before the change) | `signoff run` (coverage) |
 
 ## What is closed and what is open
 
@@ -169,6 +178,9 @@ Closed:
   controller's window strobes for beats ahead of it are ignored, and the
   interface bounds the offer of a channel burst at the cycle after that
   edge, with bench cases 5a to 5d.
+- The ECO's port-clock step takes back a clock swap to RVT that leaves a
+  register below it short of hold, so that the stage closes by flavour
+  swaps without a route (run record 26).
 - Late channel bursts (run record 26, RTL of 51ecf05): a keep window holds
   its slot's burst whatever the residual stream brings, a TUSER-0 beat is a
   slot start at the pins only once the slot before owes no channel burst,
@@ -188,15 +200,26 @@ Closed:
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
-- The partition of 51ecf05 is routed clean, but its ECO has not closed:
-  one scan-in path kept -0.2 ps of hold at FF after the flavour fixes,
-  which swapped none of its three hold buffers, and the whole-partition
-  route that the stage runs for one hold buffer stalled at 816 spacing
-  markers on M1 and M2 (run record 26). Neither cause is found. The
-  partition has no final views, so nothing below is measured on it.
+- The partition of 51ecf05 fails sign-off on size (78,239 cells without
+  buffers and ties against 78,000, after the 280 cells that the RTL change
+  added) and on port skew (47.8 ps at SS against 47.05 ps, the first flop
+  of scan chain 6), run record 26. Cells must come out elsewhere before its
+  next layout. Its clock slew reads 59.0 ps at TT against 60 ps.
+- The ECO's port-clock step counts registers fed from `scan_in` among its
+  port registers, and its swaps for them can cost their scan-in hold; it
+  now takes such a swap back, which left the port-skew miss above. When
+  the ECO does need a route, its whole-partition detailed route stalled at
+  816 spacing markers on M1 and M2 that the route before it did not have;
+  the cause was not found (run record 26).
+- The control draw's new survivor 108 (`beat_symbol == 4'd3` inverted in the
+  controller's `window_drop`) opens a dropped slot's drop window too early;
+  a dropped slot whose channel burst is offered early would show it, and no
+  bench case does that yet.
 - The top has not been laid out on the partitions of run records 25 and
   26, so it has no sign-off run, flat timing, power ratios, scan shift or
-  netlist bench on this design. Its flow carries the snapshot's stream taps
+  netlist bench on this design. Its build on the views of run record 26
+  started and had reached its detailed route when the session's runs
+  ended. Its flow carries the snapshot's stream taps
   through the channels like the TVALIDs, the BUFx2 balance chains and
   band-0 chain entries of 0d59f8c, a stage that moves the carrier gates'
   enable copies later on the routed top (their setup went from -65.1 ps to
@@ -235,13 +258,11 @@ open stand also in `signoff/pending`):
 - The snapshot and tag registers add about 1,060 flops and their clock
   gates at the top, where idle power had under 0.01 points to spare on the
   old tree.
-- The partition's control draw on the RTL of run record 25 catches 15 of 20
-  (bar 14). Of its survivors, 100 is now caught by a slot with beat gaps at
-  the end of the small_counts run, shown on a copy of the RTL with the
-  mutation applied by hand, and 107, 109, 110 and 112 are argued
-  equivalent (`runs/carrier_mutant_survivors.rst`); no sign-off run has
-  counted them yet. That slot depends on the source's random beat gaps at
-  seed 1.
+- The partition's control draw catches 15 of 20 (bar 14). Survivor 100 of
+  run record 25 is now caught by a slot with beat gaps at the end of the
+  small_counts run (run record 26's sign-off run), and 107, 109, 110 and
+  112 are argued equivalent (`runs/carrier_mutant_survivors.rst`). That
+  slot depends on the source's random beat gaps at seed 1.
 - The bench's early configuration writes are taken 4 cycles ahead of the
   first beat, not at the 3 cycles that the interface gives, since the
   `axi_clk` edges fall every second cycle. The flip bound of 260 cycles is
@@ -249,7 +270,7 @@ open stand also in `signoff/pending`):
   pipeline, not measured with the queues full. The twelve bench runs take
   34.5 s at a load of 10 with cases 6a to 6c and 42.1 s beside a detailed
   route with the new small_counts slot as well, against the 40 s that
-  design.json gives them; sign-off's bench has not run on them yet.
+  design.json gives them; sign-off's bench passed on them.
 - The guards' limit against tr G (review rows V8 and V9) has not been
   reviewed outside its change. On random channels at hshift 10 (tr G about
   48) its floor still raises rank 2 by 7 of 240 PRGs, and between the beams
