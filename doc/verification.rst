@@ -519,7 +519,7 @@ the rows of the design review that the run covers.
        after the slot's first beat until the channel opens, each followed
        by clean slots, ``ERROR`` bits and W1C, then W1C writes of ``ERROR``
        raced against one-beat bad slots on all carriers (see below), then
-       the discard cases 1a to 1f, S2, 5a to 5d and 6a to 6c on carrier 0
+       the discard cases 1a to 1f, S2, 5a to 5d and 6a to 6d on carrier 0
        at one PRG (below)
      - R3, S2
    * - late_channel
@@ -667,6 +667,11 @@ interface allows, and its TVALID stays high until the whole burst is taken.
        place of the reset. The source then sends the rest of A, residual and
        channel, which must raise the error bit and be dropped, and clean B
        and C follow
+   * - 6d
+     - slot A whose beat 5 of symbol 1 carries TUSER 2, with its channel
+       burst early, then clean B and C. A is dropped from the bad beat while
+       its burst is on offer, and the burst must wait with TREADY low until
+       A's first beat of symbol 3 and then be dropped
 
 In cases 5a to 5c a drop window is open, with no channel TLAST to come, when
 the pins take B's first beat. The rest of A after the reset and the bursts

@@ -1774,7 +1774,7 @@ module fortepiano_ifc_tb;
     late_channel_discards();
   endtask
 
-  // Clean slots of cases 6a to 6c, channel beat b offered as residual beat 6b of symbol 3 is taken
+  // Clean slots of cases 6a to 6d, channel beat b offered as residual beat 6b of symbol 3 is taken
   task automatic plan_clean_spaced(input int first, input int count);
     for (int s = first; s < first + count; s++) begin
       plan(0, s, FAULT_NONE, 0, 0, CHANNEL_IN_PRG, 0, 0);
@@ -1845,6 +1845,12 @@ module fortepiano_ifc_tb;
         first += 3;
       end
     end
+
+    // 6d: wrong TUSER on A's beat 5 of symbol 1 with A's channel burst early, so the burst waits on offer
+    // while A is dropped and must not be taken before A's first beat of symbol 3
+    plan(0, first, FAULT_TUSER, 1, 5, CHANNEL_EARLY, 0, 1);
+    plan_clean_spaced(first + 1, 2);
+    discard_case("case 6d", first, 3, first);
   endtask
 
   // rst_n or a disable of carrier 0 once slot A has had its first beat of symbol 4 taken and, after that,
