@@ -254,8 +254,16 @@ opens a dropped slot's drop window at its first burst that does not start
 with TUSER 3 instead, which no run shows at the ports, since each dropped
 slot's channel burst in the bench is offered from its symbol 3. A dropped
 slot whose burst is offered early would show it, as a channel beat taken
-before its symbol 3. That case is not yet in the bench, and the control
-draw passes at 15 of 20 without it.
+before its symbol 3. Case 6d (a78e861) is that input: slot A carries a
+wrong TUSER on beat 5 of symbol 1 and offers its burst from the cycle after
+its first residual beat, and B and C follow. With the mutation applied by
+hand to a copy of the RTL the errors run fails on the source's existing
+check, and without 6d it passes::
+
+   ERROR cycle 169777 carrier 0: channel beat of slot 47 taken before its first beat of symbol 3
+
+All twelve runs pass on the RTL in 28.7 s. No sign-off run has counted the
+control draw with 6d yet; it passed at 15 of 20 without it.
 
 The project's own checks on this partition: the scan shift simulation passes
 on its scan netlist (8 chains over 1,963 cycles), and the four-state check

@@ -212,9 +212,10 @@ open stand also in `signoff/pending`):
   816 spacing markers on M1 and M2 that the route before it did not have;
   the cause was not found (run record 26).
 - The control draw's new survivor 108 (`beat_symbol == 4'd3` inverted in the
-  controller's `window_drop`) opens a dropped slot's drop window too early;
-  a dropped slot whose channel burst is offered early would show it, and no
-  bench case does that yet.
+  controller's `window_drop`) opens a dropped slot's drop window too early.
+  Bench case 6d (a78e861), a slot dropped in symbol 1 whose channel burst is
+  offered early, fails the errors run with it applied by hand and passes on
+  the RTL; no sign-off run has counted it yet.
 - The top has not been laid out on the partitions of run records 25 and
   26, so it has no sign-off run, flat timing, power ratios, scan shift or
   netlist bench on this design. Its build on the views of run record 26
