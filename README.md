@@ -193,10 +193,9 @@ Closed:
   the floorplan; it passes on a top placed on early partition views and
   on the final top of run record 25, and fails on a pin moved to the wrong
   edge and on a wire moved above M7 (run records 24 and 25).
-- CI (`make ci`) from a fresh clone with an empty HOME passes at 04edce3,
-  the RTL and bench of run record 26, in 42 minutes on 4 cores of a machine
-  shared with the partition's ECO (45 minutes at 206378c); the later
-  commits change documents, run records and `signoff/pending`.
+- CI (`make ci`) from a fresh clone with an empty HOME passes at 5ea9c36
+  in 43 minutes on 4 cores of a machine shared with the top's build (42
+  minutes at 04edce3); the later commits change only this README.
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
