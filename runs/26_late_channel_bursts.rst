@@ -270,5 +270,5 @@ on its scan netlist (8 chains over 1,963 cycles), and the four-state check
 passes on the synthesized netlists of both levels. The launch-on-capture
 pattern, flat timing and the netlist bench were not run on it, since the
 top has not been built on its views yet. The top's build on them started
-after the abstract and had reached its detailed route when this record was
-written.
+after the abstract and had passed its ECO and was in its clock stage when this
+record was written.

@@ -218,8 +218,8 @@ open stand also in `signoff/pending`):
 - The top has not been laid out on the partitions of run records 25 and
   26, so it has no sign-off run, flat timing, power ratios, scan shift or
   netlist bench on this design. Its build on the views of run record 26
-  started and had reached its detailed route when the session's runs
-  ended. Its flow carries the snapshot's stream taps
+  started and had passed its ECO and was in its clock stage when the
+  session's runs ended. Its flow carries the snapshot's stream taps
   through the channels like the TVALIDs, the BUFx2 balance chains and
   band-0 chain entries of 0d59f8c, a stage that moves the carrier gates'
   enable copies later on the routed top (their setup went from -65.1 ps to
