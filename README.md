@@ -195,7 +195,8 @@ Closed:
   edge and on a wire moved above M7 (run records 24 and 25).
 - CI (`make ci`) from a fresh clone with an empty HOME passes at 5ea9c36
   in 43 minutes on 4 cores of a machine shared with the top's build (42
-  minutes at 04edce3); the later commits change only this README.
+  minutes at 04edce3); the later commits change only this README and run
+  record 26.
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
