@@ -16,7 +16,15 @@ import sys
 # restructure (adders, flops, macros, ports) and its driver's polarity differs
 # from what a sink needs. Generic logic takes either polarity, since ABC folds
 # an inverter into the gate next to it.
+#
+# A half adder (a full adder with one input tied to 0) maps to the kit's half
+# adder in true mode. Its carry is not self-dual, so in inverted mode it maps
+# to the full adder with its carry input tied to 1: fed with inverted inputs
+# that cell drives the true carry a&b and the true sum a^b. The full adder is
+# the larger cell, so a half adder takes inverted mode only where that saves
+# an inverter.
 TRUE, INVERTED, FREE = 0, 1, 2
+HALF_INVERTED_COST = 0.25
 
 FLOP_PREFIXES = ("$_DFF_", "$_DFFE_", "$_SDFF_", "$_SDFFE_", "$_SDFFCE_", "$_ALDFF",
                  "$_DFFSR", "$_DFFSRE", "$_DLATCH")
@@ -54,8 +62,7 @@ def main():
             if int(cell["parameters"]["WIDTH"], 2) != 1:
                 sys.exit("adder_polarity: %s is wider than one bit" % name)
             inputs = [cell["connections"][pin][0] for pin in "ABC"]
-            # An input tied to 0 makes the cell a half adder, whose carry is
-            # not self-dual, so it keeps true inputs.
+            # An input tied to 0 makes the cell a half adder
             half = any(bit == "0" for bit in inputs)
             adders[name] = "half" if half else "full"
         for pin, bits in cell["connections"].items():
@@ -71,7 +78,7 @@ def main():
                     sinks[bit].append((name, pin))
 
     cell_types = {name: cell["type"] for name, cell in module["cells"].items()}
-    mode = {name: TRUE for name, kind in adders.items() if kind == "full"}
+    mode = {name: TRUE for name in adders}
 
     def drive_polarity(bit):
         name, pin = driver.get(bit, (None, None))
@@ -79,8 +86,6 @@ def main():
             return TRUE if name == "port" else FREE
         cell_type = cell_types[name]
         if cell_type == "$fa":
-            if adders[name] == "half":
-                return INVERTED
             return INVERTED if mode[name] == TRUE else TRUE
         if cell_type.startswith(FLOP_PREFIXES):
             # The kit's flops drive QN only.
@@ -94,8 +99,6 @@ def main():
             return TRUE
         cell_type = cell_types[name]
         if cell_type == "$fa":
-            if adders[name] == "half":
-                return TRUE
             return mode[name]
         if cell_type.startswith(FLOP_PREFIXES):
             # Only a plain flop's data pin reaches the cell; enables and
@@ -121,10 +124,18 @@ def main():
         return [cell["connections"][pin][0] for pin in "ABCXY"
                 if not isinstance(cell["connections"][pin][0], str)]
 
-    def local_cost(name):
-        return sum(net_cost(bit) for bit in set(adder_nets(name)))
+    def own_cost(name):
+        if adders[name] == "half" and mode[name] == INVERTED:
+            return HALF_INVERTED_COST
+        return 0
 
-    before = sum(net_cost(bit) for bit in set(driver) | set(sinks))
+    def local_cost(name):
+        return sum(net_cost(bit) for bit in set(adder_nets(name))) + own_cost(name)
+
+    def total_nets():
+        return sum(net_cost(bit) for bit in set(driver) | set(sinks))
+
+    before = total_nets()
 
     def greedy():
         for sweep in range(20):
@@ -142,7 +153,7 @@ def main():
 
     # Greedy flips until no single flip gains
     sweeps = greedy()
-    greedy_cost = sum(net_cost(bit) for bit in set(driver) | set(sinks))
+    greedy_cost = total_nets()
 
     # Annealing
     # The greedy flips stop where two adders of a chain would have to flip
@@ -162,13 +173,15 @@ def main():
             mode[name] ^= 1
     sweeps += greedy()
 
-    after = sum(net_cost(bit) for bit in set(driver) | set(sinks))
+    after = total_nets()
     inverted = sorted(name for name, value in mode.items() if value == INVERTED)
+    inverted_halves = sum(1 for name in inverted if adders[name] == "half")
     with open(selection_file, "w") as handle:
         for name in inverted:
             handle.write("%s/%s\n" % (module_name, name))
-    print("adder_polarity: %d full and %d half adders, %d full adders take inverted inputs"
-          % (len(mode), len(adders) - len(mode), len(inverted)))
+    halves = sum(1 for kind in adders.values() if kind == "half")
+    print("adder_polarity: %d full and %d half adders, %d full and %d half adders take inverted inputs"
+          % (len(adders) - halves, halves, len(inverted) - inverted_halves, inverted_halves))
     print("adder_polarity: nets needing an inverter %d before, %d after greedy flips (%d sweeps), %d after annealing"
           % (before, greedy_cost, sweeps, after))
 

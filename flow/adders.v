@@ -1,6 +1,7 @@
 // Adder map for the kit's inverting adder cells (techmap -D FULL_ADDER=cell
-// -D HALF_ADDER=cell). flow/adder_polarity.py retypes the full adders that
-// take inverted inputs to ifc_fa_inverted.
+// -D HALF_ADDER=cell). flow/adder_polarity.py retypes the adders that take
+// inverted inputs to ifc_fa_inverted. A half adder among them (one input
+// tied to 0) becomes the full adder with that input tied to 1.
 
 // True inputs, inverted outputs
 (* techmap_celltype = "$fa" *)

@@ -93,3 +93,13 @@ if {!$timing_view} {
 if {$mode eq "merged"} {
   set_false_path -setup -from [get_ports scan_en]
 }
+
+# Scan inputs in the merged mode
+# The first flop of each chain keeps its hold from the scan-in buffers alone.
+# The ECO's port-clock step moves an early port register's clock up to 10 ps
+# later, which on the partition of run record 26 left the first flop of
+# chain 6 short of hold and the swap was taken back. The flow's hold repair
+# therefore gives the scan inputs 25 ps more than shift mode asks.
+if {$mode eq "merged" && !$timing_view} {
+  set_input_delay {*}$core -min -25 [get_ports scan_in*]
+}
