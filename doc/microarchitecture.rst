@@ -302,23 +302,25 @@ to its own pin.
 Size
 ----
 
-The figures below are those of the netlists that ``make synth-carrier`` and
-``make synth-top`` build from commit 3fbb870: LVT cells at SS with the kit's
-adder cells and the register clock gates, before scan. Cells are all standard
+The figures below are those that ``make unit-size`` wrote at commit f685d22.
+It synthesizes both levels again in ``build/unit_size``, with the scripts and
+settings of ``make synth-carrier`` and ``make synth-top`` but keeping each
+cell's source line, and writes the two tables to ``build/unit_size/size.rst``.
+Its netlists differ from the flow's by a few cells (80,908 cells for the
+partition against 80,911). They are LVT cells at SS with the kit's adder
+cells and the register clock gates, before scan. Cells are all standard
 cells, and logic cells leave out buffers and ties, as the size check counts
 them. Area is the Liberty area of the standard cells. The SRAMs are counted in
 neither. Scan flops, repair and taps add to the area once a level is placed,
-as the specification derives in its section Floorplan. ``make unit-size``
-synthesizes both levels again in ``build/unit_size``, with the same scripts
-and settings, and writes the two tables to ``build/unit_size/size.rst``.
+as the specification derives in its section Floorplan.
 
 The netlist is flat, so we give each cell to a unit by its place in the
 netlist. Yosys keeps the RTL source line of a flop, which names its module.
 The flops of register arrays lose it and go to the instance that their names
 lie in. A gate goes to the unit whose flops, clock gates or SRAMs it feeds.
 Where it feeds those of several units, it goes to the ones among them whose
-flops also feed it, or else to all of them, in equal parts. This splits 422 of
-the partition's cells and 32 of the top's, and the shares are rounded to whole
+flops also feed it, or else to all of them, in equal parts. This splits 428 of
+the partition's cells and 174 of the top's, and the shares are rounded to whole
 cells. A multiplexer between two units therefore counts with the unit that
 registers its output. For example, the read side of the ingest buffer counts
 with the controller, that of the channel buffer with the MAC stage, the bank's
@@ -336,10 +338,10 @@ with its pair column.
      - Area (um2)
    * - ``ifc_carrier``, port registers
      - 1
-     - 555
-     - 536
-     - 329
-     - 109
+     - 570
+     - 554
+     - 333
+     - 111
    * - ``ifc_clock_gate``, unit gates
      - 4
      - 4
@@ -348,112 +350,112 @@ with its pair column.
      - 1
    * - ``ifc_carrier_ctrl``
      - 1
-     - 2,072
-     - 1,887
-     - 171
-     - 218
+     - 2,115
+     - 1,920
+     - 182
+     - 224
    * - ``ifc_ingest``
      - 1
-     - 11,723
-     - 11,247
+     - 11,070
+     - 10,489
      - 1,512
      - 1,514
    * - ``ifc_ingest_buffer``
      - 1
-     - 999
-     - 981
-     - 819
-     - 252
+     - 1,005
+     - 990
+     - 827
+     - 255
    * - ``ifc_chn_buffer``
      - 1
-     - 1,050
-     - 1,034
-     - 792
-     - 252
+     - 1,079
+     - 1,067
+     - 801
+     - 258
    * - ``ifc_projection``
      - 1
-     - 880
-     - 851
+     - 848
+     - 828
      - 452
-     - 161
+     - 160
    * - ``ifc_proj_mac``
      - 1
-     - 16,557
-     - 15,591
+     - 16,168
+     - 15,200
      - 3,949
-     - 2,357
+     - 2,341
    * - ``ifc_proj_column`` in the MAC stage
      - 4
-     - 6,690
-     - 5,857
+     - 6,389
+     - 5,547
      - 308
-     - 918
+     - 921
    * - ``ifc_proj_score``
      - 1
-     - 12,322
-     - 11,621
-     - 1,679
-     - 1,584
+     - 12,213
+     - 11,512
+     - 1,708
+     - 1,628
    * - ``ifc_proj_column`` in the score unit
      - 3
-     - 3,770
-     - 3,343
+     - 3,542
+     - 3,124
      - 158
-     - 454
+     - 450
    * - ``ifc_proj_cut``
      - 3
-     - 2,653
-     - 2,441
+     - 2,628
+     - 2,430
      - 253
-     - 301
+     - 299
    * - ``ifc_proj_compare``
      - 1
-     - 320
-     - 287
+     - 305
+     - 271
      - 49
-     - 40
+     - 39
    * - ``ifc_proj_column`` in the compare
      - 2
-     - 1,364
-     - 1,206
+     - 1,254
+     - 1,121
      - 88
-     - 165
+     - 161
    * - ``ifc_proj_direction``
      - 1
-     - 9,989
-     - 9,232
+     - 9,815
+     - 9,074
      - 1,269
-     - 1,258
+     - 1,255
    * - ``ifc_proj_column`` in the direction unit
      - 1
-     - 1,220
-     - 1,076
+     - 1,187
+     - 1,042
      - 90
-     - 179
+     - 178
    * - ``ifc_moment``
      - 1
-     - 7,761
-     - 7,338
+     - 7,162
+     - 6,743
      - 1,117
-     - 1,027
+     - 1,016
    * - ``ifc_moment_acc``
      - 2
-     - 1,633
-     - 1,501
+     - 1,563
+     - 1,448
      - 154
-     - 187
+     - 185
    * - ``ifc_cov_bank``
      - 1
-     - 1,974
-     - 1,763
+     - 1,991
+     - 1,780
      - 402
-     - 228
+     - 226
    * - Partition
      -
-     - 83,536
-     - 77,796
-     - 13,591
-     - 11,203
+     - 80,908
+     - 75,144
+     - 13,652
+     - 11,221
 
 .. list-table::
    :header-rows: 1
@@ -466,10 +468,10 @@ with its pair column.
      - Area (um2)
    * - ``fortepiano_ifc``, boundary registers
      - 1
-     - 707
-     - 693
-     - 501
-     - 160
+     - 2,098
+     - 2,077
+     - 1,417
+     - 459
    * - ``ifc_reset_ctrl``
      - 1
      - 0
@@ -484,10 +486,10 @@ with its pair column.
      - 1
    * - ``ifc_clock_ctrl``
      - 1
-     - 379
-     - 360
-     - 80
-     - 52
+     - 418
+     - 408
+     - 84
+     - 57
    * - ``ifc_clock_gate``, carrier gates
      - 4
      - 4
@@ -496,40 +498,40 @@ with its pair column.
      - 1
    * - ``ifc_axil_regs``
      - 1
-     - 1,430
-     - 1,228
+     - 1,408
+     - 1,203
      - 290
-     - 188
+     - 190
    * - ``ifc_classifier``
      - 1
-     - 11,311
-     - 10,616
-     - 2,541
-     - 1,580
+     - 12,530
+     - 11,676
+     - 2,708
+     - 1,762
    * - ``ifc_classifier_divider``
      - 4
-     - 2,700
-     - 2,573
-     - 438
-     - 362
+     - 2,576
+     - 2,447
+     - 442
+     - 372
    * - ``ifc_result_banks``
      - 1
-     - 696
-     - 594
-     - 130
-     - 84
+     - 812
+     - 708
+     - 131
+     - 95
    * - ``ifc_lookup``
      - 1
-     - 570
-     - 501
+     - 485
+     - 416
      - 73
-     - 71
+     - 64
    * - Top, without the partitions
      -
-     - 17,803
-     - 16,575
-     - 4,057
-     - 2,498
+     - 20,337
+     - 18,945
+     - 5,149
+     - 3,002
 
 The registered core reset of ``ifc_reset_ctrl`` and the ``lu_ready`` register
 of the lookup take the same input (the synchronized ``rst_n``), so Yosys keeps
@@ -541,16 +543,16 @@ Growth over the first estimate
 
 The plan's first estimate was 26,000 cells for the partition at two columns,
 and the netlist has about three times that. The estimate was not split by
-unit, but the projection alone, at 55,765 cells, is twice the whole of it.
+unit, but the projection alone, at 54,349 cells, is twice the whole of it.
 Three things make it large. Its MAC stage forms the channel Gram matrix G
 besides T and P, because every score is normalized by the channel gain along
 its beam, so it runs 144 complex products a PRG where the plan had 104. It
 also keeps R and H of the PRG (768 flops), the 16 entries of T' (768) and the
 P and G words that scoring reads (1,640). The score unit carries the quadratic
 and cross forms at 45 bits and adds them in carry-save form with a prefix
-adder in each stage, and with its columns, cuts and compare it comes to 20,429
+adder in each stage, and with its columns, cuts and compare it comes to 19,942
 cells. The winner's direction is formed in the projection on its own 31x15
-multiplier column (11,209 cells), where the plan had the moment unit's idle
+multiplier column (11,002 cells), where the plan had the moment unit's idle
 multipliers form it.
 
 The rank rule's noise test added 909 cells and 821 logic cells over commit
