@@ -37,6 +37,51 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Adder outputs on long wires
+# The kit's full adder drives CON and SN at x1 strength, and SN is timed from
+# CON, so a long wire on either slows both. The resizer does not buffer these
+# nets: on the partition of f685d22, chains of four or five adders in the MAC
+# stage ended 22 to 24 um from their loads with 160 to 250 ps of slew, and two
+# rounds left setup at -38.8 ps. Each round therefore first puts a buffer at
+# the adder on every adder output whose loads lie more than distance_limit um
+# away and whose slack is under slack_limit ps; on that route 312 such buffers
+# took setup to -5.0 ps before any other repair.
+proc buffer_adder_outputs {round slack_limit distance_limit} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(HAxp5|FAx1)_} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach pin_name {CON SN} {
+      set iterm [$inst findITerm $pin_name]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set loads {}
+      set distance 0
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        lappend loads $other
+        lassign [[$other getInst] getLocation] load_x load_y
+        set distance [expr {max($distance, abs($load_x - $x) + abs($load_y - $y))}]
+      }
+      if {![llength $loads] || $distance < $distance_limit * 1000} continue
+      set slack [get_property [sta::find_pin [$inst getName]/$pin_name] slack_max]
+      if {$slack > $slack_limit} continue
+      lappend candidates [list $inst $net $loads]
+    }
+  }
+  set index 0
+  foreach entry $candidates {
+    lassign $entry inst net loads
+    incr index
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [sta::find_net [$net getName]] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name "adder_buffer_${round}_$index" -net_name "adder_net_${round}_$index"
+  }
+  return [llength $candidates]
+}
+
 # Repair rounds
 # Each round repairs on the last route's parasitics, then legalizes between
 # -start_incremental and -end_incremental, so that only the nets that moved
@@ -59,6 +104,10 @@ set rounds 0
 while {$rounds == 0 || (($setup < 0.0 || $hold < 0.0) && $rounds < 2)} {
   incr rounds
   stage_time "repair round $rounds"
+  # insert_buffer needs the detailed placer's view of the rows
+  detailed_placement
+  set adder_buffers [buffer_adder_outputs $rounds 20 4]
+  puts "round $rounds: $adder_buffers adder outputs buffered"
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100 -max_utilization 72
   set_dont_touch [get_nets $adder_nets]
