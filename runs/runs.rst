@@ -938,3 +938,23 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      - 13,513
+   * - :doc:`27_half_adders_and_adder_buffers`
+     - ifc_carrier
+     - f685d22 (half adders on inverted inputs; RTL of 51ecf05)
+     - global route without adder buffers, stopped before detailed routing
+     - -38.8
+     - -61.7
+     - +15.9 (+9.4 at FF)
+     - 0
+     -
+     -
+   * - :doc:`27_half_adders_and_adder_buffers`
+     - ifc_carrier
+     - 131ffff (adder buffers at global route)
+     - final views; whole sign-off run SIGNOFF OPEN on the mutant draw alone (75,144 logic cells, port skew 27.0 ps)
+     - +7.9
+     - 0.0
+     - +25.0 (+7.0 at FF)
+     - 0
+     - 0
+     - 13,591

@@ -26,15 +26,15 @@ ifc_carrier,bench_idle_start_ns,282.6
 ifc_carrier,bench_prg_cycles,96
 ifc_carrier,bench_sym3_end_ns,49494.6
 ifc_carrier,bench_sym3_start_ns,37154.4
-ifc_carrier,cell_area_um2,13512.6
+ifc_carrier,cell_area_um2,13590.8
 ifc_carrier,core_area_um2,33298.4
 ifc_carrier,die_area_um2,34684.1
 ifc_carrier,excepted_endpoints,0
 ifc_carrier,exceptions,1
-ifc_carrier,hold_slack_ns,0.007755
+ifc_carrier,hold_slack_ns,0.00698
 ifc_carrier,period_ns,0.941
-ifc_carrier,power_mw,27.2383
-ifc_carrier,setup_slack_ns,0.003404
-ifc_carrier,synth_cells,83925
+ifc_carrier,power_mw,27.7523
+ifc_carrier,setup_slack_ns,0.007937
+ifc_carrier,synth_cells,80908
 ifc_carrier,timed_endpoints,56052
-ifc_carrier,wire_length_um,570646
+ifc_carrier,wire_length_um,574321
