@@ -12,103 +12,75 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 
 ![ifc_carrier final database: SRAM row on the south edge near the east end, units coloured where register names survive](runs/ifc_carrier_final.png)
 
-*The partition `ifc_carrier` routed, filled and through its ECO and the fresh-load setup fix, on the RTL of 51ecf05 with the late-channel-burst windows (run record `runs/26_late_channel_bursts.rst`; picture drawn by `flow/image.py` from the final DEF). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
+*The partition `ifc_carrier` routed, filled and through its ECO, on the RTL of 51ecf05 and the flow of 131ffff (run record `runs/27_half_adders_and_adder_buffers.rst`; picture drawn by `flow/image.py` from the final DEF). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
 
-**Status: not signed off.** The partition's RTL changed again at 51ecf05
-(run record `runs/26_late_channel_bursts.rst`). A window that keeps a
-running slot's channel beats now holds it for that slot's burst whatever the
-residual stream brings, and a bad beat of any TUSER turns it to dropping the
-rest. A residual beat with TUSER 0 counts as a slot start at the pins only
-once the slot before owes no channel burst, and a reset drops the rest of
-the interrupted slot's burst. So a late channel burst is no longer hung, or
-handed to the next slot, by a bad TUSER-0 beat or by a reset in symbol 4.
-The interface now also bounds a channel burst at its end: it must be taken
-in full before the first beat of the next slot's symbol 0 is offered. This
-change goes into the same layout as run records 24 and 25
-(`runs/24_discard_and_slot_configuration.rst`,
-`runs/25_channel_windows_at_the_pins.rst`), whose bench cases, like the new
-ones (6a to 6c), failed on the RTL before and pass now.
+**Status: not signed off.** The partition, on the RTL of 51ecf05 with the
+late-channel-burst windows (run record `runs/26_late_channel_bursts.rst`),
+was laid out again from synthesis on the flow of 131ffff (run record
+`runs/27_half_adders_and_adder_buffers.rst`). Its whole sign-off run ends
+SIGNOFF OPEN: 26 checks pass, and only the mutant draw is open (25 of 30
+against 26; 16 of 20 in control), as `signoff/pending` lists. That run was
+made in a second checkout of the same commit, where sign-off found no lock
+to compare; `signoff run --only lock` passes at both levels in this
+checkout. Two changes closed the checks that run record 26 failed:
+- size: a half adder now takes inverted inputs, as the full adder with its
+  carry input tied to 1, where that saves an inverter. The partition
+  synthesizes to 80,911 cells, 75,144 without buffers and ties against the
+  ceiling of 78,000 (78,239 on run record 26).
+- port skew: the flow's own mode gives the scan inputs 25 ps more hold, so
+  the ECO's port-clock step kept all its 14 clock swaps: the port
+  registers lie within 27.0 ps of the mean at SS, against 47.05 ps (47.8 ps
+  on run record 26).
 
-The partition was laid out again on this RTL from synthesis (run record
-26): routed clean in 2 h 04 min of detailed route at 8 threads, at the
-outline goal at 53.6%. Its ECO first stopped on a scan-in hold miss that its
-own port-clock swaps had made, and ran a whole-partition route that stalled
-at 816 spacing markers. The port-clock step now takes back a swap that
-leaves a register below it short of hold, and the ECO then closed with
-flavour swaps alone (setup +3.4 ps at SS after the fresh-load fix, hold
-+7.8 ps at FF). Its whole sign-off run (`--record`) ends SIGNOFF FAIL on two
-checks, both of this layout:
-- size: 78,239 cells without buffers and ties after synthesis, against the
-  ceiling of 78,000 (1.5 times the 52,000 planned). The RTL change added
-  280 cells (83,928 in all), and the partition had under 60 to spare.
-- clocks: `u_cov_bank.u_bank2.write_data[8]`, the first flop of scan chain
-  6, is 47.8 ps before the mean at SS against 47.05 ps. The swap that the
-  ECO took back for its scan-in hold would have delayed it.
-Slack, electrical, drc, lvs, ir, gatesim, coverage, bench, power and the
-rest pass, and the mutant draw stays open as before (25 of 30). The
-partition's figures below come from this layout, built from the RTL,
-constraints and stage scripts of 6029059, unless they name run record 25.
+The new netlist also needed a step at global route: the resizer does not
+buffer the kit's full-adder outputs, and chains of them in the MAC stage
+ran 22 to 24 um to their loads and left -38.8 ps. Each repair round now
+first buffers adder outputs that drive long wires on slow paths, which took
+the stage to 0.0 ps. The layout routed clean in 1 h 43 min of detailed
+route at 8 threads, and its ECO closed by flavour swaps alone: setup
++7.9 ps at SS and hold +7.0 ps at FF, at 53.9% of the core at the outline
+goal. The partition's figures below come from this layout unless they name
+another run.
 
-Run record 25's partition, on the RTL before this change, was laid out from
-synthesis (2 h 27 min at 8 threads), at the outline goal (254.880 x 136.080 um) at 53.6%. Its first
-sign-off run failed slack by -6.8 ps at SS on two endpoints, where the
-flow's ECO had read +8.6 ps; the ECO's result now passes through a fresh
-load that mends and checks its setup (`flow/eco_fresh.tcl`), which swapped
-two cells' flavours. The whole sign-off run on the result passed 27 checks,
-slack (+8.1 ps at SS, hold +7.6 ps at FF), clocks, electrical, drc, lvs, ir,
-gatesim and coverage among them, and ended SIGNOFF OPEN on the mutant draw
-alone (25 of 30 against 26, the same five survivors as before).
-
-The top's RTL did not change, but its layout must be built again on the new
-partition views, so the top's figures below come from its layout of 41a4348
-on the RTL before run record 24 and no longer describe the design. Its flow
-was carried to the end on the layout of run record 24 (RTL of 025e40a,
-partition views of ce2cde0), in a build folder of its own: the clock stage
-with double-width crossings and a second round for early port registers,
-the clock ECO and the final views (setup 0.0 ps and hold +14.2 ps at SS,
-setup +31.3 ps and hold +6.0 ps at FF, port registers -39.2 to +38.1 ps of
-their clock's mean, crossings at 296.9 ps at most; run record 25). Its whole
-sign-off run there passed 24 checks, slack, clocks, electrical, lvs and
-gatesim among them, and failed drc on the double-width wires, the die-area
-goal, the drop at bumps placed for another layout, and the record of the
-old top's figures. The flow has been mended for the first two since (wide
-spacing for the crossings, a narrower x margin), and the other two follow
-from a new layout. With both mends the top's flow ran again on the partition
-views of run record 25, in a build folder of its own, as far as its clock
-stage (run record 26): the die is 285.930 x 561.600 um (160,578 um2, under
-the 161,000 um2 goal), the detailed route ended with no violations in 31
-minutes, and the ECO left setup 0.0 ps and hold +5.6 ps at SS, and setup
-+58.3 ps and hold +7.2 ps at FF. The clock stage's first round found port
-registers from -25.4 to +65.0 ps of their clock's mean and 21 crossings
-over 300 ps, and was stopped to leave memory to the partition's route.
-Row V3 (correlated channels) of the rank rule stays open. Timing at the top
-is an estimate, since the banks have typical-only views. The figures below
-name their run and commit.
+The top has not been laid out on this partition. Its build on the new views
+(with its own netlist synthesized again at 131ffff, 20,349 cells) was in its
+detailed route when these figures were written, so the top's figures below
+come from its layout of 41a4348, on the RTL before run record 24, unless
+they name run record 27. Its build on the partition views of run record 26
+ran to the end in the main build folder, and a sign-off run of its timing
+and layout groups and goals (`--only timing,layout,goals`) passed all 14 of
+those checks: setup 0.0 ps, hold +7.5 ps, port skew 33.7 ps, clock slew
+42.3 ps, drop 1.34% at its bumps, die 160,578 um2; goals failed only for
+the bench figure that the run left out (run record 27). That top is not a
+sign-off result: its views are replaced, and its bench, gate-level, drc and
+lvs checks did not run. Row V3 (correlated channels) of the rank rule stays
+open. Timing at the top is an estimate, since the banks have typical-only
+views. The figures below name their run and commit.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+3.4 ps at SS, layout of run record 26; +8.1 ps on run record 25); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348) | `signoff run` (slack), `runs/20_partition_guards.rst`, `runs/22_top_slew_margin.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+7.8 ps at FF, run record 26; +7.6 ps on run record 25); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22) | `signoff run` (slack) |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+7.9 ps at SS, layout of run record 27; +3.4 ps on run record 26); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348), and 0.0 ps at SS in the timing run of the top on the views of run record 26 (run record 27) | `signoff run` (slack), `runs/27_half_adders_and_adder_buffers.rst`, `runs/22_top_slew_margin.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+7.0 ps at FF and +25.0 ps at SS, run record 27; +7.8 ps at FF on run record 26); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22; +7.5 ps on the views of run record 26, run record 27) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
-| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | not met on the RTL of run record 26: 83,925 after synthesis by sign-off's size check, 78,239 without buffers and ties against 78,000; met on the RTL of run record 25 (83,648, under 78,000 without buffers and ties; 83,413 on that of run record 24), with the rank rule's noise test and guards and the two-register acknowledge on the reproducible synthesis (the same netlist in every folder; 77,945 without buffers and ties before the acknowledge, 76,975 before the noise test) | `signoff run --only size`, `runs/18_synthesis.rst`, `runs/18_rank_rule.rst` |
-| Top cells (ceiling 24,000) | 20,606 after the flow's synthesis of the RTL of run record 24 (18,023 by sign-off's size check before the change, 16,768 without buffers and ties) | `signoff run` (size), `make synth-top` |
-| SLVT at most 35% of cells per level | partition 1.8% after the ECO of run record 26 (RVT 66.7%, LVT 31.5%; 2.3% on run record 25); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
-| At least 90% of flops behind clock gates | partition 99.1% (13,524 of 13,652) in the final database of run record 26; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
-| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.6% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 26, as on run record 25); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/20_partition_guards.rst`, `runs/19_top_on_early_noise_views.rst` |
+| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | met on run record 27: 80,908 cells by sign-off's size check (80,911 in the flow's synthesis report), 75,144 without buffers and ties against 78,000, with half adders on inverted inputs where that saves an inverter; not met on run record 26 (83,925 and 78,239) | `signoff run --only size`, `runs/27_half_adders_and_adder_buffers.rst`, `runs/18_synthesis.rst` |
+| Top cells (ceiling 24,000) | 20,349 after the flow's synthesis at 131ffff (20,606 on the RTL of run record 24 before half adders took inverted inputs; 18,023 by sign-off's size check before that RTL change, 16,768 without buffers and ties) | `signoff run` (size), `make synth-top` |
+| SLVT at most 35% of cells per level | partition 3.5% after the ECO of run record 27 (RVT 65.6%, LVT 30.9%; 1.8% on run record 26); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
+| At least 90% of flops behind clock gates | partition 99.1% (13,524 of 13,652) in the final database of run record 27; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
+| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.9% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 27, as on run records 25 and 26); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20), and 160,578 um2 on the views of run record 26 (run record 27) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/27_half_adders_and_adder_buffers.rst`, `runs/19_top_on_early_noise_views.rst` |
 | Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 22 at SS (no glitches, SRAMs estimated): full load 45.356 mW of standard cells, idle 6.801 mW (14.995%, printed 15.0%) and one carrier 16.441 mW (36.2%), both met, idle by under 0.01 points (14.96% on the pair of run record 21) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
-| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 41a4348, symbol 3 window; estimate, typical-only SRAM views; the same on the top of 14ea28c); sign-off's own drop: partition 0.48% at worst against 0.8% (run record 26; 0.63% on run record 25), top 1.26% on VDD and 1.42% on VSS against 1.6% fed at its bumps (run record 22, `make ir-maps`; 1.263% and 1.417% in run record 21, 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
-| Clock skew at port registers within 5% of the period | partition not met on run record 26: 47.8 ps at SS against 47.05 ps, on the first flop of scan chain 6 (29.6 ps at TT); 33.9 ps on run record 25; top 34.8 ps against 47.05 ps in its whole run (run record 22; 52.1 ps before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 59.0 ps (run record 26; 46.0 ps on run record 25); top 57.0 ps in its whole run (run record 22; 67.4 ps on 8 of 4,122 pins before the post-ECO clock stages, run record 21) | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 26 (and 25), router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
-| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, and 25 of 30 and 15 of 20 on the RTLs of run records 24, 25 and 26 (control survivor 100 caught and 108 new on run record 26), not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
-| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's scan netlist of run record 26 (8 chains, 1,963 cycles; 1,962 on run record 25) and its final netlist of run record 24 (1,704 to 1,705 flops, 1,961 cycles; 1,702 to 1,703 on run record 20), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference and as worked out from Liberty on the partition's final netlist of run record 25 with SS delays (13,641 bits equal, none unknown; the netlist before the two flavour swaps of its fresh-load fix), and of run record 24 (13,444 bits equal, 190 unknown that depend on SRAM data; 13,431 on run record 20); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
+| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 41a4348, symbol 3 window; estimate, typical-only SRAM views; the same on the top of 14ea28c); sign-off's own drop: partition 0.35% at worst against 0.8% (run record 27; 0.48% on run record 26), top 1.26% on VDD and 1.42% on VSS against 1.6% fed at its bumps (run record 22, `make ir-maps`; 1.34% at worst on the views of run record 26, run record 27; 1.263% and 1.417% in run record 21, 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
+| Clock skew at port registers within 5% of the period | partition 27.0 ps at SS against 47.05 ps (run record 27; 47.8 ps on run record 26, on the first flop of scan chain 6); top 34.8 ps against 47.05 ps in its whole run (run record 22), and 33.7 ps on the views of run record 26 (run record 27) | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 54.9 ps (run record 27; 59.0 ps on run record 26); top 57.0 ps in its whole run (run record 22), and 42.3 ps on the views of run record 26 (run record 27) | `signoff run` (clocks) |
+| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 27 (and 26), router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
+| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, and 25 of 30 and 15 of 20 on the RTLs of run records 24, 25 and 26, and 16 of 20 on the layout of run record 27 (control survivors 100 and 108 caught), not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
+| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 27 and its scan netlist of run record 26 (8 chains, 1,963 cycles; 1,962 on run record 25) and its final netlist of run record 24 (1,704 to 1,705 flops, 1,961 cycles; 1,702 to 1,703 on run record 20), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference and as worked out from Liberty on the partition's final netlist of run record 25 with SS delays (13,641 bits equal, none unknown; the netlist before the two flavour swaps of its fresh-load fix), and of run record 24 (13,444 bits equal, 190 unknown that depend on SRAM data; 13,431 on run record 20); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
-| No control output unknown after reset | 19 control outputs and 780 gated clocks known for 656 cycles (synthesized netlists of both levels on the RTLs of run records 24, 25 and 26; 713 gated clocks before) | `scripts/four_state.sh` |
+| No control output unknown after reset | 19 control outputs and 780 gated clocks known for 656 cycles (synthesized netlists of both levels at 131ffff, run record 27, and on the RTLs of run records 24, 25 and 26; 713 gated clocks before) | `scripts/four_state.sh` |
 | Flat timing across the hierarchy | final pair of run record 22 with each copy's SPEF: func met at SS (setup 0.0 ps, hold +3.9 ps) and FF (setup +18.9 ps, hold +5.4 ps); shift met at SS (setup +837.7 ps, hold +9.6 ps) and FF, with `scan_en` bounded at the 20 ns that the test protocol allows after it changes (13.9 ns at SS); met (setup -0.2 ps at SS on the pair of run record 21) | `scripts/flat_timing.sh` |
-| Coverage 90% of lines and branches | partition 100% of lines and 99.9% of branches (whole run of run record 26, as on 25), top 99.9% and 99.6% (whole run of run record 20, RTL before the change) | `signoff run` (coverage) |
+| Coverage 90% of lines and branches | partition 100% of lines and 99.9% of branches (whole run of run record 27, as on 26 and 25), top 99.9% and 99.6% (whole run of run record 20, RTL before the change) | `signoff run` (coverage) |
 
 ## What is closed and what is open
 
@@ -128,7 +100,9 @@ Closed:
 - Synthesis gives the same netlist byte for byte in every build folder: the
   design is sorted after `splitnets` and mapped in a second Yosys process
   (`flow/synth_map.tcl`). Each kit full adder is mapped in the polarity that
-  saves inverters, annealed with a fixed seed (`runs/18_synthesis.rst`). A
+  saves inverters, annealed with a fixed seed (`runs/18_synthesis.rst`),
+  and so is each half adder, which takes inverted inputs as the full adder
+  with its carry input tied to 1 (run record 27). A
   pass that stores the complement in 3,607 flops saved 4,193 more cells,
   but sign-off's equiv and rtl reject it, so it was taken out again.
 - The partition's flow from synthesis to GDS (`flow/`, `Makefile`), with
@@ -188,6 +162,13 @@ Closed:
   bounds a channel burst's end at the next slot's first residual beat, with
   bench cases 6a to 6c that fail on the RTL before and the source's end
   bound checked in every run.
+- The partition on the RTL of 51ecf05 and the flow of 131ffff (run record
+  27): synthesis under the size ceiling (75,144 logic cells), port skew
+  within 27.0 ps, and a global-route step that buffers full-adder outputs
+  on long wires. Its whole sign-off run passes 26 checks, slack, clocks,
+  size, electrical, drc, lvs, ir, gatesim, rtl and equiv among them, and
+  ends SIGNOFF OPEN on the mutant draw alone. The scan shift passes on its
+  final netlist and the four-state check on both levels' netlists.
 - The top's floorplan and scan check runs: `make check-floorplan-top` on its
   placement and `make signoff` on its final database, with the pin sides of
   the floorplan; it passes on a top placed on early partition views and
@@ -200,27 +181,26 @@ Closed:
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
-- The partition of 51ecf05 fails sign-off on size (78,239 cells without
-  buffers and ties against 78,000, after the 280 cells that the RTL change
-  added) and on port skew (47.8 ps at SS against 47.05 ps, the first flop
-  of scan chain 6), run record 26. Cells must come out elsewhere before its
-  next layout. Its clock slew reads 59.0 ps at TT against 60 ps.
 - The ECO's port-clock step counts registers fed from `scan_in` among its
-  port registers, and its swaps for them can cost their scan-in hold; it
-  now takes such a swap back, which left the port-skew miss above. When
-  the ECO does need a route, its whole-partition detailed route stalled at
-  816 spacing markers on M1 and M2 that the route before it did not have;
-  the cause was not found (run record 26).
-- The control draw's new survivor 108 (`beat_symbol == 4'd3` inverted in the
-  controller's `window_drop`) opens a dropped slot's drop window too early.
-  Bench case 6d (a78e861), a slot dropped in symbol 1 whose channel burst is
-  offered early, fails the errors run with it applied by hand and passes on
-  the RTL; no sign-off run has counted it yet.
-- The top has not been laid out on the partitions of run records 25 and
-  26, so it has no sign-off run, flat timing, power ratios, scan shift or
-  netlist bench on this design. Its build on the views of run record 26
-  started and had passed its ECO and was in its clock stage when the
-  session's runs ended. Its flow carries the snapshot's stream taps
+  port registers, and a swap for one of them can cost its scan-in hold; it
+  takes such a swap back. The flow's mode now gives the scan inputs 25 ps
+  more hold, and on run record 27 no swap was taken back. When the ECO does
+  need a route, its whole-partition detailed route stalled at 816 spacing
+  markers on M1 and M2 that the route before it did not have (run record
+  26); run record 27 needed no route, and the cause was not found.
+- The adder-output buffers at global route are chosen by two thresholds
+  (loads over 4 um away, slack under 20 ps), set from one route (run record
+  27); 444 buffers on that layout. The half adders on inverted inputs add
+  1,756 tie cells, and the partition's power at SS rose from 27.24 to
+  27.75 mW (sign-off's workload, run records 26 and 27), which moves the
+  top's power ratios, whose idle margin was under 0.01 points; the ratios
+  have not been measured on this partition.
+- The top has not been laid out on the partition of run record 27, so it
+  has no whole sign-off run, flat timing, power ratios, scan shift or
+  netlist bench on this design. Its build on those views was in its
+  detailed route when these figures were written. On the views of run
+  record 26 it ran to the end and passed the 14 timing and layout checks
+  that its sign-off run took (run record 27). Its flow carries the snapshot's stream taps
   through the channels like the TVALIDs, the BUFx2 balance chains and
   band-0 chain entries of 0d59f8c, a stage that moves the carrier gates'
   enable copies later on the routed top (their setup went from -65.1 ps to
@@ -259,11 +239,12 @@ open stand also in `signoff/pending`):
 - The snapshot and tag registers add about 1,060 flops and their clock
   gates at the top, where idle power had under 0.01 points to spare on the
   old tree.
-- The partition's control draw catches 15 of 20 (bar 14). Survivor 100 of
-  run record 25 is now caught by a slot with beat gaps at the end of the
-  small_counts run (run record 26's sign-off run), and 107, 109, 110 and
-  112 are argued equivalent (`runs/carrier_mutant_survivors.rst`). That
-  slot depends on the source's random beat gaps at seed 1.
+- The partition's control draw catches 16 of 20 (bar 14) on run record 27.
+  Survivor 100 of run record 25 is caught by a slot with beat gaps at the
+  end of the small_counts run, and survivor 108 of run record 26 by bench
+  case 6d; 107, 109, 110 and 112 are argued equivalent
+  (`runs/carrier_mutant_survivors.rst`). The slot that catches 100 depends
+  on the source's random beat gaps at seed 1.
 - The bench's early configuration writes are taken 4 cycles ahead of the
   first beat, not at the 3 cycles that the interface gives, since the
   `axi_clk` edges fall every second cycle. The flip bound of 260 cycles is
@@ -279,9 +260,11 @@ open stand also in `signoff/pending`):
   than without guards (`runs/19_guard_review.rst`).
 - The rank rule's review row V3 (correlated channels) is high-severity and
   open. Its limit is the 12-bit mantissas of the pair path, and wider ones
-  would cost over 1,200 cells a bit (an estimate) against the 55 left under
-  the partition's ceiling after the noise test of V1 (821 cells) and the
-  guards of V2, V8 and V9 (149 cells) (`runs/18_rank_rule.rst`).
+  would cost over 1,200 cells a bit (an estimate). After the noise test of
+  V1 (821 cells) and the guards of V2, V8 and V9 (149 cells) 55 cells were
+  left under the partition's ceiling (`runs/18_rank_rule.rst`); with half
+  adders on inverted inputs 2,856 logic cells are left (run record 27),
+  room for about two bits, which has not been tried.
 - The partition's own mutant draw catches 25 of 30 against 26, on the
   scorer of the rank rule and again on the RTL with the guards and the
   two-register acknowledge. Of its five survivors, 13 and 29 are proved
@@ -294,8 +277,9 @@ open stand also in `signoff/pending`):
   No legal input shows any of them at the ports, so this check cannot pass
   by tests, and the partition's whole run ends open on it alone. The top's
   draw, which CI runs, passes.
-- The partition's hold at FF has 5.6 ps of margin, where flat timing reads
-  a few ps worse inside the top (`runs/20_partition_guards.rst`).
+- The partition's hold at FF has 7.0 ps of margin (run record 27), where
+  flat timing read a few ps worse inside the top
+  (`runs/20_partition_guards.rst`).
 - The top's whole run of run record 22 (estimates on the banks' typical-only
   views) is open on levels alone, since the partition's run is. The
   post-route clock stages that closed its port skew and clock-pin slew add
