@@ -156,7 +156,11 @@ The project's own checks on this layout: the scan shift passes on the final
 netlist (8 chains of 1,706 and 1,707 flops, 1,963 cycles at 10 ns,
 ``scripts/scan_shift.sh``), and the four-state check passes on the
 synthesized netlists of both levels (656 cycles, 19 control outputs and 780
-gated clocks, none unknown; ``scripts/four_state.sh``). LOC_RESULT
+gated clocks, none unknown; ``scripts/four_state.sh``). The bench's twelve
+runs, with the sleep monitor, pass without delays on the partition's final
+netlist inside the top's synthesized netlist of 131ffff (``BENCH_NETLISTS``
+of ``scripts/run_bench.sh``; 356 s at 3 jobs); the top has no final netlist
+on this partition yet. LOC_RESULT
 
 The top on the views of run record 26
 -------------------------------------

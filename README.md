@@ -174,10 +174,10 @@ Closed:
   the floorplan; it passes on a top placed on early partition views and
   on the final top of run record 25, and fails on a pin moved to the wrong
   edge and on a wire moved above M7 (run records 24 and 25).
-- CI (`make ci`) from a fresh clone with an empty HOME passes at 5ea9c36
-  in 43 minutes on 4 cores of a machine shared with the top's build (42
-  minutes at 04edce3); the later commits change only this README and run
-  record 26.
+- CI (`make ci`) from a fresh clone with an empty HOME passes at eed6cb8
+  in 48 minutes on 4 cores of a machine shared with the top's build and
+  the project's own checks (43 minutes at 5ea9c36); the later commits
+  change only this README and run record 27.
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
@@ -310,7 +310,8 @@ open stand also in `signoff/pending`):
   runs it with all twelve runs on the final netlists of both levels without
   delays: they pass on the partition of 700e9df and the top of 41a4348, on
   the partition of 9f401eb inside the top carried to its final views on the
-  layout of run record 24 (run record 25), and
+  layout of run record 24 (run record 25), on the final partition of run
+  record 27 inside the top's synthesized netlist of 131ffff, and
   fail on a copy of the partition's netlist whose acknowledge is tied high
   (run record 23).
 - Power (met, listed for its margin): idle is 6.801 of 45.356 mW, 14.995%
@@ -351,7 +352,7 @@ open stand also in `signoff/pending`):
   claimed, because ABC's
   `&fftest` found no pattern on the partition in 300 s
   (`runs/18_launch_on_capture.rst`).
-- CI takes 30 to 43 minutes on 6 shared cores, most of it the top's mutant
+- CI takes 30 to 48 minutes on 4 to 6 shared cores, most of it the top's mutant
   check, against the 20 minutes aimed at.
 
 ## Using the repository
