@@ -160,7 +160,10 @@ gated clocks, none unknown; ``scripts/four_state.sh``). The bench's twelve
 runs, with the sleep monitor, pass without delays on the partition's final
 netlist inside the top's synthesized netlist of 131ffff (``BENCH_NETLISTS``
 of ``scripts/run_bench.sh``; 356 s at 3 jobs); the top has no final netlist
-on this partition yet. LOC_RESULT
+on this partition yet. The launch-on-capture pattern passes on the final
+netlist with SS delays from its SPEF (``scripts/loc_capture.sh``, 4,122 s):
+13,652 captured bits equal the zero-delay reference and the capture worked
+out from Liberty, none unknown.
 
 The top on the views of run record 26
 -------------------------------------
