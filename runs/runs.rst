@@ -958,3 +958,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      - 13,591
+   * - :doc:`28_both_levels_rebuilt`
+     - ifc_carrier
+     - fae425a (131ffff's flow and 51ecf05's RTL, rebuilt from an empty build folder)
+     - final views; whole sign-off run SIGNOFF OPEN on the mutant draw alone (port skew 26.5 ps)
+     - +6.3
+     - 0.0
+     - +25.0 (+7.0 at FF)
+     - 0
+     - 0
+     - 13,591
