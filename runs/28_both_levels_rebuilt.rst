@@ -72,3 +72,60 @@ run record 27.
 
 The four-state check passes on the synthesized netlists of both levels
 (``scripts/four_state.sh``, 104 s).
+The project's own checks on this layout: the scan shift passes on the
+scan netlist (8 chains of 1,706 and 1,707 flops, 1,963 cycles,
+``make scan-shift-carrier``); the launch-on-capture pattern passes on the
+final netlist with SS delays from its SPEF (``make loc-carrier``, 4,888 s):
+13,652 captured bits equal the zero-delay reference and the capture worked
+out from Liberty, none unknown; the bench's twelve runs with the sleep
+monitor pass without delays on the final netlist inside the top's
+synthesized netlist of 131ffff (``BENCH_NETLISTS``, 369 s of runs at 3
+jobs).
+
+The top on these views
+----------------------
+
+``make THREADS=6 final-top`` (4 threads for the ECO and clock stages),
+started once the partition's views were written, beside the partition's
+sign-off run and checks. The top's synthesis gave 20,349 cells, as at
+131ffff before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Stage
+     - Result
+   * - floorplan
+     - strip 24.840 um wide, die 286.200 x 561.600 um (160,731 um2, goal
+       161,000 um2)
+   * - placement
+     - 47.9% of the core; ``make check-floorplan-top`` passes on it (12
+       macros, 5,149 scan flops of 5,149, 64 clock gates)
+   * - tree
+     - port registers from 787.3 to 851.9 ps about a mean of 806.8 ps after
+       60 delay buffers
+   * - global route
+     - no overflow; setup -32.5 ps at SS on the first route, -11.4 ps after
+       one repair round, -20.8 ps after the clock-pin step (14 drivers
+       resized, worst clock pin 61.5 ps)
+   * - detailed route
+     - 8,662, 1,019, 686, 27, 4, 3, 3 and 0 violations, 39 min at 6
+       threads, peak 13.9 GB
+   * - enable-copy clock
+     - copies' clock from 490.2 to 572.2 ps; their D and SI setup from
+       -17.1 to +55.9 ps at SS, the gates' enable +64.8 ps
+   * - ECO, first pass
+     - before: setup -35.3 ps and hold -23.2 ps at SS, hold -17.1 ps at FF;
+       after recovery, flavour fixes and repair, routed clean: setup
+       -13.0 ps at SS, hold +4.1 ps at SS and +1.4 ps at FF; the stage
+       missed its target and went on to route every wire again
+       (``flow/top/eco_reroute.tcl``), then its second pass
+
+The ECO's whole-top route and second pass, the clock stages, the final
+views and the GDS had not run when this record was written, so the top has
+no final database on this partition: no whole sign-off run, floorplan and
+scan check on a final top, flat timing, power ratios, bump file, scan
+shift, launch-on-capture or netlist bench. The first pass reads -13.0 ps
+at SS here; the top's build on run record 27's partition views read
+-15.0 ps at the same point.

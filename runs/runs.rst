@@ -968,3 +968,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      - 13,591
+   * - :doc:`28_both_levels_rebuilt`
+     - fortepiano_ifc
+     - fae425a (views of the partition of run record 28)
+     - ECO first pass, routed clean; the whole-top route and second pass, clock stages and final views had not run
+     - -13.0
+     - -15.1
+     - +4.1 (+1.4 at FF)
+     - 0
+     - 0
+     -

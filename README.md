@@ -12,76 +12,60 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 
 ![ifc_carrier final database: SRAM row on the south edge near the east end, units coloured where register names survive](runs/ifc_carrier_final.png)
 
-*The partition `ifc_carrier` routed, filled and through its ECO, on the RTL of 51ecf05 and the flow of 131ffff (run record `runs/27_half_adders_and_adder_buffers.rst`; picture drawn by `flow/image.py` from the final DEF). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
+*The partition `ifc_carrier` routed, filled and through its ECO, on the RTL of 51ecf05 and the flow of 131ffff, rebuilt from an empty build folder (run record `runs/28_both_levels_rebuilt.rst`; picture drawn by `flow/image.py` from the final DEF, the same at this size as that of run record 27). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
 
 **Status: not signed off.** The partition, on the RTL of 51ecf05 with the
-late-channel-burst windows (run record `runs/26_late_channel_bursts.rst`),
-was laid out again from synthesis on the flow of 131ffff (run record
-`runs/27_half_adders_and_adder_buffers.rst`). Its whole sign-off run ends
-SIGNOFF OPEN: 26 checks pass, and only the mutant draw is open (25 of 30
-against 26; 16 of 20 in control), as `signoff/pending` lists. That run was
-made in a second checkout of the same commit, where sign-off found no lock
-to compare; `signoff run --only lock` passes at both levels in this
-checkout. Two changes closed the checks that run record 26 failed:
-- size: a half adder now takes inverted inputs, as the full adder with its
-  carry input tied to 1, where that saves an inverter. The partition
-  synthesizes to 80,911 cells, 75,144 without buffers and ties against the
-  ceiling of 78,000 (78,239 on run record 26).
-- port skew: the flow's own mode gives the scan inputs 25 ps more hold, so
-  the ECO's port-clock step kept all its 14 clock swaps: the port
-  registers lie within 27.0 ps of the mean at SS, against 47.05 ps (47.8 ps
-  on run record 26).
+late-channel-burst windows (run record `runs/26_late_channel_bursts.rst`)
+and the flow of 131ffff (half adders on inverted inputs, adder buffers at
+global route; run record `runs/27_half_adders_and_adder_buffers.rst`), was
+rebuilt by `make` from an empty build folder (run record
+`runs/28_both_levels_rebuilt.rst`). Synthesis and global route repeat run
+record 27; the detailed route does not quite, so the layout is a new one.
+Its whole sign-off run, in this checkout, ends SIGNOFF OPEN: 27 checks
+pass, lock among them, and only the mutant draw is open (25 of 30 against
+26; 16 of 20 in control), as `signoff/pending` lists. The layout routed
+clean in 1 h 47 min of detailed route at 8 threads and its ECO closed by
+flavour swaps alone: setup +6.3 ps at SS and hold +7.0 ps at FF, port skew
+26.5 ps, at 53.9% of the core at the outline goal. The partition's figures
+below come from this layout unless they name another run.
 
-The new netlist also needed a step at global route: the resizer does not
-buffer the kit's full-adder outputs, and chains of them in the MAC stage
-ran 22 to 24 um to their loads and left -38.8 ps. Each repair round now
-first buffers adder outputs that drive long wires on slow paths, which took
-the stage to 0.0 ps. The layout routed clean in 1 h 43 min of detailed
-route at 8 threads, and its ECO closed by flavour swaps alone: setup
-+7.9 ps at SS and hold +7.0 ps at FF, at 53.9% of the core at the outline
-goal. The partition's figures below come from this layout unless they name
-another run.
-
-The top has not been laid out on this partition. Its build on the new views
-(with its own netlist synthesized again at 131ffff, 20,349 cells) was in the
-second pass of its ECO, whose first pass left -15.0 ps at SS, when these
-figures were written, so the top's figures below
-come from its layout of 41a4348, on the RTL before run record 24, unless
-they name run record 27. Its build on the partition views of run record 26
-ran to the end in the main build folder, and a sign-off run of its timing
-and layout groups and goals (`--only timing,layout,goals`) passed all 14 of
-those checks: setup 0.0 ps, hold +7.5 ps, port skew 33.7 ps, clock slew
-42.3 ps, drop 1.34% at its bumps, die 160,578 um2; goals failed only for
-the bench figure that the run left out (run record 27). That top is not a
-sign-off result: its views are replaced, and its bench, gate-level, drc and
-lvs checks did not run. Row V3 (correlated channels) of the rank rule stays
-open. Timing at the top is an estimate, since the banks have typical-only
-views. The figures below name their run and commit.
+The top has not been laid out to the end on this partition. Its build on
+these views (its own netlist synthesized at 131ffff, 20,349 cells; die
+286.200 x 561.600 um) placed, passed the floorplan and scan check on its
+placement, routed clean, and was in its ECO when this README was last
+changed; see run record 28. The last top layout that
+ran to the end and through a whole sign-off run is that of 41a4348 (run
+record 22), on the RTL before run record 24, so the design that a hand-off
+would take today still lacks the mends of run records 24 to 26 at the top.
+The top's figures below come from that layout unless they name run record
+27 or 28. Row V3 (correlated channels) of the rank rule stays open. Timing
+at the top is an estimate, since the banks have typical-only views. The
+figures below name their run and commit.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+7.9 ps at SS, layout of run record 27; +3.4 ps on run record 26); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348), and 0.0 ps at SS in the timing run of the top on the views of run record 26 (run record 27) | `signoff run` (slack), `runs/27_half_adders_and_adder_buffers.rst`, `runs/22_top_slew_margin.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+7.0 ps at FF and +25.0 ps at SS, run record 27; +7.8 ps at FF on run record 26); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22; +7.5 ps on the views of run record 26, run record 27) | `signoff run` (slack) |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+6.3 ps at SS, layout of run record 28; +7.9 ps on run record 27); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348), and 0.0 ps at SS in the timing run of the top on the views of run record 26 (run record 27) | `signoff run` (slack), `runs/27_half_adders_and_adder_buffers.rst`, `runs/22_top_slew_margin.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+7.0 ps at FF and +25.0 ps at SS, run record 28, as on run record 27); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22; +7.5 ps on the views of run record 26, run record 27) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
-| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | met on run record 27: 80,908 cells by sign-off's size check (80,911 in the flow's synthesis report), 75,144 without buffers and ties against 78,000, with half adders on inverted inputs where that saves an inverter; not met on run record 26 (83,925 and 78,239) | `signoff run --only size`, `runs/27_half_adders_and_adder_buffers.rst`, `runs/18_synthesis.rst` |
+| Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | met on run records 27 and 28: 80,908 cells by sign-off's size check (80,911 in the flow's synthesis report), 75,144 without buffers and ties against 78,000, with half adders on inverted inputs where that saves an inverter; not met on run record 26 (83,925 and 78,239) | `signoff run --only size`, `runs/27_half_adders_and_adder_buffers.rst`, `runs/18_synthesis.rst` |
 | Top cells (ceiling 24,000) | 20,349 after the flow's synthesis at 131ffff (20,606 on the RTL of run record 24 before half adders took inverted inputs; 18,023 by sign-off's size check before that RTL change, 16,768 without buffers and ties) | `signoff run` (size), `make synth-top` |
-| SLVT at most 35% of cells per level | partition 3.5% after the ECO of run record 27 (RVT 65.6%, LVT 30.9%; 1.8% on run record 26); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
-| At least 90% of flops behind clock gates | partition 99.1% (13,524 of 13,652) in the final database of run record 27; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
-| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.9% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 27, as on run records 25 and 26); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20), and 160,578 um2 on the views of run record 26 (run record 27) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/27_half_adders_and_adder_buffers.rst`, `runs/19_top_on_early_noise_views.rst` |
+| SLVT at most 35% of cells per level | partition 3.5% after the ECO of run record 28 (RVT 65.5%, LVT 30.9%; 3.5% on run record 27); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
+| At least 90% of flops behind clock gates | partition 99.1% (13,524 of 13,652) in the final database of run record 28, as on run record 27; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
+| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.9% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 28, as on run records 25 to 27); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20), and 160,578 um2 on the views of run record 26 (run record 27) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/27_half_adders_and_adder_buffers.rst`, `runs/19_top_on_early_noise_views.rst` |
 | Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 22 at SS (no glitches, SRAMs estimated): full load 45.356 mW of standard cells, idle 6.801 mW (14.995%, printed 15.0%) and one carrier 16.441 mW (36.2%), both met, idle by under 0.01 points (14.96% on the pair of run record 21) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
-| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 41a4348, symbol 3 window; estimate, typical-only SRAM views; the same on the top of 14ea28c); sign-off's own drop: partition 0.35% at worst against 0.8% (run record 27; 0.48% on run record 26), top 1.26% on VDD and 1.42% on VSS against 1.6% fed at its bumps (run record 22, `make ir-maps`; 1.34% at worst on the views of run record 26, run record 27; 1.263% and 1.417% in run record 21, 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
-| Clock skew at port registers within 5% of the period | partition 27.0 ps at SS against 47.05 ps (run record 27; 47.8 ps on run record 26, on the first flop of scan chain 6); top 34.8 ps against 47.05 ps in its whole run (run record 22), and 33.7 ps on the views of run record 26 (run record 27) | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 54.9 ps (run record 27; 59.0 ps on run record 26); top 57.0 ps in its whole run (run record 22), and 42.3 ps on the views of run record 26 (run record 27) | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 27 (and 26), router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
-| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, and 25 of 30 and 15 of 20 on the RTLs of run records 24, 25 and 26, and 16 of 20 on the layout of run record 27 (control survivors 100 and 108 caught), not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
-| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's final netlist of run record 27 and its scan netlist of run record 26 (8 chains, 1,963 cycles; 1,962 on run record 25) and its final netlist of run record 24 (1,704 to 1,705 flops, 1,961 cycles; 1,702 to 1,703 on run record 20), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference and as worked out from Liberty on the partition's final netlists of run record 27 (13,652 bits equal, none unknown) and run record 25 with SS delays (13,641 bits equal, none unknown; the netlist before the two flavour swaps of its fresh-load fix), and of run record 24 (13,444 bits equal, 190 unknown that depend on SRAM data; 13,431 on run record 20); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
+| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 41a4348, symbol 3 window; estimate, typical-only SRAM views; the same on the top of 14ea28c); sign-off's own drop: partition 0.35% at worst against 0.8% (run record 28, as on run record 27), top 1.26% on VDD and 1.42% on VSS against 1.6% fed at its bumps (run record 22, `make ir-maps`; 1.34% at worst on the views of run record 26, run record 27; 1.263% and 1.417% in run record 21, 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
+| Clock skew at port registers within 5% of the period | partition 26.5 ps at SS against 47.05 ps (run record 28; 27.0 ps on run record 27); top 34.8 ps against 47.05 ps in its whole run (run record 22), and 33.7 ps on the views of run record 26 (run record 27) | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 54.9 ps (run record 28, as on run record 27); top 57.0 ps in its whole run (run record 22), and 42.3 ps on the views of run record 26 (run record 27) | `signoff run` (clocks) |
+| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 28 (and 27), router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
+| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, and 25 of 30 and 15 of 20 on the RTLs of run records 24, 25 and 26, and 16 of 20 on the layouts of run records 27 and 28 (control survivors 100 and 108 caught), not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
+| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's scan netlist of run record 28, its final netlist of run record 27 and its scan netlist of run record 26 (8 chains, 1,963 cycles; 1,962 on run record 25) and its final netlist of run record 24 (1,704 to 1,705 flops, 1,961 cycles; 1,702 to 1,703 on run record 20), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference and as worked out from Liberty on the partition's final netlists of run records 28 and 27 with SS delays (13,652 bits equal, none unknown) and run record 25 with SS delays (13,641 bits equal, none unknown; the netlist before the two flavour swaps of its fresh-load fix), and of run record 24 (13,444 bits equal, 190 unknown that depend on SRAM data; 13,431 on run record 20); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
 | Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
-| No control output unknown after reset | 19 control outputs and 780 gated clocks known for 656 cycles (synthesized netlists of both levels at 131ffff, run record 27, and on the RTLs of run records 24, 25 and 26; 713 gated clocks before) | `scripts/four_state.sh` |
+| No control output unknown after reset | 19 control outputs and 780 gated clocks known for 656 cycles (synthesized netlists of both levels at 131ffff, run records 27 and 28, and on the RTLs of run records 24, 25 and 26; 713 gated clocks before) | `scripts/four_state.sh` |
 | Flat timing across the hierarchy | final pair of run record 22 with each copy's SPEF: func met at SS (setup 0.0 ps, hold +3.9 ps) and FF (setup +18.9 ps, hold +5.4 ps); shift met at SS (setup +837.7 ps, hold +9.6 ps) and FF, with `scan_en` bounded at the 20 ns that the test protocol allows after it changes (13.9 ns at SS); met (setup -0.2 ps at SS on the pair of run record 21) | `scripts/flat_timing.sh` |
-| Coverage 90% of lines and branches | partition 100% of lines and 99.9% of branches (whole run of run record 27, as on 26 and 25), top 99.9% and 99.6% (whole run of run record 20, RTL before the change) | `signoff run` (coverage) |
+| Coverage 90% of lines and branches | partition 100% of lines and 99.9% of branches (whole run of run record 28, as on 27, 26 and 25), top 99.9% and 99.6% (whole run of run record 20, RTL before the change) | `signoff run` (coverage) |
 
 ## What is closed and what is open
 
@@ -166,10 +150,13 @@ Closed:
 - The partition on the RTL of 51ecf05 and the flow of 131ffff (run record
   27): synthesis under the size ceiling (75,144 logic cells), port skew
   within 27.0 ps, and a global-route step that buffers full-adder outputs
-  on long wires. Its whole sign-off run passes 26 checks, slack, clocks,
-  size, electrical, drc, lvs, ir, gatesim, rtl and equiv among them, and
-  ends SIGNOFF OPEN on the mutant draw alone. The scan shift passes on its
-  final netlist and the four-state check on both levels' netlists.
+  on long wires. Rebuilt by `make` from an empty build folder (run record
+  28), its whole sign-off run in this checkout passes 27 checks, lock,
+  slack, clocks (port skew 26.5 ps), size, electrical, drc, lvs, ir,
+  gatesim, rtl and equiv among them, and ends SIGNOFF OPEN on the mutant
+  draw alone. The scan shift passes on its final netlist, the four-state
+  check on both levels' netlists, and the bench's twelve runs with the sleep
+  monitor on its final netlist inside the top's synthesized netlist.
 - The top's floorplan and scan check runs: `make check-floorplan-top` on its
   placement and `make signoff` on its final database, with the pin sides of
   the floorplan; it passes on a top placed on early partition views and
@@ -196,11 +183,12 @@ open stand also in `signoff/pending`):
   27.75 mW (sign-off's workload, run records 26 and 27), which moves the
   top's power ratios, whose idle margin was under 0.01 points; the ratios
   have not been measured on this partition.
-- The top has not been laid out on the partition of run record 27, so it
-  has no whole sign-off run, flat timing, power ratios, scan shift or
-  netlist bench on this design. Its build on those views was in the
-  second pass of its ECO (the first left -15.0 ps at SS) when these
-  figures were written. On the views of run
+- The top has not been laid out to the end on the partition of run record
+  28, so it has no final database, whole sign-off run, floorplan and scan
+  check on a final top, flat timing, power ratios, bump file, scan shift,
+  launch-on-capture or netlist bench on this design. Its build on those
+  views was in its ECO when this README was last changed (run record 28).
+  On the views of run
   record 26 it ran to the end and passed the 14 timing and layout checks
   that its sign-off run took (run record 27). Its flow carries the snapshot's stream taps
   through the channels like the TVALIDs, the BUFx2 balance chains and
@@ -241,7 +229,7 @@ open stand also in `signoff/pending`):
 - The snapshot and tag registers add about 1,060 flops and their clock
   gates at the top, where idle power had under 0.01 points to spare on the
   old tree.
-- The partition's control draw catches 16 of 20 (bar 14) on run record 27.
+- The partition's control draw catches 16 of 20 (bar 14) on run records 27 and 28.
   Survivor 100 of run record 25 is caught by a slot with beat gaps at the
   end of the small_counts run, and survivor 108 of run record 26 by bench
   case 6d; 107, 109, 110 and 112 are argued equivalent
