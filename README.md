@@ -162,10 +162,10 @@ Closed:
   the floorplan; it passes on a top placed on early partition views and
   on the final top of run record 25, and fails on a pin moved to the wrong
   edge and on a wire moved above M7 (run records 24 and 25).
-- CI (`make ci`) from a fresh clone with an empty HOME passes at eed6cb8
-  in 48 minutes on 4 cores of a machine shared with the top's build and
-  the project's own checks (43 minutes at 5ea9c36); the later commits
-  change only this README and run record 27.
+- CI (`make ci`) from a fresh clone with an empty HOME passes at f67af6b
+  in 47 minutes on 4 cores of a machine shared with the top's build and
+  the project's own checks (48 minutes at eed6cb8); the later commits
+  change only this README, run record 28 and the pending list.
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
