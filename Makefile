@@ -126,7 +126,8 @@ $(CARRIER)/10_detail_route.spef: $(CARRIER)/10_extract.stamp
 # The ECO routes again, so its thread count is pinned as the router's is.
 ECO_THREADS ?= 4
 $(CARRIER)/11_eco.stamp: $(CARRIER)/10_detail_route.odb $(CARRIER)/10_detail_route.spef \
-		flow/carrier/eco.tcl flow/eco.tcl flow/eco_fresh.tcl flow/clock_balance.tcl $(CARRIER_COMMON) \
+		flow/carrier/eco.tcl flow/eco.tcl flow/eco_fresh.tcl flow/hold_buffers.tcl flow/misses.tcl \
+		flow/clock_balance.tcl $(CARRIER_COMMON) \
 		FORCE | $(CARRIER)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)" --set eco_threads=$(ECO_THREADS)
 
@@ -213,6 +214,23 @@ check-floorplan-carrier: $(CARRIER)/6_place.odb
 # or an unconnected supply, and the floorplan check runs on the result.
 ci-flow: $(CARRIER)/5_global_place.odb
 	LEVEL=ifc_carrier DATABASE=$< openroad -no_init -exit scripts/check_floorplan.tcl
+	$(MAKE) test-hold-buffers
+
+# The ECO's delay buffers behind a kept net (tests/flow/hold_buffers.tcl), then
+# the same test with the endpoint as the only pin choice, which must fail on
+# its checks
+.PHONY: test-hold-buffers
+test-hold-buffers: $(CARRIER)/5_global_place.odb | $(CARRIER)/logs
+	LEVEL=ifc_carrier THREADS=4 openroad -no_init -exit tests/flow/hold_buffers.tcl
+	@LEVEL=ifc_carrier THREADS=4 HOLD_TEST_OLD_CHOICE=1 openroad -no_init -exit tests/flow/hold_buffers.tcl \
+	  > $(CARRIER)/logs/hold_buffers_old_choice.log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q "hold buffer test: FAILED" $(CARRIER)/logs/hold_buffers_old_choice.log; then \
+	    echo "hold buffer test with the old pin choice fails, as it must:"; \
+	    grep "hold buffer test: FAILED" $(CARRIER)/logs/hold_buffers_old_choice.log; \
+	  else \
+	    echo "hold buffer test with the old pin choice did not fail on its checks (exit $$status)"; \
+	    tail -n 20 $(CARRIER)/logs/hold_buffers_old_choice.log; exit 1; \
+	  fi
 
 clean-carrier:
 	rm -rf $(CARRIER)

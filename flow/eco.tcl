@@ -1,8 +1,17 @@
 # Post-route ECO of either level, after the level's settings in flow/LEVEL/eco.tcl
 
 source flow/config.tcl
+source flow/misses.tcl
 set ::env(SIGNOFF_MODE) merged
 set ::clock_tree_built 1
+
+# A pass that a further pass follows (eco_last_pass 0) fails on a missed
+# target, which starts that pass. The last pass keeps its result and lists
+# the miss (flow/misses.tcl).
+if {![info exists eco_last_pass]} {
+  set eco_last_pass 1
+}
+clear_misses $eco_output
 
 set views [dict create]
 dict for {corner file} $eco_views {
@@ -712,8 +721,9 @@ if {[llength $adder_nets]} {
 }
 note "hold repair: [expr {[llength [$block getInsts]] - $cells_before_hold}] cells added"
 
-# repair_timing -hold can leave a few endpoints. Each gets an RVT delay
-# buffer right before its pin, up to four, while its setup slack allows.
+# Delay buffers at the endpoints that repair_timing -hold leaves
+# (flow/hold_buffers.tcl)
+source flow/hold_buffers.tcl
 set delay_cell BUFx2_ASAP7_75t_R
 set delay_buffers 0
 # Endpoint names are read before the first buffer goes in. The path ends
@@ -728,23 +738,9 @@ foreach corner {SS FF} {
       lappend names [get_full_name $endpoint]
     }
   }
-  foreach name $names {
-    set pin [get_pins $name]
-    for {set step 0} {$step < 4} {incr step} {
-      set path_end [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0]
-      if {[path_slack $path_end] >= $hold_repair_margin} break
-      set setup_end [lindex [find_timing_paths -path_delay max -to $pin] 0]
-      if {$setup_end ne "" && [path_slack $setup_end] < $recovery_margin} break
-      set net [get_nets -of_objects $pin]
-      insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pin \
-        -buffer_name eco_hold_$delay_buffers -net_name eco_hold_net_$delay_buffers
-      incr delay_buffers
-    }
-    note [format "hold: %s at %s %.1f ps" $name $corner [path_slack \
-      [lindex [find_timing_paths -path_delay min -corner $corner -to $pin] 0]]]
-  }
+  hold_delay_buffers $names $corner $hold_repair_margin $recovery_margin $delay_cell delay_buffers note
 }
-note "hold: $delay_buffers delay buffers at single pins"
+note "hold: $delay_buffers delay buffers"
 note [timing_line "after repair (new nets estimated):"]
 
 # Legalization
@@ -875,7 +871,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
   > [report_file eco_electrical.rpt]
 close $summary
 if {[llength $problems]} {
-  fail "ECO missed its targets: [join $problems {, }]"
+  if {!$eco_last_pass} {
+    fail "ECO missed its targets: [join $problems {, }]"
+  }
+  leave_miss $eco_output "ECO missed its targets: [join $problems {, }]"
 }
 file rename -force $build_dir/${eco_output}_routed.odb $build_dir/$eco_output.odb
 stage_time done

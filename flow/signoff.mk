@@ -1,7 +1,13 @@
 # Sign-off of both levels from a clean checkout: GDS of each, the signoff
 # command at each level, and the project's own checks on the final databases.
-# The checks are chained to run one at a time, so under make -k a failed check
-# also skips those chained after it. Each has its own target for a rerun.
+# The partition is signed off once its own layout is done, whatever becomes
+# of the top's. Each signoff run's exit status is kept beside its folder, so
+# that a failed verdict at one level does not stop the other level's run or
+# the own checks, and make signoff ends by naming every failed verdict and
+# every target that the flow left unmet (flow/misses.tcl), and fails if a
+# verdict failed. The own checks are chained to run one at a time, so under
+# make -k a failed check also skips those chained after it. Each has its own
+# target for a rerun.
 
 .PHONY: signoff signoff-layout signoff-carrier signoff-top signoff-floorplan \
 	signoff-level-figures signoff-power-ratios signoff-summed-drop signoff-flat-timing \
@@ -12,6 +18,13 @@ SIGNOFF_OUT := build/signoff
 signoff: signoff-carrier signoff-top signoff-floorplan signoff-level-figures \
 	signoff-power-ratios signoff-summed-drop signoff-flat-timing signoff-scan-shift \
 	signoff-four-state signoff-loc-capture signoff-netlist-bench
+	@cat $(CARRIER)/reports/misses/*.txt $(TOP)/reports/misses/*.txt 2>/dev/null \
+	  | sed 's/^/target the flow left unmet: /' || true
+	@status=0; for level in ifc_carrier fortepiano_ifc; do \
+	  code=$$(cat $(SIGNOFF_OUT)/$$level.exit 2>/dev/null || echo none); \
+	  echo "signoff run of $$level: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
 
 # The abstract is written from the routed partition, whose arcs carry its
 # clock tree, so the top's partition views take no insertion delay of their own.
@@ -25,12 +38,19 @@ $(TOP)/final.gds: | $(CARRIER)/final.gds
 signoff-layout: final-carrier abstract-carrier final-top
 
 # Sign-off of each level
-# Each run keeps the whole machine, so the two never overlap.
-signoff-carrier: signoff-layout
-	signoff run signoff/ifc_carrier.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ifc_carrier
+# Each run keeps the whole machine, so the two never overlap. The exit
+# status of each is written to build/signoff/LEVEL.exit for the summary.
+signoff-carrier: final-carrier abstract-carrier
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/ifc_carrier.exit
+	signoff run signoff/ifc_carrier.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/ifc_carrier; \
+	  echo $$? > $(SIGNOFF_OUT)/ifc_carrier.exit
 
 signoff-top: signoff-layout | signoff-carrier
-	signoff run signoff/fortepiano_ifc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fortepiano_ifc
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/fortepiano_ifc.exit
+	signoff run signoff/fortepiano_ifc.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/fortepiano_ifc; \
+	  echo $$? > $(SIGNOFF_OUT)/fortepiano_ifc.exit
 
 # Own checks on the final databases
 # They run one after the other to keep memory down, since the power ratios

@@ -166,7 +166,7 @@ $(TOP)/7_detail_route.spef: $(TOP)/7_extract.stamp
 
 # Enable-copy clock: the copies' clock moves later until their setup and
 # their gates' share the slack, on the routed and extracted top
-$(TOP)/7_copy_clock.stamp: $(TOP)/7_detail_route.odb $(TOP)/7_detail_route.spef flow/top/copy_clock.tcl \
+$(TOP)/7_copy_clock.stamp: $(TOP)/7_detail_route.odb $(TOP)/7_detail_route.spef flow/top/copy_clock.tcl flow/misses.tcl \
 		$(TOP_VIEWS) $(TOP_COMMON) FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)"
 
@@ -178,14 +178,21 @@ $(TOP)/7_copy_clock.odb: $(TOP)/7_copy_clock.stamp
 $(TOP)/7_copy_clock.spef: $(TOP)/7_copy_clock.odb ;
 
 $(TOP)/8_eco.stamp: $(TOP)/7_copy_clock.odb $(TOP)/7_copy_clock.spef flow/top/eco.tcl flow/eco.tcl \
+		flow/hold_buffers.tcl flow/misses.tcl \
 		flow/top/eco_reroute.tcl flow/top/eco_rerouted.tcl flow/top/scan_enable_wires.tcl \
 		$(TOP_VIEWS) $(TOP_COMMON) FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)" --set eco_threads=$(ECO_THREADS)
 
+# The first pass fails on a missed target. Only a pass that reached its
+# route has written 8_eco_routed.odb, and only then is the top routed again
+# for the second pass; a pass that stopped before its route fails the stage.
 $(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
 	@echo "fortepiano_ifc: eco"
+	@rm -f $(TOP)/8_eco_routed.odb
 	@$(TOP_ENV) THREADS=$(ECO_THREADS) openroad -no_init -exit -threads $(ECO_THREADS) flow/top/eco.tcl \
 	  > $(TOP)/logs/8_eco.log 2>&1 || { tail -n 3 $(TOP)/logs/8_eco.log; \
+	  [ -f $(TOP)/8_eco_routed.odb ] || { echo "fortepiano_ifc: eco stopped before its route"; \
+	  tail -n 20 $(TOP)/logs/8_eco.log; exit 1; }; \
 	  echo "fortepiano_ifc: eco, every wire routed again"; \
 	  $(TOP_ENV) THREADS=$(ECO_THREADS) openroad -no_init -exit -threads $(ECO_THREADS) flow/top/eco_reroute.tcl \
 	  > $(TOP)/logs/8_eco_reroute.log 2>&1 || { tail -n 20 $(TOP)/logs/8_eco_reroute.log; exit 1; }; \
@@ -197,7 +204,7 @@ $(TOP)/8_eco.odb: $(TOP)/8_eco.stamp
 # in a second round only if the first leaves slow clock pins or early port
 # registers, then mends the timing that this moves with the ECO's own passes.
 # The second pass reads the first one's routed database with its parasitics.
-$(TOP)/8_clock.stamp: $(TOP)/8_eco.odb flow/top/clock_eco.tcl flow/top/scan_enable_wires.tcl flow/clock_balance.tcl \
+$(TOP)/8_clock.stamp: $(TOP)/8_eco.odb flow/top/clock_eco.tcl flow/top/scan_enable_wires.tcl flow/clock_balance.tcl flow/misses.tcl \
 		$(TOP_VIEWS) $(TOP_COMMON) FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)" --set eco_threads=$(ECO_THREADS)
 
@@ -212,13 +219,17 @@ $(TOP)/8_clock.odb: $(TOP)/8_clock.stamp
 
 $(TOP)/8_clock_eco.stamp: $(TOP)/8_clock.odb flow/top/clock_eco_timing.tcl flow/top/clock_eco_flavour.tcl flow/top/clock_eco_slew.tcl \
 		flow/top/scan_enable_wires.tcl \
-		flow/eco.tcl $(TOP_VIEWS) $(TOP_COMMON) FORCE | $(TOP)/logs
+		flow/eco.tcl flow/hold_buffers.tcl flow/misses.tcl $(TOP_VIEWS) $(TOP_COMMON) FORCE | $(TOP)/logs
 	@$(STAMP) $@ $(filter-out FORCE,$^) --set "openroad=$(OPENROAD_VERSION)" --set eco_threads=$(ECO_THREADS)
 
+# As in the ECO, the flavour pass runs only on a routed database of the first.
 $(TOP)/8_clock_eco.odb: $(TOP)/8_clock_eco.stamp
 	@echo "fortepiano_ifc: clock eco, timing"
+	@rm -f $(TOP)/8_clock_eco_routed.odb
 	@$(TOP_ENV) THREADS=$(ECO_THREADS) openroad -no_init -exit -threads $(ECO_THREADS) flow/top/clock_eco_timing.tcl \
 	  > $(TOP)/logs/8_clock_eco.log 2>&1 || { tail -n 3 $(TOP)/logs/8_clock_eco.log; \
+	  [ -f $(TOP)/8_clock_eco_routed.odb ] || { echo "fortepiano_ifc: clock eco stopped before its route"; \
+	  tail -n 20 $(TOP)/logs/8_clock_eco.log; exit 1; }; \
 	  echo "fortepiano_ifc: clock eco, second pass"; \
 	  cp $(TOP)/8_clock_eco.spef $(TOP)/8_clock_eco_routed.spef; \
 	  $(TOP_ENV) THREADS=$(ECO_THREADS) openroad -no_init -exit -threads $(ECO_THREADS) flow/top/clock_eco_flavour.tcl \

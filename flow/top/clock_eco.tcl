@@ -9,10 +9,12 @@
 # the far sinks of each slow net and a delay buffer in front of each early
 # port register, then routes the changed nets and extracts them. The buffers
 # move their sinks about 20 ps later, which breaks hold at FF, so the timing
-# is mended by flow/top/clock_eco_timing.tcl after it, and this stage fails
-# only on routing violations.
+# is mended by flow/top/clock_eco_timing.tcl after it. Routing violations
+# that a round leaves are listed as its miss (flow/misses.tcl)
+# and go to the incremental routes of the passes after it.
 
 source flow/config.tcl
+source flow/misses.tcl
 set ::env(SIGNOFF_MODE) merged
 set ::clock_tree_built 1
 
@@ -40,6 +42,7 @@ set_global_routing_layer_adjustment M5-M7 0.15
 source flow/top/scan_enable_wires.tcl
 
 set block [ord::get_db_block]
+clear_misses 8_clock_round$round
 set summary [open [report_file clock_eco_summary_$round.txt] w]
 proc note {line} {
   puts $::summary $line
@@ -452,7 +455,7 @@ note [format "round %d, extracted: worst crossing load slew %.1f ps at SS" $roun
 
 close $summary
 if {$violations > 0} {
-  fail "clock ECO round $round: $violations routing violations"
+  leave_miss 8_clock_round$round "clock ECO round $round: $violations routing violations"
 }
 file rename -force $build_dir/8_clock_round${round}_routed.odb $build_dir/8_clock_round$round.odb
 

@@ -10,6 +10,9 @@ set eco_views {SS partition/ifc_carrier_ss.lib FF partition/ifc_carrier_ff.lib}
 # clock stage moves only early registers, so this pass swaps the clock
 # cells above the late ones to SLVT.
 set eco_port_clock 1
+# A missed target fails this pass, and make then runs the flavour pass
+# (flow/top/clock_eco_flavour.tcl) on its routed database.
+set eco_last_pass 0
 source flow/top/clock_eco_slew.tcl
 source flow/top/scan_enable_wires.tcl
 

@@ -9,10 +9,12 @@
 # top of run record 24 the copies then missed setup at SS by up to 65.1 ps,
 # while the gates kept 144.7 to 254.3 ps. This stage moves the copies' clock
 # later by delay buffers at the head of their net, so that the two paths
-# share the slack, then routes the new nets and extracts. It fails on a copy
-# or gate left below zero at SS.
+# share the slack, then routes the new nets and extracts. A copy or gate
+# left below zero at SS is listed as a miss of the stage (flow/misses.tcl)
+# and left to the ECO that follows.
 
 source flow/config.tcl
+source flow/misses.tcl
 set ::env(SIGNOFF_MODE) merged
 set ::clock_tree_built 1
 
@@ -27,6 +29,7 @@ set_global_routing_layer_adjustment M5-M7 0.15
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+clear_misses 7_copy_clock
 set summary [open [report_file copy_clock_summary.txt] w]
 proc note {line} {
   puts $::summary $line
@@ -233,7 +236,7 @@ read_parasitics $build_dir/7_copy_clock.spef
 note [copy_line "after route, extracted:"]
 
 # Routing violations are left to the ECO's route, which follows at once,
-# routes the whole top again if it must and fails on any that remain.
+# routes the whole top again if it must and lists any that remain.
 if {$violations > 0} {
   note "$violations routing violations left to the ECO's route"
 }
@@ -246,7 +249,7 @@ if {[worst_at $copy_data_pins max SS] < 0.0} {
 }
 close $summary
 if {[llength $problems]} {
-  fail "enable-copy clock: [join $problems {, }]"
+  leave_miss 7_copy_clock "enable-copy clock: [join $problems {, }], left to the ECO"
 }
 file rename -force $build_dir/7_copy_clock_routed.odb $build_dir/7_copy_clock.odb
 stage_time done

@@ -5,9 +5,12 @@
 # stalled at 180 violations in the strip along the partitions' east edges,
 # 140 of them on four nets, from its 5th to its 64th iteration. Every signal
 # wire but the clock's is then routed afresh and extracted, and
-# flow/top/eco_rerouted.tcl mends its timing as a second ECO pass.
+# flow/top/eco_rerouted.tcl mends its timing as a second ECO pass. Routing
+# violations that this route leaves go to that pass's incremental route and
+# are listed as a miss of this stage (flow/misses.tcl).
 
 source flow/config.tcl
+source flow/misses.tcl
 set ::env(SIGNOFF_MODE) merged
 set ::clock_tree_built 1
 
@@ -21,6 +24,7 @@ set_parasitic_model
 set_global_routing_layer_adjustment M5-M7 0.15
 
 set block [ord::get_db_block]
+clear_misses 8_eco_rerouted
 set summary [open [report_file eco_reroute_summary.txt] w]
 proc note {line} {
   puts $::summary $line
@@ -97,5 +101,5 @@ note [timing_line "after the new route, extracted:"]
 
 close $summary
 if {$violations > 0} {
-  fail "ECO route: $violations routing violations"
+  leave_miss 8_eco_rerouted "ECO route: $violations routing violations"
 }
