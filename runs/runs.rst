@@ -978,3 +978,13 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      -
+   * - :doc:`29_eco_kept_nets_and_signoff_by_level`
+     - ifc_carrier
+     - 6111608 (51ecf05's RTL, rebuilt from an empty build folder)
+     - final views; whole sign-off run SIGNOFF OPEN on the mutant draw alone (port skew 25.6 ps)
+     - +6.3
+     - 0.0
+     - +24.8 (+6.3 at FF)
+     - 0
+     - 0
+     - 13,591

@@ -31,10 +31,10 @@ ifc_carrier,core_area_um2,33298.4
 ifc_carrier,die_area_um2,34684.1
 ifc_carrier,excepted_endpoints,0
 ifc_carrier,exceptions,1
-ifc_carrier,hold_slack_ns,0.007024
+ifc_carrier,hold_slack_ns,0.006327
 ifc_carrier,period_ns,0.941
-ifc_carrier,power_mw,27.7589
-ifc_carrier,setup_slack_ns,0.006341
+ifc_carrier,power_mw,27.7572
+ifc_carrier,setup_slack_ns,0.006274
 ifc_carrier,synth_cells,80908
 ifc_carrier,timed_endpoints,56052
-ifc_carrier,wire_length_um,574347
+ifc_carrier,wire_length_um,574311

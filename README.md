@@ -14,33 +14,42 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 
 *The partition `ifc_carrier` routed, filled and through its ECO, on the RTL of 51ecf05 and the flow of 131ffff, rebuilt from an empty build folder (run record `runs/28_both_levels_rebuilt.rst`; picture drawn by `flow/image.py` from the final DEF, the same at this size as that of run record 27). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
 
-**Status: not signed off.** The partition, on the RTL of 51ecf05 with the
-late-channel-burst windows (run record `runs/26_late_channel_bursts.rst`)
-and the flow of 131ffff (half adders on inverted inputs, adder buffers at
-global route; run record `runs/27_half_adders_and_adder_buffers.rst`), was
-rebuilt by `make` from an empty build folder (run record
-`runs/28_both_levels_rebuilt.rst`). Synthesis and global route repeat run
-record 27; the detailed route does not quite, so the layout is a new one.
-Its whole sign-off run, in this checkout, ends SIGNOFF OPEN: 27 checks
-pass, lock among them, and only the mutant draw is open (25 of 30 against
-26; 16 of 20 in control), as `signoff/pending` lists. The layout routed
-clean in 1 h 47 min of detailed route at 8 threads and its ECO closed by
-flavour swaps alone: setup +6.3 ps at SS and hold +7.0 ps at FF, port skew
-26.5 ps, at 53.9% of the core at the outline goal. The partition's figures
-below come from this layout unless they name another run.
+**Status: not signed off.** The flow of 6111608 puts the ECO's hold delay
+buffers behind nets kept from edits, lets a last pass that misses a timing
+or routing target keep its result and list the miss, and makes `make
+signoff` sign off the partition as soon as its own layout is done (run
+record `runs/29_eco_kept_nets_and_signoff_by_level.rst`). `make signoff`
+itself has not yet run to its end from an empty build folder on this flow.
 
-The top has not been laid out to the end on this partition. Its build on
-these views (its own netlist synthesized at 131ffff, 20,349 cells; die
-286.200 x 561.600 um) placed, passed the floorplan and scan check on its
-placement, routed clean, and was in its ECO when this README was last
-changed; see run record 28. The last top layout that
-ran to the end and through a whole sign-off run is that of 41a4348 (run
-record 22), on the RTL before run record 24, so the design that a hand-off
-would take today still lacks the mends of run records 24 to 26 at the top.
-The top's figures below come from that layout unless they name run record
-27 or 28. Row V3 (correlated channels) of the rank rule stays open. Timing
-at the top is an estimate, since the banks have typical-only views. The
-figures below name their run and commit.
+The partition, on the RTL of 51ecf05 with the late-channel-burst windows
+(run record `runs/26_late_channel_bursts.rst`) and the flow of 131ffff
+(half adders on inverted inputs, adder buffers at global route; run record
+`runs/27_half_adders_and_adder_buffers.rst`), was rebuilt by `make` from an
+empty build folder twice, on the flows of 131ffff (run record
+`runs/28_both_levels_rebuilt.rst`) and 6111608 (run record 29). Synthesis
+and global route repeat each time; the detailed route does not quite, so
+each build is a layout of its own. On the layout of run record 29 the whole
+sign-off run ends SIGNOFF OPEN, with exit status 0: 27 checks pass, lock
+among them, and only the mutant draw is open (25 of 30 against 26; 16 of 20
+in control), as `signoff/pending` lists. Its ECO closed by flavour swaps
+alone: setup +6.3 ps at SS and hold +6.3 ps at FF, port skew 25.6 ps, at
+53.9% of the core at the outline goal; `runs/signoff.csv` holds its
+figures. The partition's figures below come from run record 28 unless they
+name another run; run record 29 compares the two layouts, which differ by
+under 1 ps in slack and skew.
+
+The top has not been laid out to the end on either partition. Its build on
+the views of run record 29 was in its flow when this README was last
+changed; see that run record for the stages it reached. On run record 28's
+views it placed, passed the floorplan and scan check on its placement,
+routed clean, and was in its ECO when that build stopped. The last top
+layout that ran to the end and through a whole sign-off run is that of
+41a4348 (run record 22), on the RTL before run record 24, so the design
+that a hand-off would take today still lacks the mends of run records 24
+to 26 at the top. The top's figures below come from that layout unless
+they name run record 27, 28 or 29. Row V3 (correlated channels) of the
+rank rule stays open. Timing at the top is an estimate, since the banks
+have typical-only views. The figures below name their run and commit.
 
 ## Targets and results
 
@@ -126,7 +135,19 @@ Closed:
   check, level figures, power ratios, flat timing and the summed drop
   (`flow/*/scan_chains.tcl`, `scripts/`), and `make signoff`, which builds
   both levels to GDS and runs sign-off and these scripts on the final
-  databases (checked with `make -n` only).
+  databases. Its order was checked with `make -n`; its partition sign-off
+  ran on run record 29 (the command of `make signoff-carrier`, with
+  `--record`), and the whole target has not run to its end.
+- The ECO's delay buffers for the hold endpoints that repair leaves go
+  before the last load pin on the endpoint's worst hold path whose net and
+  cell are not kept, so a tap register on a stream crossing is buffered
+  ahead of its port buffer (`flow/hold_buffers.tcl`). `make
+  test-hold-buffers`, in CI, passes on the partition's global placement and
+  fails with the endpoint as the only pin choice; a probe on the top's
+  placement of run record 29 put the four `res_last_q` registers' buffers
+  before their port buffers with no refusal. A last pass that misses a
+  target keeps its result and lists the miss in `build/LEVEL/reports/misses/`
+  (`flow/misses.tcl`), so the flow reaches sign-off, which judges it.
 - Discard recovery and per-slot configuration (run record 24): one channel
   window per slot, tied to its residual stream, a discard in symbol 3 that
   clears the moment unit's preload, and the configuration with the kappa
@@ -162,10 +183,10 @@ Closed:
   the floorplan; it passes on a top placed on early partition views and
   on the final top of run record 25, and fails on a pin moved to the wrong
   edge and on a wire moved above M7 (run records 24 and 25).
-- CI (`make ci`) from a fresh clone with an empty HOME passes at f67af6b
-  in 47 minutes on 4 cores of a machine shared with the top's build and
-  the project's own checks (48 minutes at eed6cb8); the later commits
-  change only this README, run record 28 and the pending list.
+- CI (`make ci`) from a fresh clone with an empty HOME passes at 6111608
+  in 50 minutes on 4 cores of a machine shared with the partition's
+  detailed route (47 minutes at f67af6b); the later commits change only
+  this README, run record 29, `runs/signoff.csv` and the pending list.
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
@@ -183,11 +204,20 @@ open stand also in `signoff/pending`):
   27.75 mW (sign-off's workload, run records 26 and 27), which moves the
   top's power ratios, whose idle margin was under 0.01 points; the ratios
   have not been measured on this partition.
-- The top has not been laid out to the end on the partition of run record
-  28, so it has no final database, whole sign-off run, floorplan and scan
-  check on a final top, flat timing, power ratios, bump file, scan shift,
-  launch-on-capture or netlist bench on this design. Its build on those
-  views was in its ECO when this README was last changed (run record 28).
+- `make signoff` has not run to its end from an empty build folder on the
+  flow of 6111608, so neither has the top's flow with the new delay-buffer
+  pin choice and the last passes that list their misses. Where a last pass
+  misses a target, the flow now goes on, and the miss shows in sign-off's
+  verdict and in `build/LEVEL/reports/misses/`, not as a stopped build.
+  The probe of the pin choice on the top did not reach the wake registers.
+  The detailed route of the partition repeats neither across builds nor,
+  so, its layout (run records 28 and 29), though the thread count is pinned.
+- The top has not been laid out to the end on the partitions of run
+  records 28 and 29, so it has no final database, whole sign-off run,
+  floorplan and scan check on a final top, flat timing, power ratios, bump
+  file, scan shift, launch-on-capture or netlist bench on this design. Its
+  build on run record 29's views was in its flow when this README was last
+  changed (run record 29).
   On the views of run
   record 26 it ran to the end and passed the 14 timing and layout checks
   that its sign-off run took (run record 27). Its flow carries the snapshot's stream taps
@@ -364,14 +394,16 @@ default `/opt/orfs/flow`).
 | `make scan-shift-carrier`, `make scan-shift-top`, `make loc-carrier`, `make loc-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make summed-drop`, `make signoff-power-ratios`, `make signoff-netlist-bench` | the project's own checks |
 | `make handoff`, `make view-timing`, `make power-reports`, `make ir-maps` | the hand-off views of both levels under `build/handoff/` (see the integration notes), the top timed on the partition's Liberty against flat timing, the power reports of each level at full, one-carrier and idle load, and the IR maps of each rail with the summed drop |
 | `make unit-size` | cells, logic cells, flops and area of every RTL unit of both levels, shared out of the flat netlists, written to `build/unit_size/size.rst` as the tables of section Size in the microarchitecture notes |
-| `make signoff` | both levels to GDS, `signoff run` at each level (into `build/signoff/`) and the own checks on the final databases, one after the other, so under `make -k` a failed check also skips those chained after it; each has its own target |
+| `make signoff` | both levels to GDS, `signoff run` at each level (into `build/signoff/`; the partition's as soon as its own layout is done, whatever becomes of the top's) and the own checks on the final databases, one after the other, so under `make -k` a failed check also skips those chained after it; each has its own target. It ends by listing the targets that the flow's last passes left unmet (`build/LEVEL/reports/misses/`, `flow/misses.tcl`) and each level's `signoff run` exit status, and fails if a run failed |
+| `make test-hold-buffers` | the ECO's delay-buffer pin choice behind a kept net, on the partition's global placement (`tests/flow/hold_buffers.tcl`), and the same test with the endpoint as the only choice, which must fail |
 | `make check-floorplan-carrier`, `make check-floorplan-top` | the floorplan and scan targets on each level's placement (`scripts/check_floorplan.tcl`) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`--only` for some checks, each with its own `--out`) |
 
 `make ci` runs the model's checks, `signoff run --only lock,design,bench,mutants`
 at the top and `--only lock,design,bench` at the partition, the bench again
 with the sleep monitor (`scripts/run_bench.sh`), the partition's
-flow through global placement with its floorplan check, and `signoff run
+flow through global placement with its floorplan check and the test of the
+ECO's delay-buffer pin choice (`make test-hold-buffers`), and `signoff run
 --early` on the placed partition and on the top's netlist. It took 30
 minutes on 6 cores of a shared machine at commit 3ef415b (25 to 27 on an
 idle one), longer than the 20 minutes aimed at, because the top's mutant
@@ -387,6 +419,7 @@ check takes most of it (19 minutes on 3 cores).
 | `model/` | reference model and case generator |
 | `tb/`, `tests/cases/` | testbench and its generated cases |
 | `tests/formal/` | equivalence proofs of the surviving mutants and their harnesses |
+| `tests/flow/` | tests of flow steps on a level's database |
 | `sdc/`, `flow/`, `scripts/` | constraints, flow scripts, checks |
 | `signoff/`, `design.json`, `designs/` | sign-off configurations, locked limits and open items |
 | `runs/` | run table and run records |
