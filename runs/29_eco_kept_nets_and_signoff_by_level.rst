@@ -124,3 +124,44 @@ The top on these views
 ``make final-top`` (6 threads, 4 for the ECO and clock stages), started
 once the partition's views were written. See the table below for the stages
 that had run when this record was last changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Stage
+     - Result
+   * - synthesis, floorplan
+     - 20,349 cells; die 286.200 x 561.600 um, strip 24.840 um
+   * - placement
+     - setup -1.6 ps at SS on estimates
+   * - tree
+     - 171 port registers from 766.1 to 822.6 ps about a mean of 785.8 ps
+       after 118 clock buffers
+   * - global route
+     - no overflow; setup -5.6 ps at SS after one repair round; 14 clock
+       pins over 60 ps at SS before the clock-pin step, none after 6
+       drivers were resized (worst 58.0 ps)
+   * - detailed route
+     - 8,040, 1,048, 607, 22, 1, 1 and 0 violations, 25 min at 6 threads,
+       peak 13.8 GB
+   * - enable-copy clock
+     - copies' clock from 455.0 to 587.1 ps; their D and SI setup from
+       -62.5 to +55.4 ps at SS, the gates' enable +71.5 ps; routed clean
+   * - ECO, first pass
+     - before: setup -57.7 ps at SS, hold -28.6 ps at SS and -24.0 ps at
+       FF; after recovery and flavour fixes setup -11.3 ps at SS; hold
+       repair added 20 cells and stopped on RSZ-3009, and 34 delay buffers
+       followed. The first endpoint was ``res_last_q[2]$_DFF_P_/D`` on its
+       stream crossing, buffered before ``input1081/A``, its port buffer,
+       to +24.7 ps at SS. Routed clean (330, 2 and 0 violations); extracted:
+       setup -18.5 ps at SS, hold +5.5 ps at SS and +5.9 ps at FF. The
+       pass missed its setup target, so make went on to route every signal
+       wire again (``flow/top/eco_reroute.tcl``) on the pass's routed
+       database
+
+The whole-top route and the second pass had not ended when this record
+was last changed, nor had the clock stages, final views, GDS, the top's
+sign-off run and the own checks on the final databases, so ``make
+signoff`` has not run to its end on this flow. The first pass reads
+-18.5 ps at SS here, against -13.0 ps at the same point of run record 28.
