@@ -159,9 +159,21 @@ that had run when this record was last changed.
        pass missed its setup target, so make went on to route every signal
        wire again (``flow/top/eco_reroute.tcl``) on the pass's routed
        database
+   * - whole-top route
+     - 32,587 signal nets routed again around 2,097 clock nets: 8,763, 903,
+       490, 20, 2, 1, 1 and 0 violations; extracted: setup -8.1 ps at SS,
+       hold +5.6 ps at SS and +5.0 ps at FF
+   * - ECO, second pass
+     - 798 recovery swaps kept, 2 flavour swaps for setup, 5 hold cells, no
+       delay buffers; routed clean; extracted: setup -8.1 ps at SS (TNS
+       -12.9 ps), hold +6.5 ps at SS and +5.7 ps at FF. As the last pass it
+       kept its result and listed the miss in
+       ``reports/misses/8_eco.txt`` ("ECO missed its targets: setup -8.1 ps
+       at SS"), and make went on to the clock ECO
 
-The whole-top route and the second pass had not ended when this record
-was last changed, nor had the clock stages, final views, GDS, the top's
-sign-off run and the own checks on the final databases, so ``make
-signoff`` has not run to its end on this flow. The first pass reads
+The clock stages, final views, GDS, the top's sign-off run and the own
+checks on the final databases had not ended when this record was last
+changed, so ``make signoff`` has not run to its end on this flow. The
+worst setup path of the second pass was not read. The first pass reads
 -18.5 ps at SS here, against -13.0 ps at the same point of run record 28.
+All top figures are estimates, since the banks have typical-only views.

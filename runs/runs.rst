@@ -991,10 +991,10 @@ routed area. Overflow and DRC are blank where the run did not route.
    * - :doc:`29_eco_kept_nets_and_signoff_by_level`
      - fortepiano_ifc
      - 6111608 (views of the partition of run record 29)
-     - ECO first pass, routed clean; the whole-top route and second pass, clock stages and final views had not ended
-     - -18.5
-     - -26.6
-     - +5.5 (+5.9 at FF)
+     - ECO second pass on the whole-top route, routed clean, setup miss listed; clock stages and final views had not ended
+     - -8.1
+     - -12.9
+     - +6.5 (+5.7 at FF)
      - 0
      - 0
      -

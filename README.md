@@ -41,9 +41,12 @@ under 1 ps in slack and skew.
 The top has not been laid out to the end on either partition. Its build on
 the views of run record 29 routed clean, and its ECO's first pass put the
 delay buffers of a tap register on a stream crossing before its port
-buffer, routed clean and read setup -18.5 ps at SS (an estimate), so make
-went on to route the whole top again for the second pass, which had not
-ended when this README was last changed (run record 29). On run record 28's
+buffer, routed clean and read setup -18.5 ps at SS, so make routed the
+whole top again (clean, -8.1 ps); the second pass routed clean, kept setup
+at -8.1 ps at SS (estimates), listed that miss in
+`build/fortepiano_ifc/reports/misses/` and let make go on to the clock
+stages, which had not ended when this README was last changed (run record
+29). On run record 28's
 views it placed, passed the floorplan and scan check on its placement,
 routed clean, and was in its ECO when that build stopped. The last top
 layout that ran to the end and through a whole sign-off run is that of
@@ -219,8 +222,9 @@ open stand also in `signoff/pending`):
   records 28 and 29, so it has no final database, whole sign-off run,
   floorplan and scan check on a final top, flat timing, power ratios, bump
   file, scan shift, launch-on-capture or netlist bench on this design. Its
-  build on run record 29's views was routing the whole top again for the
-  ECO's second pass when this README was last changed (run record 29).
+  build on run record 29's views ended its ECO at setup -8.1 ps at SS (an
+  estimate, a listed miss) and was in its clock stages when this README
+  was last changed (run record 29).
   On the views of run
   record 26 it ran to the end and passed the 14 timing and layout checks
   that its sign-off run took (run record 27). Its flow carries the snapshot's stream taps
