@@ -215,6 +215,13 @@ check-floorplan-carrier: $(CARRIER)/6_place.odb
 ci-flow: $(CARRIER)/5_global_place.odb
 	LEVEL=ifc_carrier DATABASE=$< openroad -no_init -exit scripts/check_floorplan.tcl
 	$(MAKE) test-hold-buffers
+	tests/flow/signoff_chain.sh
+
+.PHONY: test-signoff-chain
+# make signoff's chain with stub commands: a failed own check or sign-off run
+# stops none of the checks after it, and make signoff fails naming it
+test-signoff-chain:
+	tests/flow/signoff_chain.sh
 
 # The ECO's delay buffers behind a kept net (tests/flow/hold_buffers.tcl), then
 # the same test with the endpoint as the only pin choice, which must fail on

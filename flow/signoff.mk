@@ -1,13 +1,15 @@
 # Sign-off of both levels from a clean checkout: GDS of each, the signoff
 # command at each level, and the project's own checks on the final databases.
 # The partition is signed off once its own layout is done, whatever becomes
-# of the top's. Each signoff run's exit status is kept beside its folder, so
-# that a failed verdict at one level does not stop the other level's run or
-# the own checks, and make signoff ends by naming every failed verdict and
-# every target that the flow left unmet (flow/misses.tcl), and fails if a
-# verdict failed. The own checks are chained to run one at a time, so under
-# make -k a failed check also skips those chained after it. Each has its own
-# target for a rerun.
+# of the top's. Each signoff run's exit status is kept beside its folder, and
+# each own check's in build/signoff/checks/, so that a failed verdict or a
+# failed check stops neither the other level's run nor the checks after it.
+# make signoff ends by naming every target that the flow left unmet
+# (flow/misses.tcl), every own check's and every level's exit status, and
+# fails if one of them failed or left no status. The own checks run one at a
+# time, in a fixed order, to keep memory down; each has its own target for a
+# rerun. tests/flow/signoff_chain.sh (make test-signoff-chain) runs this file
+# with stub commands and a failing check.
 
 .PHONY: signoff signoff-layout signoff-carrier signoff-top signoff-floorplan \
 	signoff-level-figures signoff-power-ratios signoff-summed-drop signoff-flat-timing \
@@ -15,12 +17,19 @@
 
 SIGNOFF_OUT := build/signoff
 
-signoff: signoff-carrier signoff-top signoff-floorplan signoff-level-figures \
-	signoff-power-ratios signoff-summed-drop signoff-flat-timing signoff-scan-shift \
-	signoff-four-state signoff-loc-capture signoff-netlist-bench
+OWN_CHECKS := signoff-floorplan signoff-level-figures signoff-power-ratios signoff-summed-drop \
+	signoff-flat-timing signoff-scan-shift signoff-four-state signoff-loc-capture signoff-netlist-bench
+CHECKS_OUT := $(SIGNOFF_OUT)/checks
+
+signoff: signoff-carrier signoff-top $(OWN_CHECKS)
 	@cat $(CARRIER)/reports/misses/*.txt $(TOP)/reports/misses/*.txt 2>/dev/null \
 	  | sed 's/^/target the flow left unmet: /' || true
-	@status=0; for level in ifc_carrier fortepiano_ifc; do \
+	@status=0; for check in $(OWN_CHECKS); do \
+	  code=$$(cat $(CHECKS_OUT)/$$check.exit 2>/dev/null || echo none); \
+	  echo "own check $$check: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; \
+	for level in ifc_carrier fortepiano_ifc; do \
 	  code=$$(cat $(SIGNOFF_OUT)/$$level.exit 2>/dev/null || echo none); \
 	  echo "signoff run of $$level: exit $$code"; \
 	  [ "$$code" = 0 ] || status=1; \
@@ -53,44 +62,60 @@ signoff-top: signoff-layout | signoff-carrier
 	  echo $$? > $(SIGNOFF_OUT)/fortepiano_ifc.exit
 
 # Own checks on the final databases
-# They run one after the other to keep memory down, since the power ratios
-# start six sign-off power runs and the summed drop reruns the bench.
+# Each recipe keeps its commands' exit status in CHECKS_OUT/TARGET.exit and
+# itself succeeds, so the checks after a failed one still run. The order-only
+# prerequisites keep them one at a time: the power ratios start six sign-off
+# power runs and the summed drop reruns the bench.
+check_begin = mkdir -p $(CHECKS_OUT) && rm -f $(CHECKS_OUT)/$@.exit
+check_end = status=$$?; echo $$status > $(CHECKS_OUT)/$@.exit; \
+	  [ $$status = 0 ] || echo "own check $@ failed with exit $$status"
+
 signoff-level-figures: signoff-layout | signoff-top
-	DATABASE=$(CARRIER)/final.odb FIGURES=$(CARRIER)/reports/level_figures.txt \
-	  openroad -no_init -exit scripts/level_figures.tcl
-	DATABASE=$(TOP)/final.odb PARTITION_FIGURES=$(CARRIER)/reports/level_figures.txt \
-	  openroad -no_init -exit scripts/level_figures.tcl
+	@$(check_begin)
+	{ DATABASE=$(CARRIER)/final.odb FIGURES=$(CARRIER)/reports/level_figures.txt \
+	  openroad -no_init -exit scripts/level_figures.tcl && \
+	  DATABASE=$(TOP)/final.odb PARTITION_FIGURES=$(CARRIER)/reports/level_figures.txt \
+	  openroad -no_init -exit scripts/level_figures.tcl; }; $(check_end)
 
 signoff-power-ratios: signoff-layout | signoff-level-figures
-	scripts/power_ratios.sh
+	@$(check_begin)
+	scripts/power_ratios.sh; $(check_end)
 
 signoff-summed-drop: signoff-layout | signoff-power-ratios
+	@$(check_begin)
 	scripts/summed_drop.sh $(CARRIER)/final.odb $(TOP)/final.odb $(CARRIER)/abstract/ifc_carrier_ss.lib \
-	  $(SIGNOFF_OUT)/ifc_carrier/power/instances.tsv $(TOP)/final.spef
+	  $(SIGNOFF_OUT)/ifc_carrier/power/instances.tsv $(TOP)/final.spef; $(check_end)
 
 signoff-flat-timing: signoff-layout | signoff-summed-drop
-	scripts/flat_timing.sh $(CARRIER)/final.v $(TOP)/final.v $(CARRIER)/final.spef $(TOP)/final.spef
+	@$(check_begin)
+	scripts/flat_timing.sh $(CARRIER)/final.v $(TOP)/final.v $(CARRIER)/final.spef $(TOP)/final.spef; $(check_end)
 
 signoff-scan-shift: signoff-layout | signoff-flat-timing
+	@$(check_begin)
 	THREADS=3 scripts/scan_shift.sh $(CARRIER)/final.v $(CARRIER)/reports/scan_chains.txt \
-	  $(TOP)/final.v $(TOP)/reports/scan_chains.txt
+	  $(TOP)/final.v $(TOP)/reports/scan_chains.txt; $(check_end)
 
 signoff-four-state: signoff-layout | signoff-scan-shift
-	scripts/four_state.sh $(CARRIER)/1_synth.v $(TOP)/1_synth.v
+	@$(check_begin)
+	scripts/four_state.sh $(CARRIER)/1_synth.v $(TOP)/1_synth.v; $(check_end)
 
 signoff-loc-capture: signoff-layout | signoff-four-state
-	THREADS=2 scripts/loc_capture.sh $(CARRIER)/final.v $(CARRIER)/final.spef \
-	  $(CARRIER)/reports/scan_chains.txt
-	THREADS=2 scripts/loc_capture.sh $(CARRIER)/final.v $(CARRIER)/final.spef \
-	  $(CARRIER)/reports/scan_chains.txt $(TOP)/final.v $(TOP)/final.spef $(TOP)/reports/scan_chains.txt
+	@$(check_begin)
+	{ THREADS=2 scripts/loc_capture.sh $(CARRIER)/final.v $(CARRIER)/final.spef \
+	  $(CARRIER)/reports/scan_chains.txt && \
+	  THREADS=2 scripts/loc_capture.sh $(CARRIER)/final.v $(CARRIER)/final.spef \
+	  $(CARRIER)/reports/scan_chains.txt $(TOP)/final.v $(TOP)/final.spef $(TOP)/reports/scan_chains.txt; }; \
+	  $(check_end)
 
 # The bench, its runs and the sleep monitor on both final netlists, without
 # delays (scripts/run_bench.sh with BENCH_NETLISTS).
 signoff-netlist-bench: signoff-layout | signoff-loc-capture
-	BENCH_JOBS=3 BENCH_NETLISTS="$(CARRIER)/final.v $(TOP)/final.v" scripts/run_bench.sh
+	@$(check_begin)
+	BENCH_JOBS=3 BENCH_NETLISTS="$(CARRIER)/final.v $(TOP)/final.v" scripts/run_bench.sh; $(check_end)
 
 # Floorplan and scan targets of the final top
 # The check only reads the database, so it waits for no other check and still
 # runs when sign-off of a level fails.
 signoff-floorplan: signoff-layout
-	LEVEL=fortepiano_ifc DATABASE=$(TOP)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	@$(check_begin)
+	LEVEL=fortepiano_ifc DATABASE=$(TOP)/final.odb openroad -no_init -exit scripts/check_floorplan.tcl; $(check_end)
