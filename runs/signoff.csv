@@ -6,19 +6,19 @@ fortepiano_ifc,bench_idle_start_ns,282.6
 fortepiano_ifc,bench_prg_cycles,96
 fortepiano_ifc,bench_sym3_end_ns,49494.6
 fortepiano_ifc,bench_sym3_start_ns,37154.4
-fortepiano_ifc,cell_area_um2,3910.81
-fortepiano_ifc,core_area_um2,156996
-fortepiano_ifc,die_area_um2,160639
+fortepiano_ifc,cell_area_um2,4673.78
+fortepiano_ifc,core_area_um2,158290
+fortepiano_ifc,die_area_um2,160730
 fortepiano_ifc,excepted_endpoints,8
 fortepiano_ifc,exceptions,3
-fortepiano_ifc,hold_slack_ns,0.00537
+fortepiano_ifc,hold_slack_ns,0.004921
 fortepiano_ifc,max_delays_ns,0.941
 fortepiano_ifc,period_ns,0.941
-fortepiano_ifc,power_mw,140.844
-fortepiano_ifc,setup_slack_ns,0
-fortepiano_ifc,synth_cells,17878
-fortepiano_ifc,timed_endpoints,19192
-fortepiano_ifc,wire_length_um,347612
+fortepiano_ifc,power_mw,143.248
+fortepiano_ifc,setup_slack_ns,-0.002492
+fortepiano_ifc,synth_cells,20337
+fortepiano_ifc,timed_endpoints,23468
+fortepiano_ifc,wire_length_um,339873
 ifc_carrier,bench_full_load_end_ns,49494.6
 ifc_carrier,bench_full_load_start_ns,122.46
 ifc_carrier,bench_idle_end_ns,4050.6
