@@ -998,3 +998,23 @@ routed area. Overflow and DRC are blank where the run did not route.
      - 0
      - 0
      -
+   * - :doc:`30_top_final_and_signoff_chain`
+     - ifc_carrier
+     - 1df76d8 (the layout of run record 29, signed off again by make signoff)
+     - final views; whole sign-off run SIGNOFF OPEN on the mutant draw alone (port skew 25.6 ps)
+     - +6.3
+     - 0.0
+     - +24.8 (+6.3 at FF)
+     - 0
+     - 0
+     - 13,591
+   * - :doc:`30_top_final_and_signoff_chain`
+     - fortepiano_ifc
+     - 1df76d8 (flow of 6111608, views of the partition of run record 29)
+     - clock stages, final views and GDS; whole sign-off run fails slack on one scan-input endpoint, levels open; flat timing -23.6 ps; idle power 15.4%
+     - -2.5
+     - -2.5
+     - +6.5 (+4.9 at FF)
+     - 0
+     - 0
+     -

@@ -14,73 +14,69 @@ hardened partition `ifc_carrier` and 20 SRAMs.
 
 *The partition `ifc_carrier` routed, filled and through its ECO, on the RTL of 51ecf05 and the flow of 131ffff, rebuilt from an empty build folder (run record `runs/28_both_levels_rebuilt.rst`; picture drawn by `flow/image.py` from the final DEF, the same at this size as that of run record 27). Colours mark the units whose register names survive flattening; fill and unnamed cells are grey.*
 
-**Status: not signed off.** The flow of 6111608 puts the ECO's hold delay
-buffers behind nets kept from edits, lets a last pass that misses a timing
-or routing target keep its result and list the miss, and makes `make
-signoff` sign off the partition as soon as its own layout is done (run
-record `runs/29_eco_kept_nets_and_signoff_by_level.rst`). `make signoff`
-itself has not yet run to its end from an empty build folder on this flow.
+![fortepiano_ifc final database: four ifc_carrier partitions on the west, the strip on the east with the top's logic and its SRAMs](runs/fortepiano_ifc_final_make_signoff.png)
 
-The partition, on the RTL of 51ecf05 with the late-channel-burst windows
-(run record `runs/26_late_channel_bursts.rst`) and the flow of 131ffff
-(half adders on inverted inputs, adder buffers at global route; run record
-`runs/27_half_adders_and_adder_buffers.rst`), was rebuilt by `make` from an
-empty build folder twice, on the flows of 131ffff (run record
-`runs/28_both_levels_rebuilt.rst`) and 6111608 (run record 29). Synthesis
-and global route repeat each time; the detailed route does not quite, so
-each build is a layout of its own. On the layout of run record 29 the whole
-sign-off run ends SIGNOFF OPEN, with exit status 0: 27 checks pass, lock
-among them, and only the mutant draw is open (25 of 30 against 26; 16 of 20
-in control), as `signoff/pending` lists. Its ECO closed by flavour swaps
-alone: setup +6.3 ps at SS and hold +6.3 ps at FF, port skew 25.6 ps, at
-53.9% of the core at the outline goal; `runs/signoff.csv` holds its
-figures. The partition's figures below come from run record 28 unless they
-name another run; run record 29 compares the two layouts, which differ by
-under 1 ps in slack and skew.
+*The top `fortepiano_ifc` in its final database on the partition views of run record 29, built by make on the flow of 6111608 (run record `runs/30_top_final_and_signoff_chain.rst`; picture by `flow/image.py` from the final DEF).*
 
-The top has not been laid out to the end on either partition. Its build on
-the views of run record 29 routed clean, and its ECO's first pass put the
-delay buffers of a tap register on a stream crossing before its port
-buffer, routed clean and read setup -18.5 ps at SS, so make routed the
-whole top again (clean, -8.1 ps); the second pass routed clean, kept setup
-at -8.1 ps at SS (estimates), listed that miss in
-`build/fortepiano_ifc/reports/misses/` and let make go on to the clock
-stages, which had not ended when this README was last changed (run record
-29). On run record 28's
-views it placed, passed the floorplan and scan check on its placement,
-routed clean, and was in its ECO when that build stopped. The last top
-layout that ran to the end and through a whole sign-off run is that of
-41a4348 (run record 22), on the RTL before run record 24, so the design
-that a hand-off would take today still lacks the mends of run records 24
-to 26 at the top. The top's figures below come from that layout unless
-they name run record 27, 28 or 29. Row V3 (correlated channels) of the
-rank rule stays open. Timing at the top is an estimate, since the banks
-have typical-only views. The figures below name their run and commit.
+**Status: not signed off.** The top has been laid out to its final views
+and GDS on the RTL of 51ecf05 for the first time, so the mends of run
+records 24 to 26 are in the design that a hand-off takes (run record
+`runs/30_top_final_and_signoff_chain.rst`, flow of 6111608, on the
+partition of run record `runs/29_eco_kept_nets_and_signoff_by_level.rst`).
+`make signoff` on that build, which make began from an empty build folder,
+ran both levels to GDS, both sign-off runs, the floorplan and scan check,
+the level figures and the power ratios, and stopped when the power ratios
+failed; 966773d keeps each own check's status so that the checks after a
+failure run, and the rest of the checks ran by the same command lines.
+
+- The partition's whole sign-off run ends SIGNOFF OPEN with exit status 0:
+  28 checks pass, lock, slack (+6.3 ps at SS, hold +6.3 ps), clocks (port
+  skew 25.6 ps), drc and lvs among them, and only the mutant draw is open
+  (25 of 30 against 26; 16 of 20 in control), as `signoff/pending` lists.
+- The top's whole sign-off run passes 27 checks, clocks (port skew
+  30.4 ps), electrical, ir (1.34% at worst), drc, lvs, routing, gatesim
+  (the twelve bench runs on its final netlist) and mutants (28 of 30) among
+  them. Slack misses by 2.5 ps at SS in `func` on one endpoint, `scan_in[2]`
+  to `u_carrier0/scan_in[2]`, and levels is open on the partition's mutant
+  draw. A repeat of the run with the slack miss in `signoff/pending` was
+  killed by the out-of-memory killer, so no run has shown the verdict with
+  that row.
+- Own checks: the floorplan and scan check, level figures, summed drop
+  (0.58% at worst against 3%), scan shift, four-state and the netlist bench
+  pass; the power ratios fail (idle 15.4% of full load against 15%) and so
+  does flat timing (`func` at SS -23.6 ps on 18 endpoints); the
+  launch-on-capture pattern passes on the partition's final netlist with SS
+  delays, and its run on the final top had not ended at this commit.
+
+Top timing and power are estimates, since the banks have typical-only
+views. Row V3 (correlated channels) of the rank rule stays open. The
+figures below name their run and commit; those of the top come from run
+record 30 unless they name another.
 
 ## Targets and results
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+6.3 ps at SS, layout of run record 28; +7.9 ps on run record 27); top met by sign-off's slack check in its whole run (0.0 ps at SS and TT, +16.6 ps at FF; estimate, run record 22, 41a4348), and 0.0 ps at SS in the timing run of the top on the views of run record 26 (run record 27) | `signoff run` (slack), `runs/27_half_adders_and_adder_buffers.rst`, `runs/22_top_slew_margin.rst` |
-| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+7.0 ps at FF and +25.0 ps at SS, run record 28, as on run record 27); top met by sign-off (+6.2 ps at SS, +5.4 ps at FF; estimate, run record 22; +7.5 ps on the views of run record 26, run record 27) | `signoff run` (slack) |
+| Core clock 941 ps at SS, OCV, 28 ps setup uncertainty | partition met in `func` and `shift` at SS, TT and FF by sign-off (+6.3 ps at SS, layout of run record 29, as on run record 28); top not met: sign-off's slack check reads -2.5 ps at SS in `func` on one endpoint, `scan_in[2]` to `u_carrier0/scan_in[2]`, and meets every other item (0.0 ps at TT and +35.9 ps at FF on a lockup latch's borrowed time; estimate, run record 30); met on the top of 41a4348 (0.0 ps at SS, run record 22) | `signoff run` (slack), `runs/30_top_final_and_signoff_chain.rst`, `runs/29_eco_kept_nets_and_signoff_by_level.rst` |
+| Hold at SS and FF, 8 ps uncertainty | partition met at SS, TT and FF (+6.3 ps at FF, run record 29); top met by sign-off (+6.5 ps at SS, +13.6 ps at TT, +4.9 ps at FF; estimate, run record 30) | `signoff run` (slack) |
 | Throughput: 24 vectors per PRG in 96 cycles on every carrier | 96 cycles (`bench_prg_cycles`) | `signoff run --only bench` |
 | Lookup result exactly 4 cycles after the request | checked on every lookup | testbench `lookups`, `workload` |
 | Partition cells (ceiling 52,000, and 1.5 times that after synthesis) | met on run records 27 and 28: 80,908 cells by sign-off's size check (80,911 in the flow's synthesis report), 75,144 without buffers and ties against 78,000, with half adders on inverted inputs where that saves an inverter; not met on run record 26 (83,925 and 78,239) | `signoff run --only size`, `runs/27_half_adders_and_adder_buffers.rst`, `runs/18_synthesis.rst` |
-| Top cells (ceiling 24,000) | 20,349 after the flow's synthesis at 131ffff (20,606 on the RTL of run record 24 before half adders took inverted inputs; 18,023 by sign-off's size check before that RTL change, 16,768 without buffers and ties) | `signoff run` (size), `make synth-top` |
-| SLVT at most 35% of cells per level | partition 3.5% after the ECO of run record 28 (RVT 65.5%, LVT 30.9%; 3.5% on run record 27); top 1.3% (353 of 27,933 cells) in the final database of run record 22 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
-| At least 90% of flops behind clock gates | partition 99.1% (13,524 of 13,652) in the final database of run record 28, as on run record 27; the top's own flops 86.3% (3,528 of 4,090; 562 sit on a clock port), 98.3% of the design (57,588 of 58,574) in the final database of run record 22 | `scripts/level_figures.tcl` |
-| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.9% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 28, as on run records 25 to 27); top 286.038 x 561.600 um (160,639 um2) in its final database on these views (run record 20), and 160,578 um2 on the views of run record 26 (run record 27) | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/27_half_adders_and_adder_buffers.rst`, `runs/19_top_on_early_noise_views.rst` |
-| Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 22 at SS (no glitches, SRAMs estimated): full load 45.356 mW of standard cells, idle 6.801 mW (14.995%, printed 15.0%) and one carrier 16.441 mW (36.2%), both met, idle by under 0.01 points (14.96% on the pair of run record 21) | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
-| Static drop at most 3% at 1.25 times full load | 0.65% on VDD and 0.70% on VSS summed over both levels (partition of 700e9df, top of 41a4348, symbol 3 window; estimate, typical-only SRAM views; the same on the top of 14ea28c); sign-off's own drop: partition 0.35% at worst against 0.8% (run record 28, as on run record 27), top 1.26% on VDD and 1.42% on VSS against 1.6% fed at its bumps (run record 22, `make ir-maps`; 1.34% at worst on the views of run record 26, run record 27; 1.263% and 1.417% in run record 21, 1.83% and 2.18% on the grid of run record 20), and 1.418% at worst in the whole run of run record 22 | `make ir-maps`, `runs/ir_maps.rst`, `runs/21_top_grid_and_clock_pins.rst` |
-| Clock skew at port registers within 5% of the period | partition 26.5 ps at SS against 47.05 ps (run record 28; 27.0 ps on run record 27); top 34.8 ps against 47.05 ps in its whole run (run record 22), and 33.7 ps on the views of run record 26 (run record 27) | `signoff run` (clocks) |
-| Clock slew at TT at most 60 ps | partition 54.9 ps (run record 28, as on run record 27); top 57.0 ps in its whole run (run record 22), and 42.3 ps on the views of run record 26 (run record 27) | `signoff run` (clocks) |
-| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 28 (and 27), router 0 violations, the kit has no antenna rules; top: DRC (the deck on the windows sign-off draws) and LVS pass on its final database of run record 22, router 0 violations | `signoff run` (drc, lvs, routing) |
-| Mutants (26 of 30, 14 of 20 in control) | top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, and 25 of 30 and 15 of 20 on the RTLs of run records 24, 25 and 26, and 16 of 20 on the layouts of run records 27 and 28 (control survivors 100 and 108 caught), not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
-| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the partition's scan netlist of run record 28, its final netlist of run record 27 and its scan netlist of run record 26 (8 chains, 1,963 cycles; 1,962 on run record 25) and its final netlist of run record 24 (1,704 to 1,705 flops, 1,961 cycles; 1,702 to 1,703 on run record 20), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference and as worked out from Liberty on the partition's final netlists of run records 28 and 27 with SS delays (13,652 bits equal, none unknown) and run record 25 with SS delays (13,641 bits equal, none unknown; the netlist before the two flavour swaps of its fresh-load fix), and of run record 24 (13,444 bits equal, 190 unknown that depend on SRAM data; 13,431 on run record 20); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
-| Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels, on the partition's synthesized and final netlists of 6f30a9b and on the top's synthesized netlist from sign-off's three random starts and all ones; the top's final netlist was not simulated, since no top layout was built | `signoff run` (bench, gatesim), run record *Resets from a random start* |
-| No control output unknown after reset | 19 control outputs and 780 gated clocks known for 656 cycles (synthesized netlists of both levels at 131ffff, run records 27 and 28, and on the RTLs of run records 24, 25 and 26; 713 gated clocks before) | `scripts/four_state.sh` |
-| Flat timing across the hierarchy | final pair of run record 22 with each copy's SPEF: func met at SS (setup 0.0 ps, hold +3.9 ps) and FF (setup +18.9 ps, hold +5.4 ps); shift met at SS (setup +837.7 ps, hold +9.6 ps) and FF, with `scan_en` bounded at the 20 ns that the test protocol allows after it changes (13.9 ns at SS); met (setup -0.2 ps at SS on the pair of run record 21) | `scripts/flat_timing.sh` |
-| Coverage 90% of lines and branches | partition 100% of lines and 99.9% of branches (whole run of run record 28, as on 27, 26 and 25), top 99.9% and 99.6% (whole run of run record 20, RTL before the change) | `signoff run` (coverage) |
+| Top cells (ceiling 24,000) | 18,945 by sign-off's size check without buffers and ties, 20,337 cells in its figures (run record 30, RTL of 51ecf05) | `signoff run` (size), `make synth-top` |
+| SLVT at most 35% of cells per level | partition 3.5% after the ECO of run record 29 (3,259 of 93,956 cells); top 1.1% (365 of 32,591 cells) in the final database of run record 30 | `scripts/level_figures.tcl`, `runs/18_eco_stage.rst` |
+| At least 90% of flops behind clock gates | partition 99.1% (13,524 of 13,652) in the final database of run record 29; the top's own flops 88.0% (4,535 of 5,153; 618 sit on a clock port), 98.1% of the design (58,631 of 59,761) in the final database of run record 30 | `scripts/level_figures.tcl` |
+| Partition utilization and outline (die at most 34,700 um2, top at most 161,000 um2) | partition 53.9% of a 252.7 x 131.8 um core, die 254.880 x 136.080 um (34,684 um2), goal met (run record 29, as on run records 25 to 28); top 286.200 x 561.600 um (160,730 um2), goal met, in its final database of run record 30 | `scripts/level_figures.tcl`, `signoff run` (goals), `runs/30_top_final_and_signoff_chain.rst` |
+| Idle at most 15%, one carrier at most 40% of full-load power | sign-off's simulated power of the final pair of run record 30 at SS (no glitches, SRAMs estimated): full load 47.214 mW of standard cells, idle 7.265 mW (15.4%), not met, and one carrier 17.273 mW (36.6%), met; 14.995% and 36.2% on the pair of run record 22 | `scripts/power_ratios.sh`, `make power-reports`, `runs/20_power_ratios.rst` |
+| Static drop at most 3% at 1.25 times full load | 0.56% on VDD and 0.58% on VSS summed over both levels (final pair of run record 30, symbol 3 window; estimate, typical-only SRAM views; 0.65% and 0.70% on the pair of run record 22); sign-off's own drop: partition 0.35% at worst against 0.8% (run record 29), top 1.27% on VDD and 1.34% on VSS against 1.6% fed at its bumps (run record 30) | `scripts/summed_drop.sh`, `make ir-maps`, `runs/ir_maps.rst` |
+| Clock skew at port registers within 5% of the period | partition 25.6 ps at SS against 47.05 ps (run record 29); top 30.4 ps at SS against 47.05 ps (axi_clk 28.4 ps against 94.1 ps) in its whole run of run record 30 | `signoff run` (clocks) |
+| Clock slew at TT at most 60 ps | partition 54.9 ps (run record 29); top 47.0 ps in its whole run of run record 30 | `signoff run` (clocks) |
+| DRC, LVS, antennas | partition: DRC and LVS pass on the layout of run record 29, router 0 violations, the kit has no antenna rules; top: DRC (the deck's 258 rules) and LVS pass on its final database of run record 30, router 0 violations, opens and shorts | `signoff run` (drc, lvs, routing) |
+| Mutants (26 of 30, 14 of 20 in control) | top 28 of 30 and 15 of 20 in control in its whole run of run record 30 (3 proved equivalent, 1 set aside); before that, top 29 of 30 and 16 of 20 in the draw of the new scorer, after the case `tiny_layers` and a single-beat bad channel burst (commit e31d784; 24 of 30 before); the same with the noise test, and again with the guards after the case `tiny_cross` (28 of 30 without it); partition 25 of 30 and 16 of 20 in its draw on the new scorer after the case `noise_tie` (commit b02f8c8; 24 of 30 before), the same with the guards and the two-register acknowledge, and 25 of 30 and 15 of 20 on the RTLs of run records 24, 25 and 26, and 16 of 20 on the layouts of run records 27 and 28 (control survivors 100 and 108 caught), not met (26 of 30 on 6f30a9b, before the new scorer) | `signoff run` (mutants), `runs/bench_mutant_survivors.rst`, `runs/10_partition_mutants.rst` |
+| Scan: eight chains per partition, chain 8 on `axi_clk`, lockup latches | 8 chains through the four partitions and the top, chain 8 on `axi_clk`, walked in bands by y at the top; the scan stages' chain checks pass; the shift simulation passes on the final pair of run record 30 (9 chains, 7,440 to 7,445 flops on chains 0 to 7 and 219 on chain 8, 7,701 cycles), and on the partition's scan netlist of run record 28, its final netlist of run record 27 and its scan netlist of run record 26 (8 chains, 1,963 cycles; 1,962 on run record 25) and its final netlist of run record 24 (1,704 to 1,705 flops, 1,961 cycles; 1,702 to 1,703 on run record 20), and on the top's final netlist of run record 22 (9 chains, 7,291 to 7,295 flops on chains 0 to 7 and 219 on chain 8, 7,552 cycles); one launch-on-capture pattern captures as the zero-delay reference and as worked out from Liberty on the partition's final netlists of run records 28 and 27 with SS delays (13,652 bits equal, none unknown) and run record 25 with SS delays (13,641 bits equal, none unknown; the netlist before the two flavour swaps of its fresh-load fix), and of run record 24 (13,444 bits equal, 190 unknown that depend on SRAM data; 13,431 on run record 20); on 6f30a9b and 3ef415b it captured through the clock gates as worked out from Liberty, on the partition with and without SS delays (12,255 bits), on the top without delays only (56,909 bits), and again without delays on the top's final netlists of run records 21 and 22 (57,926 of 58,570 bits agree, the rest depend on SRAM data); no transition-fault coverage | `scripts/scan_shift.sh`, `scripts/loc_capture.sh`, `runs/10_top_route.rst`, `runs/18_launch_on_capture.rst` |
+| Resets at minimum length, alone and together, from a random start | six of the twelve bench runs start from random states (seeds 3 to 8) and apply the resets in three orders; they pass on the RTL at both levels and, in sign-off's gatesim, on the synthesized and final netlists of both levels from three random starts and all ones (partition of run record 29, top of run record 30) | `signoff run` (bench, gatesim), run record *Resets from a random start* |
+| No control output unknown after reset | 19 control outputs and 780 gated clocks known for 656 cycles (synthesized netlists of both levels of run records 29 and 30; and at 131ffff, run records 27 and 28, and on the RTLs of run records 24, 25 and 26; 713 gated clocks before) | `scripts/four_state.sh` |
+| Flat timing across the hierarchy | not met on the final pair of run record 30: `func` at SS setup -23.6 ps on 18 endpoints (hold +4.7 ps), at FF setup +37.9 ps and hold +6.3 ps; `shift` met at SS and FF, `scan_en` within 13.1 ns of its 20 ns; met on the pair of run record 22 (setup 0.0 ps, hold +3.9 ps at SS) | `scripts/flat_timing.sh`, `runs/30_top_final_and_signoff_chain.rst` |
+| Coverage 90% of lines and branches | partition 100% of lines and 99.9% of branches (whole runs of run records 28 to 30), top 99.93% and 99.73% (whole run of run record 30) | `signoff run` (coverage) |
 
 ## What is closed and what is open
 
@@ -141,9 +137,10 @@ Closed:
   check, level figures, power ratios, flat timing and the summed drop
   (`flow/*/scan_chains.tcl`, `scripts/`), and `make signoff`, which builds
   both levels to GDS and runs sign-off and these scripts on the final
-  databases. Its order was checked with `make -n`; its partition sign-off
-  ran on run record 29 (the command of `make signoff-carrier`, with
-  `--record`), and the whole target has not run to its end.
+  databases. Each check keeps its exit status and the target fails at its
+  end on any failure (966773d, `make test-signoff-chain`, in CI); on the
+  build of run records 29 and 30 it ran up to the power ratios, before that
+  change.
 - The ECO's delay buffers for the hold endpoints that repair leaves go
   before the last load pin on the endpoint's worst hold path whose net and
   cell are not kept, so a tap register on a stream crossing is buffered
@@ -187,12 +184,12 @@ Closed:
 - The top's floorplan and scan check runs: `make check-floorplan-top` on its
   placement and `make signoff` on its final database, with the pin sides of
   the floorplan; it passes on a top placed on early partition views and
-  on the final top of run record 25, and fails on a pin moved to the wrong
+  on the final tops of run records 25 and 30, and fails on a pin moved to the wrong
   edge and on a wire moved above M7 (run records 24 and 25).
-- CI (`make ci`) from a fresh clone with an empty HOME passes at 6111608
-  in 50 minutes on 4 cores of a machine shared with the partition's
-  detailed route (47 minutes at f67af6b); the later commits change only
-  this README, run record 29, `runs/signoff.csv` and the pending list.
+- CI (`make ci`) from a fresh clone with an empty HOME passes at f7dee74,
+  with the test of `make signoff`'s chain, in 45 minutes on 4 cores of a
+  shared machine (50 minutes at 6111608); the later commits change only
+  this README and the run records.
 
 Open, with the weaknesses found (the sign-off items and own checks that are
 open stand also in `signoff/pending`):
@@ -207,36 +204,36 @@ open stand also in `signoff/pending`):
   (loads over 4 um away, slack under 20 ps), set from one route (run record
   27); 444 buffers on that layout. The half adders on inverted inputs add
   1,756 tie cells, and the partition's power at SS rose from 27.24 to
-  27.75 mW (sign-off's workload, run records 26 and 27), which moves the
-  top's power ratios, whose idle margin was under 0.01 points; the ratios
-  have not been measured on this partition.
-- `make signoff` has not run to its end from an empty build folder on the
-  flow of 6111608, so neither has the top's flow with the new delay-buffer
-  pin choice and the last passes that list their misses. Where a last pass
-  misses a target, the flow now goes on, and the miss shows in sign-off's
-  verdict and in `build/LEVEL/reports/misses/`, not as a stopped build.
+  27.75 mW (sign-off's workload, run records 26 and 27). On the final pair
+  of run record 30 idle power is 15.4% of full load against 15% (7.265
+  against 47.214 mW of standard cells at SS, `scripts/power_ratios.sh`),
+  not met; one carrier is 36.6% against 40%.
+- The top misses setup at SS in `func` by 2.5 ps at sign-off on one
+  endpoint, `scan_in[2]` to `u_carrier0/scan_in[2]` (run record 30,
+  estimate). The limits give the scan ports 380 ps in `func`; the two SLVT
+  port buffers and about 117 um of wire take 82 ps from the port to the
+  partition's pin, and the partition asks this scan input to arrive 10.7 to
+  76.8 ps earlier than its other seven, since ten BUFx2 hold buffers (321 ps
+  at SS) stand before its first flop. The ECO and clock stages mend setup
+  only by flavour swaps, so the flow listed the miss; larger port buffers
+  made the path 6.4 ps slower in a probe. Flat timing on the final pair
+  reads the same input -23.6 ps at SS. No mend has been laid out.
+- Flat timing on the final pair of run record 30 fails `func` at SS:
+  setup -23.6 ps, 18 endpoints: carrier 0's scan inputs (above), the
+  late-channel registers `three_seen` and `burst_owed` and one clock gate's
+  enable in every carrier (-17.1 to -7.5 ps), and `error_q[3]` at the top
+  (-0.06 ps). The views that sign-off reads meet all but the scan input;
+  flat reads these paths 8 to 17 ps worse, and the cause was not read.
+- `make signoff` stopped on the power ratios' failure on that build, since
+  a failed own check failed its recipe and the checks after it waited on
+  it; 966773d keeps each check's status and goes on
+  (`make test-signoff-chain`), and the later checks ran by the same
+  command lines outside make. The mended target has not itself run from an
+  empty build folder, and the top's run of the whole target took about 3 h
+  after its ECO (run records 29 and 30).
   The probe of the pin choice on the top did not reach the wake registers.
   The detailed route of the partition repeats neither across builds nor,
   so, its layout (run records 28 and 29), though the thread count is pinned.
-- The top has not been laid out to the end on the partitions of run
-  records 28 and 29, so it has no final database, whole sign-off run,
-  floorplan and scan check on a final top, flat timing, power ratios, bump
-  file, scan shift, launch-on-capture or netlist bench on this design. Its
-  build on run record 29's views ended its ECO at setup -8.1 ps at SS (an
-  estimate, a listed miss) and was in its clock stages when this README
-  was last changed (run record 29).
-  On the views of run
-  record 26 it ran to the end and passed the 14 timing and layout checks
-  that its sign-off run took (run record 27). Its flow carries the snapshot's stream taps
-  through the channels like the TVALIDs, the BUFx2 balance chains and
-  band-0 chain entries of 0d59f8c, a stage that moves the carrier gates'
-  enable copies later on the routed top (their setup went from -65.1 ps to
-  +35.2 ps, the gates' from +144.7 ps to +36.3 ps), and a clock stage that
-  splits slow clock sinks in groups, buffers slow clock gates' outputs,
-  delays early port registers in a second round and routes the slow stream
-  crossings again at wide spacing (run records 24 and 25). That flow
-  ran to the end once, on the layout of run record 24 with the partition
-  views of ce2cde0, outside the build folder (run record 25).
 - On the routed top every incremental detailed route stopped with DRT-1231
   on `mom_data_q[428]/SE`, a net no edit touched, and its retry left shorts
   in the strip that did not clear. The ECO's second pass and the clock
@@ -262,10 +259,12 @@ open stand also in `signoff/pending`):
   BUFx12f at each slow gate's output, its second round's delay buffers on
   the three registers that the buffers made early, and the clock ECO's
   swaps above late registers left -39.2 to +38.1 ps on that layout (run
-  record 25). On the new layout this is still to be seen.
+  record 25). On the final top of run record 30 sign-off reads port skew
+  30.4 ps at SS against 47.05 ps.
 - The snapshot and tag registers add about 1,060 flops and their clock
-  gates at the top, where idle power had under 0.01 points to spare on the
-  old tree.
+  gates at the top; idle power is 15.4% of full load on the final pair of
+  run record 30 against 15%, where it had under 0.01 points to spare on the
+  old tree (run record 22).
 - The partition's control draw catches 16 of 20 (bar 14) on run records 27 and 28.
   Survivor 100 of run record 25 is caught by a slot with beat gaps at the
   end of the small_counts run, and survivor 108 of run record 26 by bench
@@ -338,12 +337,14 @@ open stand also in `signoff/pending`):
   delays: they pass on the partition of 700e9df and the top of 41a4348, on
   the partition of 9f401eb inside the top carried to its final views on the
   layout of run record 24 (run record 25), on the final partition of run
-  record 27 inside the top's synthesized netlist of 131ffff, and
+  record 27 inside the top's synthesized netlist of 131ffff, and on the
+  final pair of run record 30 (items of run records 24 to 26 among the
+  twelve runs: the `errors`, `late_channel` and `registers` runs), and
   fail on a copy of the partition's netlist whose acknowledge is tied high
   (run record 23).
-- Power (met, listed for its margin): idle is 6.801 of 45.356 mW, 14.995%
-  of full load against 15%, on the final pair of run record 22, so it has
-  under 0.01 points to spare. The top's clock network takes 2.247 mW of it,
+- Power: idle is 15.4% of full load on the final pair of run record 30,
+  not met (above). On the final pair of run record 22 it was 6.801 of
+  45.356 mW, 14.995% against 15%, under 0.01 points to spare. The top's clock network takes 2.247 mW of it,
   0.93 mW of that in 340 BUFx4 of the tree stage's balance chains, which
   toggle ahead of gates and above free registers while every carrier
   sleeps. Built as BUFx2 where they drive only the next buffer, they left
@@ -364,9 +365,13 @@ open stand also in `signoff/pending`):
   port budgets' reference pin, the register nearest the mean clock arrival,
   which flat is a partition register with an earlier early arrival (run
   record 23).
-- Mutants that survive: at the top 28 of the new draw (proved equivalent
-  by the project's proof, which sign-off does not read) and 90, 92, 99 and
-  102 in control (listed misses); at the partition 11, 13, 15, 28 and 29
+- Mutants that survive: at the top, in the whole run of run record 30, 14
+  and 28 of the draw (28 of 30 caught) and 90, 92, 99, 102 and 107 in
+  control (15 of 20). 28 is proved equivalent by the project's proof, which
+  sign-off does not read; 14 (a constant bit inverted in the carrier-reset
+  branch of `slot_mark_q`, `rtl/fortepiano_ifc.sv`) and 107 (the
+  controller's `take` held at 0 in the logic of `prev_symbol`) are new to
+  the top's draw on this RTL and have no better test yet; at the partition 11, 13, 15, 28 and 29
   of the draw on the new scorer, unchanged on the RTL with the guards and
   the two-register acknowledge, of which 13 and 29 are proved equivalent by
   the project's proofs and 11, 15 and 28 are argued equivalent
@@ -401,7 +406,8 @@ default `/opt/orfs/flow`).
 | `make scan-shift-carrier`, `make scan-shift-top`, `make loc-carrier`, `make loc-top`, `make four-state`, `make flat-timing`, `make level-figures`, `make summed-drop`, `make signoff-power-ratios`, `make signoff-netlist-bench` | the project's own checks |
 | `make handoff`, `make view-timing`, `make power-reports`, `make ir-maps` | the hand-off views of both levels under `build/handoff/` (see the integration notes), the top timed on the partition's Liberty against flat timing, the power reports of each level at full, one-carrier and idle load, and the IR maps of each rail with the summed drop |
 | `make unit-size` | cells, logic cells, flops and area of every RTL unit of both levels, shared out of the flat netlists, written to `build/unit_size/size.rst` as the tables of section Size in the microarchitecture notes |
-| `make signoff` | both levels to GDS, `signoff run` at each level (into `build/signoff/`; the partition's as soon as its own layout is done, whatever becomes of the top's) and the own checks on the final databases, one after the other, so under `make -k` a failed check also skips those chained after it; each has its own target. It ends by listing the targets that the flow's last passes left unmet (`build/LEVEL/reports/misses/`, `flow/misses.tcl`) and each level's `signoff run` exit status, and fails if a run failed |
+| `make signoff` | both levels to GDS, `signoff run` at each level (into `build/signoff/`; the partition's as soon as its own layout is done, whatever becomes of the top's) and the own checks on the final databases, one after the other; each keeps its exit status (`build/signoff/LEVEL.exit`, `build/signoff/checks/TARGET.exit`), so a failed verdict or check stops none after it, and each has its own target. It ends by listing the targets that the flow's last passes left unmet (`build/LEVEL/reports/misses/`, `flow/misses.tcl`), each own check's and each level's exit status, and fails if one failed or left none |
+| `make test-signoff-chain` | `flow/signoff.mk` with stub commands (`tests/flow/signoff_chain.sh`): with a failing own check or failing sign-off runs every later check still runs and `make signoff` fails naming the failure |
 | `make test-hold-buffers` | the ECO's delay-buffer pin choice behind a kept net, on the partition's global placement (`tests/flow/hold_buffers.tcl`), and the same test with the endpoint as the only choice, which must fail |
 | `make check-floorplan-carrier`, `make check-floorplan-top` | the floorplan and scan targets on each level's placement (`scripts/check_floorplan.tcl`) |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`--only` for some checks, each with its own `--out`) |
@@ -410,7 +416,8 @@ default `/opt/orfs/flow`).
 at the top and `--only lock,design,bench` at the partition, the bench again
 with the sleep monitor (`scripts/run_bench.sh`), the partition's
 flow through global placement with its floorplan check and the test of the
-ECO's delay-buffer pin choice (`make test-hold-buffers`), and `signoff run
+ECO's delay-buffer pin choice (`make test-hold-buffers`) and of `make
+signoff`'s chain (`make test-signoff-chain`), and `signoff run
 --early` on the placed partition and on the top's netlist. It took 30
 minutes on 6 cores of a shared machine at commit 3ef415b (25 to 27 on an
 idle one), longer than the 20 minutes aimed at, because the top's mutant
