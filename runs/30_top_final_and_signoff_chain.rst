@@ -237,8 +237,9 @@ stopped on the power ratios.
        cycles
    * - launch-on-capture
      - the partition's final netlist passes with SS delays and without
-       (13,652 bits equal, 58 minutes); the top's zero-delay run was still
-       compiling when this record was written
+       (13,652 bits equal, 58 minutes); the top's final pair passes without
+       delays (59,757 bits agree with the capture worked out from
+       Liberty, 11 minutes)
    * - netlist bench
      - passes: the twelve runs with the sleep monitor on both final
        netlists without delays (300.9 s of runs), the cases of run records

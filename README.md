@@ -46,7 +46,7 @@ failure run, and the rest of the checks ran by the same command lines.
   pass; the power ratios fail (idle 15.4% of full load against 15%) and so
   does flat timing (`func` at SS -23.6 ps on 18 endpoints); the
   launch-on-capture pattern passes on the partition's final netlist with SS
-  delays, and its run on the final top had not ended at this commit.
+  delays and on the final top without delays (59,757 bits).
 
 Top timing and power are estimates, since the banks have typical-only
 views. Row V3 (correlated channels) of the rank rule stays open. The
